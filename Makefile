@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 
 .PHONY: all tile top ci clean cases model-test place-tile equivalence-tile early-tile early-top \
   signoff-design-tile signoff-design-top route-tile gds-tile signoff-tile cts-top global-route-top \
-  flat-timing-top
+  flat-timing-top route-top gds-top views-top place-top
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
@@ -183,7 +183,8 @@ $(TILE_VIEWS)/dmod_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_
 # Scan stitching, clock tree and global route, as for the tile. Each corner of the session reads the
 # tile's view of that corner.
 TOP := $(BUILD)/dmod_top
-TOP_STAGE_DIRS := $(TOP)/scan_stitch/% $(TOP)/cts/% $(TOP)/global_route/% $(TOP)/flat_timing/%
+TOP_STAGE_DIRS := $(TOP)/scan_stitch/% $(TOP)/cts/% $(TOP)/global_route/% $(TOP)/flat_timing/% \
+  $(TOP)/detail_route/% $(TOP)/final/% $(TOP)/abstract/%
 TOP_CORNER_SETTINGS = $(TILE_CORNER_SETTINGS) $(ADDITIONAL_LIBS_slow) $(ADDITIONAL_LIBS_fast)
 $(TOP_STAGE_DIRS): export REPAIR_CORNERS := $(REPAIR_CORNERS)
 $(TOP_STAGE_DIRS): export LIB_FILES_slow := $(LIB_FILES_slow)
@@ -207,6 +208,44 @@ $(TOP)/global_route/stamp: $(TOP)/cts/cts.odb $(dmod_top_SDC) flow/global_route.
 	$(call stamp,$(TOP_CORNER_SETTINGS))
 $(TOP)/global_route/global_route.odb: $(TOP)/global_route/stamp
 	$(call layout_stage,global_route)
+
+$(TOP)/detail_route/stamp: $(TOP)/global_route/global_route.odb $(dmod_top_SDC) flow/detail_route.tcl flow/dmod_top.tcl \
+  $(TILE_CORNER_FILES) FORCE
+	$(call stamp,$(TOP_CORNER_SETTINGS))
+$(TOP)/detail_route/routed.odb: $(TOP)/detail_route/stamp
+	$(call layout_stage,detail_route)
+
+$(TOP)/final/stamp: $(TOP)/detail_route/routed.odb $(dmod_top_SDC) flow/final.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) FORCE
+	$(call stamp,$(TOP_CORNER_SETTINGS))
+$(TOP)/final/dmod_top.odb $(TOP)/final/dmod_top.def $(TOP)/final/dmod_top.v $(TOP)/final/dmod_top.spef &: $(TOP)/final/stamp
+	$(call layout_stage,final)
+
+# TOP GDS
+# The tile's GDS goes in under its instances. The SRAMs have no layout in the kit and stay black boxes.
+$(TOP)/final/gds.stamp: $(TOP)/final/dmod_top.def $(TILE)/final/dmod_tile.gds flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) \
+  $(SC_LEF) $(SC_GDS) $(SRAM_LEF) FORCE
+	$(call stamp,)
+$(TOP)/final/dmod_top.gds: $(TOP)/final/gds.stamp
+	@echo "GDS of dmod_top"
+	@$(PYTHON_EXE) flow/gds.py --def $(TOP)/final/dmod_top.def --top dmod_top --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef --cells $(SC_GDS) \
+	  --blocks $(TILE)/final/dmod_tile.gds --black-boxes fakeram_256x64 --out $@ > $(TOP)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP)/final/gds.log; exit 1; }
+
+# TOP VIEWS
+# The top's LEF and Liberty for the chip, each corner in a session of its own with the tile's view of
+# that corner.
+TOP_VIEWS := $(TOP)/abstract
+$(TOP_VIEWS)/stamp: $(TOP)/final/dmod_top.odb $(TOP)/final/dmod_top.spef $(dmod_top_SDC) flow/views.tcl flow/dmod_top.tcl \
+  $(FLOW_FILES) $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_$(corner).lib) FORCE
+	$(call stamp,$(FLOW_SETTINGS) $(LIB_FILES_typical) $(LIB_FILES_fast))
+define top_view
+$(TOP_VIEWS)/dmod_top_$(1).lib: export ADDITIONAL_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_$(1).lib
+$(TOP_VIEWS)/dmod_top_$(1).lib: $(TOP_VIEWS)/stamp
+	$$(call layout_stage,views,$(1))
+endef
+$(foreach corner,$(CORNERS),$(eval $(call top_view,$(corner))))
+$(TOP_VIEWS)/dmod_top.lef: $(TOP_VIEWS)/dmod_top_slow.lib
 
 # TOP FLAT TIMING
 # The top's global route with the routed tile's netlist and extraction in every copy, at both corners.
@@ -237,9 +276,33 @@ early-tile: $(BUILD)/dmod_tile/place/placed.def
 early-top: $(BUILD)/dmod_top/synth/netlist.v
 	signoff run signoff/dmod_top.toml --early $<
 
-# A whole run of the tile, which takes many minutes.
-signoff-tile: $(TILE)/final/dmod_tile.def $(TILE)/final/dmod_tile.gds
-	signoff run signoff/dmod_tile.toml -j 4 --out $(BUILD)/signoff/dmod_tile_full
+# A whole run of each level, which takes many minutes. The top's run reads the tile's, so the tile goes
+# first. Only SIGNOFF PASS passes here, and each run renews its figures in runs/signoff.csv.
+signoff-tile signoff-top: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/dmod_$*.toml -j 4 --record --out $(BUILD)/signoff/dmod_$*_full | tee $(BUILD)/signoff/dmod_$*_full.log
+	@tail -n 1 $(BUILD)/signoff/dmod_$*_full.log | grep -q '^SIGNOFF PASS'
+
+# EVERY LEVEL
+# Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
+# on the routed design. It runs outside CI. Every check runs, whatever failed before it.
+SIGNOFF_CHECKS := signoff-tile signoff-top flat-timing-top scan-shift-tile scan-shift-top reset-xcheck stall-test \
+  check-layout-tile check-layout-top
+
+.PHONY: signoff
+signoff: tile top
+	@passed=0; failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAILED $$check"; \
+	  fi; \
+	done; \
+	echo "sign-off: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # FLOORPLAN CHECK
 # The placed design and the flow's settings against the floorplan and scan targets. The top also
@@ -267,12 +330,46 @@ check-floorplan-bad: $(BUILD)/dmod_tile/place/placed.def
 	grep -qF 'MISS pin w_dose_i[0] is on the east side, not west' $(FLOORPLAN_BAD_DIR)/check.log
 	@echo "the floorplan check fails on a moved pin, as it must"
 
+# LAYOUT CHECK
+# The final DEFs against the same targets, with the SLVT share, the layers of wires, vias and pins, the
+# keep-out on every layer and the supply over the blocks on top. The rules read the DEFs as they lie and
+# name none of them as a prerequisite, so that they never start a layout stage.
+LAYOUT_CHECK = ROUTED=1 $(FLOORPLAN_CHECK)
+LAYOUT_BAD_DIR = $(BUILD)/layout_check
+
+.PHONY: check-layout-tile check-layout-top check-layout-bad
+
+check-layout-tile:
+	LEVEL=dmod_tile DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS= $(LAYOUT_CHECK)
+
+check-layout-top:
+	LEVEL=dmod_top DEF=$(TOP)/final/dmod_top.def TILE_DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" \
+	  SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef" $(LAYOUT_CHECK)
+
+# A copy of the routed tile with one M7 wire added to the net stall.
+check-layout-bad:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	awk '/^NETS / { nets = 1 } nets && $$1 == "-" { net = $$2 } \
+	  { print } net == "stall" && /\+ ROUTED/ && !done { print "      NEW M7 ( 51237 5000 ) ( 51237 9000 )"; done = 1 } \
+	  END { exit !done }' $(TILE)/final/dmod_tile.def > $(LAYOUT_BAD_DIR)/m7_wire.def
+	LEVEL=dmod_tile DEF=$(LAYOUT_BAD_DIR)/m7_wire.def TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS= \
+	  $(LAYOUT_CHECK) > $(LAYOUT_BAD_DIR)/check.log 2>&1; test $$? -eq 1
+	grep -qF 'MISS net stall has a wire or via on M7, above M6' $(LAYOUT_BAD_DIR)/check.log
+	@echo "the layout check fails on a wire above M6, as it must"
+
 # BUMP MAP
 # Prints the [power] sources of the top's sign-off configuration from its placed grid.
 .PHONY: bump-sources
 bump-sources: $(BUILD)/dmod_top/place/placed.def
 	@DEF=$< TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef" \
 	  openroad -exit -no_init scripts/bump_sources.tcl | sed -n '/^# .* bumps$$/,$$p'
+
+# LAYOUT PICTURE
+# The routed top as committed in doc/: its cells in grey, the tiles and SRAMs framed, its own wiring on
+# M3 to M7.
+.PHONY: picture-top
+picture-top: $(TOP)/final/dmod_top.gds
+	$(PYTHON_EXE) scripts/layout_view.py --gds $< --width 1400 --blocks dmod_tile fakeram_256x64 --out doc/top_layout.png
 
 # REFERENCE MODEL
 cases:
@@ -283,8 +380,12 @@ model-test:
 
 # TARGETS
 tile: $(TILE_VIEWS)/dmod_tile.lef $(TILE)/final/dmod_tile.gds
-top: $(BUILD)/dmod_top/place/placed.odb
+top: $(TOP)/final/dmod_top.gds $(TOP_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib)
+place-top: $(BUILD)/dmod_top/place/placed.odb
 cts-top: $(TOP)/cts/cts.odb
+route-top: $(TOP)/final/dmod_top.odb
+gds-top: $(TOP)/final/dmod_top.gds
+views-top: $(TOP_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib)
 global-route-top: $(TOP)/global_route/global_route.odb
 flat-timing-top: $(TOP)/flat_timing/flat_figures.rpt
 place-tile: $(BUILD)/dmod_tile/place/placed.odb

@@ -184,3 +184,161 @@ What is not covered
   known values in the first cycle after reset (such as ``out_valid`` of the
   beam port) passes even without its reset. We saw this on a scratch copy
   of the beam port.
+
+Layout targets on the routed design
+-----------------------------------
+
+``make check-layout-tile`` and ``make check-layout-top`` read the final DEF of
+each level as it lies and never start a layout stage. They run
+``scripts/check_floorplan.tcl`` with ``ROUTED=1``, so the routed design goes
+through every check of the floorplan check (pin sides, outline, channels,
+macros, utilization, keep-out) and through the following ones as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - ``dmod_tile``
+     - ``dmod_top``
+   * - SLVT share of the standard cells
+     - at most 32%
+     - at most 32%, of the top's own cells and with the eight tiles
+   * - utilization by the plan's definition
+     - 58%
+     - 54%, each tile counted with the cell area of its final DEF
+   * - signal wires, vias and patches
+     - M1 to M6
+     - M1 to M7, none in the keep-out
+   * - supply wires and vias
+     - up to M6
+     - up to M9, none in the keep-out, no wire over a tile or SRAM on a
+       layer that the block obstructs
+   * - signal pins
+     - M5 south, M4 west and east
+     - M6 west, M4 east, M5 south
+   * - supply pins
+     - M6
+     - M9
+
+A cell counts as SLVT when its master ends in ``_ASAP7_75t_SL``. Fill, decap
+and tap cells (classes CORE SPACER and CORE WELLTAP) are left out of the
+share, as they are of the cell area, and the check prints how many of each
+master it left out. The keep-out is the 45 x 45 um at the north-east corner of
+the die, and no instance, pin, signal shape or special wire or via may overlap
+it. A shape that only touches its edge is outside.
+
+We read the routing statements of the DEF ourselves, because the database's
+wire paths leave out the patches (``RECT``) that the router writes. Each
+segment is widened by half the default width of its layer, and the clock rule
+``CTS_NDR_0`` keeps those widths. A via takes the outline of its definition
+and counts on its upper layer. A statement that does not read, or a count of
+routed nets that differs from the DEF reader's, stops the check with exit
+code 2. A DEF without signal wiring is a miss. With ``ALLOW_UNWIRED=1`` it
+only prints a note, which is how we tried the top's mode before its routing
+existed.
+
+The scan chains are not traced on the routed design. The trace takes every
+buffer and inverter on a link for part of the chain, and once the tile is
+stitched a flop's ``QN`` also drives functional inverters (an ``INVx1`` at the
+second flop of chain 0), so the trace branched on all four chains of the
+routed tile. ``make scan-shift-tile`` covers those chains instead.
+
+Each run prints one line per figure and ``MISS ...`` per miss, and ends with
+``LAYOUT PASS``, or with ``LAYOUT FAIL`` and exit code 1.
+
+Results
+~~~~~~~
+
+The tile's final DEF of 22:00 passes in 17 s. The top's final stage had not
+finished, so we ran the top on its detailed route DEF of 22:15, which has no
+fill yet. It passes in 40 s and takes 630 MB. Neither run has a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dmod_tile``, final
+     - ``dmod_top``, detailed route
+   * - ``plan_utilization_pct``
+     - 54.1 (3,831.9 of 7,086.5 um2)
+     - 47.8
+   * - ``slvt_share_pct``
+     - 3.2 (783 of 24,106 cells)
+     - 5.4 (2,401 of 44,613 cells)
+   * - ``slvt_share_with_tiles_pct``
+     -
+     - 3.6
+   * - cells left out
+     - 113,925 fill (``FILLER`` and ``FILLERxp5``, LVT and SLVT), 1,259 taps
+     - 4,517 taps
+   * - ``routed_nets``
+     - 27,427
+     - 46,720
+   * - ``signal_wire_um``
+     - 118,177.5
+     - 436,329.1
+   * - ``signal_vias``
+     - 214,786
+     - 469,593
+   * - ``highest_signal_layer``
+     - M6
+     - M7
+   * - ``supply_wires`` (without vias)
+     - 5,946
+     - 17,899, none over a block
+   * - signal and supply shapes in the keep-out
+     -
+     - none
+
+The tile's cell count, SLVT share, cell area and utilization are those of
+the final stage's ``figures.rpt``. The reader's wire length and via count
+equal those of the database's wire paths, on the top's DEF above and on the
+tile's previous final DEF (112,679.6 um and 214,559 vias), which was our check
+of the reader. The top's global route DEF has no signal wiring. With
+``ALLOW_UNWIRED=1`` it gives the same cell figures and a note in place of the
+wiring figures.
+
+Bad inputs
+~~~~~~~~~~
+
+``make check-layout-bad`` adds one M7 wire to the net ``stall`` in a copy of
+the tile's final DEF and passes only if the check fails with the line below.
+The other rows were run once by hand on edited copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Result
+   * - tile, M7 wire on ``stall`` (``check-layout-bad``)
+     - ``MISS net stall has a wire or via on M7, above M6``, exit 1
+   * - tile, ``VIA67`` on ``stall``
+     - the same miss
+   * - tile, M7 patch on ``stall``
+     - the same miss
+   * - tile, a ``VIA67`` on the first ``VDD`` strap
+     - ``MISS supply net VDD has vias up to M7, above M6``
+   * - tile, first ``VDD`` pin shape on M5
+     - ``MISS supply pin VDD has a shape on M5, not M6``
+   * - tile, ``w_dose_i[0]`` on M5
+     - ``MISS pin w_dose_i[0] is on M5, not M4 of the west side``
+   * - top (clock tree DEF), an M5 route with a ``VIA56`` in the keep-out, a
+       ``VIA78``, an M8 ``VDD`` strap in the keep-out and an M5 ``VDD`` strap
+       over ``u_tile_0``
+     - four misses: ``net _00001_ has a wire or via in the PLL keep-out``,
+       ``net _00002_ has a wire or via on M8, above M7``, ``net VDD has wires
+       in the PLL keep-out``, ``supply net VDD has 1 M5 wires over u_tile_0``
+   * - missing DEF
+     - ``ERROR missing input ...``, exit 2
+   * - tile, a word that names no via
+     - the DEF reader stops (``ODB-0421``), exit 1 and no verdict
+
+Not covered
+~~~~~~~~~~~
+
+* The top's final DEF (with fill) has not been checked. The integration run
+  of ``make check-layout-top`` is still open.
+* Signal wires over the blocks on the layers that they obstruct, spacing to
+  the keep-out and every other rule of the kit are left to DRC at sign-off.
+* A ``FILLS`` section is not read. Neither level writes one.
+* The scan chains of the routed design are not traced, as above.

@@ -51,6 +51,29 @@ set sram_straps {M5 0.12 0.072 2.16 0.5}
 set sram_column_straps {M8 1.6 2.4 42.0 19.0}
 
 # PLACEMENT
+# Global placement holds the units of the west and the east column in their columns. Left free, the
+# feeder's edge table and crossing stage drifted along the spine into the east column (run place-9),
+# and their wiring overflowed the spine.
+# The taps of the two tiles of a column go in the spine between them. Left free, they drifted up to a
+# tile's width from their pins, and at the west end of the spine 130 tap nets crossed the middle of
+# each tile.
+set placement_guides {
+  west {u_feeder u_ingest u_regs u_apb_bridge u_edge_store u_stream_reset_sync u_apb_reset_sync
+    feeder_rst_n ingest_rst_n regs_rst_n bridge_rst_n store_rst_n}
+  east {u_beam_port u_out_pack u_dose_buffer u_beam_reset_sync beam_rst_n pack_rst_n buffer_rst_n return_valid
+    return_last}
+  column_0 {g_tile[0] g_tile[7] u_tile_0 u_tile_7}
+  column_1 {g_tile[1] g_tile[6] u_tile_1 u_tile_6}
+  column_2 {g_tile[2] g_tile[5] u_tile_2 u_tile_5}
+  column_3 {g_tile[3] g_tile[4] u_tile_3 u_tile_4}
+}
+set spine_guide_margin 2.0
+
+# The core reset's synchronizer and the stall root sit in the spine beside the channel that the reset
+# pin faces. Left free, the synchronizer's scan mux went to the free corner beside the keep-out.
+dict set placement_guides centre {u_core_reset_sync u_stall_ctrl stall_rst_n}
+set placement_guide_gaps {centre {column_1 column_2}}
+
 # The top's own logic must fit in the west column beside the edge store. At a density of 0.60 it
 # did not, and the feeder's edge table and output stage spilled into the east column, 300 um from
 # the feeder's front end.
@@ -82,10 +105,12 @@ set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-# The segment bus, its eight taps and the scan and clock nets fill the spine's horizontal tracks. At
-# the tile's adjustment of 0.25 the global route overflowed there by 24,455 tracks, so the top keeps
-# no tracks in reserve.
-set route_adjustment 0.0
+# The segment bus, its taps and the scan links fill the spine's horizontal tracks. With the feeder
+# spilled along the spine, global route overflowed by 24,455 tracks at the tile's adjustment of 0.25
+# (run groute-1). Held in their regions, the top's units leave the spine to the bus and the taps, and
+# an adjustment of 0.15 routes (run groute-7).
+set route_adjustment 0.15
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # FLAT TIMING
 set flat_blocks {dmod_tile}

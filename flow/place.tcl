@@ -13,9 +13,189 @@ proc area_of {inst} {
   expr {[microns [$box getDX]] * [microns [$box getDY]]}
 }
 
+# PLACEMENT GUIDES
+# A flat netlist names its registers but not its gates. A unit named in a guide goes into the guide's
+# region with its registers and the gates that feed them.
+# The regions hold global placement only and are removed before the cells are legalized, because
+# buffers added later would belong to no region and be pushed out of it.
+set guide_regions {}
+if {[info exists placement_guides]} {
+  set unit_of [dict create]
+  set found [dict create]
+  set unassigned {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPhysicalOnly]} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    regsub {[/.$].*$} $name {} head
+    if {[string match _* $head]} {
+      lappend unassigned $inst
+      continue
+    }
+    dict set unit_of $inst free
+    dict for {guide units} $placement_guides {
+      if {$head in $units} {
+        dict set unit_of $inst $guide
+      }
+    }
+  }
+
+  set tile_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "dmod_tile" ? [$inst getBBox] : [continue]} }]
+  set tiles_llx [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box xMin }]]
+  set tiles_urx [tcl::mathfunc::max {*}[lmap box $tile_boxes { $box xMax }]]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+  set core [$block getCoreArea]
+  set keepout_lly [$core yMax]
+  if {[info exists keepout_size]} {
+    set keepout_lly [expr {round(([microns [[$block getDieArea] yMax]] - [lindex $keepout_size 1]) * $dbu)}]
+  }
+
+  # The columns' regions are the whole height beside the tiles, below the keep-out in the east. A
+  # guide that names blocks gets the stretch of spine between them, narrowed so that cells of no
+  # region keep room in the spine, and a gap guide the stretch between two such guides.
+  set guide_boxes [dict create \
+    west [list [$core xMin] [$core yMin] [expr {$tiles_llx - $halo_x}] [$core yMax]] \
+    east [list [expr {$tiles_urx + $halo_x}] [$core yMin] [$core xMax] $keepout_lly]]
+
+  dict for {guide units} $placement_guides {
+    set boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] && [$inst getName] in $units ? [$inst getBBox] : [continue]} }]
+    if {[llength $boxes] == 2} {
+      lassign [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes] south north
+      set margin [expr {round($spine_guide_margin * $dbu)}]
+      dict set guide_boxes $guide [list [expr {[$south xMin] + $margin}] [$south yMax] [expr {[$south xMax] - $margin}] [$north yMin]]
+    }
+  }
+  if {[info exists placement_guide_gaps]} {
+    dict for {guide sides} $placement_guide_gaps {
+      lassign [dict get $guide_boxes [lindex $sides 0]] west_llx west_lly west_urx west_ury
+      lassign [dict get $guide_boxes [lindex $sides 1]] east_llx
+      dict set guide_boxes $guide [list $west_urx $west_lly $east_llx $west_ury]
+    }
+  }
+
+  set port_region [dict create]
+  foreach port [$block getBTerms] {
+    lassign [$port getFirstPinLocation] placed x
+    set region [expr {$x < $tiles_llx ? "west" : $x > $tiles_urx ? "east" : "free"}]
+    dict for {guide box} $guide_boxes {
+      if {$region eq "free" && $x >= [lindex $box 0] && $x <= [lindex $box 2]} {
+        set region $guide
+      }
+    }
+    dict set port_region $port $region
+  }
+
+  # A gate goes into the region of the registers that its logic cone feeds, over nets of low fanout.
+  # Where that cone reaches two regions or none, it goes with the registers that feed it, over nets of
+  # any fanout, and into no region where those lie in two as well. A port counts with the region
+  # beside it.
+  proc cone_regions {inst direction} {
+    global unit_of cone_of port_region
+    if {[dict exists $unit_of $inst]} {
+      return [list [dict get $unit_of $inst]]
+    }
+    if {[dict exists $cone_of $direction $inst]} {
+      return [dict get $cone_of $direction $inst]
+    }
+    dict set cone_of $direction $inst {}
+    set regions {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      set outward [expr {$direction eq "fanout"}]
+      if {($outward ? ![$term isOutputSignal] : ![$term isInputSignal]) || $net eq "NULL"
+          || [$net getSigType] ne "SIGNAL" || ($outward && [$net getITermCount] > 32)} {
+        continue
+      }
+      foreach port [$net getBTerms] {
+        lappend regions [dict get $port_region $port]
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [expr {$outward ? [$other isInputSignal] : [$other isOutputSignal]}]} {
+          lappend regions {*}[cone_regions [$other getInst] $direction]
+        }
+      }
+    }
+    set regions [lsort -unique $regions]
+    dict set cone_of $direction $inst $regions
+    return $regions
+  }
+
+  set cone_of [dict create fanout {} fanin {}]
+  set left {}
+  foreach inst $unassigned {
+    set regions [lsearch -all -inline -not [cone_regions $inst fanout] free]
+    if {[llength $regions] != 1} {
+      set regions [lsearch -all -inline -not [cone_regions $inst fanin] free]
+    }
+    if {[llength $regions] == 1} {
+      dict set found $inst [lindex $regions 0]
+    } elseif {[llength $regions] > 1 || [llength [dict get $cone_of fanout $inst]]} {
+      dict set found $inst free
+    } else {
+      lappend left $inst
+    }
+  }
+  set unit_of [dict merge $unit_of $found]
+  set unassigned {}
+  foreach inst $left {
+    set votes [dict create]
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] <= 32} {
+        foreach other [$net getITerms] {
+          if {[dict exists $unit_of [$other getInst]]} {
+            dict incr votes [dict get $unit_of [$other getInst]]
+          }
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      dict set unit_of $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    } else {
+      lappend unassigned $inst
+    }
+  }
+
+  set guide_report [open $stage_dir/guides.rpt w]
+  foreach guide [dict keys $placement_guides] {
+    set members [lmap {inst unit} $unit_of { expr {$unit eq $guide && ![[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set region [odb::dbRegion_create $block $guide]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}[dict get $guide_boxes $guide]
+    set group [odb::dbGroup_create $region $guide]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    lappend guide_regions $region $group
+    puts $guide_report "$guide [llength $members] cells in [lmap value [dict get $guide_boxes $guide] { microns $value }]"
+  }
+  puts $guide_report "free [llength [lmap {inst unit} $unit_of { expr {$unit eq "free" ? $inst : [continue]} }]] cells"
+  puts $guide_report "unassigned [llength $unassigned] cells"
+  close $guide_report
+  set unit_report [open $stage_dir/guide_units.txt w]
+  dict for {inst unit} $unit_of {
+    set cones [lmap direction {fanout fanin} { expr {[dict exists $cone_of $direction $inst] ? [dict get $cone_of $direction $inst] : "-"} }]
+    puts $unit_report "[$inst getName] $unit [join $cones { / }]"
+  }
+  close $unit_report
+}
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_placement -timing_driven -routability_driven -density $place_density
+# Buffers that timing-driven placement adds would join no region and land wherever room is left, so
+# with regions it weights nets by timing but leaves the netlist alone.
+set resize_options {}
+if {[llength $guide_regions]} {
+  set resize_options {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$resize_options
+
+foreach {region group} $guide_regions {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Slew, capacitance and fanout are repaired at once, so that long wires are timed as buffered.
 estimate_parasitics -placement

@@ -14,6 +14,10 @@ proc figure {name value} {
   puts [format "%s %.1f" $name $value]
 }
 
+proc figure_count {name value} {
+  puts [format "%s %d" $name $value]
+}
+
 proc stop {text} {
   puts "ERROR $text"
   exit 2
@@ -43,13 +47,20 @@ proc input_file {path} {
 # TARGETS
 set level [setting LEVEL]
 set targets {
-  dmod_tile {utilization 58 top_layer M6 supply_layer M6 chains 4}
-  dmod_top {utilization 54 top_layer M7 supply_layer M9 chains 17 keepout {45 45} channel 12 aspect {1.5 1.7}}
+  dmod_tile {utilization 58 top_layer M6 supply_layer M6 chains 4 pin_layers {south M5 west M4 east M4}}
+  dmod_top {utilization 54 top_layer M7 supply_layer M9 chains 17 keepout {45 45} channel 12 aspect {1.5 1.7}
+    pin_layers {west M6 east M4 south M5}}
 }
+set slvt_limit 32
 if {![dict exists $targets $level]} {
   stop "LEVEL is dmod_tile or dmod_top, not $level"
 }
 set target [dict get $targets $level]
+
+# ROUTED=1 holds the routed design, and TILE_DEF is then the routed tile. ALLOW_UNWIRED=1 lets a DEF
+# without signal wiring through with a note, for trials on the placed or globally routed top.
+set routed_design [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+set allow_unwired [expr {[info exists ::env(ALLOW_UNWIRED)] && $::env(ALLOW_UNWIRED) eq "1"}]
 
 # FLOW SETTINGS
 # The settings file holds plain variable assignments. It is read in a procedure, so that its names
@@ -230,6 +241,19 @@ set seen {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$routed_design} {
+      set supply_layer [dict get $target supply_layer]
+      if {![llength [$bterm getBPins]]} {
+        miss "supply pin $name is not placed"
+      }
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $supply_layer} {
+            miss "supply pin $name has a shape on [[$box getTechLayer] getName], not $supply_layer"
+          }
+        }
+      }
+    }
     continue
   }
   regsub {\[\d+\]$} $name {} port
@@ -258,6 +282,9 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       if {[layer_number $layer] > $top_number} {
         miss "pin $name is on $layer, above [dict get $target top_layer]"
+      }
+      if {$routed_design && [dict exists $target pin_layers $wanted] && $layer ne [dict get $target pin_layers $wanted]} {
+        miss "pin $name is on $layer, not [dict get $target pin_layers $wanted] of the $wanted side"
       }
     }
   }
@@ -321,7 +348,10 @@ proc signal_points {path} {
   return $points
 }
 
-set routed [signal_points [setting DEF]]
+set routed {}
+if {!$routed_design} {
+  set routed [signal_points [setting DEF]]
+}
 set high {}
 foreach point $routed {
   lassign $point net layer
@@ -336,9 +366,12 @@ dict for {net layer} $high {
 # UTILIZATION
 # The plan counts standard cells, the cell area of each hardened block and the SRAMs, over the core
 # less the keep-out. Taps and fill are left out, and each block counts its own cells, not its outline.
+# A block's DEF gives its cell area, its cell count and its SLVT cells.
 proc cell_area_of_def {path} {
   lassign [def_section $path COMPONENTS] count body
   set area 0.0
+  set cells 0
+  set slvt 0
   set statements [lrange [split $body ";"] 0 end-1]
   if {[llength $statements] != $count} {
     stop "$path announces $count components and holds [llength $statements]"
@@ -355,8 +388,12 @@ proc cell_area_of_def {path} {
       continue
     }
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master_name]} {
+      incr slvt
+    }
   }
-  return $area
+  dict create area $area cells $cells slvt $slvt
 }
 
 set cell_area 0.0
@@ -376,7 +413,8 @@ foreach inst [$block getInsts] {
 }
 set block_cell_area 0.0
 if {[llength $tiles]} {
-  set tile_cell_area [cell_area_of_def [input_file [setting TILE_DEF]]]
+  set tile_cells [cell_area_of_def [input_file [setting TILE_DEF]]]
+  set tile_cell_area [dict get $tile_cells area]
   set block_cell_area [expr {[llength $tiles] * $tile_cell_area}]
 }
 
@@ -445,6 +483,264 @@ if {[dict exists $target keepout]} {
   }
   foreach net [dict keys $inside] {
     miss "net $net has wires in the PLL keep-out"
+  }
+}
+
+# SLVT SHARE
+# Fill, decap and tap cells are left out of the share, as they are of the cell area.
+if {$routed_design} {
+  set cells 0
+  set slvt 0
+  set left_out {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      dict incr left_out [$master getName]
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  note "left out of the SLVT share: [join [lmap {name count} [lsort -stride 2 $left_out] {list $name $count}] {, }]"
+  figure_count slvt_cells $slvt
+  figure_count standard_cells $cells
+  set shares [list slvt_share_pct [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
+  if {[llength $tiles]} {
+    set all_cells [expr {$cells + [llength $tiles] * [dict get $tile_cells cells]}]
+    set all_slvt [expr {$slvt + [llength $tiles] * [dict get $tile_cells slvt]}]
+    lappend shares slvt_share_with_tiles_pct [expr {100.0 * $all_slvt / $all_cells}]
+  }
+  foreach {name share} $shares {
+    figure $name $share
+    if {$share > $slvt_limit} {
+      miss [format "%s %.1f is above %s" $name $share $slvt_limit]
+    }
+  }
+}
+
+# SIGNAL WIRING
+# Read from the DEF's routing statements, because the database's wire paths leave out patches (RECT).
+# Wire segments are widened by half their layer's width, and a via takes the outline of its definition
+# and counts on its upper layer. A statement that does not read as routing stops the check.
+proc routing_layers {} {
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      dict set layers [$layer getName] [expr {[$layer getWidth] / 2}]
+    }
+  }
+  return $layers
+}
+
+proc via_shapes {block} {
+  set vias {}
+  foreach via [concat [[ord::get_db_tech] getVias] [$block getVias]] {
+    set box [$via getBBox]
+    dict set vias [$via getName] [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $vias
+}
+
+proc read_wiring {path block keepout top_number} {
+  set layers [routing_layers]
+  set vias [via_shapes $block]
+  lassign [def_section $path NETS] count body
+  set statements [lrange [split $body ";"] 0 end-1]
+  if {[llength $statements] != $count} {
+    stop "$path announces $count nets and holds [llength $statements]"
+  }
+  set wired 0
+  set wire_length 0
+  set via_count 0
+  set highest 0
+  set high {}
+  set inside {}
+  foreach statement $statements {
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
+    set net [lindex $tokens 1]
+    set end [llength $tokens]
+    set index [lsearch -exact $tokens +]
+    while {$index >= 0 && $index < $end} {
+      set keyword [lindex $tokens $index+1]
+      if {$keyword in {USE SOURCE WEIGHT NONDEFAULTRULE PROPERTY PATTERN ESTCAP FIXEDBUMP FREQUENCY ORIGINAL SHIELDNET}} {
+        set index [lsearch -exact -start [expr {$index + 1}] $tokens +]
+        continue
+      }
+      if {$keyword ni {ROUTED FIXED COVER NOSHIELD}} {
+        stop "$path: net $net has a statement + $keyword that this check does not read"
+      }
+      incr wired
+      incr index
+      while {$index < $end && [set token [lindex $tokens $index]] ne "+"} {
+        incr index
+        set shape {}
+        switch -- $token {
+          ROUTED - FIXED - COVER - NOSHIELD - NEW {
+            set layer [lindex $tokens $index]
+            if {![dict exists $layers $layer]} {
+              stop "$path: net $net is routed on $layer, which is no routing layer"
+            }
+            set point {}
+            set virtual 0
+            incr index
+          }
+          ( {
+            set close [lsearch -exact -start $index $tokens )]
+            set values [lrange $tokens $index [expr {$close - 1}]]
+            set index [expr {$close + 1}]
+            lassign $values x y
+            if {$close < 0 || [llength $values] ni {2 3} || ([llength $point] == 0 && "*" in [list $x $y])} {
+              stop "$path: net $net has a point that does not read: ( $values )"
+            }
+            if {$x eq "*"} { set x [lindex $point 0] }
+            if {$y eq "*"} { set y [lindex $point 1] }
+            if {[llength $point] && !$virtual} {
+              set half [dict get $layers $layer]
+              lassign $point x0 y0
+              set shape [list $layer [expr {min($x0, $x) - $half}] [expr {min($y0, $y) - $half}] \
+                [expr {max($x0, $x) + $half}] [expr {max($y0, $y) + $half}]]
+              incr wire_length [expr {abs($x - $x0) + abs($y - $y0)}]
+            }
+            set point [list $x $y]
+            set virtual 0
+          }
+          RECT {
+            lassign [lrange $tokens $index $index+5] open dx0 dy0 dx1 dy1 close
+            if {$open ne "(" || $close ne ")" || ![llength $point]} {
+              stop "$path: net $net has a patch that does not read"
+            }
+            incr index 6
+            lassign $point x y
+            set shape [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+          }
+          VIRTUAL {
+            set virtual 1
+          }
+          TAPER {
+          }
+          TAPERRULE - STYLE - MASK {
+            incr index
+          }
+          default {
+            if {![dict exists $vias $token] || ![llength $point]} {
+              stop "$path: net $net has a statement that does not read at $token"
+            }
+            lassign [dict get $vias $token] bottom top dx0 dy0 dx1 dy1
+            lassign $point x y
+            set shape [list $top [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            set layer [expr {$layer eq $top ? $bottom : $top}]
+            incr via_count
+          }
+        }
+        if {![llength $shape]} {
+          continue
+        }
+        lassign $shape shape_layer x0 y0 x1 y1
+        set number [layer_number $shape_layer]
+        set highest [expr {max($highest, $number)}]
+        if {$number > $top_number} {
+          dict set high $net $shape_layer
+        }
+        if {[llength $keepout]} {
+          lassign $keepout kx0 ky0 kx1 ky1
+          if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+            dict set inside $net 1
+          }
+        }
+      }
+    }
+  }
+  list $wired [um $wire_length] $via_count $highest $high $inside
+}
+
+if {$routed_design} {
+  set keepout_dbu {}
+  if {[info exists keepout_box]} {
+    set keepout_dbu [lmap value $keepout_box {expr {round($value * $dbu)}}]
+  }
+  lassign [read_wiring [setting DEF] $block $keepout_dbu $top_number] wired wire_length via_count highest high inside
+  set database_wired 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr database_wired
+    }
+  }
+  if {$wired != $database_wired} {
+    stop "the DEF routes $wired nets and its reader made wires for $database_wired"
+  }
+  if {!$wired} {
+    note "the DEF has no signal wiring, so the layers and the keep-out of signal wires are not checked"
+    if {!$allow_unwired} {
+      miss "the DEF has no signal wiring"
+    }
+  }
+  figure_count routed_nets $wired
+  figure signal_wire_um $wire_length
+  figure_count signal_vias $via_count
+  puts "highest_signal_layer [expr {$highest ? "M$highest" : "none"}]"
+  dict for {net layer} $high {
+    miss "net $net has a wire or via on $layer, above [dict get $target top_layer]"
+  }
+  foreach net [dict keys $inside] {
+    miss "net $net has a wire or via in the PLL keep-out"
+  }
+}
+
+# SUPPLY WIRING
+# The floorplan check holds the supply wires to their top layer, and here their vias follow. Both blocks
+# obstruct their whole outline on the layers that they use, so no supply wire of this level may cross
+# them there. Vias onto their supply pins are allowed.
+if {$routed_design} {
+  set supply_wires {}
+  set high_vias {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          lappend supply_wires [list [$net getName] [[$wire getTechLayer] getName] [box_um $wire]]
+          continue
+        }
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set layer [[$via getTopLayer] getName]
+        if {[layer_number $layer] > $supply_number} {
+          dict set high_vias [$net getName] $layer
+        }
+      }
+    }
+  }
+  dict for {net layer} $high_vias {
+    miss "supply net $net has vias up to $layer, above [dict get $target supply_layer]"
+  }
+  set crossing {}
+  foreach inst [concat $tiles $rams] {
+    set obstructed {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      dict set obstructed [[$obstruction getTechLayer] getName] 1
+    }
+    set outline [box_um [$inst getBBox]]
+    foreach supply_wire $supply_wires {
+      lassign $supply_wire net layer box
+      if {[dict exists $obstructed $layer] && [overlap $box $outline]} {
+        dict incr crossing "$net $layer [$inst getName]"
+      }
+    }
+  }
+  figure_count supply_wires [llength $supply_wires]
+  dict for {key count} $crossing {
+    lassign $key net layer name
+    miss "supply net $net has $count $layer wires over $name"
   }
 }
 
@@ -653,7 +949,9 @@ foreach bterm [$block getBTerms] {
     set stitched 1
   }
 }
-if {!$stitched} {
+if {$routed_design} {
+  note "scan chains of the routed design are left to the scan shift simulation"
+} elseif {!$stitched} {
   if {[info exists ::env(CHAINS_STITCHED)] && $::env(CHAINS_STITCHED)} {
     miss "no scan chain is stitched, and $chain_count are due"
   } else {
@@ -704,9 +1002,10 @@ if {!$stitched} {
 }
 
 # VERDICT
+set check [expr {$routed_design ? "LAYOUT" : "FLOORPLAN"}]
 if {[llength $misses]} {
-  puts "FLOORPLAN FAIL $level: [llength $misses] misses"
+  puts "$check FAIL $level: [llength $misses] misses"
   exit 1
 }
-puts "FLOORPLAN PASS $level"
+puts "$check PASS $level"
 exit 0

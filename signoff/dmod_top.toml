@@ -3,7 +3,7 @@ design = "designs/dmod_top.json"
 
 [files]
 synth = "build/dmod_top/synth/netlist.v"
-def = "build/dmod_top/place/placed.def"
+def = "build/dmod_top/final/dmod_top.def"
 gds = "build/dmod_top/final/dmod_top.gds"
 
 # MODES
