@@ -248,15 +248,16 @@ $(foreach corner,$(CORNERS),$(eval $(call top_view,$(corner))))
 $(TOP_VIEWS)/dmod_top.lef: $(TOP_VIEWS)/dmod_top_slow.lib
 
 # TOP FLAT TIMING
-# The top's global route with the routed tile's netlist and extraction in every copy, at both corners.
-$(TOP)/flat_timing/%: export FLAT_STAGE := global_route
+# The routed top with the routed tile's netlist and extraction in every copy, one corner a session.
+$(TOP)/flat_timing/%: export FLAT_STAGE := final
 $(TOP)/flat_timing/%: export FLAT_BLOCK_DIR := $(TILE)/final
 $(TOP)/flat_timing/%: export FLAT_MACRO_LIBS := $(SRAM_LIB)
-$(TOP)/flat_timing/stamp: $(TOP)/global_route/global_route.odb $(TILE)/final/dmod_tile.v $(TILE)/final/dmod_tile.spef \
-  $(dmod_top_SDC) flow/flat_timing.tcl flow/dmod_top.tcl FORCE
+$(TOP)/flat_timing/stamp: $(TOP)/final/dmod_top.v $(TOP)/final/dmod_top.spef $(TILE)/final/dmod_tile.v \
+  $(TILE)/final/dmod_tile.spef $(dmod_top_SDC) flow/flat_timing.tcl flow/dmod_top.tcl FORCE
 	$(call stamp,$(TOP_CORNER_SETTINGS))
-$(TOP)/flat_timing/flat_figures.rpt: $(TOP)/flat_timing/stamp
-	$(call layout_stage,flat_timing)
+$(TOP)/flat_timing/flat_figures_slow.rpt $(TOP)/flat_timing/flat_figures_fast.rpt &: $(TOP)/flat_timing/stamp
+	$(call layout_stage,flat_timing,slow)
+	$(call layout_stage,flat_timing,fast)
 
 # EQUIVALENCE
 # The last netlist of the tile's flow against its RTL.
@@ -267,8 +268,9 @@ $(BUILD)/dmod_tile/equivalence/pass: $(BUILD)/dmod_tile/equivalence.stamp
 	$(call equivalence,dmod_tile,clk_core)
 
 # SIGN-OFF
+# Coverage joined at the RTL freeze.
 signoff-design-tile signoff-design-top: signoff-design-%:
-	signoff run signoff/dmod_$*.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff_ci/$*
+	signoff run signoff/dmod_$*.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff_ci/$*
 
 early-tile: $(BUILD)/dmod_tile/place/placed.def
 	signoff run signoff/dmod_tile.toml --early $<
@@ -387,7 +389,7 @@ route-top: $(TOP)/final/dmod_top.odb
 gds-top: $(TOP)/final/dmod_top.gds
 views-top: $(TOP_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib)
 global-route-top: $(TOP)/global_route/global_route.odb
-flat-timing-top: $(TOP)/flat_timing/flat_figures.rpt
+flat-timing-top: $(TOP)/flat_timing/flat_figures_slow.rpt $(TOP)/flat_timing/flat_figures_fast.rpt
 place-tile: $(BUILD)/dmod_tile/place/placed.odb
 route-tile: $(TILE)/final/dmod_tile.odb
 gds-tile: $(TILE)/final/dmod_tile.gds

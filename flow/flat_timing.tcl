@@ -1,5 +1,6 @@
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
+set corner $::env(CORNER)
 set source_dir $results/$::env(FLAT_STAGE)
 set stage_dir $results/flat_timing
 set block_dir $::env(FLAT_BLOCK_DIR)
@@ -7,12 +8,10 @@ set_thread_count $::env(NUM_CORES)
 source [file dirname [info script]]/$design.tcl
 
 # LIBRARIES
-# The blocks enter as their routed netlists, so their timing views are not read.
-define_corners {*}$::env(REPAIR_CORNERS)
-foreach corner $::env(REPAIR_CORNERS) {
-  foreach lib [concat $::env(LIB_FILES_$corner) $::env(FLAT_MACRO_LIBS)] {
-    read_liberty -corner $corner $lib
-  }
+# One corner a session, because with several loaded a pin's arrival is the worst over all of them. The
+# blocks enter as their routed netlists, so their timing views are not read.
+foreach lib [concat $::env(LIB_FILES) $::env(FLAT_MACRO_LIBS)] {
+  read_liberty $lib
 }
 
 # DESIGN
@@ -23,12 +22,9 @@ read_verilog $source_dir/$design.v
 link_design $design
 
 # PARASITICS
-# The level's own wires come from the stage's estimate, one file a corner, and each block copy reads
-# the extraction of the routed block. They are read ahead of the constraints, whose port budgets
-# measure the built tree.
-foreach corner $::env(REPAIR_CORNERS) {
-  read_spef -corner $corner $source_dir/${design}_$corner.spef
-}
+# The level's own wires and every block copy come from their extraction. They are read ahead of the
+# constraints, whose port budgets measure the built tree.
+read_spef $source_dir/$design.spef
 set copies 0
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] in $flat_blocks} {
@@ -43,33 +39,36 @@ set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# REPORTS
-set figures [open $stage_dir/flat_figures.rpt w]
-foreach corner $::env(REPAIR_CORNERS) {
-  puts $figures [format "setup_wns_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
-  puts $figures [format "setup_tns_ps_%s %.1f" $corner [sta::total_negative_slack -max -corner $corner]]
-  puts $figures [format "hold_wns_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
-  puts $figures [format "hold_tns_ps_%s %.1f" $corner [sta::total_negative_slack -min -corner $corner]]
-}
-close $figures
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-  -digits 1 > $stage_dir/flat_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
-  -digits 1 > $stage_dir/flat_hold.rpt
+# SLACK
+set figures [open $stage_dir/flat_figures_$corner.rpt w]
+puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/flat_setup_$corner.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/flat_hold_$corner.rpt
 
-# The spread of the registers' clock arrivals is read once with the derates and once without them.
-set latency [open $stage_dir/flat_latency.rpt w]
-foreach corner $::env(REPAIR_CORNERS) {
-  puts $latency "== $corner, derated"
-  with_output_to_variable text { report_clock_latency -corner $corner -digits 1 }
-  puts $latency $text
-  with_output_to_variable text { report_clock_skew -corner $corner -digits 1 }
-  puts $latency $text
-}
+# CLOCK ARRIVAL
+# The skew target counts the registers of the top and of every tile, so the spread is read at their
+# clock pins, without derates, as the middle of the early and the late arrival. Clock gates and SRAMs
+# are left out. The tiles' registers, the spine taps and the rest of the top are also given apart.
 unset_timing_derate
-foreach corner $::env(REPAIR_CORNERS) {
-  puts $latency "== $corner, without derates"
-  with_output_to_variable text { report_clock_latency -corner $corner -digits 1 }
-  puts $latency $text
+set groups {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk_core] {
+  if {![string match *DF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set group [expr {[string match u_tile_* $name] ? "tile" : [string match g_tile* $name] ? "tap" : "top"}]
+  dict lappend groups $group [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
-close $latency
+set all {}
+foreach group {tile tap top} {
+  set arrivals [lsort -real [dict get $groups $group]]
+  lappend all {*}$arrivals
+  puts $figures [format "arrival_%s_ps %.1f %.1f" $group [lindex $arrivals 0] [lindex $arrivals end]]
+}
+set all [lsort -real $all]
+puts $figures [format "registers %d" [llength $all]]
+puts $figures [format "skew_ps %.1f" [expr {[lindex $all end] - [lindex $all 0]}]]
+close $figures

@@ -11,18 +11,20 @@ proc centre {inst} {
 
 # Flops of one group, as {x y inst}, in bands of two rows from south to north (or back), each band
 # taken from the other end, so that neighbours in the chain are neighbours in the layout. The cells
-# are not legalized yet, so the bands are cut from their y. A group wider than it is tall, such as the
-# top's spine, goes in bands of the same width from west to east (or back) instead, so that its links
-# do not run along the spine.
+# are not legalized yet, so the bands are cut from their y. With scan_bands_across set, a group wider
+# than it is tall, such as the top's spine, goes in bands of the same width from west to east (or back)
+# instead, so that its links do not run along the spine.
 proc snake {flops {downward 0}} {
   set band [expr {round(0.54 * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set xs [lmap flop $flops { lindex $flop 0 }]
   set ys [lmap flop $flops { lindex $flop 1 }]
-  set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set along [expr {!$across}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set across [expr {$wide && [info exists ::scan_bands_across] && $::scan_bands_across}]
+  set band_index [expr {$across ? 0 : 1}]
+  set row_index [expr {$across ? 1 : 0}]
   set rows {}
   foreach flop $flops {
-    dict lappend rows [expr {[lindex $flop $across] / $band}] $flop
+    dict lappend rows [expr {[lindex $flop $band_index] / $band}] $flop
   }
   set order [lsort -integer [dict keys $rows]]
   if {$downward} {
@@ -31,7 +33,7 @@ proc snake {flops {downward 0}} {
   set result {}
   set leftward 0
   foreach position $order {
-    set row [lsort -integer -index $along [dict get $rows $position]]
+    set row [lsort -integer -index $row_index [dict get $rows $position]]
     if {$leftward} {
       set row [lreverse $row]
     }
