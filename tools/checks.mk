@@ -38,6 +38,39 @@ scan-shift-tile:
 	echo "scan shift: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# SCAN SHIFT OF THE TOP
+# The same shift through the 17 chains of the top's last netlist, with the eight tiles from their
+# routed netlist, in the simulator alone. Each tile chain that a top chain passes is expanded from
+# the tile's chains.txt, so the probes reach the tiles' flops too. Verilator is left out, because
+# its build of the whole netlist had not got past the front end after 20 minutes.
+SCAN_TOP_NETLIST ?= $(BUILD)/dmod_top/final/dmod_top.v
+SCAN_TOP_CHAINS ?= $(BUILD)/dmod_top/scan_stitch/chains.txt
+SCAN_TOP_CHAIN_COUNT := 17
+SCAN_TOP_DIR = $(BUILD)/tests/scan_top
+SCAN_TOP_FILES = $(SCAN_TOP_DIR)/cells.v $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_NETLIST) $(SCAN_TOP_NETLIST)
+
+.PHONY: scan-shift-top
+
+scan-shift-top:
+	@for input in $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+	  test -f $$input || { echo "scan shift top: no $$input"; exit 1; }; \
+	done
+	@mkdir -p $(SCAN_TOP_DIR)
+	@python3 tests/scan/map_cells.py --netlist $(SCAN_NETLIST) $(SCAN_TOP_NETLIST) --models $(KIT_MODELS) --out $(SCAN_TOP_DIR)/cells.v
+	@python3 tests/scan/chain_probes.py --chains $(SCAN_TOP_CHAINS) --block-chains $(SCAN_CHAINS) \
+	  --table $(SCAN_TOP_DIR)/chains_flat.txt --out $(SCAN_TOP_DIR)/scan_top_probes.svh
+	@start=$$(date +%s); \
+	$(SIM_RUN) -nospecify --threads 4 --build-threads 4 +incdir+$(SCAN_TOP_DIR) -f tests/scan/dmod_top_scan_tb.f $(SCAN_TOP_FILES) \
+	  --top dmod_top_scan_tb --seed $(SCAN_SEED) +chains=$(SCAN_TOP_DIR)/chains_flat.txt +seed=$(SCAN_SEED) \
+	  > $(SCAN_TOP_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	echo "simulator: $$(($$(date +%s) - start)) s, exit $$status, log in $(SCAN_TOP_DIR)/sim.log"; \
+	grep -h '^chain [0-9]* [PF]A' $(SCAN_TOP_DIR)/sim.log || tail -n 20 $(SCAN_TOP_DIR)/sim.log; \
+	pass=$$(grep -c '^chain [0-9]* PASS' $(SCAN_TOP_DIR)/sim.log); \
+	fail=$$(($(SCAN_TOP_CHAIN_COUNT) - pass)); \
+	echo "scan shift top: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0 -a $$status -eq 0
+
 # RESET X CHECK
 # The top's RTL in four states from X, with both resets applied while both clocks run, once with the
 # inputs idle and once with case basic. Any unknown control output after reset fails the run.
