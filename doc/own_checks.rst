@@ -2,7 +2,8 @@ Scan shift and reset checks
 ===========================
 
 Two simulations cover what the sign-off command leaves out. The first
-shifts a pattern through every scan chain of the routed tile. The second runs
+shifts a pattern through every scan chain of the routed tile, and of the top
+with its tiles. The second runs
 the top's RTL in four states from an unknown start and checks that reset
 brings every control output to a known level. Both are the project's own
 benches and run from make:
@@ -16,6 +17,10 @@ benches and run from make:
    * - ``make scan-shift-tile``
      - ``tests/scan/``
      - ``build/dmod_tile/final/dmod_tile.v``, ``build/dmod_tile/scan_stitch/chains.txt``
+   * - ``make scan-shift-top``
+     - ``tests/scan/``
+     - ``build/dmod_top/final/dmod_top.v``, ``build/dmod_top/scan_stitch/chains.txt`` and
+       the two inputs of the tile
    * - ``make reset-xcheck``
      - ``tests/reset/``
      - the RTL of ``designs/dmod_top.json``, ``tests/cases/basic``
@@ -110,6 +115,219 @@ Note that the alternating bits alone did not catch the dropped flop. A chain
 one flop shorter also changes the inversion, so the two effects cancel on
 alternating bits, and only the random bits showed the error.
 
+Scan shift of the top
+---------------------
+
+The bench ``tests/scan/dmod_top_scan_tb.sv`` drives the top's netlist with
+each copy of the tile taken from the routed tile netlist, the kit's cell
+models as for the tile, and the SRAM model ``tb/models/fakeram_256x64.v``.
+``map_cells.py`` writes the LVT and SLVT models for the cells of both
+netlists, the clock gates included. ``scan_en`` and ``scan_mode`` are held
+high, and ``rst_core_n`` and ``preset_n`` are held high too. Scan mode takes
+the resets from their pins, and ``scan_en`` opens every clock gate through
+its test enable. ``clk_core`` runs at 1 ns and ``pclk`` at 1.6 ns, so the
+edges of the two clocks drift against each other.
+
+Chains 0 to 15 run on ``clk_core``. Each passes a strip of about 700 top
+flops and then the two tile chains that its ``scan_in`` port drives.
+Chain 16 runs through the 78 APB flops on ``pclk``. In ``chains.txt`` a tile
+chain is a single link named by its tile pin (``u_tile_0/scan_in[0]``).
+``chain_probes.py`` replaces that link with the flops of the same chain in
+the tile's own ``chains.txt``, under the tile's instance, and writes the
+expanded table (``build/tests/scan_top/chains_flat.txt``) that the bench
+reads. The probes cover all 49,650 scan flops, which are 11,226 of the top
+and 4,803 in each tile.
+
+The chains of each clock shift for three times the longest chain of that
+clock, which is 9,297 cycles of ``clk_core`` and 234 of ``pclk``. The
+alternating bits stop after 256 cycles or after the longest chain of the
+clock, whichever comes first, so that chain 16 also gets random bits. The
+checks are those of the tile. Each ``scan_out`` must return its bit ``L``
+cycles later, inverted when ``L`` is odd, and stay unknown until cycle ``L``
+exactly. Every flop is read by name in 32 cycles from twice the longest chain
+of its clock.
+
+.. list-table:: Results on the top's final netlist
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Tile chains
+     - Flops
+     - Output
+     - Simulator
+   * - 0
+     - ``clk_core``
+     - 696
+     - ``u_tile_0`` 0 and 1
+     - 3097
+     - inverted
+     - pass, first known at cycle 3097
+   * - 1
+     - ``clk_core``
+     - 697
+     - ``u_tile_0`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 2
+     - ``clk_core``
+     - 696
+     - ``u_tile_1`` 0 and 1
+     - 3097
+     - inverted
+     - pass, first known at cycle 3097
+   * - 3
+     - ``clk_core``
+     - 697
+     - ``u_tile_1`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 4
+     - ``clk_core``
+     - 696
+     - ``u_tile_2`` 0 and 1
+     - 3097
+     - inverted
+     - pass, first known at cycle 3097
+   * - 5
+     - ``clk_core``
+     - 697
+     - ``u_tile_2`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 6
+     - ``clk_core``
+     - 696
+     - ``u_tile_3`` 0 and 1
+     - 3097
+     - inverted
+     - pass, first known at cycle 3097
+   * - 7
+     - ``clk_core``
+     - 697
+     - ``u_tile_3`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 8
+     - ``clk_core``
+     - 697
+     - ``u_tile_4`` 0 and 1
+     - 3098
+     - as shifted in
+     - pass, first known at cycle 3098
+   * - 9
+     - ``clk_core``
+     - 697
+     - ``u_tile_4`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 10
+     - ``clk_core``
+     - 697
+     - ``u_tile_5`` 0 and 1
+     - 3098
+     - as shifted in
+     - pass, first known at cycle 3098
+   * - 11
+     - ``clk_core``
+     - 697
+     - ``u_tile_5`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 12
+     - ``clk_core``
+     - 697
+     - ``u_tile_6`` 0 and 1
+     - 3098
+     - as shifted in
+     - pass, first known at cycle 3098
+   * - 13
+     - ``clk_core``
+     - 697
+     - ``u_tile_6`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 14
+     - ``clk_core``
+     - 697
+     - ``u_tile_7`` 0 and 1
+     - 3098
+     - as shifted in
+     - pass, first known at cycle 3098
+   * - 15
+     - ``clk_core``
+     - 697
+     - ``u_tile_7`` 2 and 3
+     - 3099
+     - inverted
+     - pass, first known at cycle 3099
+   * - 16
+     - ``pclk``
+     - 78
+     - none
+     - 78
+     - as shifted in
+     - pass, first known at cycle 78
+
+We ran the target on the final netlist of 22:39 with the chain lists of the
+same run. The simulator takes 350 s on 4 threads to build and run the
+netlist, and the whole target takes 6 minutes. On the global route netlist,
+which has no fill cells, the simulator took 295 to 310 s. Verilator is left
+out. Its build of the top's placed netlist with the tile, on 4 threads, had
+not got past the front end after 20 minutes, against 12 minutes for the
+whole build of the tile, so we stopped it.
+
+We ran the target once on each of the edited copies below, in place of
+``SCAN_TOP_CHAINS`` or ``SCAN_CHAINS``, with the global route netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Result
+   * - chains 3 and 4 swapped in the top's ``chains.txt``
+     - chains 3 and 4 fail at ``scan_out`` and in the flop reads
+   * - ``u_tile_2/scan_in[0]`` dropped from chain 4 (length 1897)
+     - chain 4 fails at ``scan_out`` and in the flop reads
+   * - positions 100 and 101 of chain 1 swapped in the tile's ``chains.txt``
+     - the eight chains that pass tile chain 1 (0, 2, ... 14) fail in the flop
+       reads alone
+   * - no top netlist
+     - ``scan shift top: no ...``, and make stops with an error
+
+With eight probe cycles, as in the tile's bench, the swap in the tile's table
+failed only seven of the eight chains. Chain 4 passed, because its two
+swapped flops happened to hold equal bits in all eight cycles. Each cycle has
+even odds of that, so the top's bench reads the flops in 32 cycles. The
+failure lines of the runs above are these:
+
+::
+
+    chain 3 FAIL: clk_core, length 3097, 6200 bits compared, 3044 mismatches, 50378 wrong flop reads, first known output at cycle 3099
+    chain 4 FAIL: clk_core, length 3099, 6198 bits compared, 2964 mismatches, 50413 wrong flop reads, first known output at cycle 3097
+    scan shift top: 15 passed, 2 failed
+
+    chain 4 FAIL: clk_core, length 1897, 7400 bits compared, 4312 mismatches, 19131 wrong flop reads, first known output at cycle 3097
+    scan shift top: 16 passed, 1 failed
+
+    chain 0 FAIL: clk_core, length 3097, 6200 bits compared, 0 mismatches, 30 wrong flop reads, first known output at cycle 3097
+    chain 2 FAIL: clk_core, length 3097, 6200 bits compared, 0 mismatches, 38 wrong flop reads, first known output at cycle 3097
+    chain 4 FAIL: clk_core, length 3097, 6200 bits compared, 0 mismatches, 24 wrong flop reads, first known output at cycle 3097
+    chain 6 FAIL: clk_core, length 3097, 6200 bits compared, 0 mismatches, 18 wrong flop reads, first known output at cycle 3097
+    chain 8 FAIL: clk_core, length 3098, 6199 bits compared, 0 mismatches, 30 wrong flop reads, first known output at cycle 3098
+    chain 10 FAIL: clk_core, length 3098, 6199 bits compared, 0 mismatches, 36 wrong flop reads, first known output at cycle 3098
+    chain 12 FAIL: clk_core, length 3098, 6199 bits compared, 0 mismatches, 34 wrong flop reads, first known output at cycle 3098
+    chain 14 FAIL: clk_core, length 3098, 6199 bits compared, 0 mismatches, 34 wrong flop reads, first known output at cycle 3098
+    scan shift top: 9 passed, 8 failed
+
 Reset from an unknown state
 ---------------------------
 
@@ -174,8 +392,8 @@ What is not covered
   constraints at sign-off.
 * Capture (``scan_en`` low for one cycle) and ``scan_mode`` are not
   exercised, and neither is the reset path that ``scan_mode`` selects.
-* The top's chains are not stitched yet, and its ``scan_out`` is tied low.
-  Chain 16 on ``pclk`` has no check.
+* The top runs in the simulator alone, from an unknown start with one seed.
+  The two-state run from a random start covers the tile only.
 * The reset check runs on RTL. RTL simulation in four states is optimistic
   where an ``if`` or ``case`` meets an unknown select, so an unknown can be
   hidden there. The routed netlist is not run from an unknown state.

@@ -54,14 +54,16 @@ def wrapper(base, vt, ports):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, nargs="+")
     parser.add_argument("--models", required=True, help="the kit's verilog/stdcell folder")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    text = Path(args.netlist).read_text()
-    used = {match.groups() for match in CELL.finditer(text)}
-    used |= {match.groups() for match in BARE_CELL.finditer(text)}
+    used = set()
+    for netlist in args.netlist:
+        text = Path(netlist).read_text()
+        used |= {match.groups() for match in CELL.finditer(text)}
+        used |= {match.groups() for match in BARE_CELL.finditer(text)}
     ports = kit_ports(args.models)
 
     # Fill and tap cells have no RVT model with ports, so they become empty modules.
