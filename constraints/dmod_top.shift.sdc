@@ -19,8 +19,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # MODE
 # Shift mode holds scan enable high, which opens every clock gate and selects the scan inputs.
 set_case_analysis 1 [get_ports scan_en]
-# Scan mode is held high, so the resets come from their pins.
+# Scan mode is held high, so the resets come from their pins. The tester holds both resets high while
+# it shifts, or the chains would be cleared, so their paths to the ports are not timed in this mode.
 set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports {rst_core_n preset_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -69,12 +71,6 @@ set_input_delay {*}$apb -max 2000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max 2000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
-
-# RESETS
-# Both resets assert asynchronously and must reach the ports and the synchronous resets within one
-# functional clk_core period (941 ps). Their release is synchronized, so hold is not checked.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_core_n preset_n}]
-set_false_path -hold -from [get_ports {rst_core_n preset_n}]
 
 # APB CROSSING
 # The four-phase handshake synchronizes request and acknowledge and holds the data while they are

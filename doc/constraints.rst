@@ -149,10 +149,17 @@ Exceptions
      - selects the reset source (see Modes)
    * - ``set_max_delay 941 -ignore_clock_latency`` from ``rst_core_n`` and
        ``preset_n``, with ``set_false_path -hold``
-     - top, both modes
+     - top, functional mode
      - The resets assert asynchronously and must reach the ports and every
        synchronous reset within one functional period. Their release is
        synchronized, so a hold check has no meaning.
+   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``preset_n``
+     - top, shift mode
+     - The tester holds both resets high while it shifts, or the chains would
+       be cleared. Scan mode passes the reset pins straight to the flops and
+       to the port gates, so with the functional bound the shift mode's 2 ns
+       output budget left ``s_axis_tready`` and ``beam_valid`` 1.45 ns short
+       of a bound that no shift path has (run signoff-5).
    * - ``set_max_delay 941 -ignore_clock_latency`` between ``pclk`` and
        ``clk_core`` both ways, with ``set_false_path -hold``
      - top, both modes
@@ -163,7 +170,8 @@ Exceptions
      - top, both modes
      - the macro has a typical view only
 
-The bounds stay at 941 ps in shift mode, because the paths are the same wires.
+The clock-crossing bounds stay at 941 ps in shift mode, because the paths are
+the same wires.
 No full false path and no clock group is used, so every crossing keeps a bound.
 
 Abstract views

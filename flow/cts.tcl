@@ -49,10 +49,18 @@ if {[info exists register_tree_macro_pins]} {
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
+# A macro's clock pin loads a leaf net as much as a few dozen registers and slowed its edges past the
+# clock slew limit (run signoff-5), so each gets a buffer of its own beside the pin.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach pair $held_pins {
   lassign $pair term sink
   $term connect [$sink getNet]
-  puts "[[$term getInst] getName]/[[$term getMTerm] getName] joins [[$sink getNet] getName]"
+  puts "[$term getName] joins [[$sink getNet] getName]"
+  if {[info exists macro_clock_buffer]} {
+    lassign [$term getAvgXY] found x y
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$term getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name macro_clock -net_name macro_clock
+  }
 }
 
 # The port budgets count from the mean arrival of the built tree, so the constraints are read again.

@@ -47,8 +47,13 @@ set grid_straps {
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
 set grid_connections [list {M1 M2} {M2 M5} {M5 M6} [list M6 M7 $v6_cut_pitch] {M7 M8} [list M8 M9 $v8_cut_pitch]]
-set sram_straps {M5 0.12 0.072 2.16 0.5}
-set sram_column_straps {M8 1.6 2.4 42.0 19.0}
+
+# Over each SRAM, dense M5 straps reach its M4 supply pins, and the core's M6 to M9 straps run on above
+# them. The core grid leaves out every layer that a macro grid draws on, so an M8 pair of the macros'
+# own cut the core's M8 over them, and the dose buffer's SRAMs dropped 41% of VDD (run signoff-5).
+set sram_straps {
+  {M5 0.12 0.072 2.16 0.5}
+}
 
 # PLACEMENT
 # Global placement holds the units of the west and the east column in their columns. Left free, the
@@ -100,10 +105,13 @@ set clock_slew 45
 # insertion delay and so reaches them far ahead of the flops. Their clock pins are taken off the net
 # while the tree is built and then join the leaf net of the nearest register.
 set register_tree_macro_pins {fakeram_256x64/clk}
+set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # TIMING REPAIR
+# The chains enter through spine taps whose clock comes late, and a hold margin of 10 ps left one
+# -1.6 ps at SS after extraction, so the top repairs hold to 15 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # ROUTING
 # The segment bus, its taps and the scan links fill the spine's horizontal tracks. With the feeder

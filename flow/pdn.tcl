@@ -35,19 +35,15 @@ if {"dmod_tile" in $masters} {
   add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $v6_cut_pitch
 }
 
-# The SRAMs' supply pins run across them on M4. Dense M5 straps over each macro reach them, and an M8
-# pair of its own carries the current of each macro up to the mesh.
+# The SRAMs' supply pins run across them on M4, and the macro grid's straps join them to the core's M6.
 if {"fakeram_256x64" in $masters} {
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x64 -halo $macro_halo
-  lassign $sram_straps layer width spacing pitch offset
-  add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
-  lassign $sram_column_straps layer width spacing pitch offset
-  add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  foreach strap $sram_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   add_pdn_connect -grid srams -layers {M4 M5}
   add_pdn_connect -grid srams -layers {M5 M6}
-  add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $v6_cut_pitch
-  add_pdn_connect -grid srams -layers {M7 M8}
-  add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch $v8_cut_pitch
 }
 
 pdngen

@@ -78,20 +78,15 @@ reason = "read data and error are held in clk_core while the acknowledge is high
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan, so the chains exist only in the layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the chains exist only in the layout, and each tile's scan_in pins then follow the top's strip instead of the scan_in ports"
 
 # STRUCTURE
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the APB registers take word addresses and no field reaches above bit 25, so these bits are ignored as the interface specification states"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[16]"]
-reason = "the pclk scan chain is stitched after the floorplan, and until then its input drives nothing"
 
 # POWER
 # Flip-chip bumps on a 50 um grid from (12.5, 25) um, VDD and VSS in a checkerboard, with the bump in
