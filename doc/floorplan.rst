@@ -266,8 +266,10 @@ Power grid
      - 50.0
 
 Each SRAM gets M5 straps of 0.12 um at a pitch of 2.16 um across its M4 supply
-pins, and an M8 pair of its own over the macro, so every SRAM group has its
-own straps up to the mesh. The M9 pairs lie under the columns of the assumed
+pins, joined to the core's M6 straps, and the core's M6 to M9 straps run on over
+the macro. The core grid leaves out every layer that a macro grid draws on, so
+an M8 pair of the macros' own, as first drawn, cut the core's M8 over them (run
+record Whole sign-off runs). The M9 pairs lie under the columns of the assumed
 bump grid. Vias between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 one of 0.114 um, because the default via arrays break the
 kit's cut spacing.
@@ -278,9 +280,12 @@ Clocks
 ``clk_core`` enters in the south channel between ``u_tile_6`` and
 ``u_tile_5`` and runs up the channel to the middle of the spine. From there the
 tree goes along the spine to the eight tile clock pins and into both columns.
-``pclk`` enters under the west column and stays there with the APB bridge. The
-top's flow stops at global placement, so its tree is not built yet and its
-timing below uses ideal clocks.
+``pclk`` enters under the west column and stays there with the APB bridge.
+The top's tree is bounded at 60 ps and counts the tiles' insertion delay from
+their views. The SRAMs' clock pins are held off the net while it is built, and
+then each joins the leaf net of its nearest register through a buffer of its
+own. The registers of the top and of all tiles see the clock within 62.2 ps of
+each other at SS (run route-5, flat).
 
 The tile's tree is built from its south clock pin with LVT buffers (``BUFx4``,
 ``BUFx8`` and ``BUFx12``, and a ``BUFx16f`` root), with clock wires estimated
@@ -404,20 +409,110 @@ about 70 s on 8 threads, and a whole sign-off run about 30 minutes.
 
 Open points:
 
-* At a placement density of 0.60 the top's own logic did not fit the west
-  column, and the feeder's edge table and output stage spilled into the east
-  column. The density is now 0.72 (run place-9, -11.5 ps), but the feeder is
-  still split between the columns. The run record Top placement has
-  the trials and the next step.
-* The top has about 36,000 cells of its own against the plan's 14,000. The
-  sign-off command's size check allows 42,000 logic cells (1.5 times the locked
-  28,000), so it passes, and the reason is in the run record First synthesis at full size.
-* The top's scan chains are not stitched. Its flops are swapped, with SI
-  taking each flop's own QN until the chains are stitched by location after the
-  first global placement. The tile's four chains are stitched, but no shift has
-  been simulated through them yet.
 * The tile takes 1,837 hold buffers, 7.6% of its cells. 1,014 of them lie
   behind the input ports, whose minimum input delay is 0, and 766 behind
   flops, most of them on scan links where a flop's ``QN`` feeds the next
   ``SI`` directly. A minimum input delay of the tap register's clock to output
   would save most of the first group.
+
+Top layout
+~~~~~~~~~~
+
+The top runs through the same stages as the tile. Its global placement holds
+the units in regions that are removed before legalizing: the feeder, ingest,
+registers and APB bridge in the west column, the beam port and the dose buffer
+in the east column, each column's spine taps in the spine between its two
+tiles, and the core reset synchronizer and the stall root opposite the reset
+pin. Each gate goes with the registers that its logic cone feeds. Without the
+regions the feeder spilled along the spine into the east column and the
+spine's global route overflowed (run record Top, placement regions and the
+first routed top). The top's scan chains run across the spine where a strip
+lies in it, and its repair keeps 15 ps of hold margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run route-5)
+     - ``dmod_top``
+   * - setup WNS at SS, final, extracted
+     - +53.8 ps
+   * - hold WNS at SS and FF, final
+     - +23.7 ps, +11.8 ps
+   * - setup and hold WNS at SS, flat with the routed tiles
+     - +48.3 ps, +20.8 ps
+   * - hold WNS at FF, flat
+     - +9.4 ps
+   * - spread of register clock arrivals, flat, SS and FF
+     - 62.2 ps, 34.6 ps
+   * - cells, cell area
+     - 47,395, 7,667.8 um2
+   * - hold buffers (tree, global route)
+     - 6,054, 1,596
+   * - global route overflow, tightest gcell
+     - 33 tracks, 109%
+   * - detailed route violations, antenna violations
+     - 0, 0
+   * - signal wire, vias
+     - 410,142 um, 469,978
+   * - plan utilization, SLVT share
+     - 48.1%, 6.1%
+
+The top's flow from synthesis to its GDS and views takes about 4 minutes on 8
+threads, once the tile is built.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen (specification, section RTL freeze). The areas below are
+measured on the routed levels of route-5 (``make check-layout-top``, and
+``build/dmod_tile/final/figures.rpt`` for the tile).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Cell area (um2)
+   * - tile, routed
+     - 24,155
+     - 3,841.0
+   * - top's own cells, routed
+     - 47,395
+     - 7,667.8
+   * - of which in the west column
+     -
+     - 5,864.7
+   * - of which in the spine
+     -
+     - 1,039.6
+   * - of which in the east column
+     -
+     - 763.4
+   * - eight SRAMs
+     -
+     - 5,617.9
+
+At 58% the tile needs a core of 6,622.4 um2. We keep its width of 63.72 um,
+which sets the pin pitch and the exchange across the channels, so the core
+becomes 62.64 x 105.72 um and the die 63.72 x 106.80 um.
+
+At 54% the top needs 44,013.7 / 0.54 = 81,507 um2 of core less the keep-out,
+so a core of 83,532 um2. Today's core is 93,431 um2 (48.1%). That core does not
+fit the stack of this plan:
+
+* At today's height (two tile rows and a 12 um spine), with the tile at 58% as
+  59.62 x 114.216 um, the die would be about 348 x 244 um (1.43:1). The west
+  column would be 38.2 um wide, and its rows beside the SRAM column would be
+  about 99% full.
+* At 1.6:1 with the shorter tile, the die would be about 368 x 230 um. The west
+  column would be 42.0 um wide and its rows about 94% full, against 53% in
+  route-5.
+
+The smallest outline that keeps the west column's rows at about 64% full has
+tiles of 63.72 x 106.80 um and a west column of 55 um. It gives a die of
+381.4 x 229.0 um (1.67:1) and 52.4% at the top. The top's own logic is 2.6 times
+the plan's 14,000 cells (run record First synthesis at full size), which is why
+the 54% target and the 1.6:1 outline cannot both be met. The outline that
+joins the limits has to choose between them. Until then the flow keeps the
+outline of 389.232 x 243.648 um, and the outlines above are computed, not
+placed or routed.

@@ -359,3 +359,13 @@ specification.
 A core reset clears the banks, the ingest framing, the feeder, every tile
 pipeline and its calibration, the dose buffer and the registers. A pclk reset
 alone leaves the core running with its registers and jobs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f3459d7``, where ``rtl/`` last changed. Both
+levels were routed to GDS from it and given a whole sign-off run. From now on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit, and it is reviewed as the plan was. The measured areas and the
+outline that the utilization targets give are in the physical plan, section
+Outline at RTL freeze.

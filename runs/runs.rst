@@ -199,6 +199,146 @@ macros or blocks. Each record below the table names its runs.
      - 
      - 7,554
      - 8b0be50
+   * - place-13
+     - top
+     - global placement, no regions
+     - -56.2
+     - -2,827.7
+     - 
+     - 
+     - 
+     - 6,971
+     - ebda67e
+   * - place-14
+     - top
+     - global placement, west and east regions
+     - -421.5
+     - -5,899.7
+     - 
+     - 
+     - 
+     - 
+     - before d6c2bb8
+   * - place-15
+     - top
+     - global placement, gates by their cone
+     - -251.0
+     - -5,699.1
+     - 
+     - 
+     - 
+     - 
+     - before d6c2bb8
+   * - groute-5
+     - top
+     - global route, failed
+     - 
+     - 
+     - 
+     - 16,576
+     - 
+     - 
+     - before d6c2bb8
+   * - groute-6
+     - top
+     - global route, chains across the spine, failed
+     - 
+     - 
+     - 
+     - 23,114
+     - 
+     - 
+     - before d6c2bb8
+   * - place-16
+     - top
+     - global placement, regions for the taps
+     - -1,509.1
+     - -1,550,908
+     - 
+     - 
+     - 
+     - 
+     - before d6c2bb8
+   * - place-17
+     - top
+     - global placement, region for the reset synchronizer
+     - -2,759.6
+     - -125,522.7
+     - 
+     - 
+     - 
+     - 
+     - before d6c2bb8
+   * - place-18
+     - top
+     - global placement, no buffers in placement
+     - -308.1
+     - -8,753.0
+     - 
+     - 
+     - 
+     - 6,735
+     - d6c2bb8
+   * - groute-7
+     - top
+     - clock tree and global route
+     - +37.0
+     - 0
+     - +10.0
+     - 33
+     - 
+     - 7,452
+     - d6c2bb8
+   * - route-3
+     - top
+     - detailed route, final, GDS, chains' bands on the wrong axis
+     - +53.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 7,452
+     - d6c2bb8
+   * - route-4
+     - top
+     - detailed route, final, GDS (flat +48.3 / +9.0, skew 62.5)
+     - +67.4
+     - 0
+     - +9.0
+     - 36
+     - 0
+     - 7,467
+     - eccaf29
+   * - signoff-4
+     - tile
+     - whole sign-off run, SIGNOFF PASS (26 passed)
+     - +52.3
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 3,841
+     - eccaf29
+   * - signoff-5
+     - top
+     - whole sign-off run of route-4, SIGNOFF FAIL (ir, clocks, shift slack, equiv)
+     - -1,447.6 (shift)
+     - 
+     - +8.5
+     - 
+     - 0
+     - 7,467
+     - eccaf29
+   * - route-5
+     - top
+     - SRAM grid, SRAM clock buffers, hold margin 15 (flat +48.3 / +9.4, skew 62.2)
+     - +53.8
+     - 0
+     - +11.8
+     - 33
+     - 0
+     - 7,668
+     - b171326
 
 Records:
 
@@ -208,3 +348,5 @@ Records:
   placement to a routed GDS and its first whole sign-off.
 * Top, first clock tree and global route: place-12 and groute-1 to groute-4, the top's scan chains, clock tree
   and first global route, and its flat timing with the routed tiles.
+* Top, placement regions and the first routed top: place-13 to place-18, groute-5 to groute-7, route-3 and route-4,
+  the spine's overflow, the regions that cleared it, and the top from global placement to GDS.
