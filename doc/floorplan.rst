@@ -258,19 +258,21 @@ Power grid
    * - M8
      - horizontal mesh
      - 1.6
-     - 25.2
+     - 8.4
    * - M9
-     - vertical mesh, pins of the block, VDD at x = 10.5 + 50k um and VSS
+     - vertical mesh, pins of the block, VDD at x = 10.2 + 10k um and VSS
        4 um east of it
      - 1.6
-     - 50.0
+     - 10.0
 
 Each SRAM gets M5 straps of 0.12 um at a pitch of 2.16 um across its M4 supply
 pins, joined to the core's M6 straps, and the core's M6 to M9 straps run on over
 the macro. The core grid leaves out every layer that a macro grid draws on, so
 an M8 pair of the macros' own, as first drawn, cut the core's M8 over them (run
-record Whole sign-off runs). The M9 pairs lie under the columns of the assumed
-bump grid. Vias between M6 and M7 use a cut pitch of 0.078 um and those
+record Whole sign-off runs). Every fifth M9 pair lies under a column of
+the assumed bump grid. M8 and M9 carry no signals, so their pairs stand dense.
+At pitches of 25.2 and 50 um the top dropped 9.4% of VDD, most of it along M8
+and M9 between the bumps (run record Whole sign-off runs). Vias between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 one of 0.114 um, because the default via arrays break the
 kit's cut spacing.
 

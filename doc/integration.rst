@@ -164,8 +164,9 @@ draw about 7 W/mm2, several times the logic around them.
 Thin M9 makes the size of a bump matter, so each bump is modelled as a pad of
 16 x 16 um and not as a single point. The pad feeds every M9 strap of its net
 that passes under it, at its centre and 6 um to either side along the strap.
-The top's M9 straps run north to south in VDD/VSS pairs on the same 50 um
-column pitch, so a strap of each net passes under every pad. The source list
+The top's M9 straps run north to south in VDD/VSS pairs at a pitch of 10 um,
+every fifth pair on a bump column, so two straps of each net pass under every
+pad. The source list
 in the top's sign-off configuration is written by ``scripts/bump_sources.tcl``
 from the placed top, with the LEFs and the DEF named in the environment as for
 the floorplan check. It stops on a bump without a strap of its net, and must be

@@ -32,7 +32,10 @@ set pin_groups {
 }
 
 # POWER GRID
-# The M9 straps fall on the 50 um bump grid, power first.
+# M8 and M9 carry no signals, so their pairs stand as dense and wide as the rules allow (2 um at most,
+# 1 um apart). At pitches of 25.2 and 50 um the top dropped 9.4% of VDD, and at 8.4 and 10 um still
+# 3.9% at the dose buffer's south-east SRAM, 50 um from its VDD bump (runs route-5 and route-6,
+# against 2.5%). Every eighth M9 pair falls on the 50 um bump grid, power first.
 set grid_pin_layers {M9}
 set grid_rails {M1 M2}
 set rail_width 0.018
@@ -41,8 +44,8 @@ set grid_straps {
   {M5 0.12 0.072 5.4 0.3}
   {M6 0.288 0.096 5.4 0.513}
   {M7 0.544 0.544 10.8 2.0}
-  {M8 1.6 2.4 25.2 5.0}
-  {M9 1.6 2.4 50.0 9.42}
+  {M8 2.0 1.15 6.3 5.0}
+  {M9 2.0 1.125 6.25 9.42}
 }
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
