@@ -50,12 +50,6 @@ modes = ["func"]
 reason = "both resets assert asynchronously and are released through dmod_reset_sync in the domains they reach"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "preset_n"]
-modes = ["shift"]
-reason = "scan mode takes both resets straight from their pins, so the tester drives them"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req"]
 reason = "APB request, a level held until the acknowledge returns, synchronized into clk_core"
