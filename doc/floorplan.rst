@@ -286,8 +286,8 @@ tree goes along the spine to the eight tile clock pins and into both columns.
 The top's tree is bounded at 60 ps and counts the tiles' insertion delay from
 their views. The SRAMs' clock pins are held off the net while it is built, and
 then each joins the leaf net of its nearest register through a buffer of its
-own. The registers of the top and of all tiles see the clock within 62.2 ps of
-each other at SS (run route-5, flat).
+own. The registers of the top and of all tiles see the clock within 64.8 ps of
+each other at SS (run route-7, flat).
 
 The tile's tree is built from its south clock pin with LVT buffers (``BUFx4``,
 ``BUFx8`` and ``BUFx12``, and a ``BUFx16f`` root), with clock wires estimated
@@ -434,30 +434,30 @@ lies in it, and its repair keeps 15 ps of hold margin.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run route-5)
+   * - Figure (run route-7)
      - ``dmod_top``
    * - setup WNS at SS, final, extracted
-     - +53.8 ps
+     - +53.7 ps
    * - hold WNS at SS and FF, final
-     - +23.7 ps, +11.8 ps
+     - +11.0 ps, +5.6 ps
    * - setup and hold WNS at SS, flat with the routed tiles
-     - +48.3 ps, +20.8 ps
+     - +48.3 ps, +1.8 ps
    * - hold WNS at FF, flat
-     - +9.4 ps
+     - +4.2 ps
    * - spread of register clock arrivals, flat, SS and FF
-     - 62.2 ps, 34.6 ps
+     - 64.8 ps, 42.8 ps
    * - cells, cell area
-     - 47,395, 7,667.8 um2
+     - 47,593, 7,664.8 um2
    * - hold buffers (tree, global route)
-     - 6,054, 1,596
+     - 6,295, 1,650
    * - global route overflow, tightest gcell
-     - 33 tracks, 109%
+     - 35 tracks, 108%
    * - detailed route violations, antenna violations
      - 0, 0
    * - signal wire, vias
-     - 410,142 um, 469,978
+     - 409,987 um, 472,781
    * - plan utilization, SLVT share
-     - 48.1%, 6.1%
+     - 48.1%, 5.3%
 
 The top's flow from synthesis to its GDS and views takes about 4 minutes on 8
 threads, once the tile is built.

@@ -339,6 +339,26 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 7,668
      - b171326
+   * - route-6
+     - top
+     - M8 and M9 pairs at 8.4 and 10 um (ir 3.9% on VDD)
+     - +69.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 7,608
+     - b171326
+   * - route-7
+     - top
+     - M8 and M9 pairs 2 um wide at 6.3 and 6.25 um (flat +48.3 / +4.2, skew 64.8)
+     - +53.7
+     - 0
+     - +5.6
+     - 35
+     - 0
+     - 7,665
+     - 33061d7
 
 Records:
 
@@ -350,3 +370,5 @@ Records:
   and first global route, and its flat timing with the routed tiles.
 * Top, placement regions and the first routed top: place-13 to place-18, groute-5 to groute-7, route-3 and route-4,
   the spine's overflow, the regions that cleared it, and the top from global placement to GDS.
+* Whole sign-off runs of both levels: signoff-4 to signoff-8 and route-5 to route-7, the first whole runs of
+  the top, their misses and the fixes to the power grid, the SRAMs' clocks and the shift constraints.

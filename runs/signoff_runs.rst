@@ -1,0 +1,106 @@
+Whole sign-off runs of both levels
+==================================
+
+Each level was given a whole run of the sign-off command (``make signoff-tile``, ``make
+signoff-top``), the tile first, since the top's check ``levels`` reads the tile's run. Every run
+records its figures in ``runs/signoff.csv``. The lines below are copied from the command's output,
+with its notes shortened.
+
+Tile (signoff-4)
+----------------
+
+The tile of route-2, built again on this tree bit-identically, passes as it did in signoff-3. Its
+figures equal those of signoff-3 to the last digit.
+
+::
+
+    PASS  lock         2 of 2      PASS  lvs          7 of 7      PASS  bench        14 of 14
+    PASS  size         2 of 2      PASS  placement    4 of 4      PASS  rtl          6 of 6
+    PASS  structure    6 of 6      PASS  crossings    2 of 2      PASS  power        3 of 3
+    PASS  design      14 of 14     PASS  electrical  13 of 13     PASS  ir           2 of 2
+    PASS  equiv        5 of 5      PASS  parasitics   3 of 3      PASS  gatesim     22 of 22
+    PASS  slack       30 of 30     PASS  corners     11 of 11     PASS  drc          3 of 3
+    PASS  routing      6 of 6      PASS  grid         7 of 7      PASS  mutants      2 of 2
+    PASS  exceptions   3 of 3      PASS  clocks      10 of 10     PASS  constrained 19 of 19
+    PASS  sdc         20 of 20     PASS  coverage     3 of 3
+    figures: setup_slack_ns=0.052286 hold_slack_ns=0.009012 cell_area_um2=3841 power_mw=10.752
+    SIGNOFF PASS dmod_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+      goals, faults, record
+
+``record`` is not applicable because the run was made with ``--record``, which writes the figures
+instead of comparing them. The deck ran on 36 of the tile's 84 windows of 10 um, and 16,167 markers
+of 11 rules that stock blocks break too were not judged. The run took 32 minutes.
+
+Top, first run (signoff-5)
+--------------------------
+
+The first whole run of the top read route-4. Most of its FAIL lines come from the pending list of
+the first pass, whose rows said "not routed yet" and now had nothing under them. The checks that
+failed on the layout were four:
+
+::
+
+    OPEN  ir     fail drop/VDD: 41.134 % (at most 2.5), 288 mV at u_dose_buffer/u_ram_2/u_macro
+                 fail drop/VSS: 52.898 % (at most 2.5), 370 mV at u_dose_buffer/u_ram_0/u_macro
+    OPEN  clocks fail slew/func/TT: 86.255 ps (at most 60), u_ingest/wr_data[126]$_DFFE_PP_/CLK;
+                   85 of 11236 pins over
+    OPEN  slack  fail output_setup/shift/SS: -1.4476 ns (at least 0), rst_core_n to s_axis_tready;
+                   2 of 118 endpoints miss
+    OPEN  equiv  fail macros: 32 of 3136 macro inputs differ from the synthesised netlist:
+                   u_tile_7/scan_in[0], ... (rtl likewise, with 153 registers undecided)
+    PASS  drc    (the row above it was stale) 115,264 markers in 16 stock rules, 195 of 975 windows
+    PASS  lvs, mutants, bench, coverage, crossings, grid, sdc, constrained, exceptions, size
+
+* ir: the SRAMs' macro grid drew an M8 pair of its own over each SRAM. The core grid leaves out
+  every layer that a macro grid draws on, so the core's M8 stopped at each SRAM, and the SRAMs
+  reached the mesh only through the core's M6 and M7 and the few vias at the macros' edges. The
+  macro grid now draws only M5 and joins it to the core's M6, and the core's M6 to M9 run on over
+  the SRAMs (``flow/pdn.tcl``, ``sram_straps``).
+* clocks: the 85 pins are the registers on the eight leaf nets that the SRAMs' clock pins join after
+  the tree is built. Each SRAM clock pin loads its net as much as a few dozen registers. Each now
+  gets a buffer of its own beside the pin (``flow/cts.tcl``, ``macro_clock_buffer``).
+* slack in shift mode: scan mode passes the reset pins straight to the flops and to the port gates
+  of ``s_axis_tready`` and ``beam_valid``. The functional bound of 941 ps from the resets then met
+  the shift mode's output budget of 2 ns. The tester holds both resets high while it shifts, so the
+  shift constraints now take them as constants (``constraints/dmod_top.shift.sdc``).
+* equiv and rtl: after stitching, each tile's ``scan_in`` pins are driven by the end of the top's
+  strip, not by the ``scan_in`` ports. The inserted-port list takes only the top's own ports
+  (signoff-6 stopped on it at once with an error in both checks), so the tiles' ``scan_in`` pins are
+  held at 0 in functional mode instead, as the ports are. ``--only equiv`` then passed 6 of 6.
+
+The top's repair also moved to a hold margin of 15 ps, because the trial of these fixes left one
+scan input 1.6 ps short of hold at SS after extraction. The result is route-5 (run record Top,
+placement regions and the first routed top). The run took 81 minutes, and the DRC deck, on
+195 windows, ended last.
+
+The drop after the SRAM fix
+---------------------------
+
+With the SRAM grid fixed, ``--only ir`` on route-5 still read 9.39% on VDD and 8.77% on VSS. The
+drop was no longer confined to the SRAMs. Read from ``ir/VDD.voltage.csv`` in squares of 50 um, it
+lay between 15 and 35 mV over the whole west column and between 12 and 18 mV along the spine, with
+the worst at the dose buffer's SRAMs in the south-east corner. M8 and M9 are thin in the sign-off
+command's rules, and the straps stood 25.2 and 50 um apart. Since they carry no signals, route-6
+put their pairs at 8.4 and 10 um, and each pad was given every strap of its net under it as
+sources:
+
+::
+
+    route-5  fail drop/VDD: 9.3933 % (at most 2.5), 65.8 mV at u_dose_buffer/u_ram_2/u_macro
+             fail drop/VSS: 8.7656 % (at most 2.5), 61.4 mV at u_dose_buffer/u_ram_3/u_macro
+    route-6  fail drop/VDD: 3.9447 % (at most 2.5), 27.6 mV at u_dose_buffer/u_ram_2/u_macro
+             pass drop/VSS: 2.49 %
+
+Everything but the south-east SRAM column then lay under 17 mV. That column sits beyond the last
+bump column, and its nearest VDD bump is 50 um to the north at (362.5, 75), so its current runs along
+M9. route-7 makes the pairs 2 um wide, the most that the rules allow, at 6.3 and 6.25 um.
+
+Top, final run (signoff-8)
+--------------------------
+
+signoff-7 read route-7 and was stopped after ten minutes, once ``crossings`` had failed. The entry
+that named the resets as driven by the tester in shift mode matched nothing, since the shift
+constraints now hold them high, and it was removed. signoff-8 is the whole run of route-7 with that
+configuration.
+
+SIGNOFF8_PLACEHOLDER
