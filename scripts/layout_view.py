@@ -49,7 +49,7 @@ for instance in top.each_inst():
     name = layout.cell(instance.cell_index).name
     if name in args.blocks:
         blocks.append(instance.bbox())
-    elif not name.startswith(("FILLER", "TAPCELL")):
+    elif not name.upper().startswith(("FILLER", "TAPCELL", "VIA")):
         fill(instance.bbox(), (215, 215, 215))
 
 # WIRING
