@@ -179,8 +179,7 @@ the same output.
 At the tile's level the sign-off command's gate-level check passed on the
 synthesized and the routed netlist, from three random starts and from all ones
 (run signoff-4). At the top it passed 22 items on route-4's netlists
-(run signoff-5); the pending row that failed beside them had nothing under it.
-GATESIM7_PLACEHOLDER
+(run signoff-5), and all 22 again on the netlists of route-7 (run signoff-8).
 
 Line and branch coverage pass the sign-off command's bars at both levels
 (3 of 3 items each, runs signoff-4 and signoff-5). The RTL is frozen, so CI

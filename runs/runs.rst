@@ -359,6 +359,36 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 7,665
      - 33061d7
+   * - signoff-6
+     - top
+     - whole run of route-5, stopped: tile scan_in pins in the inserted-port list
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,668
+     - b171326
+   * - signoff-7
+     - top
+     - whole run of route-7, stopped after a stale shift-mode reset crossing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,665
+     - 33061d7
+   * - signoff-8
+     - top
+     - whole run of route-7, SIGNOFF FAIL, 28 passed, slack failed (hold -2.0 ps at SS on one input)
+     - +64.3
+     - 0
+     - -0.02
+     - 
+     - 0
+     - 7,665
+     - a18a576
 
 Records:
 

@@ -103,4 +103,34 @@ that named the resets as driven by the tester in shift mode matched nothing, sin
 constraints now hold them high, and it was removed. signoff-8 is the whole run of route-7 with that
 configuration.
 
-SIGNOFF8_PLACEHOLDER
+Every check that failed in signoff-5 passes here. The only miss is hold on one input path, by
+2.0 ps at SS, in both modes:
+
+::
+
+    PASS  size, structure, design, placement, equiv (6 of 6), crossings (7 of 7), grid, lvs
+    PASS  routing, coverage, bench (15 of 15), macros, power, parasitics, electrical, corners
+    PASS  rtl (7 of 7), ir (2 of 2), exceptions, constrained, clocks (16 of 16), sdc, gatesim (22 of 22)
+    FAIL  slack  33 of 39 items passed
+          fail hold/func/SS: -0.002002 ns (at least 0), s_axis_tdata[103] to
+            u_ingest/header[103]$_DFFE_PP_/D; 2 of 25552 endpoints miss, by 0.002222 ns in all
+          fail hold/func/TT: -0.000329 ns ... fail hold/func/FF: -1.8e-05 ns, the same path,
+            and the same three in mode shift
+    PASS  mutants (2 of 2), drc (3 of 3), levels (1 of 1), goals (1 of 1)
+    figures: setup_slack_ns=0.06428 hold_slack_ns=-0.002002 cell_area_um2=7664.8 power_mw=177.23
+      wire_length_um=4.0999e+05 timed_endpoints=51343 exceptions=15
+    SIGNOFF FAIL dmod_top (not signed off): 28 passed; failed: slack; not applicable: frozen,
+      antenna, rebuilt, faults, record
+
+The hold miss was not yet on the pending list when the run started, so the verdict reads FAIL; it
+stands there now. The deck ran on 195 of the die's 975 windows, where 200,622 markers lie in 16
+rules that stock blocks break too and are not judged. The run took 97 minutes.
+
+* ir: the run's voltage map reads 17.0 mV (2.42%) on VDD at the south-east SRAM of the dose buffer
+  and 11.2 mV (1.60%) on VSS, against 2.5%. VDD passes by 0.6 mV, so the grid has no margin left at
+  that corner.
+* slack: the input port's budget counts from the mean clock arrival, and this flop's clock arrives
+  late. The layout's own repair, which times the same SDC with its estimate of the tree, read
+  +11.0 ps at SS and +5.6 ps at FF. The next step is a hold ECO on the routed database as a scripted
+  stage, with a delay buffer on this input and any other endpoint within a few picoseconds.
+* The top's figures are recorded in ``runs/signoff.csv`` by this run.

@@ -8,21 +8,29 @@ which accumulate exact area, map coverage to a calibrated dose and run two itera
 proximity correction. The top packs eight doses a cycle into the dose buffer and streams them to
 the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS corner.
 
-![Top level after global placement](doc/top_placement.png)
+![The routed top level](doc/top_layout.png)
 
-The top after global placement (run place-9): the edge-list SRAMs on the west edge, the eight
-tiles in two rows about the spine, the PLL keep-out (red) and the dose-buffer SRAMs in the east
-column. Dots are the top's own cells: feeder units in colour, the ingest in yellow, the register
-file in lavender, the dose path in light blue and the spine taps in grey. The picture is made by
-`scripts/layout_picture.py` from the placed DEF.
+The routed top (run route-7): the edge-list SRAMs and the feeder in the west column, the eight
+tiles in two rows about the spine, which carries the segment bus and the taps on M6 (cyan), the
+PLL keep-out at the north-east, and the beam port and dose buffer in the east column. The top's
+cells are grey, its M3 to M7 wiring in colour, and the tiles and SRAMs are framed. The picture is
+made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 ## Status
 
-The block is **not signed off**. The tile passes a whole run of the sign-off command
-(SIGNOFF PASS, 27 checks, run signoff-3 at commit ebda67e). The top is synthesized, placed on the designed floorplan, stitched, given its clock tree and
-globally routed, but its spine has no routing tracks in reserve and detailed routing has not been
-tried, so the top level has no sign-off run yet. Runs are named as in
-`runs/runs.rst`, and open items, each with its figure, are in `signoff/pending`.
+The RTL is frozen (specification, section RTL freeze). Both levels are routed to GDS and have
+had a whole run of the sign-off command. The block is **not signed off**:
+
+* The tile passes (SIGNOFF PASS, 26 checks passed, run signoff-4).
+* The top (route-7, run signoff-8) passes every check but `slack`, which misses hold by 2.0 ps at
+  SS on one input path (`s_axis_tdata[103]` to `u_ingest/header[103]`). The run ended SIGNOFF FAIL with 28 checks
+  passed and `slack` failed; the miss now stands in `signoff/pending`. The next step is a hold ECO on
+  the routed top.
+
+Runs are named as in `runs/runs.rst`, and open items, each with its figure, are in
+`signoff/pending`. The own checks that the command does not make (scan shift through every chain,
+the four-state reset check, flat timing across the hierarchy, the layout targets, the stall test)
+pass on the routed levels; `make signoff` runs them all.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -30,18 +38,18 @@ tried, so the top level has no sign-off run yet. Runs are named as in
 | Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; 56.9 when 32 segments a row all start in that row | `test=workload`, case `dense` |
 | Stall to hold | at most 4 cycles | 4 | stall test |
 | Control outputs after reset | never unknown | known in both runs | `make reset-xcheck` |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile: 4 of 4 chains (1,200 and 3 x 1,201 flops); top: stitched, not simulated | `make scan-shift-tile`, groute-4 |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +52.3 ps (sign-off, extracted); top -11.6 ps (flat with the routed tiles, after global route) | signoff-3, groute-4 |
-| Hold at FF | WNS >= 0 | tile +9.0 ps (sign-off); top +9.4 ps (flat, after global route) | signoff-3, groute-4 |
-| Skew across the top and the tiles | at most 100 ps | 95 ps at SS, 61 ps at FF (spread of register arrivals, flat) | groute-4 |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile: 4 of 4 chains (1,200 and 3 x 1,201 flops); top: 17 of 17 chains (3,097 to 3,099 flops, and 78 on `pclk`) | `make scan-shift-tile`, `make scan-shift-top` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +52.3 ps (sign-off); top +64.3 ps (sign-off); flat with the routed tiles +48.3 ps | signoff-4, signoff-8, route-7 |
+| Hold at FF | WNS >= 0 | tile +9.0 ps (sign-off); top -0.02 ps at FF and -2.0 ps at SS (sign-off, one input path); flat +4.2 ps at FF, +1.8 ps at SS | signoff-4, signoff-8, route-7 |
+| Skew across the top and the tiles | at most 100 ps | 64.8 ps at SS, 42.8 ps at FF (spread of every register's clock arrival, flat) | route-7 |
 | Tile cells | about 23,000 | 21,118 synthesized, 24,155 routed | syn-1, route-2 |
-| Top cells of its own | about 14,000 (size check 42,000) | 36,139 | syn-2 |
+| Top cells of its own | about 14,000 (size check 42,000) | 36,061 synthesized, 47,593 routed | route-7 |
 | Utilization, tile | 58% | 54.2% routed | route-2 |
-| Utilization, top (plan's definition) | 54% | 45.5% at placement | place-9 |
-| SLVT share | at most 32% of cells | tile 2.5% routed, top 4.2% after synthesis | route-2, syn-2 |
-| Outline | about 1.6:1, 45 x 45 um PLL keep-out at the north-east | 389.232 x 243.648 um (1.60:1), keep-out empty | place-9, floorplan check |
-| Channels between tiles | at most 12 um | 6 um between tiles, 12 um spine | place-9 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.30%; top not measured | signoff-2 |
+| Utilization, top (plan's definition) | 54% | 48.1% routed; no outline of the plan's stack gives 54% at 1.6:1 (physical plan) | route-7 |
+| SLVT share | at most 32% of cells | tile 2.5%, top 5.3% (3.1% with its tiles) | route-2, route-7 |
+| Outline | about 1.6:1, 45 x 45 um PLL keep-out at the north-east | 389.232 x 243.648 um (1.60:1), nothing in the keep-out on any layer | `make check-layout-top` |
+| Channels between tiles | at most 12 um | 5.8 to 6.3 um between tiles, 11.9 um spine | `make check-layout-top` |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.30%; top 2.42% on VDD and 1.60% on VSS, read from the run's voltage map | signoff-4, signoff-8 |
 
 ## Layout of the repository
 
@@ -69,11 +77,13 @@ installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`
 ## Use
 
     make ci          # the test command: what CI runs (bash .ci/run calls it)
-    make             # synthesis to global placement of the tile, its abstract, then the top
+    make             # both levels from synthesis to GDS, with the tile's and the top's LEF and Liberty views
+    make signoff     # everything from a clean checkout, a whole sign-off run of each level and the own checks
     make tile-test feeder-test stall-test bench-test   # unit benches in the simulator and Verilator
     make model-test  # the reference model's self-test
-    make reset-xcheck scan-shift-tile   # own checks: outputs known after reset, shift through the tile's chains
-    make signoff-tile                   # the whole sign-off run of the tile (about 30 minutes)
+    make reset-xcheck scan-shift-tile scan-shift-top   # own checks: outputs known after reset, shift through every chain
+    make flat-timing-top check-layout-tile check-layout-top   # own checks on the routed levels
+    make signoff-tile signoff-top       # a whole sign-off run of one level (the tile about 30 minutes, the top about 70)
     make cases       # generate tests/cases again from the model
 
 `build/` holds every result and may be a link to a cache folder. Each layout stage is redone when
