@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0                  # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE: 58% utilization in the tile
+[[goal]]
+figure = "die_area_um2"
+max = 6850

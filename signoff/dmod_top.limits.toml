@@ -1,7 +1,7 @@
 # dmod_top: feeder, dose buffer and eight dmod_tile partitions
 kind = "block"
 kit = "asap7"
-cells = 28000                    # ceiling: twice the planned 14,000 cells of the top's own logic
+cells = 100000                   # ceiling: twice the corrected 50,000 cells of the top's own logic at the full row rate
 
 [limits]
 ir_drop_pct = 2.5                # the top's share of the 3% static drop
@@ -74,3 +74,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 32.0
+
+# OUTLINE: 54% utilization at the top with the feeder at the full row rate
+[[goal]]
+figure = "die_area_um2"
+max = 92000
