@@ -154,7 +154,13 @@ $(TILE)/detail_route/stamp: $(TILE)/global_route/global_route.odb $(dmod_tile_SD
 $(TILE)/detail_route/routed.odb: $(TILE)/detail_route/stamp
 	$(call layout_stage,detail_route)
 
-$(TILE)/final/stamp: $(TILE)/detail_route/routed.odb $(dmod_tile_SDC) flow/final.tcl flow/dmod_tile.tcl $(TILE_CORNER_FILES) FORCE
+# The ECO repairs what the extraction of the routed tile still misses, and passes a clean database on.
+$(TILE)/eco/stamp: $(TILE)/detail_route/routed.odb $(dmod_tile_SDC) flow/eco.tcl flow/dmod_tile.tcl $(TILE_CORNER_FILES) FORCE
+	$(call stamp,$(TILE_CORNER_SETTINGS))
+$(TILE)/eco/eco.odb: $(TILE)/eco/stamp
+	$(call layout_stage,eco)
+
+$(TILE)/final/stamp: $(TILE)/eco/eco.odb $(dmod_tile_SDC) flow/final.tcl flow/dmod_tile.tcl $(TILE_CORNER_FILES) FORCE
 	$(call stamp,$(TILE_CORNER_SETTINGS))
 $(TILE)/final/dmod_tile.odb $(TILE)/final/dmod_tile.def $(TILE)/final/dmod_tile.v $(TILE)/final/dmod_tile.spef &: $(TILE)/final/stamp
 	$(call layout_stage,final)
@@ -184,7 +190,7 @@ $(TILE_VIEWS)/dmod_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_
 # tile's view of that corner.
 TOP := $(BUILD)/dmod_top
 TOP_STAGE_DIRS := $(TOP)/scan_stitch/% $(TOP)/cts/% $(TOP)/global_route/% $(TOP)/flat_timing/% \
-  $(TOP)/detail_route/% $(TOP)/final/% $(TOP)/abstract/%
+  $(TOP)/detail_route/% $(TOP)/eco/% $(TOP)/final/% $(TOP)/abstract/%
 TOP_CORNER_SETTINGS = $(TILE_CORNER_SETTINGS) $(ADDITIONAL_LIBS_slow) $(ADDITIONAL_LIBS_fast)
 $(TOP_STAGE_DIRS): export REPAIR_CORNERS := $(REPAIR_CORNERS)
 $(TOP_STAGE_DIRS): export LIB_FILES_slow := $(LIB_FILES_slow)
@@ -215,7 +221,13 @@ $(TOP)/detail_route/stamp: $(TOP)/global_route/global_route.odb $(dmod_top_SDC) 
 $(TOP)/detail_route/routed.odb: $(TOP)/detail_route/stamp
 	$(call layout_stage,detail_route)
 
-$(TOP)/final/stamp: $(TOP)/detail_route/routed.odb $(dmod_top_SDC) flow/final.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) FORCE
+$(TOP)/eco/stamp: $(TOP)/detail_route/routed.odb $(dmod_top_SDC) flow/eco.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) \
+  $(TOP_GLOBAL_ROUTE_HOOK) FORCE
+	$(call stamp,$(TOP_CORNER_SETTINGS))
+$(TOP)/eco/eco.odb: $(TOP)/eco/stamp
+	$(call layout_stage,eco)
+
+$(TOP)/final/stamp: $(TOP)/eco/eco.odb $(dmod_top_SDC) flow/final.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) FORCE
 	$(call stamp,$(TOP_CORNER_SETTINGS))
 $(TOP)/final/dmod_top.odb $(TOP)/final/dmod_top.def $(TOP)/final/dmod_top.v $(TOP)/final/dmod_top.spef &: $(TOP)/final/stamp
 	$(call layout_stage,final)

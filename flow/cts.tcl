@@ -63,10 +63,8 @@ foreach pair $held_pins {
   }
 }
 
-# The port budgets count from the mean arrival of the built tree, so the constraints are read again.
-set clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_port_budgets
 write_figures $stage_dir/before_repair.rpt
 
 # TIMING REPAIR

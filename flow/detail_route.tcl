@@ -2,6 +2,7 @@ set input_db global_route/global_route.odb
 set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/reports.tcl
 set stage_dir $results/detail_route
 
 # DETAILED ROUTE
@@ -10,17 +11,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $stage_dir/drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# The router's report of what is left holds one entry per violation, none when the route is clean.
-proc violation_count {path} {
-  set report [open $path]
-  set text [read $report]
-  close $report
-  set count [regexp -all -nocase -line {violation type} $text]
-  if {!$count && [string trim $text] ne ""} {
-    error "$path holds no entry that can be counted"
-  }
-  return $count
-}
 set violations [violation_count $stage_dir/drc.rpt]
 
 # ANTENNAS

@@ -1,5 +1,5 @@
 # FLOORPLAN
-set die_size {63.72 114.216}   ;# both on an M4 or M5 half pitch, so that pins stay on track in R180
+set die_size {61.56 109.608}   ;# both on an M4 or M5 half pitch, so that pins stay on track in R180
 set core_margin 0.54
 set tap_distance 25
 set macro_halo {0 0}
@@ -8,7 +8,7 @@ set macro_halo {0 0}
 # Each group is spread evenly, in the order given, over its stretch of the edge (in microns from the
 # die's lower left corner). The exchange pins sit in the lower half, next to the spine in both rows.
 set pin_groups {
-  {bottom M5 {1.0 62.72} {
+  {bottom M5 {1.0 60.56} {
     seg_valid seg_row_end seg_emit seg_cont seg_dir seg_first seg_last seg_x
     stall clk_core rst_n tile_index cal_we cal_beam cal_gain cal_offset
     dose_valid dose_last dose scan_en scan_in scan_out

@@ -1,4 +1,4 @@
-set input_db detail_route/routed.odb
+set input_db eco/eco.odb
 set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/load.tcl
@@ -23,6 +23,7 @@ write_spef $stage_dir/$design.spef
 foreach corner $::env(REPAIR_CORNERS) {
   read_spef -corner $corner $stage_dir/$design.spef
 }
+read_port_budgets
 
 # REPORTS
 write_reports $stage_dir

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 write_figures $stage_dir/before_repair.rpt
 
 # TIMING REPAIR

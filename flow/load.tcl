@@ -22,11 +22,23 @@ if {[info exists input_db]} {
 
 # CONSTRAINTS
 # A constraint that names nothing is only a warning in the timer, so the stage stops on it here.
-with_output_to_variable sdc_log { read_sdc $::env(SDC_FILE) }
-puts -nonewline $sdc_log
-set unmatched [regexp -all -line {not found} $sdc_log]
-if {$unmatched} {
-  error "$unmatched names of the constraints match nothing"
+proc read_constraints {} {
+  with_output_to_variable sdc_log { read_sdc $::env(SDC_FILE) }
+  puts -nonewline $sdc_log
+  set unmatched [regexp -all -line {not found} $sdc_log]
+  if {$unmatched} {
+    error "$unmatched names of the constraints match nothing"
+  }
+}
+read_constraints
+
+# The port budgets count from the register nearest the mean clock arrival, which moves with the
+# wires. Read before the parasitics, they took a register 6 ps off sign-off's reference, and the
+# layout's hold repair then left an input path 2.0 ps short at SS (run signoff-8). Every stage
+# after the tree reads them again once its parasitics are in.
+proc read_port_budgets {} {
+  set ::clock_tree_built 1
+  read_constraints
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

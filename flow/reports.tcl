@@ -52,3 +52,15 @@ proc write_figures {path} {
   puts $out [format "utilization_pct %.1f" [expr {100.0 * ($area + $macro_area) / $core_area}]]
   close $out
 }
+
+# The router's report of what is left holds one entry per violation, none when the route is clean.
+proc violation_count {path} {
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set count [regexp -all -nocase -line {violation type} $text]
+  if {!$count && [string trim $text] ne ""} {
+    error "$path holds no entry that can be counted"
+  }
+  return $count
+}

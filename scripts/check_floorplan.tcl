@@ -48,7 +48,7 @@ proc input_file {path} {
 set level [setting LEVEL]
 set targets {
   dmod_tile {utilization 58 top_layer M6 supply_layer M6 chains 4 pin_layers {south M5 west M4 east M4}}
-  dmod_top {utilization 54 top_layer M7 supply_layer M9 chains 17 keepout {45 45} channel 12 aspect {1.5 1.7}
+  dmod_top {utilization 54 top_layer M7 supply_layer M9 chains 17 keepout {45 45} channel 12 aspect {1.55 1.65}
     pin_layers {west M6 east M4 south M5}}
 }
 set slvt_limit 32
@@ -435,7 +435,11 @@ figure sram_area_um2 $sram_area
 figure core_area_um2 $core_area
 figure keepout_area_um2 $keepout_area
 figure plan_utilization_pct $utilization
-if {$utilization > [dict get $target utilization]} {
+# The routed level must reach its target. A placed level must stay under it, because the tree and the
+# repairs still add cells.
+if {$routed_design && $utilization < [dict get $target utilization]} {
+  miss [format "plan_utilization_pct %.1f is below %s" $utilization [dict get $target utilization]]
+} elseif {!$routed_design && $utilization > [dict get $target utilization]} {
   miss [format "plan_utilization_pct %.1f is above %s" $utilization [dict get $target utilization]]
 }
 
