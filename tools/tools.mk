@@ -53,6 +53,7 @@ $(BUILD)/dmod_top/%: export CTS_ARGS := -max_skew 60
 # the hook turns it off there before the repair.
 TOP_GLOBAL_ROUTE_HOOK := tools/global_route_top.tcl
 $(BUILD)/dmod_top/global_route/%: export PRE_GLOBAL_ROUTE_TCL := $(TOP_GLOBAL_ROUTE_HOOK)
+$(BUILD)/dmod_top/eco/%: export PRE_GLOBAL_ROUTE_TCL := $(TOP_GLOBAL_ROUTE_HOOK)
 
 # EQUIVALENCE
 # $(call equivalence,LEVEL,CLOCKS): proves build/LEVEL/place/placed.v against the RTL with
