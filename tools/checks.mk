@@ -93,3 +93,74 @@ reset-xcheck:
 	done; \
 	echo "reset xcheck: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# STALL UNDER THE SUSTAINED WORKLOAD
+# The workload case with a random beam_ready, random stream gaps and CTRL.pause written at random
+# times, once on the RTL and once on the routed top with its tiles, in the simulator. Each run
+# prints the output verdict, the stall events of each cause and the worst cycles from a condition
+# register to the hold of every clock gate, and all of it goes into one log. The netlist rule reads
+# the netlists as they lie and never starts the layout. STALL_WORKLOAD_ARGS adds plusargs to both runs.
+STALL_WORKLOAD_CASE ?= workload
+STALL_WORKLOAD_SEED ?= 1
+STALL_WORKLOAD_ARGS ?=
+STALL_WORKLOAD_TOP_NETLIST ?= $(BUILD)/dmod_top/final/dmod_top.v
+STALL_WORKLOAD_TILE_NETLIST ?= $(BUILD)/dmod_tile/final/dmod_tile.v
+STALL_WORKLOAD_THREADS := 3
+STALL_WORKLOAD_DIR = $(BUILD)/tests/stall_workload
+STALL_WORKLOAD_LOG = $(STALL_WORKLOAD_DIR)/stall_workload.log
+STALL_WORKLOAD_LINES := ^case\|^beam_ready\|^beam words\|^OUTPUT\|^STALL\|^CLOCK GATES\|^FIGURE\|^gate \|^[0-9]* gates\|^[0-9]* holds\|^timed out\|^condition\|^STATUS\|pslverr\|^word \|^extra\|ERROR
+STALL_WORKLOAD_RUN = $(SIM_RUN) --threads $(STALL_WORKLOAD_THREADS) --build-threads $(STALL_WORKLOAD_THREADS) \
+  --seed $(STALL_WORKLOAD_SEED) --top dmod_stall_workload_tb +case=tests/cases/$(STALL_WORKLOAD_CASE) $(STALL_WORKLOAD_ARGS)
+
+# $(call stall_workload_verdict,RUN): the run's lines into the log, and its exit status.
+define stall_workload_verdict
+status=$$?; \
+seconds=$$(($$(date +%s) - start)); \
+{ grep -h '$(STALL_WORKLOAD_LINES)' $(STALL_WORKLOAD_DIR)/$(1).log | sed 's/^/$(1): /'; \
+  echo "$(1): simulator exit $$status, $$seconds s, log in $(STALL_WORKLOAD_DIR)/$(1).log"; } | tee -a $(STALL_WORKLOAD_LOG); \
+test $$status -eq 0 && grep -q '^STALL WORKLOAD PASS' $(STALL_WORKLOAD_DIR)/$(1).log
+endef
+
+.PHONY: stall-workload stall-workload-rtl stall-workload-netlist
+
+stall-workload:
+	@mkdir -p $(STALL_WORKLOAD_DIR)
+	@rm -f $(STALL_WORKLOAD_LOG)
+	@failed=0; \
+	for run in rtl netlist; do \
+	  $(MAKE) --no-print-directory stall-workload-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "stall workload: $$((2 - failed)) passed, $$failed failed" | tee -a $(STALL_WORKLOAD_LOG); \
+	test $$failed -eq 0
+
+stall-workload-rtl:
+	@mkdir -p $(STALL_WORKLOAD_DIR)
+	@start=$$(date +%s); \
+	$(STALL_WORKLOAD_RUN) $(dmod_top_RTL) tb/models/ICGx1_ASAP7_75t_L.v -f tests/stall_workload/dmod_stall_workload_tb.f \
+	  > $(STALL_WORKLOAD_DIR)/rtl.log 2>&1; \
+	$(call stall_workload_verdict,rtl)
+
+# The condition registers are found by their names and the clock gates by their cell, and the probe
+# script fails when any is missing. The cell models are made as for the scan shift.
+STALL_WORKLOAD_GATE_CELL ?= ICG
+STALL_WORKLOAD_NETLIST_FILES = $(STALL_WORKLOAD_DIR)/cells.v $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) \
+  $(STALL_WORKLOAD_TILE_NETLIST) $(STALL_WORKLOAD_TOP_NETLIST)
+
+stall-workload-netlist:
+	@mkdir -p $(STALL_WORKLOAD_DIR)
+	@for input in $(STALL_WORKLOAD_TOP_NETLIST) $(STALL_WORKLOAD_TILE_NETLIST); do \
+	  test -f $$input || { echo "netlist: no $$input" | tee -a $(STALL_WORKLOAD_LOG); exit 1; }; \
+	done
+	@echo "netlist: $(STALL_WORKLOAD_TOP_NETLIST) with $(STALL_WORKLOAD_TILE_NETLIST)" | tee -a $(STALL_WORKLOAD_LOG)
+	@{ python3 tests/scan/map_cells.py --netlist $(STALL_WORKLOAD_TILE_NETLIST) $(STALL_WORKLOAD_TOP_NETLIST) \
+	     --models $(KIT_MODELS) --out $(STALL_WORKLOAD_DIR)/cells.v \
+	   && python3 tests/stall_workload/netlist_probes.py --top $(STALL_WORKLOAD_TOP_NETLIST) \
+	     --tile $(STALL_WORKLOAD_TILE_NETLIST) --gate-cell $(STALL_WORKLOAD_GATE_CELL) \
+	     --out $(STALL_WORKLOAD_DIR)/stall_workload_netlist.svh; } > $(STALL_WORKLOAD_DIR)/probes.log 2>&1; \
+	status=$$?; \
+	sed 's/^/netlist: /' $(STALL_WORKLOAD_DIR)/probes.log | tee -a $(STALL_WORKLOAD_LOG); \
+	test $$status -eq 0
+	@start=$$(date +%s); \
+	$(STALL_WORKLOAD_RUN) -nospecify +define+NETLIST +incdir+$(STALL_WORKLOAD_DIR) \
+	  -f tests/stall_workload/dmod_stall_workload_tb.f $(STALL_WORKLOAD_NETLIST_FILES) > $(STALL_WORKLOAD_DIR)/netlist.log 2>&1; \
+	$(call stall_workload_verdict,netlist)
