@@ -24,8 +24,8 @@ The bench holds one driver or monitor for each interface:
 * The beam sink compares ``beam_data`` and ``beam_last`` with ``expect.hex``
   word by word, in order. A word after the last expected one is an error.
   ``beam_ready`` is high, random, or held low until two reads of ``STATUS``
-  find the dose buffer steady at its high-water mark (240 words or more).
-  After that it is random, or low in one cycle of four.
+  find the dose buffer steady at its high-water mark (240 words or more,
+  within 150 reads). After that it is random, or low in one cycle of four.
 * The port monitors check that ``beam_data`` and ``beam_last`` hold while
   ``beam_valid`` is high and ``beam_ready`` is low, that ``beam_valid`` and
   ``s_axis_tready`` are low in each cycle in which ``rst_core_n`` is low, and
@@ -70,10 +70,10 @@ runs it.
        seen before its ``DIE_ROT`` write.
      - R1, R11
    * - ``+test=workload +case=workload``
-     - Three jobs with ``beam_ready`` always high and no gaps. Prints
-       ``FIGURE row_cycles``, the cycles from the last word of the first row
-       to the last word of the last row, divided by the rows after the first. This run also
-       gives the activity for power.
+     - The sustained workload (see Row rate) with ``beam_ready`` always high
+       and no gaps. Prints ``FIGURE row_cycles``, the mean cycles a row, and
+       the longest single row interval. Fails above 32.0 cycles a row. This
+       run also gives the activity for power.
      - R10, goal
    * - ``+test=stalls +case=workload +seed=1``
      - The dose buffer is filled to its high-water mark (checked in
@@ -88,15 +88,16 @@ runs it.
    * - ``+test=directed +case=origin,overflow``
      - Job origins and die entries near the 26-bit limits with the largest
        rotations. Rows of 33, 34 and 64 active edges, with the cycles of each
-       row longer than 32 printed.
+       row longer than 32 printed. The overflow case's row rate is printed
+       and not judged.
      - R4, R7
    * - ``+test=directed +case=jobs``
      - Three jobs on one swath, with edges across the job boundaries. All
        rows of the last job must arrive.
      - R9
    * - ``+test=directed +case=dense``
-     - Rows that each start 32 new edges, so the feeder's front end sets the
-       row time.
+     - Eight rows that each start 32 one-row edges, so the feeder's front end
+       sets the row time. Fails above 32.0 cycles a row.
      - R10
    * - ``+test=directed +case=framing,late``
      - Bad headers, early ``tlast``, a header among the records and a late
@@ -131,6 +132,85 @@ the power grid and are covered by the floorplan script and the sign-off
 command's IR check. The stall-to-hold latency is not visible at the ports, so
 the stall unit test measures it on the held registers.
 
+Row rate
+--------
+
+The specification requires one row every 32 cycles while a row holds at most
+32 segments, whatever share of them starts in that row. The bench measures
+the rate at the beam port in every case of every run. The mean runs from the
+last word of the first row to the last word of the last row, divided by the
+rows of the stream between them. Flush rows after a job with the last-job
+flag count as rows, because they pass through the pipeline like the others.
+The bench reads the segments of each row, and where the flush rows lie, from
+the model's segment stream (``segments.hex``), so no case is named in the
+rule.
+
+A case is judged when ``beam_ready`` was always high, the stream had no gaps,
+and no pause or core reset fell inside it. If its rows hold at most 32
+segments and the mean is above 32.0 cycles, the run fails with a line such
+as::
+
+    ERROR at 3558.400 ns: case workload: 52.55 cycles a row on average, above 32.0, with at most 32 segments a row (longest row 9, 128 cycles)
+
+Every other case prints its figures and is not judged. That covers the
+stall runs, the random run, the paused passes of the reset and die-table runs
+and the overflow case, whose rows hold up to 64 segments. Each case prints its
+shortest and longest row interval, its mean and whether it was judged. Single
+intervals are taken between rows that follow each other in the stream and
+are numbered by the row at the beam port, which trails the feeder's row by
+the proximity iterations. The workload run also fails when its case holds a
+row of more than 32 segments, because its figure would then mean something
+else.
+
+The workload case has 52 rows in four contiguous jobs of 13 rows, on one
+swath under a small die rotation. It holds 952 records in 480 beats, and no
+job holds more than 340 of the 512 records that a job can take. The bands
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Shapes
+     - Segments a row
+     - Segments that start in the row
+   * - 0 to 9
+     - traces at 0, 45 and 90 degrees and octagonal pads, packed to at most
+       32 segments a row
+     - 4 to 32
+     - 0 to 16
+   * - 10 to 13
+     - 16 short rectangles a row, each inside its row
+     - 32
+     - 32, with 32 records without crossings beside them
+   * - 14 to 17
+     - 8 diamonds a row
+     - 32
+     - 32
+   * - 18 to 29
+     - 16 bars, 12 rows tall
+     - 32
+     - 32 in rows 18 and 26, none in the others
+   * - 30 to 39
+     - 16 diagonal traces over 10 rows, the last one past beam 255
+     - 32
+     - 32 in rows 30 and 39, none in the others
+   * - 40 to 45
+     - 8 bars and 8 short rectangles a row
+     - 32
+     - 32 in row 40, 16 in the others
+   * - 46 to 51
+     - the mixed layout of rows 0 to 9
+     - 12 to 32
+     - 0 to 14
+
+Rows 26 and 39 are the first rows of the third and fourth job, where every
+edge that continues from the job before is read again. All 32 segments start
+there from the feeder's view. In all, 40 rows hold exactly 32
+segments: 13 in which all of them start, 18 in which none does and 5 in which
+half do. The generator asserts the segment counts of the bands and the record
+count of each job.
+
 Plusargs
 --------
 
@@ -154,27 +234,105 @@ Plusargs
 Results
 -------
 
-Figures from the current RTL in Verilator:
+We ran the eleven runs on the frozen RTL (``f3459d7``) in Verilator and in
+the four-state simulator, with the same output in both. Three fail on the row
+rate and the other eight pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Mean cycles a row
+     - Longest row interval
+     - Verdict
+   * - ``test=directed``
+     - ``basic``, ``strip_edges``, ``calib``
+     - 32.00
+     - 32
+     - pass
+   * - ``test=directed``
+     - ``overlap``
+     - 36.62
+     - 64
+     - fail
+   * - ``test=workload``
+     - ``workload``
+     - 52.55
+     - 128
+     - fail
+   * - ``test=directed``
+     - ``dense``
+     - 54.86
+     - 64
+     - fail
+   * - ``test=directed``
+     - ``origin``, ``jobs``, ``framing``, ``late``
+     - 32.00
+     - 32
+     - pass
+   * - ``test=resets``, ``test=die_table``
+     - unpaused passes of ``basic`` and ``die_entry``
+     - 32.00
+     - 32
+     - pass
+   * - ``test=directed``
+     - ``overflow``, not judged
+     - 114.29
+     - 416
+     - pass
+
+The feeder of the frozen RTL takes one record every two cycles. The
+workload's rows of short rectangles read 64 records each and take 128 cycles,
+its rows of diamonds 64 cycles. In ``overlap`` the row that starts 36
+records gives an interval of 64 cycles. The workload and ``dense`` runs must pass at 32.0 once the
+feeder holds the rate, and the bench's rule is unchanged by that.
+
+Other figures of the same runs in Verilator:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - ``bench_row_cycles`` (workload)
-     - 32.00
-   * - Rows of the overflow case
-     - 32 to 416 cycles
    * - Dose buffer at the high-water mark
-     - 249 words
+     - 249 words, after 55 and 63 reads of ``STATUS``
    * - Length of one run
      - 2,600 to 25,200 ``clk_core`` cycles
    * - Processor time of all eleven runs
-     - 3.0 s
+     - 3.0 to 3.7 s
 
 The directed run is the longest, because its 258 calibration writes take
-about 100 ns each. All eleven runs also pass in the four-state simulator, with
-the same output.
+about 100 ns each.
+
+The workload stays as short as the one before it, which had 80 rows that
+each started at most 8 records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload run
+     - Rows
+     - ``clk_core`` cycles
+     - Verilator
+     - Simulator, three threads
+   * - before
+     - 80
+     - 3,526 at 32.00 a row
+     - 0.17 s
+     - 1.0 to 1.1 s
+   * - now, frozen RTL
+     - 52
+     - 3,782 at 52.55 a row
+     - 0.17 s
+     - 1.1 s
+
+The times are the wall time of one run, and the simulator's includes its
+compilation. At 32 cycles a row the new case would take about 2,630 cycles,
+28 rows of 32 cycles fewer than before. Its jobs are shorter, and in the
+stall runs the dose buffer fills only after the long stream gaps at the
+starts of the later jobs. The fill with ``+seed=2`` took 63 reads of
+``STATUS``, so the bench now allows 150 reads instead of 60.
 
 At the tile's level the sign-off command's gate-level check passed on the
 synthesized and the routed netlist, from three random starts and from all ones
@@ -263,3 +421,101 @@ directly.
 The feeder's two earlier survivors (``dmod_feeder_prep.sv:92`` and
 ``dmod_edge_setup.sv:139``) are gone with its rewrite, and no new one has
 appeared there.
+
+Stall under the sustained workload
+----------------------------------
+
+The requirements ask for a sustained-workload run with the stall raised on
+random cycles, bit-exact output and a measured stall-to-hold latency of 4
+cycles or fewer. ``make stall-workload`` runs the bench in
+``tests/stall_workload/`` on the workload case twice, once on the RTL and once
+on the routed top with the routed tile in all eight places, and writes both
+runs into one log. The bench drives ``dmod_top`` at its ports and raises each
+of the three causes of the stall in its own way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Stimulus
+     - Condition register
+   * - Dose buffer at its high-water mark
+     - ``beam_ready`` low until the mark is reached, then high in 45% of the
+       cycles of an open phase of 1 to 1,500 cycles, then low again. A fill
+       is given up after 6,000 cycles, because the last rows of a case may
+       not reach the mark.
+     - ``u_dose_buffer.hw_q``
+   * - Edge stream empty mid-row
+     - a gap of 1 to 200 cycles with ``s_axis_tvalid`` low before 10% of the
+       beats
+     - ``u_feeder.starve_q``
+   * - ``CTRL.pause``
+     - a write of ``run`` and ``pause`` after 1 to 120 ``pclk`` cycles, and a
+       write of ``run`` alone 0 to 20 cycles after that write completes
+     - ``u_regs.pause_q``
+
+A sink that is faster than the pipeline never brings the buffer to its mark,
+so the fill phase is needed for the high-water events. The bench samples the
+three condition registers in every cycle. Each rise of one of them counts as
+one event of its cause.
+
+We measure the latency from the OR of the condition registers, which is what
+the stall root registers at the next edge, to every clock gate that the stall
+drives. A probe on each gate records whether the gated clock rose in the
+cycle. For every change of the OR, the latency is the number of edges until
+the gate follows it, and the search for the next change starts after the
+gate has followed the one before, so a pulse of one cycle is measured at both
+of its ends. Raise and release are both held to the bound. A gate that holds
+with no condition in the 16 cycles before it has an enable other than the
+stall and fails the run.
+
+The RTL run binds the probe into ``dmod_clock_gate``. The netlist run binds it
+into every kit clock gate cell (``ICG*``) and reads the condition registers at
+the flops whose names end in ``hw_q``, ``starve_q`` and ``pause_q`` in their
+units. ``netlist_probes.py`` finds them in the netlists and writes the binds.
+It fails when a register is missing or appears twice, or when the top or the
+tile has no clock gate. The bench fails unless it has probed exactly the
+number of gates that the script counted. On the RTL, where no script counts
+them, every tile must have as many gates as tile 0.
+
+A run fails on any of these:
+
+* a beam word that differs from ``expect.hex``, a word too many or too few,
+  or ``STATUS[1:0]`` other than the case's
+* a latency above the bound (4, or ``+max_latency``) at any gate, for a raise
+  or a release
+* a cause with no event, or a condition register that is unknown while the
+  workload runs or set before it starts
+* a tile with a gate count other than the script's, or no gate at all
+* a ``CTRL`` write answered with ``pslverr``, or no finish within the cycle
+  limit
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - Make variable or plusarg
+     - Meaning
+   * - ``STALL_WORKLOAD_SEED``
+     - seed of the simulator, 1 by default
+   * - ``STALL_WORKLOAD_CASE``
+     - case under ``tests/cases/``, ``workload`` by default
+   * - ``STALL_WORKLOAD_TOP_NETLIST``, ``STALL_WORKLOAD_TILE_NETLIST``
+     - the routed netlists, under ``$(BUILD)`` by default
+   * - ``STALL_WORKLOAD_ARGS``
+     - plusargs for both runs
+   * - ``+ready_percent``, ``+open_max``, ``+fill_max``
+     - the sink's pattern
+   * - ``+gap_percent``, ``+gap_max``
+     - the stream gaps
+   * - ``+pause_gap_max``, ``+pause_max``
+     - the pauses, in ``pclk`` cycles
+   * - ``+words=N``
+     - check the first N beam words only, for a shorter netlist run
+   * - ``+max_latency=N``, ``+probe_delay=N``, ``+corrupt_word=N``
+     - bad inputs: a lower bound, gate holds seen N cycles late, and one bit
+       of expected word N inverted
+
+The netlist run reads the netlists as they lie and never starts the layout.
+It takes the whole case, because the routed top simulates about 250
+``clk_core`` cycles a second on 3 threads. The results are in the run
+record, Stall under the sustained workload.

@@ -3,7 +3,7 @@ import sys
 from pathlib import Path
 
 from dmod_model import (
-    DoseModulator, Header, Job, job_rows, pack_record, setup_edge, sort_row, transform,
+    DoseModulator, Header, pack_record, setup_edge, sort_row, transform,
 )
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -235,22 +235,25 @@ def case_strip_edges():
     return case
 
 
-def workload_candidate(rng):
+def workload_candidate(rng, rows):
+    """A trace or pad of the mixed band, inside rows 0 to rows - 1."""
     kind = rng.random()
     if kind < 0.5:
         x = rng.uniform(1, 250)
-        y = rng.uniform(-6, 76)
-        return rectangle(x, y, x + rng.choice((2, 2.5, 3, 4)), y + rng.uniform(6, 48))
+        height = rng.uniform(3, rows - 1)
+        y = rng.uniform(0.2, rows - 0.4 - height)
+        return rectangle(x, y, x + rng.choice((2, 2.5, 3, 4)), y + height)
     if kind < 0.65:
         x = rng.uniform(-4, 200)
-        y = rng.uniform(0, 78)
+        y = rng.uniform(0.2, rows - 3.4)
         return rectangle(x, y, x + rng.uniform(16, 90), y + rng.choice((2, 2.5, 3)))
     if kind < 0.85:
+        length = rng.uniform(4, rows - 2)
         x = rng.uniform(10, 220)
-        y = rng.uniform(-4, 70)
-        lean = rng.choice((1, -1))
-        return diagonal_trace(x, y, rng.choice((3, 4)), rng.uniform(8, 28), lean)
-    return octagon(rng.uniform(8, 248), rng.uniform(4, 76), rng.uniform(6, 12))
+        y = rng.uniform(0.2, rows - 0.4 - length)
+        return diagonal_trace(x, y, rng.choice((3, 4)), length, rng.choice((1, -1)))
+    size = rng.uniform(4, min(10, rows - 1))
+    return octagon(rng.uniform(8, 248), rng.uniform(0.2 + size / 2, rows - 0.4 - size / 2), size)
 
 
 def bounds(shape):
@@ -267,17 +270,54 @@ def overlaps(box, boxes, spacing):
     return False
 
 
-def row_load(case, shapes, die, plan, swath_x):
-    """Most segments and most new edges in any row of the planned jobs."""
-    worst_segments = worst_new = 0
-    for first_row, row_count, origin in plan:
-        records = case.records(shapes, die, origin, first_row, row_count)
-        header = case.header(die, origin, swath_x, first_row, row_count, len(records), False)
-        job = Job(header, case.model.die_table[die], records)
-        for row in job_rows(job):
-            worst_segments = max(worst_segments, len(row.segments))
-            worst_new = max(worst_new, row.new_edges)
-    return worst_segments, worst_new
+def row_segments(case, shapes, die):
+    """Segments in each panel row that the shapes cross."""
+    entry = case.model.die_table[die]
+    segments = {}
+    for (x0, y0), (x1, y1) in shape_edges(shapes):
+        edge = setup_edge(*transform(entry, 0, 0, x0, y0), *transform(entry, 0, 0, x1, y1))
+        if edge is None:
+            continue
+        for row in range(edge.top_row, edge.bottom_row + 1):
+            segments[row] = segments.get(row, 0) + 1
+    return segments
+
+
+def workload_mix(case, rng, swath_x, first_row, rows):
+    """Traces at 0, 45 and 90 degrees and pads, packed up to 32 segments a row."""
+    shapes = []
+    boxes = []
+    load = {}
+    for _ in range(100 * rows):
+        candidate = panel(0, 0, swath_x, first_row, workload_candidate(rng, rows))
+        box = bounds(candidate)
+        if box[1] < px(first_row) or box[3] > px(first_row + rows - 0.25) or overlaps(box, boxes, px(1.5)):
+            continue
+        segments = row_segments(case, [candidate], 0)
+        if any(load.get(row, 0) + count > 32 for row, count in segments.items()):
+            continue
+        for row, count in segments.items():
+            load[row] = load.get(row, 0) + count
+        shapes.append(candidate)
+        boxes.append(box)
+    return shapes
+
+
+def short_rectangles(case, rng, swath_x, first_row, row, count, pitch, first=1):
+    """Rectangles inside one row, each with two segments that start and end there."""
+    shapes = []
+    for index in range(count):
+        # The die rotation tilts the long sides by up to a unit of y, which can put a crossing on
+        # one of them, so such a rectangle is drawn again.
+        while True:
+            x = first + pitch * index + rng.uniform(0, pitch - 11)
+            shape = panel(0, 0, swath_x, first_row, rectangle(
+                x, row + rng.uniform(0.2, 0.3), x + rng.uniform(2, 8), row + rng.uniform(0.5, 0.7)))
+            segments = row_segments(case, [shape], 0)
+            if segments == {first_row + row: 2}:
+                break
+        shapes.append(shape)
+    return shapes
 
 
 def case_workload():
@@ -285,28 +325,58 @@ def case_workload():
     rng = random.Random(7301)
     case.set_die(0, 37, -21, 120)
     swath_x, first_row = 4096, 8192
-    lengths = (27, 27, 26)
-    plan = []
-    row = first_row
-    for length in lengths:
-        plan.append((row, length, (px(swath_x + 128), px(row + length // 2))))
-        row += length
-
     shapes = []
-    boxes = []
-    for _ in range(1500):
-        candidate = shifted(workload_candidate(rng), swath_x, first_row)
-        box = bounds(candidate)
-        if overlaps(box, boxes, px(1.5)):
-            continue
-        segments, new = row_load(case, shapes + [candidate], 0, plan, swath_x)
-        if segments > 32 or new > 8:
-            continue
-        shapes.append(candidate)
-        boxes.append(box)
 
-    for index, (row, length, origin) in enumerate(plan):
-        case.job(shapes, 0, origin, swath_x, row, length, last_job=index == len(plan) - 1)
+    # BANDS
+    # rows 0 to 9: the mixed layout, segments that start anywhere
+    shapes += workload_mix(case, rng, swath_x, first_row, 10)
+
+    # rows 10 to 13: 16 short rectangles a row, all 32 segments start in the row
+    for row in range(10, 14):
+        shapes += short_rectangles(case, rng, swath_x, first_row, row, 16, 16)
+    band = []
+
+    # rows 14 to 17: 8 diamonds a row, 32 one-row edges that start in the row
+    for row in range(14, 18):
+        for index in range(8):
+            x = 32 * index + rng.uniform(6, 20)
+            y = row + 0.45
+            band.append(polygon((x, y - 0.3), (x + 6, y), (x, y + 0.3), (x - 5, y)))
+
+    # rows 18 to 29: 16 bars, 32 edges that span 12 rows
+    for index in range(16):
+        x = 16 * index + 5
+        band.append(rectangle(x, 18.25, x + 3, 29.75))
+
+    # rows 30 to 39: 16 diagonal traces, 32 edges that span 10 rows, the last past beam 255
+    for index in range(16):
+        band.append(diagonal_trace(16 * index + 1, 30.25, 4, 9.5))
+
+    # rows 40 to 45: 8 bars and 8 short rectangles a row, half the segments start in the row
+    for index in range(8):
+        x = 32 * index + 3
+        band.append(rectangle(x, 40.25, x + 3, 45.75))
+    shapes += [panel(0, 0, swath_x, first_row, shape) for shape in band]
+    for row in range(40, 46):
+        shapes += short_rectangles(case, rng, swath_x, first_row, row, 8, 32, first=10)
+
+    # rows 46 to 51: the mixed layout again
+    shapes += workload_mix(case, rng, swath_x, first_row + 46, 6)
+
+    rows = 52
+    segments = row_segments(case, shapes, 0)
+    assert max(segments.values()) <= 32, "a workload row holds more than 32 segments"
+    assert all(segments.get(first_row + row) == 32 for row in range(10, 46)), "a band row is not full"
+    assert min(segments) >= first_row and max(segments) < first_row + rows, "a shape leaves the rows"
+
+    # JOBS
+    row = first_row
+    for length in (13, 13, 13, 13):
+        origin = (px(swath_x + 128), px(row + length // 2))
+        records = case.job(shapes, 0, origin, swath_x, row, length, last_job=row + length == first_row + rows)
+        assert len(records) <= 512, "a workload job holds more records than a job can"
+        row += length
+    assert row == first_row + rows
     return case
 
 

@@ -7,14 +7,17 @@ module dmod_tb;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_ROWS = MAX_WORDS / 32;
+  localparam int MAX_SEGMENT_BEATS = 8192;
   localparam int MAX_ERRORS = 12;
   localparam int PROGRESS_LIMIT = 4000;     // clk_core cycles with no beat, word or APB access
   localparam int APB_LIMIT = 200;           // pclk cycles for one access
   localparam int DRAIN_CYCLES = 300;
-  localparam int FILL_POLLS = 60;           // STATUS reads while beam_ready is held low
+  localparam int FILL_POLLS = 150;          // STATUS reads while beam_ready is held low
   localparam int HIGH_WATER_WORDS = 240;    // lowest steady occupancy accepted as the high-water mark
   localparam real HOLD_NS = 0.1;            // inputs change this long after the clock edge
   localparam real TIME_LIMIT_NS = 1.0e6;
+  localparam real ROW_CYCLES_LIMIT = 32.0;  // mean over rows of at most ROW_SEGMENTS_LIMIT segments
+  localparam int ROW_SEGMENTS_LIMIT = 32;
 
   // REGISTER MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -177,12 +180,52 @@ module dmod_tb;
   logic [43:0]  case_writes [0:MAX_WRITES-1];
   logic [129:0] case_beats [0:MAX_BEATS-1];
   logic [64:0]  case_words [0:MAX_WORDS-1];
+  logic [239:0] case_segments [0:MAX_SEGMENT_BEATS-1];
+  int           row_position [0:MAX_ROWS-1];    // place of each emitted row among all rows of the stream
   string        case_name = "";
   int           write_count = 0;
   int           beat_count = 0;
   int           word_count = 0;
+  int           segment_count = 0;
+  int           row_segments_most = 0;
   int           last_header = -1;
   logic [1:0]   status_expected = 2'b00;
+
+  // The model's segment stream gives the segments of every row, flush rows included, and where
+  // each emitted row lies in the stream.
+  task automatic read_row_segments(input string folder);
+    int segments;
+    int stream_row;
+    int emitted;
+    if (case_segments[segment_count - 1][239:237] !== 3'b000) begin
+      fail({"cannot read ", folder, "segments.hex"});
+      finish_run();
+      return;
+    end
+    segments = 0;
+    stream_row = 0;
+    emitted = 0;
+    row_segments_most = 0;
+    for (int index = 0; index < segment_count; index++) begin
+      if (case_segments[index][233])
+        segments++;
+      if (case_segments[index][234]) begin
+        if (segments > row_segments_most)
+          row_segments_most = segments;
+        if (case_segments[index][235]) begin
+          if (emitted < MAX_ROWS)
+            row_position[emitted] = stream_row;
+          emitted++;
+        end
+        stream_row++;
+        segments = 0;
+      end
+    end
+    if (emitted != word_count / 32) begin
+      fail($sformatf("%ssegments.hex holds %0d emitted rows, expect.hex %0d", folder, emitted, word_count / 32));
+      finish_run();
+    end
+  endtask
 
   task automatic load_case(input string name);
     string folder;
@@ -197,20 +240,27 @@ module dmod_tb;
     write_count = int'(case_counts[0]);
     beat_count = int'(case_counts[1]);
     word_count = int'(case_counts[2]);
+    segment_count = int'(case_counts[3]);
     status_expected = case_counts[4][1:0];
-    if (write_count > MAX_WRITES || beat_count > MAX_BEATS || word_count > MAX_WORDS || word_count % 32 != 0) begin
-      fail($sformatf("case %s: counts %0d %0d %0d do not fit the bench", name, write_count, beat_count, word_count));
+    if (write_count > MAX_WRITES || beat_count > MAX_BEATS || word_count > MAX_WORDS || word_count % 32 != 0
+        || segment_count < 1 || segment_count > MAX_SEGMENT_BEATS) begin
+      fail($sformatf("case %s: counts %0d %0d %0d %0d do not fit the bench", name, write_count, beat_count, word_count,
+                     segment_count));
       finish_run();
     end
     $readmemh({folder, "apb.hex"}, case_writes);
     $readmemh({folder, "stream.hex"}, case_beats);
     $readmemh({folder, "expect.hex"}, case_words);
+    case_segments[segment_count - 1] = '1;
+    $readmemh({folder, "segments.hex"}, case_segments);
+    read_row_segments(folder);
     last_header = -1;
     for (int index = 0; index < beat_count; index++)
       if (case_beats[index][129])
         last_header = index;
     case_name = name;
-    $display("case %s: %0d APB writes, %0d beats, %0d words, STATUS[1:0] %b", name, write_count, beat_count, word_count, status_expected);
+    $display("case %s: %0d APB writes, %0d beats, %0d words, %0d segments a row at most, STATUS[1:0] %b", name, write_count,
+             beat_count, word_count, row_segments_most, status_expected);
   endtask
 
   // DIE TABLE MODEL
@@ -292,6 +342,7 @@ module dmod_tb;
   int          ready_phase = 0;
   longint      row_end_cycle [0:MAX_ROWS-1];
   int          held_cycles = 0;
+  bit          rate_judged = 1'b0;
 
   function automatic void check_word(input logic [64:0] got);
     logic [64:0] expected;
@@ -362,6 +413,7 @@ module dmod_tb;
     ready_hold = 0;
     filling = kind == READY_FILL_RANDOM || kind == READY_FILL_QUARTER;
     held_cycles = 0;
+    rate_judged = kind == READY_ALWAYS;
     ready_phase = seed % 4;
     progress_cycle = cycle;
     sink_on = 1'b1;
@@ -445,6 +497,8 @@ module dmod_tb;
 
   // With at_once the first beat is presented now, between clock edges.
   task automatic start_stream(input gap_kind_e gaps, input bit at_once = 1'b0);
+    if (gaps != GAPS_NONE)
+      rate_judged = 1'b0;
     stream_stop = 1'b0;
     stream_busy = 1'b1;
     fork
@@ -528,6 +582,8 @@ module dmod_tb;
     logic [31:0] rdata;
     logic error;
     bit abandoned;
+    if (address == CTRL && data[1])
+      rate_judged = 1'b0;
     apb_access(1'b1, address, data, rdata, error, abandoned, at_once);
     if (error !== error_expected)
       fail($sformatf("APB write of %08h to %03h: pslverr %b, expected %b", data, address, error, error_expected));
@@ -575,6 +631,7 @@ module dmod_tb;
   task automatic core_reset_on();
     #(core_high_ns / 3);
     rst_core_n = 1'b0;
+    rate_judged = 1'b0;
     model_reset();
   endtask
 
@@ -632,42 +689,66 @@ module dmod_tb;
       fail($sformatf("case %s: STATUS %08h, expected banks free, feeder idle and no buffered word", case_name, status));
   endtask
 
-  task automatic report_rows(input bit per_row);
+  // ROW RATE
+  // The mean runs from the first emitted row's end to the last one's, over every row of the stream
+  // between them, so the flush rows after a last job count as rows. Single intervals are taken only
+  // between rows that follow each other in the stream.
+  real row_mean = 0.0;
+  int  row_longest = 0;
+  int  row_longest_at = 0;
+
+  task automatic report_rows();
     int rows;
-    longint step;
-    longint shortest;
-    longint longest;
+    int step;
+    int shortest;
     int shown;
+    string verdict;
     rows = word_count / 32;
+    row_mean = 0.0;
+    row_longest = 0;
+    row_longest_at = 0;
     if (rows < 2)
       return;
-    shortest = row_end_cycle[1] - row_end_cycle[0];
-    longest = shortest;
+    shortest = 0;
     shown = 0;
     for (int row = 1; row < rows; row++) begin
-      step = row_end_cycle[row] - row_end_cycle[row - 1];
-      if (step < shortest)
+      if (row_position[row] != row_position[row - 1] + 1)
+        continue;
+      step = int'(row_end_cycle[row] - row_end_cycle[row - 1]);
+      if (shortest == 0 || step < shortest)
         shortest = step;
-      if (step > longest)
-        longest = step;
-      if (per_row && step > 32 && shown < 64) begin
+      if (step > row_longest) begin
+        row_longest = step;
+        row_longest_at = row;
+      end
+      if (rate_judged && step > 32 && shown < 64) begin
         $display("case %s row %0d: %0d cycles", case_name, row, step);
         shown++;
       end
     end
-    $display("case %s: %0d rows, %0d to %0d cycles a row, %0.2f on average", case_name, rows, shortest, longest,
-             real'(row_end_cycle[rows - 1] - row_end_cycle[0]) / (rows - 1));
+    row_mean = real'(row_end_cycle[rows - 1] - row_end_cycle[0]) / (row_position[rows - 1] - row_position[0]);
+    if (!rate_judged)
+      verdict = "not judged: beam port slowed, stream gaps, a pause or a reset";
+    else if (row_segments_most > ROW_SEGMENTS_LIMIT)
+      verdict = $sformatf("not judged: rows of up to %0d segments", row_segments_most);
+    else
+      verdict = $sformatf("judged against %0.1f", ROW_CYCLES_LIMIT);
+    $display("case %s: %0d rows, %0d to %0d cycles a row, %0.2f on average, %s", case_name, rows, shortest, row_longest,
+             row_mean, verdict);
+
+    if (rate_judged && row_segments_most <= ROW_SEGMENTS_LIMIT && row_mean > ROW_CYCLES_LIMIT)
+      fail($sformatf("case %s: %0.2f cycles a row on average, above %0.1f, with at most %0d segments a row (longest row %0d, %0d cycles)",
+                     case_name, row_mean, ROW_CYCLES_LIMIT, row_segments_most, row_longest_at, row_longest));
   endtask
 
-  task automatic finish_case(input bit per_row);
+  task automatic finish_case();
     while (stream_busy)
       @(posedge clk_core);
     repeat (DRAIN_CYCLES) @(posedge clk_core);
     sink_on = 1'b0;
     check_status();
     watch_on = 1'b0;
-    if (per_row)
-      report_rows(1'b1);
+    report_rows();
   endtask
 
   task automatic run_case(input string name, input ready_kind_e ready, input gap_kind_e gaps, input bit pauses);
@@ -717,7 +798,7 @@ module dmod_tb;
       end
     end
     wait_words(word_count);
-    finish_case(ready == READY_ALWAYS);
+    finish_case();
     if (ready != READY_ALWAYS || gaps != GAPS_NONE || pauses)
       $display("case %s: %0d cycles with a word held, %0d cycles of stream gaps, %0d pauses", name, held_cycles, gap_cycles, pause_count);
   endtask
@@ -803,7 +884,11 @@ module dmod_tb;
       fail("the workload needs at least two rows");
       return;
     end
-    $display("FIGURE row_cycles %0.3f", real'(row_end_cycle[rows - 1] - row_end_cycle[0]) / (rows - 1));
+    if (row_segments_most > ROW_SEGMENTS_LIMIT)
+      fail($sformatf("case %s holds a row of %0d segments, more than the %0d that the row rate is bound for",
+                     case_name, row_segments_most, ROW_SEGMENTS_LIMIT));
+    $display("FIGURE row_cycles %0.3f", row_mean);
+    $display("longest row interval %0d cycles, row %0d", row_longest, row_longest_at);
   endtask
 
   task automatic test_stalls();
@@ -845,7 +930,7 @@ module dmod_tb;
     if (setup_writes())
       start_stream(GAPS_NONE);
     wait_words(word_count);
-    finish_case(1'b0);
+    finish_case();
 
     // core reset while a write waits, short and early, then long and late
     for (int attempt = 0; attempt < 2; attempt++) begin
@@ -905,7 +990,7 @@ module dmod_tb;
     write_register(CTRL, CTRL_RUN, 1'b0);
     expect_register(CTRL, CTRL_RUN, 32'h3);
     wait_words(word_count);
-    finish_case(1'b0);
+    finish_case();
   endtask
 
   task automatic test_die_table();
@@ -964,7 +1049,7 @@ module dmod_tb;
     expect_register(die_address(die, 2), 32'(new_rot), 32'h0000_ffff);
     write_register(CTRL, CTRL_RUN, 1'b0);
     wait_words(word_count);
-    finish_case(1'b0);
+    finish_case();
 
     // half-written entry
     write_register(die_address(die, 0), 32'(case_tx), 1'b0);
@@ -977,7 +1062,7 @@ module dmod_tb;
     start_sink(READY_ALWAYS);
     start_stream(GAPS_NONE);
     wait_words(word_count);
-    finish_case(1'b0);
+    finish_case();
   endtask
 
   // MAIN
