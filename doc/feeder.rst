@@ -4,10 +4,11 @@ Feeder design notes
 ``dmod_feeder`` turns the edge list of each job into row segments and sends
 one segment a cycle on the segment bus. It has two halves joined by a short
 descriptor queue. The front end reads records, transforms them, sets up each
-edge and divides for its slope, all on the free clock, and takes one record
-every two cycles. The row engine admits the descriptors into the active edge
-table and scans the table one edge a cycle on the held clock, which the
-global stall stops at edge 4.
+edge and divides for its slope, all on the free clock. It takes two records
+a cycle up to the edge setup, which drops the edges without crossings, and
+divides one edge a cycle. The row engine admits the descriptors into the
+active edge table and scans the table one edge a cycle on the held clock,
+which the global stall stops at edge 4.
 
 .. list-table::
    :header-rows: 1
@@ -23,70 +24,75 @@ global stall stops at edge 4.
      - free
      - ``rot * ox`` and ``rot * oy`` by shift and add, once per job
      - 236
-     - 1544
+     - 1448
    * - fetch
      - ``dmod_feeder_fetch``
      - free
-     - job order, one record per read, two-record item queue, one point a
-       cycle
-     - 225
-     - 858
+     - job order, one word read a cycle, two-word item queue
+     - 471
+     - 1563
    * - transform
      - ``dmod_transform``
      - free
-     - three stages, one point a cycle, pairs the points of a record
-     - 303
-     - 2329
+     - two stages, both records of a word
+     - 460
+     - 6612
    * - edge setup
      - ``dmod_edge_setup``
      - free
-     - two stages, orientation, division operands, end of the list
-     - 189
-     - 821
+     - one stage for both records, removal of edges without crossings, end
+       of the list, queue of eight divisions
+     - 902
+     - 3705
    * - divider
      - ``dmod_divider``
      - free
-     - eight radix-4 units of two digits each, ``trunc(dx * 2^14 / dy)``
-     - 968
-     - 4410
+     - 15 stages of two quotient bits, ``trunc(dx * 2^14 / dy)``
+     - 1600
+     - 6980
    * - first row
      - ``dmod_feeder_start``
      - free
      - rows of the edge in the job, slope sign, crossing x at its first row
-     - 258
-     - 1757
+     - 278
+     - 1778
    * - queue
      - ``dmod_feeder_queue``
      - both
-     - two descriptors, written free, read held, list places
-     - 238
-     - 736
+     - two descriptors, written free, read held
+     - 228
+     - 586
    * - admission
      - ``dmod_feeder_admit``
      - held
      - admission rule, row tickets, late edges, overflow passes
      - 220
-     - 1032
+     - 1078
    * - edge table
      - ``dmod_feeder_scan``
      - held
      - ring of 32 entries and a skid of two, row scan, row counts
      - 3049
-     - 4236
+     - 4235
    * - crossings
      - ``dmod_feeder_cross``
      - held
      - hold stage, two lane stages, feeder output register
      - 657
-     - 2621
+     - 2534
 
 The figures are from synthesis of the feeder alone at the default effort,
-with the slow LVT libraries and without clock gate inference. The feeder
-has 22,041 cells, 6,351 of them registers, and the estimate of the layout
-meets 941 ps with 14 ps to spare. The remaining 1,696 cells sit in
-``dmod_feeder`` itself and are mostly the inverters behind the units' flops,
-which the kit's flops need because they have an inverting output only.
-Types shared by these modules are in ``dmod_feeder_pkg``.
+with the slow LVT libraries, without clock gate inference and with the
+hierarchy kept. The feeder has 32,619 cells, 8,125 of them registers, and
+the estimate of the layout meets 941 ps with 17 ps to spare. Two more
+synthesis seeds gave 32,313 and 32,288 cells with 7 and 14 ps to spare. The
+front end of one record a cycle had 25,233 cells in the same run, so the
+second record costs 7,386 cells. Most of them are the second half of the
+transform (3,207) and the edge setup with its queue (3,002). The remaining
+2,116 cells sit in ``dmod_feeder`` itself and are mostly the inverters
+behind the units' flops, which the kit's flops need because they have an
+inverting output only. Types shared by these modules are in
+``dmod_feeder_pkg``.
 
 Ports
 -----
@@ -150,20 +156,53 @@ Ports
 Front end
 ---------
 
-The fetch unit reads one record per read. Word ``a`` of a bank holds records
-``2a`` and ``2a + 1``, and the unit keeps the half that it asked for. Each
-record leaves as its two points, one a cycle, so the front end takes one
-record every two cycles. Start and end items of a job take two cycles as
-well, so that the divider never sees two items closer than two cycles. A
-read is only issued when the two-item queue behind the macro has room for
-its data, because the macro does not hold its output. Start and end items go
-through the same request and return registers as the reads, so they stay in
-list order with the records.
+The fetch unit reads one word a cycle. Word ``a`` of a bank holds records
+``2a`` (lane 0) and ``2a + 1`` (lane 1), so a read at an even index fetches
+both records when the second one is written, and a read at an odd index or
+of the last written record fetches one lane. A read is only issued when the
+two-word item queue has room for its data, counting the word in flight,
+because the macro does not hold its output. A returned word goes straight
+into the record register when the queue is empty and the front end
+advances, so the queue fills only while the front end waits and a word a
+cycle needs no more than two entries. Start and end items of a job take one
+cycle and go through the same request and return registers as the reads,
+so they stay in list order with the records.
 
-Every stage of the front end moves on one enable, ``advance``, which is low
-only while the first row unit holds a descriptor for the queue and the queue
-is full. Restart and list-end flushes clear the valid bits of the stages
-whatever the enable.
+The transform works on both records of a word at once, eight 16 x 16
+products with the job's rotation, and the setup stage orients both edges and
+forms their division operands. Each edge then goes one of three ways:
+
+* an edge without crossings (``m_end == m_first`` in the specification,
+  horizontal edges included) is dropped, because it neither emits nor stops
+  the admission,
+* the first edge with crossings whose top row is past the job's last row
+  becomes the job's end item. The younger lane is void, every younger item
+  of the front end is cleared, and the fetch unit moves on to the next job,
+* every other edge is written into the division queue, lane 0 first.
+
+The crossing test and the row check use the same arithmetic as the first
+row unit: the edge crosses ``(((ya + 1) mod 4) + dy) / 4`` sub-scanlines,
+and its top row is past the job when ``ya >= 64 * row_count - 1``. A start or
+end item takes one entry of the queue.
+
+The division queue holds eight entries and feeds the divider one a cycle.
+The stages up to the setup advance on ``accept``, which is high when the
+queue has room for every edge of the word with crossings, counting the
+entry that the divider takes in the same cycle. The room asked for leaves
+out the row check, which keeps that compare off the enable. The divider and
+the first row unit move on ``advance``, which is low only while the first
+row unit holds a descriptor for the queue and the queue is full. Restart
+and list-end flushes clear the valid bits of the stages whatever the
+enables.
+
+The eight entries let the fetch unit run ahead of the divider. A row whose
+edges arrive two to a word lets the front end through only one word every
+two cycles, and a run of ``2k`` records without crossings behind such a row
+leaves the divider idle for ``k`` cycles unless ``k`` edges wait in the queue.
+The workload case has 16 such records right behind 32 edges that start in
+one row, at two of its job starts. With four entries those two rows took 36
+cycles each, and so did two rows of ``overlap``. The pointers of the queue
+wrap by their width, so its size must be a power of two.
 
 A job is taken when ``run`` is high and the next bank in turn holds a
 prepared job that the fetch unit has not taken. The unit keeps a taken flag
@@ -172,25 +211,17 @@ only once the ingest drops ``job_valid``, so a finished job is never taken
 twice. The header fields that the front end and the admission use are read
 from ``job_info``, which the ingest holds until the bank is released.
 
-A list ends in one of two ways:
-
-* all records of a closed bank are read, where the end item is folded into
-  the next job's start item if that job is already ready,
-* an edge with crossings has its top row past the job's last row. The setup
-  stage turns that edge into the end item and clears every younger item of
-  the front end, and the fetch unit moves on to the next job.
-
-An edge without crossings becomes a drop item at the setup stage. It goes on
-to the queue, which counts it for its place in the list and writes nothing,
-because such an edge neither emits nor stops the admission.
+A list ends when all records of a closed bank are read, where the end item
+is folded into the next job's start item if that job is already ready, or at
+the edge past the last row described above.
 
 Arithmetic
 ----------
 
 The transform uses per-job constants, so each coordinate needs one 16 x 16
-product, built as two 16 x 8 products. The next stage sums them with the low
-20 bits of the job's own product, so the carry out of the dropped bits comes
-with the sum::
+product. The first stage sums it with the low 20 bits of the job's own
+product and keeps the upper 12 bits, so the carry out of the dropped bits
+comes with the sum, and the second stage forms the panel coordinates::
 
     xg = (ox + tx - ((rot*oy) >>> 20)) + x - ((low(rot*oy) + rot*y) >>> 20)
 
@@ -205,12 +236,11 @@ right of the swath and every crossing reads -1 or 4096 as before. A ``ya``
 clamped at the bottom leaves the edge above the job, and one clamped at the
 top lies past the job's last row, so neither clamp changes a row of the job.
 
-The divider works on ``|dx| * 2^14`` and ``dy``. Each unit forms one
-quotient digit a cycle from three parallel compares against ``dy``,
-``2*dy`` and ``3*dy``, first back into itself and then into the next unit,
-so a division spends two cycles in each of eight units. The first digit
-divides the top bit of ``|dx|`` alone and needs no compare. Only ``ya`` and
-``x_start`` travel beside the quotient. The first row unit then finds the
+The divider works on ``|dx| * 2^14`` and ``dy`` and has 15 stages. The
+first divides the top three bits of ``|dx|`` alone, which only needs
+compares against the low three bits of ``dy``. Each later stage forms two
+quotient bits by two restoring steps in series, so no stage needs ``3*dy``.
+Only ``ya`` and ``x_start`` travel beside the quotient. The first row unit then finds the
 rows and sub-scanlines of the edge from ``ya`` and ``dy``::
 
     Rt - r0     = (ya + 1) >>> 6
@@ -232,11 +262,11 @@ sub-scanlines. Lanes outside ``k_first .. k_last`` carry no meaning.
 Queue
 -----
 
-The queue holds two descriptors. Items reach it in list order, so it counts
-the list place of each edge, from zero at a job's start item and from
-``spill_start`` at a re-read, and stores the place with the descriptor for
-the admission. Drop items are counted and not written, and they never hold
-up ``advance``.
+The queue holds two descriptors. The list place of an edge, which the
+admission and the overflow passes work with, is its record index. The setup
+stage forms it from the word address and the lane, and it travels beside
+the quotient, so dropped edges leave no gap in the count and a re-read
+needs no counter to be set.
 
 Admission and row tickets
 -------------------------
@@ -247,12 +277,30 @@ every descriptor whose first row is not later than the row, and the first
 descriptor with a later row completes the row. It then issues a row ticket,
 which the scan takes when the row before has ended.
 
-To reach 32 cycles a row, two things overlap:
+To reach 32 cycles a row, three things overlap:
 
 * the ticket is held in a register, so admission runs on into the next row
   while the scan still works two rows back,
 * the cycle in which the head completes a row also admits that head into the
-  next row, also where the next row is the first of the next job.
+  next row, also where the next row is the first of the next job,
+* the admission looks one item past the head. When that item is an edge
+  that is not due for the row, or a start or end item, the head is the row's
+  last descriptor and the ticket goes out in the cycle that admits it. An
+  edge that is not due also ends the row while the queue is empty.
+
+The item past the head is the second queue entry, or else the oldest item of
+the first row unit, which is registered on the free clock without the
+descriptor that the queue takes in the same cycle. A start item between two
+jobs therefore costs no cycle of the rows. Without the lookahead, with the
+queue of eight, the workload case took 33 cycles at each of its three job
+starts and ``overlap`` 33 at two rows. Looking into the divider stages as
+well changed no row of ``workload``, ``overlap`` or ``dense``.
+
+Every lookahead item carries the restart toggle, and one of an older value
+is ignored. Because an edge past the job's last row has become the end
+item, an edge in the lookahead that is not due never closes the job's last
+row. A start or end item does, and the admission then takes that item in
+``IDLE`` or ``FLUSH``.
 
 Rows are tagged modulo 4. The scan counts the entries of each tag, and how
 many of them have one or two rows left, so the final size of a row is known
@@ -279,6 +327,15 @@ spill. The ring holds at most two rows at a time, so one bit of the row tag
 is kept per slot. The second skid entry lets the admission finish a nearly
 full row while the first one waits for a free slot, which comes by only once
 in 32 cycles.
+
+A row whose 32 entries all start in it needs no more than this. While row
+``r`` is scanned, the front end delivers one descriptor of row ``r + 1`` a
+cycle and the admission pushes it into the skid. An entry of row ``r`` that
+ends frees its slot as it passes the head, and in the same cycle the skid
+entry of row ``r + 1`` takes that slot. Where the descriptors of row
+``r + 1`` come ``k`` cycles behind the window, the last ``k`` slots stay free
+and the last ``k`` entries go out of the skid into them at the start of the
+next window, which keeps the same lag. Each row then takes 32 cycles.
 
 The ring has no enables and no read port. Its odd slots hold the complement
 of their entry, so each flop's inverting output feeds the next slot
@@ -353,7 +410,8 @@ The unit bench runs every case in three ways: with every record written,
 with random stalls and refused reads, and with records that appear over
 time. It compares each row with the model's segments as a set, with the row
 flags, and prints the mean and longest time between row ends. The table
-gives the runs with every record written, flush rows included.
+gives the runs with every record written, flush rows included, from
+``make feeder-test-sim`` on the cases of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -362,44 +420,58 @@ gives the runs with every record written, flush rows included.
      - Rows
      - Mean row cycles
      - Longest row cycles
-   * - workload
-     - 82
-     - 32.00
-     - 32
    * - dense
      - 10
-     - 56.89
-     - 64
+     - 32.00
+     - 32
+   * - workload
+     - 54
+     - 32.00
+     - 32
    * - strip_edges
      - 14
-     - 32.31
-     - 36
+     - 32.00
+     - 32
    * - overflow
      - 17
-     - 109.94
-     - 415
+     - 63.62
+     - 163
    * - random
      - 40
-     - 36.23
-     - 94
-   * - every other case
+     - 35.00
+     - 83
+   * - basic, calib, origin, jobs, framing, late, die_entry
      - 12 to 40
      - 32.00
      - 32
 
-The front end takes one record every two cycles, so a row that starts more
-than 16 records, edges without crossings included, takes longer than 32
-cycles. In ``dense`` every row starts 32 one-row edges and takes 64 cycles.
-The row of ``strip_edges`` that starts 18 takes 36. The top bench runs
-``dense`` at 54.86 cycles a row over its 8 rows. The workload starts at most
-8 records in a row and stays at 32 cycles. Passes re-read at the same rate,
-so the overflow and random cases, whose rows hold 33 to 64 segments, take
-longer than before.
+The top bench judges the mean over the rows of every case whose rows hold
+32 segments or fewer, with the beam port always ready and no stream gaps.
+In ``make bench-test-sim`` and ``make bench-test-verilator`` every judged
+case takes 32.00 cycles a row, among them ``workload`` over 52 rows,
+``overlap`` over 14 and ``dense`` over 8. The workload case has rows of 32
+segments that start 64 records, half of them horizontal edges of
+rectangles, and ``overlap`` has rows that start 36 records. Before the
+front end took two records a cycle, those rows took 64 and 36 cycles. The
+overflow and random cases hold rows of 33 to 64 segments and need passes.
 
 Open points
 -----------
 
-* The estimate of the layout leaves 12 to 18 ps of slack over three
-  synthesis seeds. The closest paths are the sum of the first row's partial
-  products into the queue, a divider digit and the lane adders.
+* The rate holds for the cases of the tree, not for every list of rows of
+  at most 32 segments and 64 records. A run of records without crossings
+  right behind 32 edges that start in one row leaves the divider idle once
+  it is longer than the eight queue entries cover, which is more than the
+  16 records of the workload case, and that row then takes more than 32
+  cycles.
+* The feeder grew by 7,386 cells, against about 4,000 that were planned.
+  The transform doubles with the second record, and the division queue
+  holds 696 of the 1,318 new registers. Forming ``xg`` only for edges with
+  crossings, behind the queue, would save two of the eight products.
+* The estimate of the layout leaves 7 to 17 ps of slack over three
+  synthesis seeds for the feeder alone and 0 ps for the top. The closest
+  path at both levels runs from the bank bit of the record register through
+  the rotation select into the transform's products, which now load eight
+  multipliers. A rotation register beside the record register would take
+  the select off that path for 16 flops.
 * No gate-level simulation of the feeder alone was run.

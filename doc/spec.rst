@@ -363,9 +363,17 @@ alone leaves the core running with its registers and jobs.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f3459d7``, where ``rtl/`` last changed. Both
-levels were routed to GDS from it and given a whole sign-off run. From now on
+The RTL was frozen at commit ``f3459d7``, where ``rtl/`` then last changed. Both
+levels were routed to GDS from it and given a whole sign-off run. From then on
 an RTL change needs a reason from a report, a review or a failing test, named
-in its commit, and it is reviewed as the plan was. The measured areas and the
-outline that the utilization targets give are in the physical plan, section
-Outline at RTL freeze.
+in its commit, and it is reviewed as the plan was.
+
+One change has been made since. The feeder's front end had been halved to fit
+an estimate of 14,000 cells for the top's own logic, and a row whose 32
+segments all start in that row then took 56.9 cycles (case ``dense``), listed
+as ``row_rate_dense`` in the open items of the sign-off configuration. The
+estimate was wrong, not the function. The feeder now takes two records a cycle
+through its front end and one division a cycle, so every row of at most 32
+segments takes 32 cycles, and the planned size of the top's own logic is
+corrected to its synthesis (physical plan, section Outline). The sustained
+workload measures the rate with rows whose 32 segments all start in the row.

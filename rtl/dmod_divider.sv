@@ -1,4 +1,4 @@
-// Radix-4 restoring divider for trunc(n * 2^14 / d), one division every two cycles.
+// Restoring divider for trunc(n * 2^14 / d), one division a cycle in 15 stages of two quotient bits.
 module dmod_divider #(
   parameter int SIDE_W = 1
 ) (
@@ -6,10 +6,9 @@ module dmod_divider #(
   input  logic rst_n,
   input  logic advance,
   input  logic flush,
-  input  logic in_valid,                 // at most every second advancing cycle
+  input  logic in_valid,
   input  logic [16:0] in_dividend,       // n, taken as n * 2^14
   input  logic [16:0] in_divisor,
-  input  logic [18:0] in_divisor3,       // 3 * in_divisor
   input  logic [SIDE_W-1:0] in_side,
   output logic out_valid,
   output logic [31:0] out_quotient,
@@ -17,147 +16,152 @@ module dmod_divider #(
   output logic [SIDE_W-1:0] out_side
 );
 
-  // A division stays two cycles in each of eight units. Every unit forms one
-  // quotient digit a cycle from its own registers, and the result goes back
-  // into the unit in the first cycle and into the next unit in the second.
-  // The first digit divides the top bit of n alone, so the first unit takes
-  // it without the compares.
-  // The dividend n * 2^14 ends in 14 zeros, so a unit keeps only the bits of
-  // n still to come (rest) and the quotient so far.
-  localparam int UNITS = 8;
+  // The quotient has 31 bits. The first stage divides the top three bits of
+  // n on their own, which needs compares against a divisor of three bits
+  // only, and each later stage forms two more bits. The dividend ends in
+  // 14 zeros, so a stage keeps only the bits of n still to come (rest) and
+  // the quotient so far.
+  localparam int STAGES = 15;
 
-  logic valid [UNITS];
-  logic second [UNITS];                  // the unit holds a division with both digits formed
-  logic [16:0] remainder [UNITS];
-  logic [16:0] divisor [UNITS];
-  logic [18:0] divisor3 [UNITS];
-  logic [SIDE_W-1:0] side [UNITS];
-  logic [31:0] quotient [UNITS];         // the low 4 * i + 4 bits are kept
-  logic [15:0] rest [UNITS];             // the high 16 - 4 * i bits are kept
+  logic valid [STAGES];
+  logic [16:0] remainder [STAGES];
+  logic [13:0] rest [STAGES];
+  logic [30:0] quotient [STAGES];        // the low 2 * i + 3 bits are kept
+  logic [16:0] divisor [STAGES];
+  logic [SIDE_W-1:0] side [STAGES];
 
-  // DIGIT OF EACH UNIT
-  logic [1:0] digit [UNITS];
-  logic [16:0] remainder_next [UNITS];
+  // TOP THREE BITS
+  logic short_divisor;
+  logic [2:0] top_quotient;
+  logic [2:0] top_remainder;
 
-  for (genvar i = 0; i < UNITS; i++) begin : g_digit
-    logic [18:0] partial;
-    logic [18:0] divisor2;
-    logic fits_1;
-    logic fits_2;
-    logic fits_3;
+  assign short_divisor = in_divisor[16:3] == '0;
 
-    assign partial = {remainder[i], rest[i][15:14]};
-    assign divisor2 = {1'b0, divisor[i], 1'b0};
-    assign fits_1 = partial >= 19'(divisor[i]);
-    assign fits_2 = partial >= divisor2;
-    assign fits_3 = partial >= divisor3[i];
-
-    always_comb begin
-      if (fits_3) begin
-        digit[i] = 2'd3;
-        remainder_next[i] = 17'(partial - divisor3[i]);
-      end else if (fits_2) begin
-        digit[i] = 2'd2;
-        remainder_next[i] = 17'(partial - divisor2);
-      end else if (fits_1) begin
-        digit[i] = 2'd1;
-        remainder_next[i] = 17'(partial - 19'(divisor[i]));
-      end else begin
-        digit[i] = 2'd0;
-        remainder_next[i] = partial[16:0];
-      end
+  always_comb begin
+    logic [3:0] partial;
+    logic fits;
+    top_remainder = '0;
+    for (int b = 2; b >= 0; b--) begin
+      partial = {top_remainder, in_dividend[14+b]};
+      fits = short_divisor && partial >= {1'b0, in_divisor[2:0]};
+      top_quotient[b] = fits;
+      top_remainder = 3'(fits ? partial - {1'b0, in_divisor[2:0]} : partial);
     end
   end
 
-  // UNITS
-  for (genvar i = 0; i < UNITS; i++) begin : g_unit
-    localparam int REST_W = 16 - 4 * i;  // bits of n left after the unit's first digit
-    localparam int QUOTIENT_W = 4 * i + 4;
+  // DIGIT OF EACH STAGE, formed from the stage before
+  // Each digit is two restoring steps of one bit, so no stage needs 3 * d.
+  logic [1:0] digit [STAGES];
+  logic [16:0] remainder_next [STAGES];
 
-    logic take;
-    logic [16:0] remainder_take;
-    logic [31:0] quotient_take;          // the low 4 * i + 2 bits hold digits
-    logic [15:0] rest_take;
-    logic [16:0] divisor_take;
-    logic [18:0] divisor3_take;
-    logic [SIDE_W-1:0] side_take;
+  for (genvar i = 1; i < STAGES; i++) begin : g_digit
+    logic [17:0] partial_high;
+    logic [17:0] partial_low;
+    logic [17:0] less_high;
+    logic [17:0] less_low;
+    logic [16:0] remainder_high;
+
+    assign partial_high = {remainder[i-1], rest[i-1][13]};
+    assign less_high = partial_high - 18'(divisor[i-1]);
+    assign digit[i][1] = partial_high >= 18'(divisor[i-1]);
+    assign remainder_high = digit[i][1] ? less_high[16:0] : partial_high[16:0];
+
+    assign partial_low = {remainder_high, rest[i-1][12]};
+    assign less_low = partial_low - 18'(divisor[i-1]);
+    assign digit[i][0] = partial_low >= 18'(divisor[i-1]);
+    assign remainder_next[i] = digit[i][0] ? less_low[16:0] : partial_low[16:0];
+  end
+
+  assign digit[0] = '0;
+  assign remainder_next[0] = {14'b0, top_remainder};
+
+  // STAGE REGISTERS
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    localparam int REST_W = i < 7 ? 14 - 2 * i : 0;
+    localparam int QUOTIENT_W = 2 * i + 3;
+    localparam int REMAINDER_W = i == 0 ? 3 : 17;
+    localparam bit LAST = i == STAGES - 1;
+
+    logic valid_in;
+    logic [16:0] divisor_in;
+    logic [SIDE_W-1:0] side_in;
+    logic [QUOTIENT_W-1:0] quotient_in;
+    logic [13:0] rest_in;
 
     if (i == 0) begin : g_first
-      logic top_fits;
-
-      assign top_fits = in_dividend[16] && in_divisor == 17'd1;
-      assign take = in_valid;
-      assign remainder_take = {16'b0, in_dividend[16] && !top_fits};
-      assign quotient_take = {31'b0, top_fits};
-      assign rest_take = in_dividend[15:0];
-      assign divisor_take = in_divisor;
-      assign divisor3_take = in_divisor3;
-      assign side_take = in_side;
+      assign valid_in = in_valid;
+      assign divisor_in = in_divisor;
+      assign side_in = in_side;
+      assign quotient_in = top_quotient;
+      assign rest_in = in_dividend[13:0];
     end else begin : g_next
-      assign take = second[i-1];
-      assign remainder_take = remainder_next[i-1];
-      assign quotient_take = {quotient[i-1][29:0], digit[i-1]};
-      assign rest_take = {rest[i-1][13:0], 2'b0};
-      assign divisor_take = divisor[i-1];
-      assign divisor3_take = divisor3[i-1];
-      assign side_take = side[i-1];
+      assign valid_in = valid[i-1];
+      assign divisor_in = divisor[i-1];
+      assign side_in = side[i-1];
+      assign quotient_in = {quotient[i-1][QUOTIENT_W-3:0], digit[i]};
+      assign rest_in = {rest[i-1][11:0], 2'b0};
     end
+
+    logic valid_q;
+    logic [QUOTIENT_W-1:0] quotient_q;
+    logic [16:0] divisor_q;
+    logic [SIDE_W-1:0] side_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid[i] <= 1'b0;
-        second[i] <= 1'b0;
+        valid_q <= 1'b0;
       end else if (flush) begin
-        valid[i] <= 1'b0;
-        second[i] <= 1'b0;
+        valid_q <= 1'b0;
       end else if (advance) begin
-        valid[i] <= take || (valid[i] && !second[i]);
-        second[i] <= !take && valid[i] && !second[i];
+        valid_q <= valid_in;
       end
     end
-
-    logic [QUOTIENT_W-1:0] quotient_q;
 
     always_ff @(posedge clk) begin
-      if (advance && take) begin
-        remainder[i] <= remainder_take;
-        quotient_q <= quotient_take[QUOTIENT_W-1:0];
-      end else if (advance) begin
-        remainder[i] <= remainder_next[i];
-        quotient_q <= {quotient_q[QUOTIENT_W-3:0], digit[i]};
+      if (advance) begin
+        quotient_q <= quotient_in;
+        divisor_q <= divisor_in;
+        side_q <= side_in;
       end
     end
 
-    assign quotient[i] = 32'(quotient_q);
+    assign valid[i] = valid_q;
+    assign quotient[i] = 31'(quotient_q);
+    assign divisor[i] = divisor_q;
+    assign side[i] = side_q;
+
+    if (!LAST) begin : g_divide
+      logic [REMAINDER_W-1:0] remainder_q;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          remainder_q <= remainder_next[i][REMAINDER_W-1:0];
+        end
+      end
+
+      assign remainder[i] = 17'(remainder_q);
+    end else begin : g_end
+      assign remainder[i] = '0;
+    end
 
     if (REST_W > 0) begin : g_rest
       logic [REST_W-1:0] rest_q;
 
       always_ff @(posedge clk) begin
-        if (advance && take) begin
-          rest_q <= rest_take[15:16-REST_W];
-        end else if (advance) begin
-          rest_q <= rest_q << 2;
+        if (advance) begin
+          rest_q <= rest_in[13:14-REST_W];
         end
       end
 
-      assign rest[i] = 16'(rest_q) << (16 - REST_W);
+      assign rest[i] = 14'(rest_q) << (14 - REST_W);
     end else begin : g_no_rest
       assign rest[i] = '0;
     end
-
-    always_ff @(posedge clk) begin
-      if (advance && take) begin
-        divisor[i] <= divisor_take;
-        divisor3[i] <= divisor3_take;
-        side[i] <= side_take;
-      end
-    end
   end
 
-  assign out_valid = second[UNITS-1];
-  assign out_quotient = quotient[UNITS-1];
-  assign out_divisor = divisor[UNITS-1];
-  assign out_side = side[UNITS-1];
+  assign out_valid = valid[STAGES-1];
+  assign out_quotient = {1'b0, quotient[STAGES-1]};
+  assign out_divisor = divisor[STAGES-1];
+  assign out_side = side[STAGES-1];
 
 endmodule

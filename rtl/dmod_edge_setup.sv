@@ -1,169 +1,241 @@
-// Edge setup: orientation, division operands, position in the job and the end of the list.
+// Edge setup of two records a cycle, removal of edges without crossings and the queue in front of the divider.
 module dmod_edge_setup
   import dmod_feeder_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic advance,
   input  logic flush,
   input  logic [1:0][19:0] bank_swath_x,
   input  logic [1:0][19:0] bank_first_row,
   input  logic [1:0][11:0] bank_row_count,
+  output logic accept,                       // the stages up to this one advance
   input  tag_t in_tag,
-  input  logic [25:0] in_x0,
-  input  logic [25:0] in_y0,
-  input  logic [25:0] in_x1,
-  input  logic [25:0] in_y1,
+  input  logic [1:0] in_lanes,
+  input  logic [ADDRESS_W-1:0] in_address,
+  input  logic [1:0][25:0] in_x0,
+  input  logic [1:0][25:0] in_y0,
+  input  logic [1:0][25:0] in_x1,
+  input  logic [1:0][25:0] in_y1,
   output logic cut,                          // list end found, every younger item is void
   output logic cut_bank,
+  input  logic read,                         // the divider takes the head
   output tag_t out_tag,
+  output logic [INDEX_W-1:0] out_index,      // list place of an edge
   output setup_t out_setup,
   output logic [16:0] out_dividend,          // |dx|
-  output logic [16:0] out_divisor,           // dy
-  output logic [18:0] out_divisor3
+  output logic [16:0] out_divisor            // dy
 );
+
+  localparam int SLOTS = 8;                  // a power of two, the pointers wrap by their width
+
+  typedef struct packed {
+    kind_t kind;
+    logic bank;
+    logic [INDEX_W-1:0] index;
+    setup_t setup;
+    logic [16:0] dividend;
+    logic [16:0] divisor;
+  } division_t;
 
   // Within a record both differences stay below 2^17, so dx and dy are exact
   // in 18 bits and yb = ya + dy.
 
-  // STAGE 1, ORIENTATION AND DIFFERENCES
-  tag_t tag_1;
-  logic horizontal_1;
-  logic dir_1;
-  logic signed [25:0] xa_1;
-  logic signed [25:0] ya_1;
-  logic [17:0] dx_1;                         // x1 - x0
-  logic [17:0] dy_1;                         // y1 - y0
+  // ORIENTATION, MAGNITUDES AND POSITION IN THE JOB
+  tag_t tag;
+  logic [1:0] lanes;
+  logic [ADDRESS_W-1:0] address;
+  logic horizontal [2];
+  logic dir [2];
+  logic negative [2];
+  logic [16:0] dx [2];
+  logic [16:0] dy [2];
+  logic signed [26:0] ya [2];                // ya - 64 * first_row
+  logic signed [26:0] x_rel [2];             // xa - 64 * swath_x
 
-  logic young_flush;
-  logic up;
-
-  assign young_flush = flush || cut;
-  assign up = $signed(in_y1) > $signed(in_y0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_1.valid <= 1'b0;
-    end else if (young_flush) begin
-      tag_1.valid <= 1'b0;
-    end else if (advance) begin
-      tag_1.valid <= in_tag.valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      tag_1.kind <= in_tag.kind;
-      tag_1.bank <= in_tag.bank;
-      horizontal_1 <= in_y0 == in_y1;
-      dir_1 <= up;
-      xa_1 <= up ? in_x0 : in_x1;
-      ya_1 <= up ? in_y0 : in_y1;
-      dx_1 <= 18'(in_x1 - in_x0);
-      dy_1 <= 18'(in_y1 - in_y0);
-    end
-  end
-
-  // STAGE 2, MAGNITUDES AND POSITION IN THE JOB
-  tag_t tag_2;
-  logic horizontal_2;
-  logic dir_2;
-  logic negative_2;
-  logic [16:0] dx_2;
-  logic [16:0] dy_2;
-  logic signed [26:0] ya_2;                  // ya - 64 * first_row
-  logic signed [26:0] x_rel_2;               // xa - 64 * swath_x
-
+  logic up [2];
+  logic [17:0] dx_forward [2];               // x1 - x0
+  logic [17:0] dx_back [2];
+  logic [17:0] dy_forward [2];               // y1 - y0
+  logic [17:0] dy_back [2];
+  logic signed [25:0] xa [2];
+  logic signed [25:0] ya_in [2];
   logic signed [19:0] swath_x;
   logic signed [19:0] first_row;
 
-  assign swath_x = bank_swath_x[tag_1.bank];
-  assign first_row = bank_first_row[tag_1.bank];
+  assign swath_x = bank_swath_x[in_tag.bank];
+  assign first_row = bank_first_row[in_tag.bank];
 
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      up[lane] = $signed(in_y1[lane]) > $signed(in_y0[lane]);
+      dx_forward[lane] = 18'(in_x1[lane] - in_x0[lane]);
+      dx_back[lane] = 18'(in_x0[lane] - in_x1[lane]);
+      dy_forward[lane] = 18'(in_y1[lane] - in_y0[lane]);
+      dy_back[lane] = 18'(in_y0[lane] - in_y1[lane]);
+      xa[lane] = up[lane] ? in_x0[lane] : in_x1[lane];
+      ya_in[lane] = up[lane] ? in_y0[lane] : in_y1[lane];
+    end
+  end
+
+  // The item found to end the list moves on into the queue and the one
+  // behind it is void.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_2.valid <= 1'b0;
-    end else if (young_flush) begin
-      tag_2.valid <= 1'b0;
-    end else if (advance) begin
-      tag_2.valid <= tag_1.valid;
+      tag.valid <= 1'b0;
+    end else if (flush || cut) begin
+      tag.valid <= 1'b0;
+    end else if (accept) begin
+      tag.valid <= in_tag.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      tag_2.kind <= tag_1.kind;
-      tag_2.bank <= tag_1.bank;
-      horizontal_2 <= horizontal_1;
-      dir_2 <= dir_1;
-      negative_2 <= dx_1 != '0 && dx_1[17] == dir_1;
-      dx_2 <= 17'(dx_1[17] ? -dx_1 : dx_1);
-      dy_2 <= 17'(dy_1[17] ? -dy_1 : dy_1);
-      ya_2 <= 27'(ya_1) - 27'($signed({first_row, 6'b0}));
-      x_rel_2 <= 27'(xa_1) - 27'($signed({swath_x, 6'b0}));
+    if (accept) begin
+      tag.kind <= in_tag.kind;
+      tag.bank <= in_tag.bank;
+      lanes <= in_lanes;
+      address <= in_address;
+      for (int lane = 0; lane < 2; lane++) begin
+        horizontal[lane] <= in_y0[lane] == in_y1[lane];
+        dir[lane] <= up[lane];
+        negative[lane] <= dx_forward[lane] != '0 && dx_forward[lane][17] == up[lane];
+        dx[lane] <= 17'(dx_forward[lane][17] ? dx_back[lane] : dx_forward[lane]);
+        dy[lane] <= 17'(up[lane] ? dy_forward[lane] : dy_back[lane]);
+        ya[lane] <= 27'(ya_in[lane]) - 27'($signed({first_row, 6'b0}));
+        x_rel[lane] <= 27'(xa[lane]) - 27'($signed({swath_x, 6'b0}));
+      end
     end
   end
 
-  // DIVISION OPERANDS, CLAMPS AND ROW CHECKS, into the divider's first unit
+  // CROSSINGS, CLAMPS AND ROW CHECKS
+  // The edge crosses (((ya + 1) mod 4) + dy) / 4 sub-scanlines, and its top
+  // row (ya + 1) >>> 6 is past the job when ya >= 64 * row_count - 1.
   // An edge that starts more than 2^18 below the first row's top ends above
   // the job, and one that starts 2^18 or more past it lies past the last
   // row, so clamping ya there changes no row of the job. An edge spans less
   // than 2^17 in x, so a clamped x_start leaves it wholly on one side of the
   // swath.
-  // The edge crosses (((ya + 1) mod 4) + dy) / 4 sub-scanlines, and its top
-  // row (ya + 1) >>> 6 is past the job when ya >= 64 * row_count - 1.
-  logic [1:0] first_phase;
-  logic [2:0] low_crossings;
   logic [ROW_W-1:0] row_count;
   logic signed [26:0] last_ya;
-  logic drop;
-  logic beyond;
+  logic drop [2];
+  logic beyond [2];
+  division_t lane_entry [2];
 
-  assign first_phase = ya_2[1:0] + 2'd1;
-  assign low_crossings = {1'b0, first_phase} + {1'b0, dy_2[1:0]};
-  assign drop = horizontal_2 || (dy_2[16:2] == '0 && !low_crossings[2]);
-  assign row_count = bank_row_count[tag_2.bank];
+  assign row_count = bank_row_count[tag.bank];
   assign last_ya = 27'($signed({3'b0, row_count - 1'b1, 6'b111111}));
-  assign beyond = ya_2 >= last_ya;
 
   always_comb begin
-    if (ya_2 < -27'sd262144) begin
-      out_setup.ya = 19'h40000;
-    end else if (ya_2 > 27'sd262143) begin
-      out_setup.ya = 19'h3FFFF;
-    end else begin
-      out_setup.ya = 19'(ya_2);
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0] first_phase;
+      logic [2:0] low_crossings;
+      first_phase = ya[lane][1:0] + 2'd1;
+      low_crossings = {1'b0, first_phase} + {1'b0, dy[lane][1:0]};
+      drop[lane] = horizontal[lane] || (dy[lane][16:2] == '0 && !low_crossings[2]);
+      beyond[lane] = ya[lane] >= last_ya;
+
+      lane_entry[lane].kind = beyond[lane] ? KIND_END : KIND_EDGE;
+      lane_entry[lane].bank = tag.bank;
+      lane_entry[lane].index = INDEX_W'({address, 1'(lane)});
+      if (ya[lane] < -27'sd262144) begin
+        lane_entry[lane].setup.ya = 19'h40000;
+      end else if (ya[lane] > 27'sd262143) begin
+        lane_entry[lane].setup.ya = 19'h3FFFF;
+      end else begin
+        lane_entry[lane].setup.ya = 19'(ya[lane]);
+      end
+      if (x_rel[lane] < -27'sd262144) begin
+        lane_entry[lane].setup.x_start = 19'h40000;
+      end else if (x_rel[lane] > 27'sd262143) begin
+        lane_entry[lane].setup.x_start = 19'h3FFFF;
+      end else begin
+        lane_entry[lane].setup.x_start = 19'(x_rel[lane]);
+      end
+      lane_entry[lane].setup.dir = dir[lane];
+      lane_entry[lane].setup.negative = negative[lane];
+      lane_entry[lane].dividend = dx[lane];
+      lane_entry[lane].divisor = dy[lane];
     end
-    if (x_rel_2 < -27'sd262144) begin
-      out_setup.x_start = 19'h40000;
-    end else if (x_rel_2 > 27'sd262143) begin
-      out_setup.x_start = 19'h3FFFF;
-    end else begin
-      out_setup.x_start = 19'(x_rel_2);
-    end
-    out_setup.dir = dir_2;
-    out_setup.negative = negative_2;
   end
 
-  assign out_dividend = dx_2;
-  assign out_divisor = dy_2;
-  assign out_divisor3 = 19'(dy_2) + 19'({dy_2, 1'b0});
+  // ITEMS INTO THE QUEUE
+  // An edge without crossings neither emits nor stops the admission, so it
+  // goes no further. The first edge past the job's last row stops the
+  // admission for good, so it goes in as the job's end item and the items
+  // behind it are void. Start and end items take the place of lane 0.
+  logic is_edge;
+  logic live [2];
+  logic first_in;
+  logic second_in;
+  logic [1:0] need;
+  division_t first_entry;
 
-  // END OF THE LIST
-  // An edge whose top row is past the job's last row stops admission for
-  // good, so its item becomes the job's end and the younger items go. An
-  // edge without crossings goes on as a drop item, which is counted for its
-  // place in the list and goes no further than the queue.
-  assign cut = advance && tag_2.valid && tag_2.kind == KIND_EDGE && !drop && beyond;
-  assign cut_bank = tag_2.bank;
+  assign is_edge = tag.kind == KIND_EDGE;
+  assign live[0] = is_edge && lanes[0] && !drop[0];
+  assign live[1] = is_edge && lanes[1] && !drop[1];
+  assign first_in = tag.valid && (!is_edge || live[0]);
+  assign second_in = tag.valid && live[1] && !(live[0] && beyond[0]);
+  // The room asked for leaves out the end of the list in lane 0, which keeps
+  // the row checks off the enable of the stages before.
+  assign need = 2'(tag.valid && (!is_edge || live[0])) + 2'(tag.valid && live[1]);
 
   always_comb begin
-    out_tag = tag_2;
-    if (tag_2.kind == KIND_EDGE && drop) begin
-      out_tag.kind = KIND_DROP;
-    end else if (tag_2.kind == KIND_EDGE && beyond) begin
-      out_tag.kind = KIND_END;
+    first_entry = lane_entry[0];
+    if (!is_edge) begin
+      first_entry.kind = tag.kind;
     end
   end
+
+  assign cut = accept && tag.valid && ((live[0] && beyond[0]) || (live[1] && beyond[1]));
+  assign cut_bank = tag.bank;
+
+  // QUEUE
+  localparam int PTR_W = $clog2(SLOTS);
+  localparam int COUNT_W = $clog2(SLOTS + 1);
+
+  division_t slot [SLOTS];
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [COUNT_W-1:0] count;
+  logic take;
+  logic [COUNT_W-1:0] room;
+  logic [1:0] written;
+
+  assign take = read && count != '0;
+  assign room = COUNT_W'(SLOTS) - count + COUNT_W'(take);
+  assign accept = room >= COUNT_W'(need);
+  assign written = accept ? 2'(first_in) + 2'(second_in) : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else if (flush) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      write_ptr <= write_ptr + PTR_W'(written);
+      read_ptr <= read_ptr + PTR_W'(take);
+      count <= count + COUNT_W'(written) - COUNT_W'(take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && (first_in || second_in)) begin
+      slot[write_ptr] <= (first_in ? first_entry : lane_entry[1]);
+    end
+    if (accept && first_in && second_in) begin
+      slot[write_ptr + 1'b1] <= lane_entry[1];
+    end
+  end
+
+  assign out_tag.valid = count != '0;
+  assign out_tag.kind = slot[read_ptr].kind;
+  assign out_tag.bank = slot[read_ptr].bank;
+  assign out_index = slot[read_ptr].index;
+  assign out_setup = slot[read_ptr].setup;
+  assign out_dividend = slot[read_ptr].dividend;
+  assign out_divisor = slot[read_ptr].divisor;
 
 endmodule

@@ -63,6 +63,7 @@ module dmod_feeder
   logic [1:0][19:0] bank_swath_x;
   logic [1:0][19:0] bank_first_row;
   logic [1:0][11:0] bank_row_count;
+  logic accept;
   logic advance;
   logic cut;
   logic cut_bank;
@@ -75,33 +76,36 @@ module dmod_feeder
   logic fetch_bank;
   logic [1:0] taken;
   tag_t fetch_tag;
-  logic fetch_second;
-  logic [31:0] fetch_point;
-  logic [15:0] fetch_rot;
+  logic [1:0] fetch_lanes;
+  logic [ADDRESS_W-1:0] fetch_address;
+  logic [127:0] fetch_word;
   tag_t record_tag;
-  logic [25:0] x0;
-  logic [25:0] y0;
-  logic [25:0] x1;
-  logic [25:0] y1;
+  logic [1:0] record_lanes;
+  logic [ADDRESS_W-1:0] record_address;
+  logic [1:0][25:0] x0;
+  logic [1:0][25:0] y0;
+  logic [1:0][25:0] x1;
+  logic [1:0][25:0] y1;
   tag_t setup_tag;
+  logic [INDEX_W-1:0] setup_index;
   setup_t setup;
   logic [16:0] dividend;
   logic [16:0] divisor;
-  logic [18:0] divisor3;
   logic quotient_valid;
   logic [31:0] quotient;
   logic [16:0] quotient_divisor;
-  kind_t quotient_kind;
-  logic quotient_bank;
+  side_t quotient_side;
   tag_t quotient_tag;
-  setup_t quotient_setup;
+  tag_t mid_tag;
+  logic [ROW_W-1:0] mid_row_first;
   desc_t desc;
+  logic [INDEX_W-1:0] desc_index;
   logic queue_full;
 
   // The held side asks for a re-read by toggling restart_toggle, and every
   // descriptor carries the toggle value that it was read under.
   assign restart = restart_toggle != restart_seen;
-  assign advance = !(desc.tag.valid && desc.tag.kind != KIND_DROP && queue_full);
+  assign advance = !(desc.tag.valid && queue_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,71 +146,76 @@ module dmod_feeder
     .job_count     (job_count),
     .job_done      (job_done),
     .prepared      (prepared),
-    .bank_rot      (bank_rot),
     .rd_req        (rd_req),
     .rd_bank       (rd_bank),
     .rd_addr       (rd_addr),
     .rd_gnt        (rd_gnt),
     .rd_data       (rd_data),
-    .advance       (advance),
+    .advance       (accept),
     .cut           (cut),
     .cut_bank      (cut_bank),
     .restart       (restart),
     .restart_bank  (restart_bank),
     .restart_index (restart_index),
     .out_tag       (fetch_tag),
-    .out_second    (fetch_second),
-    .out_point     (fetch_point),
-    .out_rot       (fetch_rot),
+    .out_lanes     (fetch_lanes),
+    .out_address   (fetch_address),
+    .out_word      (fetch_word),
     .waiting       (fetch_waiting),
     .fetch_bank    (fetch_bank),
     .taken         (taken)
   );
 
   dmod_transform u_transform (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .advance   (advance),
-    .flush     (restart || cut),
-    .offset_x  (offset_x),
-    .offset_y  (offset_y),
-    .low_x     (low_x),
-    .low_y     (low_y),
-    .in_tag    (fetch_tag),
-    .in_second (fetch_second),
-    .in_point  (fetch_point),
-    .in_rot    (fetch_rot),
-    .out_tag   (record_tag),
-    .out_x0    (x0),
-    .out_y0    (y0),
-    .out_x1    (x1),
-    .out_y1    (y1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .advance     (accept),
+    .flush       (restart || cut),
+    .bank_rot    (bank_rot),
+    .offset_x    (offset_x),
+    .offset_y    (offset_y),
+    .low_x       (low_x),
+    .low_y       (low_y),
+    .in_tag      (fetch_tag),
+    .in_lanes    (fetch_lanes),
+    .in_address  (fetch_address),
+    .in_word     (fetch_word),
+    .out_tag     (record_tag),
+    .out_lanes   (record_lanes),
+    .out_address (record_address),
+    .out_x0      (x0),
+    .out_y0      (y0),
+    .out_x1      (x1),
+    .out_y1      (y1)
   );
 
   dmod_edge_setup u_setup (
     .clk            (clk),
     .rst_n          (rst_n),
-    .advance        (advance),
     .flush          (restart),
     .bank_swath_x   (bank_swath_x),
     .bank_first_row (bank_first_row),
     .bank_row_count (bank_row_count),
+    .accept         (accept),
     .in_tag         (record_tag),
+    .in_lanes       (record_lanes),
+    .in_address     (record_address),
     .in_x0          (x0),
     .in_y0          (y0),
     .in_x1          (x1),
     .in_y1          (y1),
     .cut            (cut),
     .cut_bank       (cut_bank),
+    .read           (advance),
     .out_tag        (setup_tag),
+    .out_index      (setup_index),
     .out_setup      (setup),
     .out_dividend   (dividend),
-    .out_divisor    (divisor),
-    .out_divisor3   (divisor3)
+    .out_divisor    (divisor)
   );
 
   dmod_divider #(
-    .SIDE_W ($bits(kind_t) + 1 + $bits(setup_t))
+    .SIDE_W ($bits(side_t))
   ) u_divider (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -215,17 +224,16 @@ module dmod_feeder
     .in_valid     (setup_tag.valid),
     .in_dividend  (dividend),
     .in_divisor   (divisor),
-    .in_divisor3  (divisor3),
-    .in_side      ({setup_tag.kind, setup_tag.bank, setup}),
+    .in_side      ({setup_tag.kind, setup_tag.bank, setup_index, setup}),
     .out_valid    (quotient_valid),
     .out_quotient (quotient),
     .out_divisor  (quotient_divisor),
-    .out_side     ({quotient_kind, quotient_bank, quotient_setup})
+    .out_side     (quotient_side)
   );
 
   assign quotient_tag.valid = quotient_valid;
-  assign quotient_tag.kind = quotient_kind;
-  assign quotient_tag.bank = quotient_bank;
+  assign quotient_tag.kind = quotient_side.kind;
+  assign quotient_tag.bank = quotient_side.bank;
 
   dmod_feeder_start u_start (
     .clk            (clk),
@@ -234,10 +242,14 @@ module dmod_feeder
     .flush          (restart),
     .bank_row_count (bank_row_count),
     .in_tag         (quotient_tag),
-    .in_setup       (quotient_setup),
+    .in_index       (quotient_side.index),
+    .in_setup       (quotient_side.setup),
     .in_quotient    (quotient),
     .in_divisor     (quotient_divisor),
-    .out_desc       (desc)
+    .out_desc       (desc),
+    .out_index      (desc_index),
+    .mid_tag        (mid_tag),
+    .mid_row_first  (mid_row_first)
   );
 
   // QUEUE, WRITTEN ON THE FREE CLOCK AND READ ON THE HELD CLOCK
@@ -245,24 +257,58 @@ module dmod_feeder
   desc_t head_desc;
   logic head_epoch;
   logic [INDEX_W-1:0] head_index;
+  logic follow_valid;
+  desc_t follow_desc;
+  logic follow_epoch;
   logic head_read;
 
   dmod_feeder_queue u_queue (
     .clk           (clk),
     .held_clk      (held_clk),
     .rst_n         (rst_n),
-    .restart       (restart),
-    .restart_index (restart_index),
     .write         (desc.tag.valid),
     .write_desc    (desc),
+    .write_index   (desc_index),
     .write_epoch   (restart_seen),
     .full          (queue_full),
     .read          (head_read),
     .head_valid    (head_valid),
     .head_desc     (head_desc),
     .head_epoch    (head_epoch),
-    .head_index    (head_index)
+    .head_index    (head_index),
+    .follow_valid  (follow_valid),
+    .follow_desc   (follow_desc),
+    .follow_epoch  (follow_epoch)
   );
+
+  // ITEM BEHIND THE QUEUE
+  // The admission ends a row as soon as the item after the row's last edge
+  // is in sight, so a start or end item costs no cycle of the row. Behind a
+  // queue of one this is the first row unit's oldest item, registered here
+  // without the descriptor that the queue takes in the same cycle.
+  logic peek_valid;
+  kind_t peek_kind;
+  logic [ROW_W-1:0] peek_row_first;
+  logic peek_epoch;
+  logic desc_waits;
+
+  assign desc_waits = desc.tag.valid && queue_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peek_valid <= 1'b0;
+    end else if (restart) begin
+      peek_valid <= 1'b0;
+    end else begin
+      peek_valid <= desc_waits || mid_tag.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    peek_kind <= desc_waits ? desc.tag.kind : mid_tag.kind;
+    peek_row_first <= desc_waits ? desc.row_first : mid_row_first;
+    peek_epoch <= restart_seen;
+  end
 
   // ROW ENGINE, HELD CLOCK
   logic [1:0] admit_tag;
@@ -305,6 +351,13 @@ module dmod_feeder
     .head_epoch     (head_epoch),
     .head_index     (head_index),
     .head_read      (head_read),
+    .follow_valid   (follow_valid),
+    .follow_desc    (follow_desc),
+    .follow_epoch   (follow_epoch),
+    .peek_valid     (peek_valid),
+    .peek_kind      (peek_kind),
+    .peek_row_first (peek_row_first),
+    .peek_epoch     (peek_epoch),
     .row_tag        (admit_tag),
     .room           (room),
     .room_next      (room_next),

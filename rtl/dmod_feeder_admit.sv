@@ -11,6 +11,13 @@ module dmod_feeder_admit
   input  logic head_epoch,
   input  logic [INDEX_W-1:0] head_index, // list place of an edge
   output logic head_read,
+  input  logic follow_valid,             // the queue holds a second descriptor
+  input  desc_t follow_desc,
+  input  logic follow_epoch,
+  input  logic peek_valid,               // oldest item on its way behind the queue
+  input  kind_t peek_kind,
+  input  logic [ROW_W-1:0] peek_row_first,
+  input  logic peek_epoch,
   output logic [1:0] row_tag,            // tag of the next row ticket
   input  logic room,                     // the row of row_tag can take one more entry
   input  logic room_next,                // the row after it can
@@ -119,6 +126,27 @@ module dmod_feeder_admit
   assign start_cont = prev_valid && prev_swath == start_job.swath_x && prev_end == 21'(start_job.first_row);
   assign slope_step = {head_desc.slope[X_W-5:0], 4'b0};
 
+  // LOOKAHEAD
+  // An edge that is not due for the row ends the row wherever it is seen,
+  // behind an empty queue or right behind the head. Behind the head an end
+  // or start item does the same, and the head is then the row's last
+  // descriptor and takes the ticket out with it.
+  logic after_valid;
+  kind_t after_kind;
+  logic [ROW_W-1:0] after_row_first;
+  logic after_epoch;
+  logic peek_ends;
+  logic after_ends;
+
+  assign after_valid = follow_valid || peek_valid;
+  assign after_kind = follow_valid ? follow_desc.tag.kind : peek_kind;
+  assign after_row_first = follow_valid ? follow_desc.row_first : peek_row_first;
+  assign after_epoch = follow_valid ? follow_epoch : peek_epoch;
+  assign peek_ends = !head_valid && peek_valid && peek_epoch == restart_toggle && peek_kind == KIND_EDGE
+                     && peek_row_first > row;
+  assign after_ends = after_valid && after_epoch == restart_toggle
+                      && (after_kind != KIND_EDGE || after_row_first > row);
+
   // ROW END AND THE NEXT ROW IN ONE CYCLE
   // When the head is not due for the row, the row's ticket goes out and the
   // head is taken for the next row at once, also where that row is the first
@@ -127,6 +155,7 @@ module dmod_feeder_admit
   // been taken, so does an end item.
   logic complete;
   logic issue;
+  logic close;
   logic switch_job;
   logic ahead;
   logic take_head;
@@ -142,7 +171,7 @@ module dmod_feeder_admit
   logic admit_push;
   logic admit_spill;
 
-  assign complete = list_done || is_start || is_end || (is_edge && !due);
+  assign complete = list_done || is_start || is_end || (is_edge && !due) || peek_ends;
   assign issue = state == ADMIT && complete && !ticket_valid;
   assign switch_job = issue && last_row && !last_job && !spill_any && (next_valid || is_start);
   assign ahead = issue && !spill_any && (!last_row || switch_job);
@@ -180,6 +209,7 @@ module dmod_feeder_admit
   assign admit_step = take_head && !admit_drop && target_late;
   assign admit_push = take_head && !admit_drop && !target_late && target_room && push_ready;
   assign admit_spill = take_head && !admit_drop && !target_late && !target_room;
+  assign close = state == ADMIT && !issue && !ticket_valid && !spill_any && after_ends && (admit_push || admit_drop);
 
   assign in_job = state != IDLE;
   assign waiting = !head_valid && ((state == ADMIT && !list_done) || state == PASS_WAIT || state == PASS);
@@ -307,7 +337,7 @@ module dmod_feeder_admit
       ticket_bank <= 1'b0;
       ticket_pass <= 1'b0;
       row_tag <= 2'd1;
-    end else if (issue) begin
+    end else if (issue || close) begin
       ticket_valid <= 1'b1;
       ticket_emit <= 1'b1;
       ticket_cont <= row != '0 || first_cont;
@@ -412,6 +442,14 @@ module dmod_feeder_admit
             end else begin
               row <= row_plus;
             end
+          end
+          // The start or end item behind the last row's head is taken in
+          // IDLE or FLUSH.
+          if (close && last_row) begin
+            state <= last_job ? FLUSH : IDLE;
+            flush_left <= 1'b1;
+          end else if (close) begin
+            row <= row_plus;
           end
           if (admit_drop) begin
             next_index <= head_index + 1'b1;

@@ -1,4 +1,4 @@
-// Job order, edge-store reads of one record each and the split of each record into its points.
+// Job order and edge-store reads, one word of two records a cycle.
 module dmod_feeder_fetch
   import dmod_feeder_pkg::*;
 (
@@ -10,7 +10,6 @@ module dmod_feeder_fetch
   input  logic [1:0][9:0] job_count,
   input  logic [1:0] job_done,
   input  logic [1:0] prepared,
-  input  logic [1:0][15:0] bank_rot,
   output logic rd_req,
   output logic rd_bank,
   output logic [7:0] rd_addr,
@@ -23,9 +22,9 @@ module dmod_feeder_fetch
   input  logic restart_bank,
   input  logic [INDEX_W-1:0] restart_index,
   output tag_t out_tag,
-  output logic out_second,               // second point of the item
-  output logic [31:0] out_point,         // {y, x}
-  output logic [15:0] out_rot,           // rotation of the item's job
+  output logic [1:0] out_lanes,          // records of the word that belong to the item
+  output logic [ADDRESS_W-1:0] out_address,
+  output logic [127:0] out_word,
   output logic waiting,                  // the next record of a loading bank is not written yet
   output logic fetch_bank,
   output logic [1:0] taken
@@ -44,6 +43,7 @@ module dmod_feeder_fetch
   logic have_record;
   logic start_ok;
   logic next_ready;
+  logic pair;
   logic flush;
 
   assign next_bank = !seq_bank;
@@ -52,52 +52,62 @@ module dmod_feeder_fetch
   assign next_ready = run && job_valid[next_bank] && !taken[next_bank] && !done_seen[next_bank]
                       && prepared[next_bank];
   assign start_ok = !seq_run && next_ready;
+  assign pair = !seq_index[0] && (seq_index + 1'b1 < count);
   assign waiting = seq_run && !have_record && !job_closed[seq_bank];
   assign fetch_bank = seq_bank;
   assign flush = restart || cut;
 
   // REQUEST AND RETURN
+  // Word a holds records 2a (lane 0) and 2a + 1 (lane 1). A read at an odd
+  // index or of the last written record takes one lane.
   logic req_valid;
   kind_t req_kind;
   logic req_bank;
   logic [INDEX_W-1:0] req_index;
+  logic [1:0] req_lanes;
   logic ret_valid;
   kind_t ret_kind;
   logic ret_bank;
-  logic ret_high;                        // the record is the upper half of the word
+  logic [1:0] ret_lanes;
+  logic [ADDRESS_W-1:0] ret_address;
 
   assign rd_req = req_valid && req_kind == KIND_EDGE;
   assign rd_bank = req_bank;
-  assign rd_addr = req_index[8:1];
+  assign rd_addr = req_index[ADDRESS_W:1];
 
   // ITEM QUEUE
   kind_t item_kind [ITEMS];
   logic item_bank [ITEMS];
-  logic [63:0] item_record [ITEMS];
+  logic [1:0] item_lanes [ITEMS];
+  logic [ADDRESS_W-1:0] item_address [ITEMS];
+  logic [127:0] item_word [ITEMS];
   logic item_head;
   logic [1:0] item_count;
-  logic point;                           // second point of the record
 
   logic req_taken;
+  logic stored;
   logic present;
   logic pop;
+  logic bypass;
   logic [1:0] items_next;
   logic can_load;
-  logic load_record;
+  logic load_word;
   logic load_end;
   logic load_start;
   logic item_tail;
 
   assign req_taken = req_valid && (req_kind != KIND_EDGE || rd_gnt);
-  assign present = item_count != 2'd0;
-  // Every item takes two cycles, a point each, so that the divider sees at
-  // most one item every two cycles.
-  assign pop = advance && present && point;
+  assign stored = item_count != 2'd0;
+  assign present = stored || ret_valid;
+  assign pop = advance && present;
+  assign bypass = pop && !stored;
   assign items_next = item_count - 2'(pop) + 2'(ret_valid);
+  // A word is read only when a slot is free for it, counting the one in
+  // flight, because the macro does not hold its output.
   assign can_load = !(req_valid && !req_taken) && (items_next + 2'(req_taken)) < 2'(ITEMS);
   // A list that ends by its count while the next job is ready ends with that
   // job's start item alone.
-  assign load_record = can_load && seq_run && have_record;
+  assign load_word = can_load && seq_run && have_record;
   assign load_end = can_load && seq_run && !have_record && job_closed[seq_bank] && !next_ready;
   assign load_start = can_load && (start_ok || (seq_run && !have_record && job_closed[seq_bank] && next_ready));
   assign item_tail = item_head ^ item_count[0];
@@ -132,8 +142,8 @@ module dmod_feeder_fetch
         seq_bank <= next_bank;
         seq_index <= '0;
         taken[next_bank] <= 1'b1;
-      end else if (load_record) begin
-        seq_index <= seq_index + 1'b1;
+      end else if (load_word) begin
+        seq_index <= seq_index + (pair ? INDEX_W'(2) : INDEX_W'(1));
       end else if (load_end) begin
         seq_run <= 1'b0;
       end
@@ -146,16 +156,19 @@ module dmod_feeder_fetch
       req_kind <= KIND_EDGE;
       req_bank <= 1'b0;
       req_index <= '0;
+      req_lanes <= '0;
       ret_valid <= 1'b0;
       ret_kind <= KIND_EDGE;
       ret_bank <= 1'b0;
-      ret_high <= 1'b0;
+      ret_lanes <= '0;
+      ret_address <= '0;
     end else begin
       ret_valid <= req_taken && !flush;
       if (req_taken) begin
         ret_kind <= req_kind;
         ret_bank <= req_bank;
-        ret_high <= req_index[0];
+        ret_lanes <= req_lanes;
+        ret_address <= req_index[ADDRESS_W:1];
       end
       if (flush) begin
         req_valid <= 1'b0;
@@ -164,52 +177,49 @@ module dmod_feeder_fetch
         req_kind <= KIND_START;
         req_bank <= next_bank;
         req_index <= '0;
-      end else if (load_record || load_end) begin
+        req_lanes <= '0;
+      end else if (load_word || load_end) begin
         req_valid <= 1'b1;
-        req_kind <= load_record ? KIND_EDGE : KIND_END;
+        req_kind <= load_word ? KIND_EDGE : KIND_END;
         req_bank <= seq_bank;
         req_index <= seq_index;
+        req_lanes[0] <= load_word && !seq_index[0];
+        req_lanes[1] <= load_word && (seq_index[0] || pair);
       end else if (req_taken) begin
         req_valid <= 1'b0;
       end
     end
   end
 
-  // The macro does not hold its output, so every returned record is written
-  // here whatever the pipeline does.
+  // The macro does not hold its output, so a returned word that does not go
+  // straight on to the record register is written here whatever the
+  // pipeline does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       item_head <= 1'b0;
       item_count <= '0;
-      point <= 1'b0;
     end else if (flush) begin
       item_head <= 1'b0;
       item_count <= '0;
-      point <= 1'b0;
     end else begin
       item_count <= items_next;
-      if (pop) begin
+      if (pop && stored) begin
         item_head <= !item_head;
-        point <= 1'b0;
-      end else if (advance && present) begin
-        point <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ret_valid) begin
+    if (ret_valid && !bypass) begin
       item_kind[item_tail] <= ret_kind;
       item_bank[item_tail] <= ret_bank;
-      item_record[item_tail] <= ret_high ? rd_data[127:64] : rd_data[63:0];
+      item_lanes[item_tail] <= ret_lanes;
+      item_address[item_tail] <= ret_address;
+      item_word[item_tail] <= rd_data;
     end
   end
 
-  // POINT REGISTER
-  logic [63:0] record;
-
-  assign record = item_record[item_head];
-
+  // RECORD REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tag.valid <= 1'b0;
@@ -222,11 +232,19 @@ module dmod_feeder_fetch
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_tag.kind <= item_kind[item_head];
-      out_tag.bank <= item_bank[item_head];
-      out_second <= point;
-      out_point <= point ? record[63:32] : record[31:0];
-      out_rot <= bank_rot[item_bank[item_head]];
+      if (stored) begin
+        out_tag.kind <= item_kind[item_head];
+        out_tag.bank <= item_bank[item_head];
+        out_lanes <= item_lanes[item_head];
+        out_address <= item_address[item_head];
+        out_word <= item_word[item_head];
+      end else begin
+        out_tag.kind <= ret_kind;
+        out_tag.bank <= ret_bank;
+        out_lanes <= ret_lanes;
+        out_address <= ret_address;
+        out_word <= rd_data;
+      end
     end
   end
 

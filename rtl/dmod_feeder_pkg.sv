@@ -6,6 +6,7 @@ package dmod_feeder_pkg;
   localparam int SLOPE_W = 32;
   localparam int ROW_W = 12;        // row number inside a job
   localparam int INDEX_W = 10;      // record index, 0 to 512
+  localparam int ADDRESS_W = 8;     // edge-store word, two records each
   localparam int AET_DEPTH = 32;
   localparam int QUEUE_DEPTH = 2;
 
@@ -13,8 +14,7 @@ package dmod_feeder_pkg;
   typedef enum logic [1:0] {
     KIND_EDGE  = 2'd0,
     KIND_START = 2'd1,              // first item of a job, carries only the bank
-    KIND_END   = 2'd2,              // the job's list ends here
-    KIND_DROP  = 2'd3               // an edge without crossings, kept for its place in the list
+    KIND_END   = 2'd2               // the job's list ends here
   } kind_t;
 
   typedef struct packed {
@@ -32,6 +32,14 @@ package dmod_feeder_pkg;
     logic dir;
     logic negative;                 // dx < 0
   } setup_t;
+
+  // ITEM IN THE DIVIDER, beside the quotient
+  typedef struct packed {
+    kind_t kind;
+    logic bank;
+    logic [INDEX_W-1:0] index;
+    setup_t setup;
+  } side_t;
 
   // EDGE DESCRIPTOR, written to the queue
   typedef struct packed {

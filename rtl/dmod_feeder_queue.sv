@@ -5,17 +5,19 @@ module dmod_feeder_queue
   input  logic clk,
   input  logic held_clk,
   input  logic rst_n,
-  input  logic restart,                  // a re-read starts at restart_index
-  input  logic [INDEX_W-1:0] restart_index,
   input  logic write,
   input  desc_t write_desc,
+  input  logic [INDEX_W-1:0] write_index,
   input  logic write_epoch,
   output logic full,
   input  logic read,
   output logic head_valid,
   output desc_t head_desc,
   output logic head_epoch,
-  output logic [INDEX_W-1:0] head_index  // list place of an edge
+  output logic [INDEX_W-1:0] head_index, // list place of an edge
+  output logic follow_valid,             // a second descriptor behind the head
+  output desc_t follow_desc,
+  output logic follow_epoch
 );
 
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
@@ -33,31 +35,15 @@ module dmod_feeder_queue
   assign head_desc = slot_desc[read_ptr[PTR_W-1:0]];
   assign head_epoch = slot_epoch[read_ptr[PTR_W-1:0]];
   assign head_index = slot_index[read_ptr[PTR_W-1:0]];
-
-  // LIST PLACE
-  // Items reach the queue in list order, so each edge's place is counted
-  // here from the job's start or from the start of a re-read. Edges without
-  // crossings are counted and go no further.
-  logic [INDEX_W-1:0] place;
-  logic drop;
-  logic store;
-
-  assign drop = write_desc.tag.kind == KIND_DROP;
-  assign store = write && !drop && !full;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      place <= '0;
-    end else if (restart) begin
-      place <= restart_index;
-    end else if (write && write_desc.tag.kind == KIND_START && !full) begin
-      place <= '0;
-    end else if (write && (drop || (write_desc.tag.kind == KIND_EDGE && !full))) begin
-      place <= place + 1'b1;
-    end
-  end
+  assign follow_valid = write_ptr - read_ptr > (PTR_W + 1)'(1);
+  assign follow_desc = slot_desc[PTR_W'(read_ptr[PTR_W-1:0] + 1'b1)];
+  assign follow_epoch = slot_epoch[PTR_W'(read_ptr[PTR_W-1:0] + 1'b1)];
 
   // WRITE SIDE
+  logic store;
+
+  assign store = write && !full;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -70,7 +56,7 @@ module dmod_feeder_queue
     if (store) begin
       slot_desc[write_ptr[PTR_W-1:0]] <= write_desc;
       slot_epoch[write_ptr[PTR_W-1:0]] <= write_epoch;
-      slot_index[write_ptr[PTR_W-1:0]] <= place;
+      slot_index[write_ptr[PTR_W-1:0]] <= write_index;
     end
   end
 

@@ -8,10 +8,14 @@ module dmod_feeder_start
   input  logic flush,
   input  logic [1:0][11:0] bank_row_count,
   input  tag_t in_tag,
+  input  logic [INDEX_W-1:0] in_index,
   input  setup_t in_setup,
   input  logic [31:0] in_quotient,
   input  logic [16:0] in_divisor,
-  output desc_t out_desc
+  output desc_t out_desc,
+  output logic [INDEX_W-1:0] out_index,
+  output tag_t mid_tag,                  // item in the first stage
+  output logic [ROW_W-1:0] mid_row_first
 );
 
   localparam int XF_W = X_W + 2;        // x in 2^-20 pixel
@@ -21,6 +25,7 @@ module dmod_feeder_start
   // and the last crossing is at m_end - 1 = (ya + dy - 3) >>> 2. At the top
   // row, 4 * m + 2 - ya at its first sub-scanline is 3 - ((ya + 1) mod 64).
   tag_t tag_1;
+  logic [INDEX_W-1:0] index_1;
   logic [SLOPE_W-1:0] slope_1;
   logic [ROW_W-1:0] row_first_1;
   logic [3:0] k_first_1;
@@ -51,6 +56,7 @@ module dmod_feeder_start
     if (advance) begin
       tag_1.kind <= in_tag.kind;
       tag_1.bank <= in_tag.bank;
+      index_1 <= in_index;
       slope_1 <= in_setup.negative ? -in_quotient : in_quotient;
       row_first_1 <= above ? '0 : 12'(ya_plus[18:6]);
       k_first_1 <= above ? 4'd0 : ya_plus[5:2];
@@ -66,6 +72,7 @@ module dmod_feeder_start
   // 7, 7 and 5 bits, so each product is a short multiply, and x_start joins
   // the product of the top bits.
   tag_t tag_2;
+  logic [INDEX_W-1:0] index_2;
   logic [ROW_W-1:0] row_first_2;
   logic [ROW_W-1:0] row_last_2;
   logic no_rows_2;
@@ -101,6 +108,7 @@ module dmod_feeder_start
     if (advance) begin
       tag_2.kind <= tag_1.kind;
       tag_2.bank <= tag_1.bank;
+      index_2 <= index_1;
       row_first_2 <= row_first_1;
       row_last_2 <= past ? row_count - 1'b1 : row_last[ROW_W-1:0];
       no_rows_2 <= last_1 < 20'sd0;
@@ -131,5 +139,9 @@ module dmod_feeder_start
     out_desc.x_row = x_row[XF_W-1:2];
     out_desc.slope = slope_2;
   end
+
+  assign out_index = index_2;
+  assign mid_tag = tag_1;
+  assign mid_row_first = row_first_1;
 
 endmodule
