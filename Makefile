@@ -259,6 +259,38 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call top_view,$(corner))))
 $(TOP_VIEWS)/dmod_top.lef: $(TOP_VIEWS)/dmod_top_slow.lib
 
+# CORRELATION
+# The final database of a level timed once with the layout's extraction and once with the extraction of
+# its last whole sign-off run, one corner a session. The endpoints' differences set the hold margin of the
+# layout's repair (doc/constraints.rst). It fails where the sign-off run's parasitics are missing.
+# SIGNOFF_RUN names another run folder.
+CORRELATION_MACROS_dmod_tile :=
+CORRELATION_MACROS_dmod_top := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_CORNER.lib
+
+.PHONY: correlation-tile correlation-top
+correlation-tile correlation-top: correlation-%:
+	@level=dmod_$*; run=$(or $(SIGNOFF_RUN),$(BUILD)/signoff/$${level}_full)/parasitics; out=$(BUILD)/$$level/correlation; \
+	mkdir -p $$out; \
+	for corner in slow fast; do \
+	  spef=$$run/$$(test $$corner = slow && echo SS || echo FF).spef; \
+	  test -s $$spef || { echo "no sign-off extraction $$spef"; exit 1; }; \
+	  libs="$(LIB_FILES_slow)"; test $$corner = fast && libs="$(LIB_FILES_fast)"; \
+	  macros=$$(echo "$(CORRELATION_MACROS_dmod_$*)" | sed "s/CORNER/$$corner/g"); \
+	  for parasitics in layout signoff; do \
+	    echo "correlation of $$level at the $$corner corner with the $$parasitics extraction"; \
+	    DESIGN_NAME=$$level RESULTS_DIR=$(BUILD)/$$level SDC_FILE=constraints/$$level.func.sdc NUM_CORES=$(NUM_CORES) \
+	    CORNER=$$corner LIB_FILES="$$libs" ADDITIONAL_LIBS="$$macros" CORRELATION_PARASITICS=$$parasitics \
+	    CORRELATION_LAYOUT_DIR=$(BUILD)/$$level/final SIGNOFF_SPEF=$$spef \
+	    $(PNR_RUN) flow/correlation.tcl > $$out/$${corner}_$$parasitics.log 2>&1 \
+	      || { tail -n 20 $$out/$${corner}_$$parasitics.log; exit 1; }; \
+	  done; \
+	done; \
+	python3 scripts/correlation.py --out $$out/hold.rpt \
+	  --corner slow:$$out/slow_layout_hold.rpt:$$out/slow_signoff_hold.rpt \
+	  --corner fast:$$out/fast_layout_hold.rpt:$$out/fast_signoff_hold.rpt && \
+	python3 scripts/correlation.py --window 100 --out $$out/setup.rpt \
+	  --corner slow:$$out/slow_layout_setup.rpt:$$out/slow_signoff_setup.rpt
+
 # TOP FLAT TIMING
 # The routed top with the routed tile's netlist and extraction in every copy, one corner a session.
 $(TOP)/flat_timing/%: export FLAT_STAGE := final

@@ -174,6 +174,68 @@ The clock-crossing bounds stay at 941 ps in shift mode, because the paths are
 the same wires.
 No full false path and no clock group is used, so every crossing keeps a bound.
 
+Margins and correlation
+-----------------------
+
+The reference register of the port budgets moves with the wires, so every
+layout stage after the clock tree reads the constraints again once its
+parasitics are in. Until that change the layout read them ahead of its
+parasitics. On route-7 its reference register then stood 6 ps from sign-off's,
+and the input path ``s_axis_tdata[103]`` to ``u_ingest/header[103]`` read
++11.0 ps of hold at SS in the layout and -2.0 ps in sign-off (run signoff-8).
+That path is short by design: its capture register is clocked 45 ps after the
+reference register, and the minimum input delay is 0.
+
+The hold margin of the layout's repair is derived from the difference between
+the layout's extraction and sign-off's on the same routed database
+(``make correlation-tile``, ``make correlation-top``). Each database is timed
+twice, one corner a session and with the constraints read after the
+parasitics, as sign-off does. The table compares the endpoints whose
+sign-off hold slack lies within 50 ps of a miss. A positive difference means
+the layout's extraction is the more optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Endpoints
+     - Mean (ps)
+     - 99th percentile (ps)
+     - Largest (ps)
+   * - top, SS
+     - 9,410
+     - +0.81
+     - +2.74
+     - +5.52
+   * - top, FF
+     - 20,431
+     - +0.48
+     - +2.81
+     - +7.34
+   * - tile, SS
+     - 3,714
+     - +0.69
+     - +1.98
+     - +2.85
+   * - tile, FF
+     - 9,002
+     - +0.43
+     - +1.73
+     - +4.49
+
+The figures are from run correlation-1 (route-7 against signoff-8, route-2
+against signoff-4). The top repairs hold to the largest difference rounded up,
+8 ps, in place of the 15 ps it had. The tile keeps 10 ps: 5 ps for its
+extraction and 5 ps for its copies at the top, where flat timing reads each
+tile register's hold again (``tile_hold_wns_ps`` in the flat figures). Setup
+needs no such margin, since the layout's extraction read setup 6.9 ps worse
+than sign-off's on average at the top and 5.4 ps worse in the tile.
+
+The ECO stage after detailed routing extracts the routed database and repairs
+what is still below the setup margin or the hold margin, with every other cell
+locked in place. The nets of new and resized cells lose their wires and are
+routed again. A database that meets both margins passes through unchanged.
+
 Abstract views
 --------------
 

@@ -2,7 +2,7 @@ Physical plan
 =============
 
 The block is built at two levels. ``dmod_tile`` is hardened once, as a block
-of 63.72 x 114.216 um that routes on M1 to M6 and has its supply pins on M6.
+of 61.56 x 109.608 um that routes on M1 to M6 and has its supply pins on M6.
 ``dmod_top`` places eight copies of it in two rows of four, with the edge-list
 SRAMs in a column along the west edge and the dose-buffer SRAMs in the
 south-east corner. The top routes signals on M1 to M7 and carries the supply on
@@ -23,46 +23,43 @@ Tile
 Outline
 ~~~~~~~
 
-We size the tile from its synthesized area. Routing adds 8 to 24% of cell area
-over the scan netlist in ASAP7 (clock tree, hold and repair buffers), and the
-tile's target is 58% utilization on the routed design. We take the middle of
-the range, 16%.
+The tile's outline is derived from its routed cell area, which the first
+pass measured (run route-2: 3,841.0 um2, 8.6% over the scan netlist), at the
+target of 58% of the core. The core then needs 3,841.0 / 0.58 = 6,622 um2.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Area (um2)
+     - Figure
      - Source
    * - synthesized cells (21,118 cells, 4,803 flops)
-     - 3,186.9
+     - 3,186.9 um2
      - ``build/dmod_tile/synth/count.rpt``
-   * - scan swap, 4,803 x 0.0729 um2 (``SDFHx1`` over ``DFFHQNx1``)
-     - +350.1
-     - ``build/dmod_tile/scan/scan.log``
-   * - scan netlist
-     - 3,537.0
-     -
-   * - routed, +8% / +16% / +24%
-     - 3,820 / 4,103 / 4,386
-     -
+   * - routed on the first outline (run route-2)
+     - 3,841.0 um2
+     - ``build/dmod_tile/final/figures.rpt``
    * - core at 58%
-     - 6,587 / 7,074 / 7,562
+     - 6,622 um2
      -
-   * - core chosen, 62.64 x 113.13 um (1,160 sites, 419 rows)
-     - 7,086.5
+   * - core chosen, 60.48 x 108.27 um (1,120 sites, 401 rows)
+     - 6,548.2 um2
      - ``build/dmod_tile/floorplan/floorplan.log``
-   * - routed (run route-2), +8.6%, 54.2% of the core
-     - 3,841.0
+   * - die with 0.54 um margins, 61.56 x 109.608 um
+     - 6,747.5 um2
+     - against the goal of 6,850 um2
+   * - routed on this outline (run route-8)
+     - 3,842.8 um2, 58.7% of the core
      - ``build/dmod_tile/final/figures.rpt``
 
-The core has a margin of 0.54 um on every side, which gives the die of
-63.72 x 114.216 um. The height over the width (1.79) is chosen so that the
-top's stack of tiles comes out at 1.6:1, as derived below. The die's width is
-1,180 sites and an odd number of half M5 pitches (0.024 um), and its height an
-odd number of half M4 pitches. A copy in R180 therefore keeps every pin on a
-track of the top, because the tile's pins sit on their tracks' offset of
-0.012 um.
+The core is kept a little under 6,622 um2, because the cell area hardly moves
+with the outline (+0.05% from route-2 to route-8). The height over the width
+(1.78) is chosen so that two rows of tiles and the spine give the top a
+height of 233.7 um, which the top's outline below needs. The south edge keeps
+room for its 291 pins at a pitch of 0.205 um. The die's width is 1,140 sites
+and an odd number of half M5 pitches (0.024 um), and its height an odd number
+of half M4 pitches. A copy in R180 therefore keeps every pin on a track of the
+top, because the tile's pins sit on their tracks' offset of 0.012 um.
 
 Pins
 ~~~~
@@ -73,7 +70,7 @@ of the data flow along their edges:
 * South edge, on M5: the segment bus (flags, ``seg_first``, ``seg_last``,
   ``seg_x`` from crossing 0 to 15), ``stall``, ``clk_core``, ``rst_n``,
   ``tile_index``, the calibration port, the dose outputs and the scan pins.
-  These are 291 pins over 61.7 um, at a pitch of 0.21 um.
+  These are 291 pins over 59.56 um, at a pitch of 0.205 um.
 * West edge, on M4: ``w_dose_i``, ``w_dose_o``, ``w_prox_i``, ``w_prox_o``.
 * East edge, on M4: ``e_dose_o``, ``e_dose_i``, ``e_prox_o``, ``e_prox_i``.
 
@@ -132,33 +129,43 @@ Top
 Outline
 ~~~~~~~
 
-The height is set by the stack of two tile rows and the spine between them:
-2 x 114.216 + 12 = 240.4 um, with the core margin of 1.08 um and the macro grid
-of 0.432 um on top, 243.648 um. The plan's utilization counts the cell area of
-the top and of every tile plus the SRAM area, over the core less the PLL
-keep-out. At the expected routed areas the core must hold:
+The outline is derived from the routed areas with the full-rate feeder. The
+plan's utilization counts the cell area of the top and of every tile plus the
+SRAM area, over the core less the PLL keep-out, and the target is 54%.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Area (um2)
-   * - top cells: synthesized 5,625.1, scan +817.7, routed +16%
-     - 7,474
-   * - eight tiles at 4,103 each
-     - 32,824
+     - Source
+   * - top's own cells, synthesized (47,347 cells, 13,010 flops)
+     - 7,275.1
+     - ``build/dmod_top/synth/cells.rpt``
+   * - top's own cells, routed, at the ratio 1.33 of the first pass
+     - 9,700
+     - route-7: 5,770.7 synthesized, 7,668 routed
+   * - eight tiles at 3,842.8 each (run route-8)
+     - 30,742
+     - ``build/dmod_tile/final/figures.rpt``
    * - eight SRAMs of 16.72 x 42 um
      - 5,618
+     -
    * - sum
-     - 45,916
-   * - core at 54%, plus the 45 x 45 um keep-out
-     - 87,053
+     - 46,060
+     -
+   * - core less the keep-out at 54%
+     - 85,296
+     -
+   * - core with the 45 x 45 um keep-out
+     - 87,321
+     -
 
-The stack across the die is the west column, four tiles with three channels,
-the gap to the east column and the 45 um east column. At the height above, a
-core of 87,053 um2 would give a die of 1.49:1. We keep the outline at 1.6:1,
-389.232 x 243.648 um, and give the spare width to the west column, which holds
-the feeder, the largest and slowest part of the top.
+The height is set by the two tile rows and the spine between them,
+2 x 109.608 + 11.78 um, with the core margins of 1.08 um and the macro grid of
+0.432 um on top: 233.712 um. A core of 87,321 um2 at that height is 377 um
+wide, a die of 1.62:1. We take the die a little narrower, 373.248 um (1.60:1),
+so that utilization stays above 54% with 7% less top area than estimated.
 
 .. list-table::
    :header-rows: 1
@@ -167,18 +174,33 @@ the feeder, the largest and slowest part of the top.
      - Width (um)
    * - core margin
      - 1.08
-   * - west column (edge-list SRAMs, ingest, registers, feeder)
-     - 62.9
+   * - west column (edge-list SRAMs, ingest, registers, APB, feeder)
+     - 67.6
    * - four tiles
-     - 4 x 63.72
+     - 4 x 61.56
    * - three channels
-     - 5.83, 6.26, 5.83
+     - 3 x 2.592
    * - gap to the east column
-     - 6.41
-   * - east column (keep-out, beam port, dose buffer)
+     - 4.32
+   * - east column (keep-out, dose buffer, packer, beam port)
      - 45.0
    * - core margin
      - 1.08
+
+The columns follow the data flow. The stream enters on the west edge and is
+written into the edge-list SRAMs, which the feeder reads. The feeder drives the
+segment bus along the spine, the tiles return their doses to taps in the spine,
+and the packer, the dose buffer and the beam port lie at the east end. The
+feeder is four fifths of the top's own logic, so the west column is the densest
+part of the die. At the areas above it holds about 7,600 um2 of cells in
+12,300 um2 of rows beside the SRAMs, 62%, where the tile routes at 58.7% with
+one metal layer less. The east column holds the keep-out, the dose buffer's
+SRAMs right under it and about 900 um2 of cells.
+
+The channels between tiles carry only the neighbour exchange, straight M4
+wires between facing pins, and hold no rows, so they are kept at 2.592 um (six
+grid steps). The channels of the first outline were 6 um. The spine, 11.78 um,
+holds the segment taps and the return taps.
 
 Macros
 ~~~~~~
@@ -188,14 +210,17 @@ whole number of sites and of M4 and M5 tracks:
 
 * ``u_tile_0`` to ``u_tile_3`` north of the spine, west to east, in R0.
   ``u_tile_7`` to ``u_tile_4`` south of it, west to east, in R180. The spine is
-  11.93 um and the channels between tiles 5.8 to 6.3 um.
+  11.78 um and the channels between tiles 2.592 um.
 * The edge store's four SRAMs (``u_edge_store/u_ram_*/u_macro``) are stacked
   against the west edge of the core, centred on the spine, in MY so that their
   pins face the logic to the east.
-* The dose buffer's four SRAMs stand in two columns at the south-east corner.
-  ``u_ram_0`` and ``u_ram_1`` are in MY and ``u_ram_2`` and ``u_ram_3`` in R0,
-  so the two columns turn their pins to each other across a gap of 11.4 um for
-  the packer and the buffer control.
+* The dose buffer's four SRAMs stand in two columns right under the keep-out,
+  1.08 um below it. ``u_ram_0`` and ``u_ram_1`` are in MY and ``u_ram_2`` and
+  ``u_ram_3`` in R0, so the two columns turn their pins to each other across a
+  gap of 11.4 um for the packer and the buffer control. In the first outline
+  they stood at the south-east corner, 50 um from the nearest VDD bump, and
+  dropped the most of the die (2.42% of VDD, run signoff-8). Under the keep-out
+  they lie between two VDD bumps of the assumed grid and nearer the spine.
 
 Rows stop 3 um short of the tiles on their sides and 1.08 um above and below
 them. No cell lands in a channel, and the spine keeps 9.8 um of rows for the
@@ -220,7 +245,7 @@ Pins
    * - east
      - M4
      - ``beam_*``
-     - from the top of the dose buffer to the keep-out
+     - the 60 um under the dose buffer
    * - south
      - M5
      - ``pclk``, ``apb_*``
@@ -257,19 +282,18 @@ Power grid
      - 10.8
    * - M8
      - horizontal mesh
-     - 1.6
-     - 8.4
+     - 2.0
+     - 6.3
    * - M9
-     - vertical mesh, pins of the block, VDD at x = 10.2 + 10k um and VSS
-       4 um east of it
-     - 1.6
-     - 10.0
+     - vertical mesh, pins of the block
+     - 2.0
+     - 6.25
 
 Each SRAM gets M5 straps of 0.12 um at a pitch of 2.16 um across its M4 supply
 pins, joined to the core's M6 straps, and the core's M6 to M9 straps run on over
 the macro. The core grid leaves out every layer that a macro grid draws on, so
 an M8 pair of the macros' own, as first drawn, cut the core's M8 over them (run
-record Whole sign-off runs). Every fifth M9 pair lies under a column of
+record Whole sign-off runs). Every eighth M9 pair lies under a column of
 the assumed bump grid. M8 and M9 carry no signals, so their pairs stand dense.
 At pitches of 25.2 and 50 um the top dropped 9.4% of VDD, most of it along M8
 and M9 between the bumps (run record Whole sign-off runs). Vias between M6 and M7 use a cut pitch of 0.078 um and those
@@ -461,60 +485,3 @@ lies in it, and its repair keeps 15 ps of hold margin.
 
 The top's flow from synthesis to its GDS and views takes about 4 minutes on 8
 threads, once the tile is built.
-
-Outline at RTL freeze
----------------------
-
-The RTL is frozen (specification, section RTL freeze). The areas below are
-measured on the routed levels of route-5 (``make check-layout-top``, and
-``build/dmod_tile/final/figures.rpt`` for the tile).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Cell area (um2)
-   * - tile, routed
-     - 24,155
-     - 3,841.0
-   * - top's own cells, routed
-     - 47,395
-     - 7,667.8
-   * - of which in the west column
-     -
-     - 5,864.7
-   * - of which in the spine
-     -
-     - 1,039.6
-   * - of which in the east column
-     -
-     - 763.4
-   * - eight SRAMs
-     -
-     - 5,617.9
-
-At 58% the tile needs a core of 6,622.4 um2. We keep its width of 63.72 um,
-which sets the pin pitch and the exchange across the channels, so the core
-becomes 62.64 x 105.72 um and the die 63.72 x 106.80 um.
-
-At 54% the top needs 44,013.7 / 0.54 = 81,507 um2 of core less the keep-out,
-so a core of 83,532 um2. Today's core is 93,431 um2 (48.1%). That core does not
-fit the stack of this plan:
-
-* At today's height (two tile rows and a 12 um spine), with the tile at 58% as
-  59.62 x 114.216 um, the die would be about 348 x 244 um (1.43:1). The west
-  column would be 38.2 um wide, and its rows beside the SRAM column would be
-  about 99% full.
-* At 1.6:1 with the shorter tile, the die would be about 368 x 230 um. The west
-  column would be 42.0 um wide and its rows about 94% full, against 53% in
-  route-5.
-
-The smallest outline that keeps the west column's rows at about 64% full has
-tiles of 63.72 x 106.80 um and a west column of 55 um. It gives a die of
-381.4 x 229.0 um (1.67:1) and 52.4% at the top. The top's own logic is 2.6 times
-the plan's 14,000 cells (run record First synthesis at full size), which is why
-the 54% target and the 1.6:1 outline cannot both be met. The outline that
-joins the limits has to choose between them. Until then the flow keeps the
-outline of 389.232 x 243.648 um, and the outlines above are computed, not
-placed or routed.

@@ -40,6 +40,9 @@ set clock_wire_layer M5
 set clock_slew 45   ;# at the slow corner, so that the typical corner stays well under 60 ps
 
 # TIMING REPAIR
+# The hold margin covers the layout's extraction against sign-off's, 4.5 ps at most on route-2 (run
+# correlation-1), and as much again for the tile's copies in the top's flat timing, where their clock
+# pins see the top's wires.
 set setup_margin 10
 set hold_margin 10
 

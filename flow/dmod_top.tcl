@@ -1,9 +1,9 @@
 # FLOORPLAN
-set die_size {389.232 243.648}
+set die_size {373.248 233.712}
 set core_margin 1.08
 set tap_distance 25
-set west_column_width 63.0
-set channel_width 6.0
+set west_column_width 67.75
+set channel_width 2.592
 set spine_width 12.0
 set east_column_width 45.0
 set keepout_size {45 45}
@@ -15,12 +15,12 @@ set macro_halo {3.0 1.08}
 # PINS
 # Each group is spread evenly, in the order given, over its stretch of the edge. The stretches follow
 # the macros: APB under the west column, clocks, resets and scan in the channel between u_tile_6 and
-# u_tile_5, and the beam port between the dose buffer and the keep-out.
+# u_tile_5, and the beam port on the 60 um under the dose buffer.
 set pin_groups {
   {left M6 {$core_lly $core_ury} {
     s_axis_tvalid s_axis_tready s_axis_tuser s_axis_tlast s_axis_tdata
   }}
-  {right M4 {[edge_of u_dose_buffer/u_ram_1/u_macro ury] [expr {$die_height - [lindex $keepout_size 1]}]} {
+  {right M4 {[expr {[edge_of u_dose_buffer/u_ram_0/u_macro lly] - 60}] [edge_of u_dose_buffer/u_ram_0/u_macro lly]} {
     beam_ready beam_valid beam_last beam_data
   }}
   {bottom M5 {$core_llx [edge_of u_tile_7 llx]} {
@@ -111,10 +111,11 @@ set register_tree_macro_pins {fakeram_256x64/clk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # TIMING REPAIR
-# The chains enter through spine taps whose clock comes late, and a hold margin of 10 ps left one
-# -1.6 ps at SS after extraction, so the top repairs hold to 15 ps.
+# The hold margin covers the layout's extraction against sign-off's. On route-7 the layout's
+# extraction read hold up to 7.3 ps better than sign-off's at an endpoint within 50 ps of a miss
+# (run correlation-1, doc/constraints.rst).
 set setup_margin 10
-set hold_margin 15
+set hold_margin 8
 
 # ROUTING
 # The segment bus, its taps and the scan links fill the spine's horizontal tracks. With the feeder

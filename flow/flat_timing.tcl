@@ -45,6 +45,19 @@ puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $figures [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+# The tiles' own registers apart, against the margin that the tile keeps for its copies.
+set tile_endpoints [lmap pin [all_registers -data_pins] { expr {[string match u_tile_* [get_full_name $pin]] ? $pin : [continue]} }]
+if {![llength $tile_endpoints]} {
+  error "no register of a tile copy in the flat netlist"
+}
+with_output_to_variable tile_hold { report_checks -path_delay min -to $tile_endpoints -format full_clock_expanded -digits 1 }
+if {![regexp -line {^\s*(-?[0-9.]+)\s+slack} $tile_hold -> tile_hold_wns]} {
+  error "no hold path to a tile register"
+}
+puts $figures [format "tile_hold_wns_ps %.1f" $tile_hold_wns]
+set report [open $stage_dir/flat_tile_hold_$corner.rpt w]
+puts $report $tile_hold
+close $report
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/flat_setup_$corner.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $stage_dir/flat_hold_$corner.rpt
 

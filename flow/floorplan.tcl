@@ -89,7 +89,7 @@ if {[llength $edge_rams]} {
   }
 }
 
-# Dose buffer: two columns at the south-east corner with their pin edges facing each other.
+# Dose buffer: two columns with their pin edges facing each other, stacked down from the keep-out.
 set dose_rams [instances_of fakeram_256x64 u_dose_buffer/*]
 if {[llength $dose_rams]} {
   set ram_master [[lindex $dose_rams 0] getMaster]
@@ -98,8 +98,9 @@ if {[llength $dose_rams]} {
   set west_x [snap [expr {$core_urx - $east_column_width}] $macro_grid]
   set east_x [snap [expr {$core_urx - $ram_width}] $macro_grid floor]
   set half [expr {[llength $dose_rams] / 2}]
+  set top_y [expr {$die_height - [lindex $keepout_size 1] - [lindex $macro_halo 1]}]
   foreach column [list [lrange $dose_rams 0 $half-1] [lrange $dose_rams $half end]] x [list $west_x $east_x] orient {MY R0} {
-    set y [snap $core_lly $macro_grid ceil]
+    set y [snap [expr {$top_y - $half * $ram_height}] $macro_grid floor]
     foreach ram $column {
       place_macro -macro_name [$ram getName] -location [list $x $y] -orientation $orient -exact
       set y [snap [expr {$y + $ram_height}] $macro_grid ceil]
