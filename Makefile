@@ -460,3 +460,87 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/dmod_tile $(BUILD)/dmod_top $(BUILD)/signoff_ci $(BUILD)/tests $(BUILD)/floorplan_bad
+
+# HAND-OFF
+# The views that chip integration receives, from the routed levels and their whole sign-off runs, with a
+# manifest. The parasitics are those of each level's sign-off run. The SDC of each mode is a flattened
+# copy of the project's. The views are then read together in a fresh timing session for each mode, which
+# must link, annotate and constrain without a warning. Nothing here starts a layout stage or a sign-off run.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_MODES := func shift
+HANDOFF_TIMER := sta -no_init -no_splash -threads 2 -exit
+TOP_SIGNOFF := $(BUILD)/signoff/dmod_top_full
+TILE_SIGNOFF := $(BUILD)/signoff/dmod_tile_full
+
+# Sign-off names its corners SS, TT and FF, and the flow slow, typical and fast.
+LIBS_SS := $(LIB_FILES_slow) $(SRAM_LIB)
+LIBS_TT := $(LIB_FILES_typical) $(SRAM_LIB)
+LIBS_FF := $(LIB_FILES_fast) $(SRAM_LIB)
+HANDOFF_LIBS = LIBS_SS="$(LIBS_SS)$(1)" LIBS_TT="$(LIBS_TT)$(2)" LIBS_FF="$(LIBS_FF)$(3)"
+
+HANDOFF_SOURCES := $(TOP)/final/dmod_top.gds $(TOP)/final/dmod_top.v $(TILE)/final/dmod_tile.v $(TOP_VIEWS)/dmod_top.lef \
+  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib $(TILE_VIEWS)/dmod_tile_$(corner).lib) \
+  $(foreach run,$(TOP_SIGNOFF) $(TILE_SIGNOFF),$(run).log $(run)/report.json $(foreach corner,SS TT FF,$(run)/parasitics/$(corner).spef))
+
+.PHONY: handoff handoff-bad
+
+handoff:
+	@for source in $(HANDOFF_SOURCES); do \
+	  test -s $$source || { echo "hand-off: missing $$source (the layout stage or sign-off run that makes it has not run)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF_WORK)
+
+	@$(PYTHON_EXE) scripts/handoff.py netlist --top dmod_top --lef $(SC_LEF) --out $(HANDOFF)/netlist/dmod_top.v \
+	  $(TILE)/final/dmod_tile.v $(TOP)/final/dmod_top.v
+	@$(PYTHON_EXE) scripts/handoff.py netlist --top dmod_top --lef $(SC_LEF) --out $(HANDOFF_WORK)/dmod_top_alone.v \
+	  $(TOP)/final/dmod_top.v > /dev/null
+
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "flattening constraints/dmod_top.$$mode.sdc"; \
+	  $(call HANDOFF_LIBS, $(TILE_VIEWS)/dmod_tile_slow.lib, $(TILE_VIEWS)/dmod_tile_typical.lib, $(TILE_VIEWS)/dmod_tile_fast.lib) \
+	  NETLIST=$(HANDOFF_WORK)/dmod_top_alone.v DESIGN=dmod_top SDC_FILE=constraints/dmod_top.$$mode.sdc \
+	  SPEF_SS=$(TOP_SIGNOFF)/parasitics/SS.spef SPEF_TT=$(TOP_SIGNOFF)/parasitics/TT.spef SPEF_FF=$(TOP_SIGNOFF)/parasitics/FF.spef \
+	  OUT=$(HANDOFF)/sdc/dmod_top.$$mode.sdc OUT_EFFECTIVE=$(HANDOFF_WORK)/project.$$mode.sdc \
+	  $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/flatten.$$mode.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/flatten.$$mode.log; exit 1; }; \
+	  grep -h '^reference ' $(HANDOFF_WORK)/flatten.$$mode.log; \
+	done
+
+	@$(PYTHON_EXE) scripts/handoff.py collect --out $(HANDOFF) \
+	  --file gds/dmod_top.gds $(TOP)/final/dmod_top.gds "dmod_top GDS, tiles merged (stamp $$(cut -c1-12 $(TOP)/final/gds.stamp))" \
+	  --file lef/dmod_top.lef $(TOP_VIEWS)/dmod_top.lef "dmod_top views (stamp $$(cut -c1-12 $(TOP_VIEWS)/stamp))" \
+	  $(foreach corner,$(CORNERS),--file lib/dmod_top_$(corner).lib $(TOP_VIEWS)/dmod_top_$(corner).lib \
+	    "dmod_top views at $(corner) (stamp $$(cut -c1-12 $(TOP_VIEWS)/stamp))") \
+	  --signoff dmod_top $(TOP_SIGNOFF) $(TOP_SIGNOFF).log --signoff dmod_tile $(TILE_SIGNOFF) $(TILE_SIGNOFF).log \
+	  --generated netlist/dmod_top.v "scripts/handoff.py from the final netlists (stamps dmod_tile $$(cut -c1-12 $(TILE)/final/stamp), dmod_top $$(cut -c1-12 $(TOP)/final/stamp))" \
+	  $(foreach mode,$(HANDOFF_MODES),--generated sdc/dmod_top.$(mode).sdc "scripts/handoff_sdc.tcl from constraints/dmod_top.$(mode).sdc")
+
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "timing session on the hand-off views, mode $$mode"; \
+	  $(call HANDOFF_LIBS) HANDOFF=$(HANDOFF) DESIGN=dmod_top MODE=$$mode EFFECTIVE=$(HANDOFF_WORK)/copy.$$mode.sdc \
+	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check.$$mode.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/check.$$mode.log; exit 1; }; \
+	  $(PYTHON_EXE) scripts/handoff.py verify --log $(HANDOFF_WORK)/check.$$mode.log --mode $$mode --block dmod_tile=8 \
+	    --macros 8 --project $(HANDOFF_WORK)/project.$$mode.sdc --copy $(HANDOFF_WORK)/copy.$$mode.sdc || exit 1; \
+	done
+	@$(PYTHON_EXE) scripts/handoff.py provenance $(TOP_SIGNOFF) $(TILE_SIGNOFF)
+
+# A netlist without the tile's module, and the functional SDC with one more constraint on a port that the
+# top does not have. The check must fail on both.
+handoff-bad:
+	@test -d $(HANDOFF)/spef -a -f $(HANDOFF_WORK)/project.func.sdc || { echo "hand-off bad: run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad/netlist $(HANDOFF_WORK)/bad/sdc
+	@ln -s $(abspath $(HANDOFF))/spef $(HANDOFF_WORK)/bad/spef
+	@awk '/^module dmod_tile /{ skip = 1 } !skip { print } /^endmodule/{ skip = 0 }' $(HANDOFF)/netlist/dmod_top.v \
+	  > $(HANDOFF_WORK)/bad/netlist/dmod_top.v
+	@{ cat $(HANDOFF)/sdc/dmod_top.func.sdc; echo 'set_false_path -from [get_ports scan_enable]'; } \
+	  > $(HANDOFF_WORK)/bad/sdc/dmod_top.func.sdc
+	@$(call HANDOFF_LIBS) HANDOFF=$(HANDOFF_WORK)/bad DESIGN=dmod_top MODE=func EFFECTIVE=$(HANDOFF_WORK)/bad/copy.func.sdc \
+	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/bad/check.func.log 2>&1; \
+	$(PYTHON_EXE) scripts/handoff.py verify --log $(HANDOFF_WORK)/bad/check.func.log --mode func --block dmod_tile=8 --macros 8 \
+	  --project $(HANDOFF_WORK)/project.func.sdc --copy $(HANDOFF_WORK)/bad/copy.func.sdc > $(HANDOFF_WORK)/bad/verify.log 2>&1; \
+	status=$$?; grep '^FAIL' $(HANDOFF_WORK)/bad/verify.log; test $$status -eq 1
+	@grep -q '^FAIL .*dmod_tile' $(HANDOFF_WORK)/bad/verify.log
+	@grep -q '^FAIL .*unresolved or unmatched.*scan_enable' $(HANDOFF_WORK)/bad/verify.log
+	@echo "the hand-off check fails on a netlist without the tile and on an SDC naming a missing port, as it must"

@@ -10,29 +10,88 @@ a 45 x 45 um corner free for the chip's PLL.
 Hand-off views
 --------------
 
+``make handoff`` writes the views that chip integration receives into
+``build/handoff``, with ``manifest.csv`` giving the size, SHA-256 and origin of
+every file. It reads the routed levels and the whole sign-off run of each
+level as they lie, and starts no layout stage and no sign-off run.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the top with the tile's layout merged in
-   * - LEF
+     - Made by
+   * - ``gds/dmod_top.gds``
+     - the top with the tile's layout merged in; the SRAMs are black boxes
+     - the top's GDS step
+   * - ``lef/dmod_top.lef``
      - abstract of the top: outline, pins, obstructions up to M9
-   * - Liberty
-     - one view per corner (slow, typical, fast), each written in a session
-       of its own
-   * - Netlist
-     - hierarchical: the top, with ``dmod_tile`` as a module of its own
-   * - SPEF
-     - one per corner, the top and each tile instance
-   * - SDC
-     - ``dmod_top`` in modes ``func`` and ``shift`` (timing constraints,
-       Files)
+     - the top's views
+   * - ``lib/dmod_top_{slow,typical,fast}.lib``
+     - timing view of the top at each corner, each written in a session of
+       its own
+     - the top's views
+   * - ``netlist/dmod_top.v``
+     - ``dmod_tile`` and ``dmod_top`` in one file, from the final netlists
+       of both levels, without fill, tap and decap cells
+     - ``scripts/handoff.py netlist``
+   * - ``spef/dmod_{top,tile}_{SS,TT,FF}.spef``
+     - parasitics of each level at each corner; the tile's file is read
+       once for every instance
+     - the sign-off run of that level
+   * - ``sdc/dmod_top.{func,shift}.sdc``
+     - the top's constraints in each mode, flattened
+     - ``scripts/handoff_sdc.tcl``
+   * - ``signoff/{dmod_top,dmod_tile}/``
+     - the verdict with its notes, ``report.json``, and the timing reports
+       of each mode and corner
+     - the sign-off run of that level
 
-The sign-off results of the tile and the top go with the views. Figures of
-paths through the SRAMs rest on the macro's typical-only view and are
+We take the parasitics from the sign-off runs, because those are the
+parasitics that were signed off. The run extracts them itself from the final
+DEF, with via resistances that the layout flow's extraction leaves out. The
+kit has one set of RC rules, so the three corners' files are equal. Figures
+of paths through the SRAMs rest on the macro's typical-only view and are
 estimates.
+
+The SDC of each mode stands alone. It reads no other file and holds no
+variable, and each port budget names the register its clock counts from
+(``-reference_pin``). The project's SDC picks that register through a helper
+as the one nearest the mean clock arrival over the top's registers. The copy
+is made with the routed top, its sign-off parasitics and the tile's timing
+views at SS, TT and FF together, so one register serves every corner, and
+its header names that register. The sign-off run picks a register for each
+corner on its own, so its reports may name another one. The copy also
+propagates the clocks, as the helper does.
+
+Check
+~~~~~
+
+The check reads the views together in a fresh timing session, once for each
+mode, because the timer cannot hold two modes' constraints at once. Each
+session reads the cells' and the SRAM's Liberty at the three corners, the
+hierarchical netlist, the top's parasitics and the tile's for each of its
+eight instances (``read_spef -path``), and the mode's SDC. The check fails
+when:
+
+* a file is missing, or the session stops early;
+* the session prints any warning or error other than two known messages of
+  the kit's Liberty files, which covers unresolved references and
+  constraints that match nothing;
+* a line of the log is not understood, or a section is absent;
+* fewer than eight tiles or eight SRAMs are linked, or a parasitic file was
+  not read;
+* a driver with a load has no parasitics;
+* the constraints that the copy gives differ from those of the project's
+  SDC (both as written back by the timer);
+* a sign-off run read a file that has changed since, so that its
+  parasitics and reports no longer belong to these views.
+
+The session also prints the worst setup and hold slack of each mode and
+corner, flat with the tiles' netlists, for comparison with sign-off. Sign-off
+judges the slack, and the check does not. ``make handoff-bad`` runs the check
+on a netlist without the tile's module and on an SDC that names a missing
+port, and passes only if the check fails on both.
 
 Clocks
 ------
