@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 NUM_CORES ?= 8
 
-.PHONY: all tile top ci clean cases model-test place-tile equivalence-tile early-tile early-top \
+.PHONY: all tile top ci clean cases model-test place-tile equivalence-tile equivalence-top early-tile early-top \
   signoff-design-tile signoff-design-top route-tile gds-tile signoff-tile cts-top global-route-top \
   flat-timing-top route-top gds-top views-top place-top
 .DEFAULT_GOAL := all
@@ -285,7 +285,9 @@ correlation-tile correlation-top: correlation-%:
 	      || { tail -n 20 $$out/$${corner}_$$parasitics.log; exit 1; }; \
 	  done; \
 	done; \
-	python3 scripts/correlation.py --out $$out/hold.rpt \
+	margin=$$(awk '$$1 == "set" && $$2 == "hold_margin" { print $$3 }' flow/$$level.tcl); \
+	test -n "$$margin" || { echo "no hold_margin in flow/$$level.tcl"; exit 1; }; \
+	python3 scripts/correlation.py --margin $$margin --out $$out/hold.rpt \
 	  --corner slow:$$out/slow_layout_hold.rpt:$$out/slow_signoff_hold.rpt \
 	  --corner fast:$$out/fast_layout_hold.rpt:$$out/fast_signoff_hold.rpt && \
 	python3 scripts/correlation.py --window 100 --out $$out/setup.rpt \
@@ -304,12 +306,16 @@ $(TOP)/flat_timing/flat_figures_slow.rpt $(TOP)/flat_timing/flat_figures_fast.rp
 	$(call layout_stage,flat_timing,fast)
 
 # EQUIVALENCE
-# The last netlist of the tile's flow against its RTL.
-EQUIV_DIR = $(realpath $(BUILD))/dmod_tile/equivalence
+# The placed netlist of each level against its RTL, the tiles as boxes at the top.
+$(BUILD)/%/equivalence/pass: EQUIV_DIR = $(realpath $(BUILD))/$*/equivalence
 $(BUILD)/dmod_tile/equivalence.stamp: $(BUILD)/dmod_tile/place/placed.v $(dmod_tile_RTL) tools/netlist_trim.tcl tools/tools.mk FORCE
 	$(call stamp,$(FLOW_SETTINGS))
 $(BUILD)/dmod_tile/equivalence/pass: $(BUILD)/dmod_tile/equivalence.stamp
 	$(call equivalence,dmod_tile,clk_core)
+$(BUILD)/dmod_top/equivalence.stamp: $(BUILD)/dmod_top/place/placed.v $(dmod_top_RTL) tools/netlist_trim.tcl tools/tools.mk FORCE
+	$(call stamp,$(FLOW_SETTINGS))
+$(BUILD)/dmod_top/equivalence/pass: $(BUILD)/dmod_top/equivalence.stamp
+	$(call equivalence,dmod_top,clk_core pclk)
 
 # SIGN-OFF
 # Coverage joined at the RTL freeze.
@@ -332,8 +338,8 @@ signoff-tile signoff-top: signoff-%:
 # EVERY LEVEL
 # Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
-SIGNOFF_CHECKS := signoff-tile signoff-top flat-timing-top scan-shift-tile scan-shift-top reset-xcheck stall-test \
-  check-layout-tile check-layout-top
+SIGNOFF_CHECKS := signoff-tile signoff-top correlation-tile correlation-top flat-timing-top scan-shift-tile \
+  scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top handoff
 
 .PHONY: signoff
 signoff: tile top
@@ -411,11 +417,15 @@ bump-sources: $(BUILD)/dmod_top/place/placed.def
 	  openroad -exit -no_init scripts/bump_sources.tcl | sed -n '/^# .* bumps$$/,$$p'
 
 # LAYOUT PICTURE
-# The routed top as committed in doc/: its cells in grey, the tiles and SRAMs framed, its own wiring on
-# M3 to M7.
+# The routed top as committed in doc/: the tiles' cells, the SRAMs, the keep-out, the top's own cells and
+# wiring on M3 to M7, with labels.
 .PHONY: picture-top
 picture-top: $(TOP)/final/dmod_top.gds
-	$(PYTHON_EXE) scripts/layout_view.py --gds $< --width 1400 --blocks dmod_tile fakeram_256x64 --out doc/top_layout.png
+	$(PYTHON_EXE) scripts/layout_view.py --gds $< --width 900 --block dmod_tile --macro-lef $(SRAM_LEF) \
+	  --keepout 45 45 --keepout-label "PLL keep-out" --spine-label spine \
+	  $(foreach n,0 1 2 3 4 5 6 7,--label "u_tile_$(n)=tile $(n)") \
+	  --label "u_edge_store/*/u_macro=edge-list SRAMs" --label "u_dose_buffer/*/u_macro=dose-buffer SRAMs" \
+	  --label "u_feeder/*=feeder" --out doc/top_layout.png
 
 # REFERENCE MODEL
 cases:
@@ -438,6 +448,7 @@ place-tile: $(BUILD)/dmod_tile/place/placed.odb
 route-tile: $(TILE)/final/dmod_tile.odb
 gds-tile: $(TILE)/final/dmod_tile.gds
 equivalence-tile: $(BUILD)/dmod_tile/equivalence/pass
+equivalence-top: $(BUILD)/dmod_top/equivalence/pass
 
 # CI
 # Every check runs, whatever failed before it, and the run fails if any did.

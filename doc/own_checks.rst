@@ -421,9 +421,12 @@ macros, utilization, keep-out) and through the following ones as well:
    * - SLVT share of the standard cells
      - at most 32%
      - at most 32%, of the top's own cells and with the eight tiles
-   * - utilization by the plan's definition
+   * - utilization by the plan's definition, at least
      - 58%
      - 54%, each tile counted with the cell area of its final DEF
+   * - aspect ratio of the die
+     -
+     - 1.55 to 1.65
    * - signal wires, vias and patches
      - M1 to M6
      - M1 to M7, none in the keep-out
@@ -462,7 +465,12 @@ second flop of chain 0), so the trace branched on all four chains of the
 routed tile. ``make scan-shift-tile`` covers those chains instead.
 
 Each run prints one line per figure and ``MISS ...`` per miss, and ends with
-``LAYOUT PASS``, or with ``LAYOUT FAIL`` and exit code 1.
+``LAYOUT PASS``, or with ``LAYOUT FAIL`` and exit code 1. On a placed design
+the utilization check is the other way round: a placed level must stay under
+its target, because the clock tree and the repairs still add cells.
+
+On route-8 and route-9 both levels pass: the tile at 58.7% and the top at
+54.5% by the plan's definition, with an aspect of 1.60.
 
 Results
 ~~~~~~~
@@ -546,6 +554,12 @@ The other rows were run once by hand on edited copies.
      - four misses: ``net _00001_ has a wire or via in the PLL keep-out``,
        ``net _00002_ has a wire or via on M8, above M7``, ``net VDD has wires
        in the PLL keep-out``, ``supply net VDD has 1 M5 wires over u_tile_0``
+   * - tile, the final DEF of route-2 (first outline)
+     - ``MISS plan_utilization_pct 54.2 is below 58``, exit 1
+   * - top, route-9's final DEF with the die widened to 400 um
+     - ``MISS outline 400.0 x 233.7 um has an aspect of 1.71, outside 1.55 to
+       1.65`` and ``MISS plan_utilization_pct 53.7 is below 54``, with the
+       beam pins then off the east edge, exit 1
    * - missing DEF
      - ``ERROR missing input ...``, exit 2
    * - tile, a word that names no via

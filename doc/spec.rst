@@ -375,5 +375,8 @@ as ``row_rate_dense`` in the open items of the sign-off configuration. The
 estimate was wrong, not the function. The feeder now takes two records a cycle
 through its front end and one division a cycle, so every row of at most 32
 segments takes 32 cycles, and the planned size of the top's own logic is
-corrected to its synthesis (physical plan, section Outline). The sustained
+corrected to about 50,000 cells from its synthesis (47,347 cells, 13,010 of
+them flops), against a ceiling of 100,000 in the sign-off limits. The
+outlines derived from it are in the physical plan (sections Tile and Top,
+Outline). The sustained
 workload measures the rate with rows whose 32 segments all start in the row.

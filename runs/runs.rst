@@ -389,6 +389,36 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 7,665
      - a18a576
+   * - correlation-1
+     - both
+     - route-7 and route-2 timed with the layout's and sign-off's extraction (signoff-8, signoff-4)
+     - 
+     - 
+     - hold: layout up to +7.3 (top), +4.5 (tile) optimistic
+     - 
+     - 
+     - 
+     - 54ca221
+   * - route-8
+     - tile
+     - outline 61.56 x 109.608 um, GDS, ECO stage (hold 9.2 to 12.0 at FF)
+     - +36.3
+     - 0
+     - +12.0
+     - 1
+     - 0
+     - 3,843
+     - 54ca221
+   * - route-9
+     - top
+     - full-rate feeder, outline 373.248 x 233.712 um, GDS (flat +36.3 / +12.0, skew 61.4)
+     - +36.9
+     - 0
+     - +12.1
+     - 17
+     - 0
+     - 9,369
+     - fa65e2a
 
 Records:
 

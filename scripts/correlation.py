@@ -44,6 +44,8 @@ def main():
                         help="NAME:LAYOUT_REPORT:SIGNOFF_REPORT, once a corner")
     parser.add_argument("--window", type=float, default=50.0,
                         help="endpoints whose sign-off slack lies below this, in ps")
+    parser.add_argument("--margin", type=float,
+                        help="the layout's margin in ps; the run fails where the difference exceeds it")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -75,6 +77,9 @@ def main():
         out.write(f"layout_optimism_ps {max(optimism):.2f}\n")
         out.write(f"derived_margin_ps {margin}\n")
     print(Path(arguments.out).read_text(), end="")
+    if arguments.margin is not None and max(optimism) > arguments.margin:
+        sys.exit(f"the layout's extraction is up to {max(optimism):.2f} ps more optimistic than sign-off's, "
+                 f"beyond its margin of {arguments.margin:g} ps")
 
 
 if __name__ == "__main__":
