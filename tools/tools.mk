@@ -76,7 +76,7 @@ define equivalence
 	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	   echo "verilog_design1_top: '$(1)'"; \
 	   echo "verilog_design2_top: '$(1)'"; \
-	   echo "liberty_files: [$(call comma_list,$(LIB_FILES) $(ADDITIONAL_LIBS))]"; \
+	   echo "liberty_files: [$(call comma_list,$(abspath $(LIB_FILES) $(ADDITIONAL_LIBS)))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
