@@ -179,9 +179,9 @@ so that utilization stays above 54% with 7% less top area than estimated.
    * - four tiles
      - 4 x 61.56
    * - three channels
-     - 3 x 2.592
+     - 2.808, 2.376, 2.808
    * - gap to the east column
-     - 4.32
+     - 4.25
    * - east column (keep-out, dose buffer, packer, beam port)
      - 45.0
    * - core margin
@@ -198,8 +198,10 @@ one metal layer less. The east column holds the keep-out, the dose buffer's
 SRAMs right under it and about 900 um2 of cells.
 
 The channels between tiles carry only the neighbour exchange, straight M4
-wires between facing pins, and hold no rows, so they are kept at 2.592 um (six
-grid steps). The channels of the first outline were 6 um. The spine, 11.78 um,
+wires between facing pins, and hold no rows, so they are narrowed to a
+setting of 2.592 um (six grid steps). The tile pitch of 64.152 um, snapped to
+the grid, gives channels of 2.376 to 2.808 um. The channels of the first
+outline were 5.8 to 6.3 um. The spine, 11.78 um,
 holds the segment taps and the return taps.
 
 Macros
@@ -210,7 +212,7 @@ whole number of sites and of M4 and M5 tracks:
 
 * ``u_tile_0`` to ``u_tile_3`` north of the spine, west to east, in R0.
   ``u_tile_7`` to ``u_tile_4`` south of it, west to east, in R180. The spine is
-  11.78 um and the channels between tiles 2.592 um.
+  11.78 um and the channels between tiles 2.376 to 2.808 um.
 * The edge store's four SRAMs (``u_edge_store/u_ram_*/u_macro``) are stacked
   against the west edge of the core, centred on the spine, in MY so that their
   pins face the logic to the east.
