@@ -68,7 +68,7 @@ read_port_budgets
 write_figures $stage_dir/before_repair.rpt
 
 # TIMING REPAIR
-repair_design
+repair_nets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -111,6 +111,10 @@ set register_tree_macro_pins {fakeram_256x64/clk}
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # TIMING REPAIR
+# A net from the spine's centre to both columns, 290 um of wire on one INVx2 that no timed path
+# reaches, came to 370 ps of slew at SS in sign-off against 320 (run signoff-10 partial), and the
+# layout's timer gives an untimed net no slew. Nets are buffered beyond 120 um.
+set max_wire_length 120
 # The hold margin covers the layout's extraction against sign-off's. On route-7 the layout's
 # extraction read hold up to 7.3 ps better than sign-off's at an endpoint within 50 ps of a miss
 # (run correlation-1, doc/constraints.rst).

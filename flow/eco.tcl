@@ -50,6 +50,7 @@ if {$changed} {
     source $::env(PRE_GLOBAL_ROUTE_TCL)
   }
   global_route -start_incremental
+  repair_nets
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
   foreach inst $locked {
     $inst setPlacementStatus PLACED

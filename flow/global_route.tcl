@@ -18,7 +18,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 global_route -start_incremental
-repair_design
+repair_nets
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -42,3 +42,13 @@ proc read_port_budgets {} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew, capacitance and fanout, and long nets where the level bounds their length. A net that no
+# timed path reaches has no slew in the layout's timer, but sign-off still judges its slew.
+proc repair_nets {} {
+  if {[info exists ::max_wire_length]} {
+    repair_design -max_wire_length $::max_wire_length
+  } else {
+    repair_design
+  }
+}

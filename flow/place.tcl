@@ -199,7 +199,7 @@ foreach {region group} $guide_regions {
 
 # Slew, capacitance and fanout are repaired at once, so that long wires are timed as buffered.
 estimate_parasitics -placement
-repair_design
+repair_nets
 global_connect
 estimate_parasitics -placement
 
