@@ -1,11 +1,16 @@
 Integration notes
 =================
 
-``dmod_top`` is a hard partition of 389.2 x 243.6 um on ASAP7. It holds its
-own logic, eight instances of the hardened ``dmod_tile`` and eight
-``fakeram_256x64`` macros. Signals route on M1 to M7, and the M8/M9 mesh
+``dmod_top`` is a hard partition of 373.248 x 233.712 um on ASAP7, timed for
+1.0625 GHz (941 ps) at the SS corner. It holds its own logic, eight instances
+of the hardened ``dmod_tile`` (61.56 x 109.608 um each) and eight
+``fakeram_256x64`` macros. Signals route on M1 to M7, and an M7/M8/M9 mesh
 carries the supply. The partition is fed from flip-chip bumps on M9 and leaves
 a 45 x 45 um corner free for the chip's PLL.
+
+The layout described here is run route-9 of the top, which places the tile of
+run route-8. The figures below are read from the final DEF, reports and
+constraints of these runs, and each one names its run.
 
 Hand-off views
 --------------
@@ -93,6 +98,250 @@ judges the slack, and the check does not. ``make handoff-bad`` runs the check
 on a netlist without the tile's module and on an SDC that names a missing
 port, and passes only if the check fails on both.
 
+Runs behind the views
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Run
+   * - GDS, LEF and Liberty of the top
+     - route-9, with the tile's GDS of route-8 merged in
+   * - netlist
+     - route-8 (``dmod_tile``) and route-9 (``dmod_top``)
+   * - parasitics and sign-off results of the tile
+     - signoff-9
+   * - parasitics and sign-off results of the top, and the flattened SDC
+     - signoff-10
+
+signoff-9 and signoff-10 are the whole sign-off runs of this layout. Their
+verdicts: see ``runs/signoff_runs.rst``. The views are collected once both runs
+have ended, because the check of the hand-off compares every file that a run
+read with the file as it lies.
+
+The layout's own figures for route-9 are +36.9 ps of setup at SS and +12.1 ps
+of hold at FF. Timed flat with the eight routed tiles, it reads +36.3 ps of
+setup at SS and +12.0 ps of hold at FF.
+
+Outline and keep-out
+--------------------
+
+The die is 373.248 x 233.712 um (87,233 um2, 1.60:1) with its origin at the
+south-west corner. The tiles stand in two rows of four about a horizontal
+spine, the north row in R0 and the south row in R180. The edge-list SRAMs fill
+a column along the west edge, and the dose buffer's SRAMs stand in two columns
+right under the keep-out. The physical plan derives these sizes.
+
+.. list-table:: Outline (route-9)
+   :header-rows: 1
+
+   * - Item
+     - Figure (um)
+   * - die
+     - 373.248 x 233.712
+   * - core margin (rows start at x = 1.08)
+     - 1.08
+   * - west column, from the core edge to ``u_tile_0`` and ``u_tile_7``
+     - 67.608
+   * - tile columns, west edges
+     - x = 68.688, 133.056, 196.992, 261.36
+   * - channels between tiles, west to east
+     - 2.808, 2.376, 2.808
+   * - south row, north row
+     - y = 1.296 to 110.904, y = 122.688 to 232.296
+   * - spine
+     - 11.784
+   * - gap from the east tile column to the keep-out
+     - 5.328
+   * - edge-list SRAMs (four, in MY)
+     - x = 1.296 to 18.016, y = 31.968 to 200.976
+   * - dose-buffer SRAMs (two columns of two)
+     - x = 327.024 to 343.744 and 355.104 to 371.824, y = 103.248 to 187.584
+   * - PLL keep-out
+     - x = 328.248 to 373.248, y = 188.712 to 233.712
+
+The keep-out is the north-east corner of 45 x 45 um. The DEF gives it a
+placement blockage and an obstruction on every layer from V0 to the pad layer,
+and the partition places no cell, pin, wire or via there. The M9 supply straps
+that pass below it stop at y = 187.712 um, and the bump of the assumed grid
+that would land in it is left out. The floorplan check fails on any shape in
+the corner. Note that the top's LEF obstructs the whole die on M1 to M9 and
+the pad layer, the keep-out included, so the chip must place its PLL by the
+coordinates above and not by a gap in the abstract.
+
+Pins
+----
+
+The partition has 320 signal pins and its two supply nets. No pin lies on the
+north edge.
+
+.. list-table:: Pins (final DEF of route-9)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Stretch (um)
+     - Pitch (um)
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tlast`` (south end), ``s_axis_tdata[127:0]``
+     - west
+     - M6
+     - y = 1.936 to 231.568
+     - 1.728 to 1.792
+   * - ``beam_ready``, ``beam_valid``, ``beam_last`` (south end),
+       ``beam_data[63:0]``
+     - east
+     - M4
+     - y = 43.692 to 102.780, below the dose buffer
+     - 0.864 to 0.912
+   * - ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``
+     - south
+     - M5
+     - x = 1.500 to 68.268, under the west column
+     - 0.816 for most
+   * - ``rst_core_n``, ``preset_n``, ``clk_core``, ``scan_mode``,
+       ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south
+     - M5
+     - x = 194.652 to 196.956, in the channel between ``u_tile_6`` and
+       ``u_tile_5`` (x = 194.616 to 196.992)
+     - 0.048 to 0.060
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 58 straps of each net, 2 um wide
+     - 6.25 per net
+
+The AXI pins are on M6 because the edge-list SRAMs block M1 to M4 along the
+west edge. The 40 pins of the south cluster lie within 2.3 um on adjacent M5
+tracks. The interface specification (Top ports) gives the side of each port,
+and the floorplan check holds the layout to it.
+
+Supply and bumps
+----------------
+
+The supply pins are the top's M9 straps, which run north to south over the
+whole die. The VDD straps lie at x = 10.5 + 6.25 k um and the VSS straps at
+x = 13.625 + 6.25 k um (k = 0 to 57), each from y = 1.071 um to 232.479 um,
+or to 187.712 um below the keep-out.
+
+We assume a flip-chip bump array at a pitch of 50 um on M9, with each bump a
+pad of 16 x 16 um. Its first column lies 12.5 um from the west edge, over the
+edge-list SRAMs, and its first row 25 um from the south edge. Every pad lies
+wholly inside the die, which gives 8 columns and 5 rows. VDD and VSS alternate
+in a checkerboard with VDD at the south-west corner. The bump at (362.5, 225)
+lies in the keep-out and is left out, which leaves 20 VDD and 19 VSS bumps.
+
+.. list-table:: Bump map (net at each bump centre, um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 12.5
+     - 62.5
+     - 112.5
+     - 162.5
+     - 212.5
+     - 262.5
+     - 312.5
+     - 362.5
+   * - 225
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - none (keep-out)
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The sign-off's static analysis takes the bumps as ideal sources, so any drop
+above the bumps belongs to the chip. Thin M9 makes the size of a pad matter,
+so a pad feeds every M9 strap of its net that passes under it, at its centre
+and 6 um to either side along the strap. That is three straps under every pad
+except those of the west column, which have two. The source list under
+``[power]`` in the top's sign-off configuration is written by
+``scripts/bump_sources.tcl`` (``make bump-sources``) from the placed top. The
+script stops on a bump without a strap of its net. It must be run again, and
+the IR drop checked again, whenever the grid, the outline or the chip's bump
+map changes.
+
+The tile is fed over its M6 straps, which are its supply pins, from the top's
+M7 mesh. Each SRAM macro is taken to draw 5 mW, the specification's
+assumption.
+
+IR drop
+-------
+
+The specification allows a static drop of 3% per rail. The drops of the two
+levels add, because the tile is analysed from its M6 pins and the top from the
+bumps down to those pins, so the limit is shared out between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Path
+     - This layout
+   * - ``dmod_tile``
+     - 0.5%
+     - M6 pins to the tile's cells
+     - signoff-9: see ``runs/signoff_runs.rst``
+   * - ``dmod_top``
+     - 2.5%
+     - bumps to the top's cells, SRAMs and the tiles' M6 pins
+     - signoff-10: see ``runs/signoff_runs.rst``
+   * - both
+     - 3%
+     - bumps to any cell
+     - the sum of the two
+
+On the previous outlines the tile dropped 0.30% (run signoff-4) and the top
+2.42% of VDD and 1.60% of VSS, the worst at the south-east SRAM of the dose
+buffer (run signoff-8). The dose buffer has since moved under the keep-out,
+between two VDD bumps (physical plan, section Macros).
+
 Clocks
 ------
 
@@ -102,39 +351,72 @@ Clocks
    * - Port
      - ``func``
      - ``shift``
-     - Relation
+     - Insertion delay at SS
+     - Insertion delay at FF
+     - Pin load at SS
    * - ``clk_core``
      - 941 ps
      - 5.0 ns
-     - asynchronous to ``pclk``
+     - 313.1 to 374.5 ps
+     - 182.7 to 221.1 ps
+     - 15.9 fF
    * - ``pclk``
      - 10.0 ns
      - 5.0 ns
-     - asynchronous to ``clk_core``
+     - 79.5 to 95.6 ps
+     - 49.2 to 58.5 ps
+     - 2.4 fF
 
-Both clocks enter on the south edge. The partition's own tree balances the top
-against the tiles' insertion delay, so the chip sees one clock pin per clock.
-The clocks need no phase relation, because the APB bridge synchronizes every
-crossing.
+Both clocks enter on the south edge and are asynchronous to each other. The
+clocks need no phase relation, because the APB bridge synchronizes every
+crossing. The top's tree balances its own registers against the tiles'
+insertion delay, so the chip sees one clock pin for each clock.
 
-Resets
-------
+The ``clk_core`` figures are the clock arrivals at every register of the top
+and of the eight tiles, 51,352 in all, timed flat with the routed tiles and
+without derates (run route-9, ``flat_figures_slow.rpt`` and
+``flat_figures_fast.rpt``). The ``pclk`` figures come from the top's own
+latency reports with the 5% derates (run route-9). The pin loads are those of
+the top's SS Liberty view (run route-9), which also carries the insertion delay
+of each clock as its minimum and maximum clock tree paths.
 
-``rst_core_n`` and ``preset_n`` are active low and may be asserted at any time.
-Each is released through two-stage synchronizers in the domains it reaches, so
-the release needs no timing at the chip level. ``clk_core`` must run while
-``rst_core_n`` is low, for at least 8 cycles, because the flops behind the
-synchronizers reset synchronously. In shift mode (``scan_mode`` high) the reset
-pins drive the resets directly and are under the tester's control.
+.. list-table:: ``clk_core`` arrivals, flat (run route-9)
+   :header-rows: 1
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+   * - the tiles' own
+     - 330.8 to 361.9
+     - 194.7 to 217.6
+   * - the spine taps
+     - 316.1 to 374.5
+     - 182.7 to 219.7
+   * - the rest of the top
+     - 313.1 to 374.2
+     - 182.8 to 221.1
+   * - spread over all of them
+     - 61.4
+     - 38.4
+
+The specification allows a skew of 100 ps across the registers of the top and
+the tiles. The spread above leaves 38.6 ps of it at SS. Clock gates and the
+SRAMs' clock pins are not counted. The SRAMs join the tree through buffers of
+their own and are timed as any other endpoint.
 
 Port budgets
 ------------
 
 The budgets below are the external delays that the chip must meet. They count
-from the mean clock arrival at the partition's registers, so the chip does not
-see the partition's clock insertion delay. Minimum delays are 0. Each input is
-modelled as driven by ``BUFx2_ASAP7_75t_L`` and each output as loaded by
-5 fF.
+from the clock at a register of the partition near the mean arrival, not from
+the clock pin, so the chip's tree must reach each clock pin ahead of its own
+registers by the partition's insertion delay. The flattened SDC names that
+register in its header. Minimum delays are 0. Each input is modelled as driven
+by ``BUFx2_ASAP7_75t_L`` and each output as loaded by 5 fF. The figures are the
+specification's limits, except that the scan chain ends in functional mode keep
+the 40% of the period that they have in shift mode, as the top's sign-off
+configuration sets (``constraints/dmod_top.func.sdc`` and
+``constraints/dmod_top.shift.sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -165,68 +447,140 @@ modelled as driven by ``BUFx2_ASAP7_75t_L`` and each output as loaded by
      - 2000 ps
    * - ``rst_core_n``, ``preset_n``
      - none
-     - at most 941 ps to every endpoint
-     - at most 941 ps to every endpoint
+     - at most 941 ps from the pin to every endpoint
+     - held high
 
-``scan_en`` and ``scan_mode`` are static in each mode.
+``scan_en`` and ``scan_mode`` are static in each mode. Paths between
+``clk_core`` and ``pclk`` are bounded to 941 ps inside the partition in both
+modes.
 
-Pin sides
----------
+Resets
+------
+
+``rst_core_n`` resets the core and ``preset_n`` the APB front end. Both are
+active low and may be asserted at any time. Each is released through
+two-stage synchronizers in the domains that it reaches, so the release needs no
+timing at the chip level and the two may be released in any order.
+``clk_core`` must run while ``rst_core_n`` is low, for at least 8 cycles,
+because the flops behind the synchronizers reset synchronously. Our testbench
+holds both resets low for 16 ``clk_core`` cycles with both clocks running.
+
+``s_axis_tready`` and ``beam_valid`` fall in the cycle in which the core reset
+asserts, without waiting for a handshake. After the release the block comes up
+idle: ``CTRL.run`` is 0, the die table is 0 and every calibration gain is 1020.
+A normal start-up is therefore:
+
+#. Assert both resets with both clocks running, and hold ``rst_core_n`` low
+   for at least 8 ``clk_core`` cycles.
+#. Release both resets.
+#. Write the die table and the calibration over APB, then set ``CTRL.run``.
+#. Start the edge stream with a header beat.
+
+A reset of one domain alone behaves as follows (specification, section Resets,
+and interface specification, section Resets at the APB port).
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - west
-     - ``s_axis_*``, next to the edge-list SRAMs
-   * - east
-     - ``beam_*``, below the PLL keep-out
-   * - south, west part
-     - ``apb_*``, ``pclk``
-   * - south, middle
-     - ``clk_core``, ``rst_core_n``, ``preset_n``, ``scan_*``
-   * - north
+   * - Reset
+     - Core
+     - APB port
+   * - ``rst_core_n`` alone
+     - Clears the banks, the ingest framing, the feeder, every tile pipeline
+       and its calibration, the dose buffer and the registers. Jobs in
+       progress and the words not yet sent are lost.
+     - An access during the reset, or one that waits when it asserts,
+       completes with ``apb_pslverr`` and is never performed later.
+   * - ``preset_n`` alone
+     - Keeps running with its registers and jobs.
+     - A waiting access is abandoned. The bridge starts no new request until
+       the core's acknowledge is low, and an access in the first cycle after
+       the reset completes normally.
+
+After a core reset alone the host must therefore write the registers and the
+calibration again, and the DMA must restart the stream with a header beat,
+since a record beat while a header is due is dropped as a framing error
+(interface specification, section Framing).
+
+Scan and test modes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Resets
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - from the synchronizers
+     - ``clk_core`` 941 ps, ``pclk`` 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - from the pins, held high by the tester
+     - both 5 ns (200 MHz)
+
+In shift mode ``scan_en`` opens every clock gate and selects the scan inputs,
+and ``scan_mode`` passes each reset pin straight to its flops. The tester must
+hold both resets high while it shifts, or the chains would be cleared, and the
+shift constraints take them as constants. No capture mode is constrained: the
+functional SDC holds ``scan_en`` and ``scan_mode`` low and the shift SDC holds
+both high. No test patterns have been generated.
+
+The partition has 17 chains. Each of chains 0 to 15 runs through a strip of
+the top's own flops and then through two of a tile's four chains, so that
+chains 2i and 2i + 1 cover ``u_tile_i``. Chain 16 holds the APB bridge's flops
+on ``pclk``. ASAP7's scan flop has only a ``QN`` output, so every link inverts,
+and a chain of odd length returns its pattern inverted.
+
+.. list-table:: Chains (stitch order of route-9 and route-8)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Top flops
+     - Tile chains
+     - Length
+   * - 0 to 15
+     - ``clk_core``
+     - 807 or 808
+     - two, of 1,200 or 1,201 flops
+     - 3,208 to 3,210
+   * - 16
+     - ``pclk``
+     - 78
      - none
+     - 78
 
-The interface specification (Top ports) gives the side of each port, and the
-floorplan check holds the layout to it.
+The lengths are counted from the chain lists that stitching writes for both
+levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's). The shift
+simulation through every chain of the routed top (``make scan-shift-top``) last
+passed on route-7, 17 of 17 chains with 3,097 to 3,099 flops on ``clk_core``,
+and has not been run on route-9.
 
-PLL keep-out
-------------
+What is not signed off
+----------------------
 
-The north-east corner of the die, 45 x 45 um, is free on every layer. The
-partition places no cell, pin, wire or via there, and no bump of its grid lands
-in it. The floorplan check fails on any shape in the corner.
+The block is not signed off. The open items are:
 
-Power
------
+* The whole sign-off runs of this layout, signoff-9 (tile) and signoff-10
+  (top). Their verdicts: see ``runs/signoff_runs.rst``.
+* Hold on the input path ``s_axis_tdata[103]`` to ``u_ingest/header[103]``,
+  2.0 ps short at SS on route-7 (run signoff-8) and listed in
+  ``signoff/pending``. route-9 repairs hold after routing with a margin taken
+  from the extraction correlation, and signoff-10 shows whether the miss is
+  closed.
+* Utilization against the plan's targets, listed in ``signoff/pending``.
+* The shift simulation through the 17 chains on route-9.
+* The SRAM views. ``fakeram_256x64`` has a typical Liberty view only, derated
+  by 10% at every corner, and no layout, so paths through the SRAMs are
+  estimates and the SRAMs are black boxes in the GDS.
+* The bump map. The IR drop is signed off against the assumed grid above, and
+  a different map of the chip needs new sources and a new IR check.
 
-The static IR drop limit of 3% per rail is shared out between the levels,
-because their drops add. The tile takes 0.5% and the top 2.5%, with each SRAM
-macro assumed to draw 5 mW. The tile is fed over its M6 pins, and the top over
-the bumps below.
-
-We assume a flip-chip bump array at 50 um pitch on M9. Its first column lies
-12.5 um from the west edge of the die, over the edge-list SRAMs, and its first
-row 25 um from the south edge. Every pad must lie wholly inside the die, which
-on the 389.2 x 243.6 um outline gives 8 columns (x = 12.5 to 362.5 um) and 5
-rows (y = 25 to 225 um). VDD and VSS alternate in a checkerboard, with VDD at
-the south-west corner. The bump at (362.5, 225) lies in the PLL keep-out and
-is left out, which leaves 20 VDD and 19 VSS bumps.
-
-Both SRAM groups get bumps of their own. The west column puts two VDD/VSS pairs
-and one more VDD bump over the edge-list macros, and the bumps at (362.5, 25)
-and (362.5, 75) sit between the two columns of dose-buffer macros. These groups
-draw about 7 W/mm2, several times the logic around them.
-
-Thin M9 makes the size of a bump matter, so each bump is modelled as a pad of
-16 x 16 um and not as a single point. The pad feeds every M9 strap of its net
-that passes under it, at its centre and 6 um to either side along the strap.
-The top's M9 straps run north to south in VDD/VSS pairs at a pitch of 10 um,
-every fifth pair on a bump column, so two straps of each net pass under every
-pad. The source list
-in the top's sign-off configuration is written by ``scripts/bump_sources.tcl``
-from the placed top, with the LEFs and the DEF named in the environment as for
-the floorplan check. It stops on a bump without a strap of its net, and must be
-run again whenever the grid or the outline changes.
+The checks that signoff-9 and signoff-10 leave open will be added to this list
+when the runs have ended.
