@@ -224,8 +224,13 @@ the layout's extraction is the more optimistic.
      - +4.49
 
 The figures are from run correlation-1 (route-7 against signoff-8, route-2
-against signoff-4). The top repairs hold to the largest difference rounded up,
-8 ps, in place of the 15 ps it had. The tile keeps 10 ps: 5 ps for its
+against signoff-4). The top first repaired hold to the largest difference
+rounded up, 8 ps, in place of the 15 ps it had. On route-9 the same comparison
+(run correlation-2, against the partial run signoff-10) found 8.92 ps at SS,
+on a scan input of a spine tap, and 5.77 ps at FF, so ``make correlation-top``
+failed against 8 ps. The top now repairs to 10 ps, the larger of the two runs
+rounded up with a picosecond to spare, since the largest difference is the tail
+of some 12,000 endpoints and moves from one layout to the next. The tile keeps 10 ps: 5 ps for its
 extraction and 5 ps for its copies at the top, where flat timing reads each
 tile register's hold again (``tile_hold_wns_ps`` in the flat figures). Setup
 needs no such margin, since the layout's extraction read setup 6.9 ps worse
