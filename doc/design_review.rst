@@ -167,3 +167,194 @@ Bench runs are named by their plusargs (``test=...``) in the verification plan
      - Such a header is a framing error that closes the current bank at the
        records written, and the beat is then taken as the next header.
      - case ``framing``, bench run ``test=framing``
+
+Review of the full-rate feeder and the outline
+----------------------------------------------
+
+The feeder that takes two records a cycle and the outline of 373.248 x
+233.712 um were reviewed once both levels were routed (top run route-9, tile
+run route-8), from the requirements, the specification and the physical plan
+alone. Each case was worked on the routed DEF files, the stage reports, the
+partial sign-off run of the routed top, and timing sessions of our own on the
+routed top DEF with the tile's Liberty views and the top's extraction, one
+corner a session (SS and FF). Row times come from the feeder bench in the
+simulator, on cases written outside the tree with the model's case writer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Eight rows of 16 one-row rectangles hold 32 segments and 64 records
+       each. With each row's 32 horizontal edges listed after its 32 vertical
+       ones, which a list ordered by first row allows, the feeder bench
+       measures 39.11 cycles a row on average and 42 at most. The same rows
+       with the edges alternating take 32.00. One sliver of 1/32 pixel more in
+       each row (68 records, still 32 segments) gives 33.62 and 35, because
+       the fetch reads two records a cycle. The specification says that every
+       row of at most 32 segments takes 32 cycles.
+     - serious
+     - The interface specification has the host leave out every record that
+       crosses no sub-scanline after the transform, which the host already
+       computes to order the list. Such records add nothing and never stop
+       the admission, so no dose changes, and a row's part of the list is
+       then at most 32 records. A division queue of 16 entries would cover
+       the ordering but not the slivers.
+     - not covered, since no case of the tree lists such a row
+   * - R20
+     - The partial sign-off run of route-9 fails ``electrical`` at SS in
+       both modes with 4 pins above the slew limit of 320 ps, the worst
+       ``_050493_/A1`` at 369.6 ps. All four are on ``scan_mode``, which is
+       inverted by an ``INVx2`` at the centre of the spine and then drives
+       300 um of wire to reset logic in the east column (x = 326 um) and
+       the west (x = 82 um). Our own session at SS finds the same four
+       pins. The final stage's electrical report of that database is empty.
+     - serious
+     - Buffer the inverted ``scan_mode`` toward both ends, or invert it
+       beside each reset synchronizer. The final stage must list every pin
+       over the slew limit at SS, so that the flow fails before sign-off.
+     - sign-off check ``electrical`` (``signoff-top``)
+   * - R21
+     - The partial sign-off run also fails ``slack``, only because nothing
+       fails under the row ``dmod_top:slack`` of the open items any more.
+       Hold is +11.2 ps at FF and +29.1 ps at SS, and the miss on
+       ``s_axis_tdata[103]`` is gone. The row ``utilization`` still says
+       both levels lie below their targets, while route-9 reads 54.5% and
+       route-8 58.7% by the plan's definition.
+     - minor
+     - Both rows leave ``signoff/pending``.
+     - sign-off check ``slack`` (``pending/*``), ``check-layout-top`` and
+       ``check-layout-tile`` (``plan_utilization_pct``)
+   * - R22
+     - The specification places each stall tap (edge 2) in the spine beside
+       its tile's pins. In route-9 all eight taps stand within 5 um of the
+       stall root at the centre of the spine, so the wires to the tile pins
+       run 18 to 132 um (132 um to ``u_tile_3`` and 120 um to ``u_tile_7``,
+       each through one buffer). Every hop still has one register, so the
+       latency stays at 4 cycles. At SS the conditions reach the root with at
+       least 439 ps of slack, the root reaches the taps with 741 ps, the taps
+       reach the tile pins with 531 ps and the tiles' unit stall registers
+       reach their gate enables with 593 ps. Hold at FF is at least 48 ps on
+       the top's hops.
+     - minor
+     - No change to the layout. The stall table of the specification gives
+       the taps beside the root at the centre of the spine.
+     - ``flat-timing-top``, and ``stall-test`` for the 4 cycles
+   * - R23
+     - Against the bump grid of the top's sign-off configuration, the dose
+       buffer's ``u_ram_2`` lies 49 um from its nearest VDD bump (centre to
+       centre), as far as the south-east SRAM of the first outline, which
+       dropped 2.42% (run signoff-8). ``u_ram_0``, ``u_ram_1`` and
+       ``u_ram_3`` lie 23, 28 and 8.5 um from one, and the edge-list SRAMs
+       13 to 45 um. The keep-out removes the VSS bump at (362.5, 225) um, so
+       ``u_ram_3`` lies 42 um from VSS. The partial sign-off run reads 1.44%
+       of VDD at ``u_ram_2`` and 1.63% of VSS at ``u_ram_3``. The worst of
+       the die is 1.82% of VDD, on the cells between the two SRAM columns
+       at (351.8, 145.0) um, and 1.67% of VSS at the edge store's
+       ``u_ram_1``, against 2.5%. These are estimates with 5 mW assumed per
+       SRAM.
+     - minor
+     - No change to the grid. The physical plan says that only ``u_ram_3``
+       stands beside a VDD bump and gives the drops of route-9.
+     - sign-off check ``ir`` of both levels (the tile reads 0.28% against
+       0.5%)
+   * - R24
+     - Route-9 has 59,140 cells in the top without taps and fill, against
+       the ceiling of 100,000, and route-8 has 24,162 in the tile, against
+       46,000. The block then holds 252,436 placed cells, 27% more than the
+       198,000 of the requirements, and the top's own logic is 4.2 times the
+       14,000 given there. SLVT is 6.7% of the top's cells and 2.3% of the
+       tile's.
+     - minor
+     - No change to the design. The hand-off gives chip integration the
+       routed counts of both levels.
+     - sign-off check ``size``
+   * - R25
+     - The detailed router leaves six spacing markers uncounted, all on M8
+       between the VDD straps and the keep-out. The VDD straps end at
+       x = 327.352 um, 0.896 um short of the keep-out, while the VSS straps
+       end at 327.125 um and raise none. The router's own DRC check on the
+       routed top lists them from y = 194 to 228 um.
+     - minor
+     - The grid ends every M8 strap at least as far from the keep-out as the
+       VSS straps do, so the PLL's own metal can come up to its edge.
+     - not covered, since the sign-off DRC reads the GDS, which holds no
+       keep-out shape
+   * - R26
+     - The top's die is 373.248 x 233.712 um (87,232.5 um2, 1.597:1) with a
+       core of 371.088 x 231.39 um. The tile's die is 61.56 x 109.608 um
+       (6,747.5 um2) with a core of 60.48 x 108.27 um. The plan's
+       utilization reads 54.5% at the top (9,369.4 + 8 x 3,842.8 + 5,617.9
+       um2 over the core less the keep-out) and 58.7% in the tile. The
+       keep-out runs from (328.248, 188.712) um to the corner on every
+       routing and cut layer and for placement, and no cell, row, pin, wire
+       or supply shape reaches into it. Every pin is on its side and layer,
+       ``beam_*`` from 43.7 to 102.8 um on the east edge and the clock,
+       resets and scan in the channel between ``u_tile_6`` and
+       ``u_tile_5``.
+     - none
+     - no change needed
+     - ``check-layout-top``, ``check-layout-tile``, sign-off goal
+       ``die_area_um2``
+   * - R27
+     - The tiles stand at x = 68.688, 133.056, 196.992 and 261.36 um, so the
+       channels are 2.808, 2.376 and 2.808 um rather than 2.592 um each,
+       because the tile pitch is 148.5 steps of the 0.432 um macro grid. The
+       spine is 11.784 um with 9.45 um of rows. The exchange wires across
+       the channels are straight, 2.4 to 2.8 um, with at least 519 ps of
+       setup slack at SS and 52 ps of hold at FF. Between ``u_tile_3`` and
+       ``u_tile_4`` the 40 wires run 29 to 155 um, against 28 to 108 um in
+       the plan, round the dose buffer with up to two buffers, one of them
+       between its SRAM columns. They keep 491 ps and 97 ps.
+     - none
+     - No change needed. The physical plan gives the channels, the spine's
+       rows and the exchange round the east end as placed.
+     - ``flat-timing-top``, sign-off check ``slack``
+   * - R28
+     - The beam pins lie under the dose buffer, whose SRAMs start at
+       y = 103.25 um, and each pin is 1.2 to 2.7 um of wire from its
+       register. At SS ``beam_ready`` reaches the beam port's registers with
+       95 ps of slack and the outputs keep at least 157 ps. Hold at FF is
+       22 ps from ``beam_ready`` and 46 ps at the outputs. The dose buffer's
+       SRAMs under the keep-out keep at least 361 ps at their inputs and
+       490 ps at their outputs at SS, and 17 ps of hold at FF, all estimates
+       from the typical SRAM view.
+     - none
+     - no change needed
+     - sign-off check ``slack`` (port budgets), ``flat-timing-top``
+   * - R29
+     - Each tile's 229 segment pins come from its own tap registers
+       ``g_tile[j]``, one stage after the feeder's output register, and land
+       on the input registers of ``u_seg_unit`` on the tile's south edge,
+       which faces the spine in both rows. The wires run 2.3 to 86 um. At SS
+       the taps are reached with at least 344 ps of slack and the tiles with
+       542 ps, and hold at FF is 27 ps and 46 ps. No tile left its row. The
+       rows stand at y = 122.688 and 1.296 um, and ``u_tile_3`` ends 5.3 um
+       west of the keep-out, which displaces the dose buffer instead.
+     - none
+     - no change needed
+     - ``flat-timing-top``, sign-off check ``slack``
+   * - R30
+     - Cell area over row area in route-9 is 7,592 over 11,547 um2 (65.8%)
+       in the west column, 1,038 over 2,403 um2 (43.2%) in the spine and 739
+       over 5,135 um2 (14.4%) in the east column. The plan expected 62% of
+       12,300 um2 in the west and about 900 um2 in the east. The west column
+       routes with no detailed-route violation, the global route's remaining
+       congestion (10 gcells) lies in the spine, and the worst setup path,
+       in the feeder's transform, keeps 36.9 ps at SS.
+     - none
+     - No change needed. The physical plan takes the column figures of
+       route-9.
+     - ``route-top``, ``check-layout-top``
+
+The top bench was not run on the cases of R19, only the feeder bench. The
+sign-off run of the routed top was partial, without the bench, equivalence,
+DRC and LVS, so the keep-out was checked in the DEF and not in the GDS, and
+its ``goals`` check errs only because no bench measured
+``bench_row_cycles``. The tile's whole sign-off run of route-8 was still going
+when this was written, with every check from ``lock`` to ``drc`` passed.
