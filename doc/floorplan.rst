@@ -78,7 +78,8 @@ The exchange pins lie between 8 and 48 um above the south edge, and each
 ``e_*_o`` bit has the height of the ``w_*_i`` bit that it feeds. Neighbours in
 a row therefore join by straight wires across the channel. Because both rows
 turn their south edge to the spine, the exchange between ``u_tile_3`` and
-``u_tile_4`` runs round the east end of the spine, over 28 to 108 um.
+``u_tile_4`` runs round the east end of the spine, over 29 to 155 um with up to
+two buffers on route-9, and keeps 491 ps of setup slack (design review, R27).
 
 Power grid
 ~~~~~~~~~~
@@ -192,10 +193,11 @@ written into the edge-list SRAMs, which the feeder reads. The feeder drives the
 segment bus along the spine, the tiles return their doses to taps in the spine,
 and the packer, the dose buffer and the beam port lie at the east end. The
 feeder is four fifths of the top's own logic, so the west column is the densest
-part of the die. At the areas above it holds about 7,600 um2 of cells in
-12,300 um2 of rows beside the SRAMs, 62%, where the tile routes at 58.7% with
-one metal layer less. The east column holds the keep-out, the dose buffer's
-SRAMs right under it and about 900 um2 of cells.
+part of the die. At the areas above we expected about 62% of its row area to be
+cells, where the tile routes at 58.7% with one metal layer less. Route-9 came
+to 65.8% in the west column, 43.2% in the spine and 14.4% in the east column,
+which holds the keep-out, the dose buffer's SRAMs right under it, the packer
+and the beam port (design review, R30). Detailed routing is clean.
 
 The channels between tiles carry only the neighbour exchange, straight M4
 wires between facing pins, and hold no rows, so they are narrowed to a
@@ -222,7 +224,9 @@ whole number of sites and of M4 and M5 tracks:
   gap of 11.4 um for the packer and the buffer control. In the first outline
   they stood at the south-east corner, 50 um from the nearest VDD bump, and
   dropped the most of the die (2.42% of VDD, run signoff-8). Under the keep-out
-  they lie between two VDD bumps of the assumed grid and nearer the spine.
+  they lie nearer the spine, and ``u_ram_3`` sits between two VDD bumps of the
+assumed grid. ``u_ram_2`` is still 49 um from its nearest VDD bump and drops
+1.44% of VDD (partial run signoff-10), against 2.42% in the first outline.
 
 Rows stop 3 um short of the tiles on their sides and 1.08 um above and below
 them. No cell lands in a channel, and the spine keeps 9.8 um of rows for the

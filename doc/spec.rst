@@ -328,7 +328,7 @@ The path from a condition to the registers is registered at every hop:
      - centre of the spine
    * - 2
      - stall tap, one per tile
-     - spine, beside the tile's pins
+     - spine, near the stall root; the wire to the tile's pin follows
    * - 3
      - tile stall register, one per unit, and its twin for the top pipeline
      - inside the tile and beside the feeder
