@@ -211,6 +211,31 @@ segments: 13 in which all of them start, 18 in which none does and 5 in which
 half do. The generator asserts the segment counts of the bands and the record
 count of each job.
 
+Every case of the bench's run list takes 32.00 cycles a row on the full-rate
+feeder (runs ``test=workload``, ``test=directed`` with ``dense`` and
+``overlap``). Two cases outside the list are listed misses, run by
+``make row-rate-misses``, which fails on both today (design review, R19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rows
+     - Result
+   * - ``late_horizontals``: 16 one-row rectangles a row, the records without
+       crossings listed last in each row
+     - 8 rows of 32 segments and 64 records
+     - 38.29 cycles a row on average, 44 at most
+   * - ``slivers``: the same rectangles and one sliver between two
+       sub-scanlines a row
+     - 7 rows of 32 segments and 68 records
+     - 33.33 on average, 36 at most
+
+The front end takes two records a cycle and the queue in front of the divider
+holds eight edges, so a run of records without crossings behind a row's
+edges, or a row that starts more than 64 records, leaves the divider idle.
+The item is open in ``signoff/pending`` as ``row_rate_record_runs``.
+
 Plusargs
 --------
 

@@ -638,6 +638,53 @@ def case_dense():
     return case
 
 
+# ROW RATE MISSES
+# Rows of 32 segments that the feeder does not finish in 32 cycles (design review, R19). They are
+# kept apart from the bench's run list and run by make row-rate-misses.
+
+def one_row_rectangles(rows, per_row):
+    shapes = []
+    for row in range(rows):
+        for index in range(per_row):
+            x = 4 + 16 * index + (row % 3)
+            shapes.append(rectangle(x, row + 0.25, x + 6, row + 0.75))
+    return shapes
+
+
+def case_late_horizontals():
+    """16 one-row rectangles a row, and in each row the edges without crossings listed last."""
+    case = Case("late_horizontals")
+    swath_x, first_row, rows = 512, 300, 8
+    shapes = [shifted(shape, swath_x, first_row) for shape in one_row_rectangles(rows, 16)]
+    origin = (px(swath_x + 128), px(first_row + rows // 2))
+    records = case.records(shapes, 0, origin, first_row, rows)
+    entry = case.model.die_table[0]
+
+    def order(offsets):
+        x0, y0, x1, y1 = offsets
+        points = transform(entry, origin[0], origin[1], x0, y0) + transform(entry, origin[0], origin[1], x1, y1)
+        top = ((min(points[1], points[3]) + 1) >> 2) >> 4
+        return (top, 0 if setup_edge(*points) is not None else 1)
+
+    records = sorted(records, key=order)
+    header = case.header(0, origin, swath_x, first_row, rows, len(records), True)
+    case.send(header, records)
+    return case
+
+
+def case_slivers():
+    """16 one-row rectangles a row and a sliver between two sub-scanlines, 68 records a row."""
+    case = Case("slivers")
+    swath_x, first_row, rows = 512, 300, 7
+    shapes = one_row_rectangles(rows, 16)
+    for row in range(rows):
+        shapes.append(rectangle(250, row + 3 / 64, 252, row + 5 / 64))
+    shapes = [shifted(shape, swath_x, first_row) for shape in shapes]
+    origin = (px(swath_x + 128), px(first_row + rows // 2))
+    case.job(shapes, 0, origin, swath_x, first_row, rows, last_job=True)
+    return case
+
+
 def case_overlap():
     case = Case("overlap")
     swath_x, first_row, rows = -1500, 700, 14
@@ -677,6 +724,8 @@ CASES = {
     "die_entry": case_die_entry,
     "dense": case_dense,
     "overlap": case_overlap,
+    "late_horizontals": case_late_horizontals,
+    "slivers": case_slivers,
 }
 
 
