@@ -264,3 +264,24 @@ feeder-test-verilator:
 	done; done; \
 	echo "feeder bench, Verilator: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# ROW RATE MISSES
+# Cases whose rows hold 32 segments but that the feeder does not finish in 32 cycles, in the top bench.
+# They fail today and are listed open (signoff/pending, row_rate_record_runs), so neither CI nor
+# make signoff runs them.
+ROW_RATE_MISS_CASES := late_horizontals slivers
+
+.PHONY: row-rate-misses
+
+row-rate-misses:
+	@mkdir -p $(BENCH_DIR)
+	@pass=0; fail=0; \
+	for c in $(ROW_RATE_MISS_CASES); do \
+	  log=$(BENCH_DIR)/miss_$$c.log; \
+	  $(SIM_RUN) -f tb/dmod_tb.f --top dmod_tb --seed $(BENCH_SEED) +test=directed +case=$$c +period_ns=0.941 > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  echo "$$c: $$(grep -h '^BENCH\|^FIGURE\|cycles a row' $$log | head -n 3 | tr '\n' ' ')($$log)"; \
+	done; \
+	echo "row rate misses: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
