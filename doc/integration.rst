@@ -92,9 +92,12 @@ when:
 * a sign-off run read a file that has changed since, so that its
   parasitics and reports no longer belong to these views.
 
-The session also prints the worst setup and hold slack of each mode and
-corner, flat with the tiles' netlists, for comparison with sign-off. Sign-off
-judges the slack, and the check does not. ``make handoff-bad`` runs the check
+The session holds the three corners at once, so it reports no slack. On
+route-9 such a session read hold -63.6 ps at SS, where a session of SS alone
+on the same views read +29.1 ps, sign-off's figure (partial run signoff-10).
+The cause in the three-corner session was not traced further. The
+hand-off of release 1.0 was made before this change and still prints those
+mixed figures. Sign-off judges the slack, one corner a session. ``make handoff-bad`` runs the check
 on a netlist without the tile's module and on an SDC that names a missing
 port, and passes only if the check fails on both.
 

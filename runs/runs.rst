@@ -419,6 +419,46 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 9,369
      - fa65e2a
+   * - signoff-9
+     - tile
+     - whole run of route-8: 24 checks passed; stopped during mutants, when its run folder was cleared for the release run
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 39889c9
+   * - signoff-10
+     - top
+     - partial run of route-9 (layout, timing, power, IR): slack passes (the pending hold row was stale), electrical fails on 4 slew pins; IR 1.82% VDD, 1.67% VSS
+     - +46.7
+     - 0
+     - +11.2
+     - 
+     - 
+     - 9,369
+     - fa65e2a
+   * - correlation-2
+     - top
+     - route-9 against signoff-10: layout up to +8.9 (SS) and +5.8 (FF) optimistic, beyond the 8 ps margin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - d326573
+   * - route-10
+     - top
+     - release build (rel-1), wires bounded at 120 um, hold margin 10, GDS; ECO from +5.6 to +13.1 at FF
+     - +36.1
+     - 0
+     - +13.1
+     - 8
+     - 0
+     - 9,368
+     - dea07b0
 
 Records:
 
@@ -432,3 +472,6 @@ Records:
   the spine's overflow, the regions that cleared it, and the top from global placement to GDS.
 * Whole sign-off runs of both levels: signoff-4 to signoff-8 and route-5 to route-7, the first whole runs of
   the top, their misses and the fixes to the power grid, the SRAMs' clocks and the shift constraints.
+* Closure on the new outline: route-8, route-9, route-10, correlation-1 and correlation-2, signoff-9
+  to signoff-12, the full-rate feeder and the outlines at 58% and 54%, class by class.
+* Stall under the sustained workload: the stall-workload run on the RTL and the routed top.

@@ -240,9 +240,6 @@ def verify(args):
         problems.append("annotation was not reported at every corner")
     if not [entry for entry in section("sdc") if entry[0] == args.mode and int(entry[1]) > 0]:
         problems.append(f"the {args.mode} constraints define no clock")
-    slacks = [entry for entry in section("slack") if entry[0] == args.mode]
-    if {entry[1] for entry in slacks} != corners:
-        problems.append("slack was not reported at every corner")
     if [entry for entry in section("end")] != [[args.mode]]:
         problems.append("the session did not reach its end")
 
@@ -258,8 +255,6 @@ def verify(args):
         differing = next(index for index, pair in enumerate(zip(project + [""], copy + [""])) if pair[0] != pair[1])
         problems.append(f"the standalone SDC does not give the project's constraints, first at line {differing + 1}")
 
-    for entry in slacks:
-        print(f"{args.mode} {entry[1]}: setup {entry[3]} ps, hold {entry[5]} ps (flat, with the tiles' netlists)")
     for entry in seen.get("annotation", []):
         if len(entry) == 7:
             print(f"parasitics at {entry[0]}: {entry[2]} drivers without, none of them with a load")

@@ -77,10 +77,4 @@ read_sdc $views/sdc/$::env(DESIGN).$mode.sdc
 puts "HANDOFF sdc $mode [llength [all_clocks]]"
 write_sdc -no_timestamp $::env(EFFECTIVE)
 
-# SLACK
-# Figures only, for a look against the sign-off run. Sign-off judges the slack.
-foreach corner $corners {
-  puts [format "HANDOFF slack %s %s setup %.1f hold %.1f" $mode $corner \
-    [expr {[sta::worst_slack_scene $corner max] * 1e12}] [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
-}
 puts "HANDOFF end $mode"
