@@ -4,18 +4,17 @@ Physical plan
 The block is built at two levels. ``dmod_tile`` is hardened once, as a block
 of 61.56 x 109.608 um that routes on M1 to M6 and has its supply pins on M6.
 ``dmod_top`` places eight copies of it in two rows of four, with the edge-list
-SRAMs in a column along the west edge and the dose-buffer SRAMs in the
-south-east corner. The top routes signals on M1 to M7 and carries the supply on
+SRAMs in a column along the west edge and the dose-buffer SRAMs under the PLL
+keep-out at the north-east. The top routes signals on M1 to M7 and carries the supply on
 an M7/M8/M9 mesh. The flow runs through synthesis, floorplan, scan flop swap,
 power grid and global placement at both levels. The tile goes on through scan
 stitching, clock tree, routing and its GDS, and the top reads the views of the
 routed tile.
 
-The figures below come from the run of ``make`` on 2026-12-20 at 17:42, on the
-RTL of that afternoon (commit ``f2e39ee`` with the feeder changes that were
-then in progress). Each figure is read from the stage report named with it.
-The RTL is not frozen, so the outlines are derived again from the first
-synthesis after the freeze.
+The outlines are derived from the routed areas of the first full pass and of
+the full-rate feeder's synthesis, as each section shows. The figures of the
+layout are those of release 1.0 (run rel-1), unless a section names another
+run.
 
 Tile
 ----
@@ -316,8 +315,8 @@ tree goes along the spine to the eight tile clock pins and into both columns.
 The top's tree is bounded at 60 ps and counts the tiles' insertion delay from
 their views. The SRAMs' clock pins are held off the net while it is built, and
 then each joins the leaf net of its nearest register through a buffer of its
-own. The registers of the top and of all tiles see the clock within 64.8 ps of
-each other at SS (run route-7, flat).
+own. The registers of the top and of all tiles see the clock within 65.7 ps of
+each other at SS and 45.4 ps at FF (run rel-1, flat).
 
 The tile's tree is built from its south clock pin with LVT buffers (``BUFx4``,
 ``BUFx8`` and ``BUFx12``, and a ``BUFx16f`` root), with clock wires estimated
@@ -330,9 +329,11 @@ clock pins is 25 ps at TT, against the limit of 60 ps.
 Results
 -------
 
+The figures below are those of release 1.0 (run rel-1: route-8 for the tile,
+whose DEF is bit-identical to the one of that run, and route-10 for the top).
 Global placement is timing-driven with the functional constraints of the
-level, and slew, capacitance and fanout are repaired right after it. Timing is
-at the slow corner (SS, 0.63 V, 100 C) with ideal clocks.
+level, and slew, capacitance and fanout are repaired right after it. Timing at
+placement is at SS with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -342,152 +343,107 @@ at the slow corner (SS, 0.63 V, 100 C) with ideal clocks.
      - ``dmod_top``
    * - synthesized cells (without macros)
      - 21,118
-     - 36,009
+     - 47,347
    * - flops
      - 4,803
-     - 11,227
+     - 13,010
    * - SLVT share after synthesis
      - 3.1%
-     - 4.5%
+     - 8.4%
    * - placed cells (without taps and macros)
-     - 21,807
-     - 40,194
-   * - SLVT share after placement
-     - 5.0%
-     - 5.0%
+     - 21,796
+     - 49,659
    * - placed cell area (um2)
-     - 3,614.8
-     - 7,022.3
+     - 3,613.8
+     - 8,409.7
    * - core area (um2)
-     - 7,086.5
-     - 93,431.4
+     - 6,548.2
+     - 85,866.1
    * - plan utilization at placement
-     - 51.0%
-     - 45.5%
-   * - plan utilization expected after routing (+16%)
-     - 57.9%
-     - 50.2%
-   * - sign-off ``utilisation_pct`` at placement
-     - 51.5%
-     - 76.0%
+     - 55.2%
+     - 51.2%
    * - WNS / TNS at global placement (ps)
-     - +61.2 / 0
-     - -65.5 / -224.6 (density 0.60); -11.5 / -44.0 (density 0.72, run place-9)
+     - +35.5 / 0
+     - -169.6 / -13,123.5
 
 The synthesis figures are in ``build/LEVEL/synth/count.rpt`` and the placement
-figures in ``build/LEVEL/place/utilization.rpt`` and ``slack.rpt``. The
-sign-off figure counts each tile at its full outline, so it reads far above
-the plan's figure at the top, and the two are never compared. The top's
-synthesis and layout stages took 40 s on 8 threads.
+figures in ``build/LEVEL/place/utilization.rpt`` and ``slack.rpt``. With ideal
+clocks the top misses at placement on the feeder's front end, and the repair
+after the clock tree recovers it.
 
-Tile layout
-~~~~~~~~~~~
+Layout stages
+~~~~~~~~~~~~~
 
-After global placement the tile is stitched, its port buffers are inserted and
-it is legalized. The clock tree, global route, detailed route and final stages
-each time the slow and the fast corner in one session. Setup is repaired at SS
-and hold at FF, each with a margin of 10 ps, after the tree and again on the
-global routes. Global routing stops on any overflow, and detailed routing on
-any violation that is left. The final stage fills every row, writes the
-database and the DEF, and then extracts the parasitics for its reports. The
-views for the top are written from the final database, one corner a session.
+Both levels run the same stages. After global placement the level is
+stitched, its port buffers are inserted and it is legalized. The clock tree,
+global route, ECO and final stages each time the slow and the fast corner in
+one session, and read the port budgets again once their parasitics are in.
+Setup is repaired at SS with a margin of 10 ps and hold at FF with the level's
+hold margin (10 ps at both levels), after the tree and again on the global
+routes. The ECO stage extracts the routed database and repairs what is still
+below either margin, with every other cell locked. The final stage fills every
+row, writes the database and the DEF, and extracts the parasitics for its
+reports and for the views, which are written one corner a session.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage (run route-2)
-     - Setup WNS at SS (ps)
-     - Hold WNS at FF (ps)
-     - Cells
-     - Cell area (um2)
-   * - global placement, ideal clocks
-     - +61.2
-     -
-     - 21,807
-     - 3,614.8
+   * - Stage
+     - Tile setup / hold (ps)
+     - Tile cells
+     - Top setup / hold (ps)
+     - Top cells
    * - clock tree, before repair
-     - +36.0
-     - -25.6
-     - 22,421
-     - 3,688.3
+     - +1.8 / -27.6
+     - 22,399
+     - -206.4 / -54.5
+     - 50,950
    * - clock tree, after repair
-     - +38.9
-     - +10.0
-     - 23,781
-     - 3,802.7
+     - +29.7 / +10.0
+     - 23,678
+     - +52.1 / +10.0
+     - 56,186
    * - global route, after repair
-     - +41.2
-     - +10.1
-     - 24,155
-     - 3,841.0
-   * - final, extracted
-     - +48.3
-     - +6.8
-     - 24,155
-     - 3,841.0
-   * - sign-off (run signoff-2)
-     - +52.3
-     - +9.0
-     - 24,155
-     - 3,841.0
+     - +33.1 / +10.0
+     - 23,835
+     - +28.1 / +10.0
+     - 57,115
+   * - routed, extracted, before the ECO
+     - +36.3 / +9.2
+     - 23,835
+     - +36.1 / +5.6
+     - 57,115
+   * - final, after the ECO
+     - +36.3 / +12.0
+     - 24,162
+     - +36.1 / +13.1
+     - 59,065
+   * - sign-off (signoff-11, signoff-12)
+     - +40.7 / +11.6
+     -
+     - SIGNOFF12_SLACK
+     -
 
-Cells exclude taps and fill, and TNS is 0 at every stage from the clock tree
-on. Global routing needs four extra rounds to clear the overflow of its first
-routes (535 tracks), and detailed routing ends clean after seven rounds. The
-routed tile has 112,680 um of signal wire, 1,837 hold buffers and an SLVT
-share of 2.5%. Its utilization is 54.2% by the plan's definition and 54.7% by
-sign-off's. The tile's whole flow, from synthesis to its GDS and views, takes
-about 70 s on 8 threads, and a whole sign-off run about 30 minutes.
+Setup is at SS and hold at FF. Cells exclude taps and fill. Global routing
+ends with 1 track of overflow in the tile and 8 at the top, all in the spine,
+and detailed routing ends with no violation and no antenna violation at both
+levels, after the ECO as before it. The top's ECO added or resized 1,950 cells
+and routed 3,792 nets again. The SLVT share is 2.3% in the tile and 5.5% at the
+top. Flat timing of the top with every tile copy's netlist and extraction
+reads +31.3 ps of setup at SS and +12.0 ps of hold at FF, and the tiles' own
+registers read the same hold as the tile alone (+33.5 ps at SS, +12.0 ps at
+FF). Every register of the top and the tiles sees the clock within 65.7 ps at
+SS and 45.4 ps at FF. The tile's flow from synthesis to GDS and views takes
+about 70 s on 8 threads, the top's about 6 minutes, a whole sign-off run of
+the tile about 35 minutes and of the top about 90.
 
-Open points:
-
-* The tile takes 1,837 hold buffers, 7.6% of its cells. 1,014 of them lie
-  behind the input ports, whose minimum input delay is 0, and 766 behind
-  flops, most of them on scan links where a flop's ``QN`` feeds the next
-  ``SI`` directly. A minimum input delay of the tap register's clock to output
-  would save most of the first group.
-
-Top layout
-~~~~~~~~~~
-
-The top runs through the same stages as the tile. Its global placement holds
-the units in regions that are removed before legalizing: the feeder, ingest,
-registers and APB bridge in the west column, the beam port and the dose buffer
-in the east column, each column's spine taps in the spine between its two
-tiles, and the core reset synchronizer and the stall root opposite the reset
-pin. Each gate goes with the registers that its logic cone feeds. Without the
-regions the feeder spilled along the spine into the east column and the
-spine's global route overflowed (run record Top, placement regions and the
-first routed top). The top's scan chains run across the spine where a strip
-lies in it, and its repair keeps 15 ps of hold margin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (run route-7)
-     - ``dmod_top``
-   * - setup WNS at SS, final, extracted
-     - +53.7 ps
-   * - hold WNS at SS and FF, final
-     - +11.0 ps, +5.6 ps
-   * - setup and hold WNS at SS, flat with the routed tiles
-     - +48.3 ps, +1.8 ps
-   * - hold WNS at FF, flat
-     - +4.2 ps
-   * - spread of register clock arrivals, flat, SS and FF
-     - 64.8 ps, 42.8 ps
-   * - cells, cell area
-     - 47,593, 7,664.8 um2
-   * - hold buffers (tree, global route)
-     - 6,295, 1,650
-   * - global route overflow, tightest gcell
-     - 35 tracks, 108%
-   * - detailed route violations, antenna violations
-     - 0, 0
-   * - signal wire, vias
-     - 409,987 um, 472,781
-   * - plan utilization, SLVT share
-     - 48.1%, 5.3%
-
-The top's flow from synthesis to its GDS and views takes about 4 minutes on 8
-threads, once the tile is built.
+The top's global placement holds the units in regions that are removed before
+legalizing: the feeder, ingest, registers and APB bridge in the west column,
+the beam port, packer and dose buffer in the east column, each column's spine
+taps in the spine between its two tiles, and the core reset synchronizer and
+the stall root opposite the reset pin. Each gate goes with the registers that
+its logic cone feeds. Without the regions the feeder spilled along the spine
+into the east column and the spine's global route overflowed (run record Top,
+placement regions and the first routed top). The top's repairs bound every
+wire at 120 um, since a net that no timed path reaches gets no slew in the
+layout's timer (run record Closure on the new outline).
