@@ -421,7 +421,7 @@ reports and for the views, which are written one corner a session.
    * - sign-off (signoff-11, signoff-12)
      - +40.7 / +11.6
      -
-     - SIGNOFF12_SLACK
+     - +36.9 / +12.5
      -
 
 Setup is at SS and hold at FF. Cells exclude taps and fill. Global routing

@@ -8,9 +8,12 @@ of the hardened ``dmod_tile`` (61.56 x 109.608 um each) and eight
 carries the supply. The partition is fed from flip-chip bumps on M9 and leaves
 a 45 x 45 um corner free for the chip's PLL.
 
-The layout described here is run route-9 of the top, which places the tile of
-run route-8. The figures below are read from the final DEF, reports and
-constraints of these runs, and each one names its run.
+Release 1.0 is run route-10 of the top, which places the tile of run route-8.
+Both levels were built from a clean checkout of commit ``dea07b0`` by
+``make signoff`` (run rel-1), and the tile it built has a DEF identical to that
+of route-8. The figures below are read from the final DEF, reports and
+constraints of these runs and from the whole sign-off runs of rel-1, and each
+one names its run.
 
 Hand-off views
 --------------
@@ -97,9 +100,10 @@ route-9 such a session read hold -63.6 ps at SS, where a session of SS alone
 on the same views read +29.1 ps, sign-off's figure (partial run signoff-10).
 The cause in the three-corner session was not traced further. The
 hand-off of release 1.0 was made before this change and still prints those
-mixed figures. Sign-off judges the slack, one corner a session. ``make handoff-bad`` runs the check
-on a netlist without the tile's module and on an SDC that names a missing
-port, and passes only if the check fails on both.
+mixed figures. Sign-off judges the slack, one corner a session.
+``make handoff-bad`` runs the check on a netlist without the tile's module and
+on an SDC that names a missing port, and passes only if the check fails on
+both.
 
 Runs behind the views
 ---------------------
@@ -110,22 +114,41 @@ Runs behind the views
    * - Views
      - Run
    * - GDS, LEF and Liberty of the top
-     - route-9, with the tile's GDS of route-8 merged in
+     - route-10, with the tile's GDS of route-8 merged in
    * - netlist
-     - route-8 (``dmod_tile``) and route-9 (``dmod_top``)
+     - route-8 (``dmod_tile``) and route-10 (``dmod_top``)
    * - parasitics and sign-off results of the tile
-     - signoff-9
+     - signoff-11
    * - parasitics and sign-off results of the top, and the flattened SDC
-     - signoff-10
+     - signoff-12
 
-signoff-9 and signoff-10 are the whole sign-off runs of this layout. Their
-verdicts: see ``runs/signoff_runs.rst``. The views are collected once both runs
-have ended, because the check of the hand-off compares every file that a run
-read with the file as it lies.
+signoff-11 and signoff-12 are the whole sign-off runs of rel-1, one for each
+level. The views are collected once both runs have ended, because the check of
+the hand-off compares every file that a run read with the file as it lies.
 
-The layout's own figures for route-9 are +36.9 ps of setup at SS and +12.1 ps
-of hold at FF. Timed flat with the eight routed tiles, it reads +36.3 ps of
-setup at SS and +12.0 ps of hold at FF.
+.. list-table:: Sign-off results
+   :header-rows: 1
+
+   * - Figure
+     - ``dmod_tile`` (signoff-11)
+     - ``dmod_top`` (signoff-12)
+   * - verdict
+     - pass, 26 checks passed
+     - pass, 28 checks passed
+   * - setup slack at SS
+     - +40.7 ps
+     - +36.9 ps
+   * - hold slack, worst corner
+     - +11.6 ps (FF)
+     - +12.5 ps (FF)
+   * - power
+     - 10.9 mW (TT, workload run)
+     - 182.0 mW, the tiles and SRAMs included
+
+The layout's own figures for route-10 are +36.1 ps of setup at SS and +13.1 ps
+of hold at FF, the latter after the ECO stage, which started from +5.6 ps.
+Timed flat with the eight routed tiles, route-10 reads +31.3 ps of setup at SS
+and +12.0 ps of hold at FF.
 
 Outline and keep-out
 --------------------
@@ -136,7 +159,7 @@ spine, the north row in R0 and the south row in R180. The edge-list SRAMs fill
 a column along the west edge, and the dose buffer's SRAMs stand in two columns
 right under the keep-out. The physical plan derives these sizes.
 
-.. list-table:: Outline (route-9)
+.. list-table:: Outline (route-10)
    :header-rows: 1
 
    * - Item
@@ -179,7 +202,7 @@ Pins
 The partition has 320 signal pins and its two supply nets. No pin lies on the
 north edge.
 
-.. list-table:: Pins (final DEF of route-9)
+.. list-table:: Pins (final DEF of route-10)
    :header-rows: 1
 
    * - Ports
@@ -330,20 +353,19 @@ bumps down to those pins, so the limit is shared out between the levels.
    * - ``dmod_tile``
      - 0.5%
      - M6 pins to the tile's cells
-     - signoff-9: see ``runs/signoff_runs.rst``
+     - 0.28% of VDD, 0.26% of VSS (signoff-11)
    * - ``dmod_top``
      - 2.5%
      - bumps to the top's cells, SRAMs and the tiles' M6 pins
-     - signoff-10: see ``runs/signoff_runs.rst``
+     - 1.53% of VDD, 1.70% of VSS (signoff-12)
    * - both
      - 3%
      - bumps to any cell
-     - the sum of the two
+     - 1.81% of VDD, 1.96% of VSS, the two levels' worst drops added
 
-On the previous outlines the tile dropped 0.30% (run signoff-4) and the top
-2.42% of VDD and 1.60% of VSS, the worst at the south-east SRAM of the dose
-buffer (run signoff-8). The dose buffer has since moved under the keep-out,
-between two VDD bumps (physical plan, section Macros).
+The dose buffer's SRAMs stand under the keep-out (physical plan, section
+Macros). The worst drops of the release lie at the edge store's SRAMs on the
+west edge: 10.7 mV of VDD at ``u_ram_0`` and 11.9 mV of VSS at ``u_ram_1``.
 
 Clocks
 ------
@@ -360,15 +382,15 @@ Clocks
    * - ``clk_core``
      - 941 ps
      - 5.0 ns
-     - 313.1 to 374.5 ps
-     - 182.7 to 221.1 ps
-     - 15.9 fF
+     - 347.6 to 413.3 ps
+     - 196.7 to 242.1 ps
+     - 16.1 fF
    * - ``pclk``
      - 10.0 ns
      - 5.0 ns
-     - 79.5 to 95.6 ps
-     - 49.2 to 58.5 ps
-     - 2.4 fF
+     - 80.8 to 97.4 ps
+     - 49.7 to 59.6 ps
+     - 2.7 fF
 
 Both clocks enter on the south edge and are asynchronous to each other. The
 clocks need no phase relation, because the APB bridge synchronizes every
@@ -377,33 +399,33 @@ insertion delay, so the chip sees one clock pin for each clock.
 
 The ``clk_core`` figures are the clock arrivals at every register of the top
 and of the eight tiles, 51,352 in all, timed flat with the routed tiles and
-without derates (run route-9, ``flat_figures_slow.rpt`` and
+without derates (run route-10, ``flat_figures_slow.rpt`` and
 ``flat_figures_fast.rpt``). The ``pclk`` figures come from the top's own
-latency reports with the 5% derates (run route-9). The pin loads are those of
-the top's SS Liberty view (run route-9), which also carries the insertion delay
+latency reports with the 5% derates (run route-10). The pin loads are those of
+the top's SS Liberty view (run route-10), which also carries the insertion delay
 of each clock as its minimum and maximum clock tree paths.
 
-.. list-table:: ``clk_core`` arrivals, flat (run route-9)
+.. list-table:: ``clk_core`` arrivals, flat (run route-10)
    :header-rows: 1
 
    * - Registers
      - SS (ps)
      - FF (ps)
    * - the tiles' own
-     - 330.8 to 361.9
-     - 194.7 to 217.6
+     - 382.7 to 400.0
+     - 226.1 to 239.4
    * - the spine taps
-     - 316.1 to 374.5
-     - 182.7 to 219.7
+     - 347.6 to 413.3
+     - 196.7 to 242.1
    * - the rest of the top
-     - 313.1 to 374.2
-     - 182.8 to 221.1
+     - 348.0 to 410.9
+     - 199.6 to 240.8
    * - spread over all of them
-     - 61.4
-     - 38.4
+     - 65.7
+     - 45.4
 
 The specification allows a skew of 100 ps across the registers of the top and
-the tiles. The spread above leaves 38.6 ps of it at SS. Clock gates and the
+the tiles. The spread above leaves 34.3 ps of it at SS. Clock gates and the
 SRAMs' clock pins are not counted. The SRAMs join the tree through buffers of
 their own and are timed as any other endpoint.
 
@@ -540,7 +562,7 @@ chains 2i and 2i + 1 cover ``u_tile_i``. Chain 16 holds the APB bridge's flops
 on ``pclk``. ASAP7's scan flop has only a ``QN`` output, so every link inverts,
 and a chain of odd length returns its pattern inverted.
 
-.. list-table:: Chains (stitch order of route-9 and route-8)
+.. list-table:: Chains (stitch order of route-10 and route-8)
    :header-rows: 1
 
    * - Chains
@@ -560,30 +582,36 @@ and a chain of odd length returns its pattern inverted.
      - 78
 
 The lengths are counted from the chain lists that stitching writes for both
-levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's). The shift
-simulation through every chain of the routed top (``make scan-shift-top``) last
-passed on route-7, 17 of 17 chains with 3,097 to 3,099 flops on ``clk_core``,
-and has not been run on route-9.
+levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's), which are
+the same in route-10 as in route-9. The shift simulation through every chain
+of the routed top (``make scan-shift-top``) last passed on route-7, 17 of 17
+chains with 3,097 to 3,099 flops on ``clk_core``. rel-1 runs it on route-10
+after signoff-12, and its result is not yet in.
 
 What is not signed off
 ----------------------
 
-The block is not signed off. The open items are:
+Release 1.0 is not signed off. The open items are:
 
-* The whole sign-off runs of this layout, signoff-9 (tile) and signoff-10
-  (top). Their verdicts: see ``runs/signoff_runs.rst``.
-* Hold on the input path ``s_axis_tdata[103]`` to ``u_ingest/header[103]``,
-  2.0 ps short at SS on route-7 (run signoff-8) and listed in
-  ``signoff/pending``. route-9 repairs hold after routing with a margin taken
-  from the extraction correlation, and signoff-10 shows whether the miss is
-  closed.
-* Utilization against the plan's targets, listed in ``signoff/pending``.
-* The shift simulation through the 17 chains on route-9.
+* The whole sign-off run of the top, signoff-12, and the steps of rel-1 that
+  follow it: the project's own checks on the routed levels (the shift
+  simulation among them) and the hand-off.
+* ``row_rate_record_runs`` in ``signoff/pending``. A row of at most 32
+  segments takes more than 32 cycles when its records without crossings come
+  after its edges in the list, or when it starts more than 64 records,
+  because the front end takes two records a cycle and the divider's queue
+  holds 8 edges. The review's cases ``late_horizontals`` and ``slivers`` take
+  38.29 and 33.33 cycles a row on average, 44 and 36 at most
+  (``make row-rate-misses``), while every case of the bench's run list takes
+  32.00 (design review, R19).
+
+The checks that signoff-12 leaves open will be added to this list when the run
+has ended.
+
+Two limits of the views remain whatever the runs find:
+
 * The SRAM views. ``fakeram_256x64`` has a typical Liberty view only, derated
   by 10% at every corner, and no layout, so paths through the SRAMs are
   estimates and the SRAMs are black boxes in the GDS.
 * The bump map. The IR drop is signed off against the assumed grid above, and
   a different map of the chip needs new sources and a new IR check.
-
-The checks that signoff-9 and signoff-10 leave open will be added to this list
-when the runs have ended.

@@ -40,20 +40,20 @@ below the margins, with the rest locked.
      - release
    * - top setup, SS, sign-off
      - +64.3
-     - SETUP10
-     - SETUP12
+     - +46.7
+     - +36.9 (signoff-12)
    * - top hold, SS / TT / FF, sign-off
      - -2.0 / -0.3 / -0.02
-     - HOLD10
-     - HOLD12
+     - +29.1 / +19.3 / +11.2
+     - +23.0 / +16.9 / +12.5 (signoff-12)
    * - top hold at FF, layout before / after the ECO
      -
      - +7.6 / +12.1
-     - ECO12
+     - +5.6 / +13.1
    * - tile setup / hold, sign-off
      - +52.3 / +9.0 (signoff-4)
      - +40.7 / +11.6 (signoff-9)
-     - TILE11
+     - +40.7 / +11.6 (signoff-11)
 
 Flat timing across the hierarchy
 --------------------------------
@@ -71,15 +71,15 @@ netlist and extraction, one corner a session.
    * - setup at SS
      - +48.3
      - +36.3
-     - FLATSETUP
+     - +31.3
    * - hold at SS / FF
      - +1.8 / +4.2
      - +28.6 / +12.0
-     - FLATHOLD
+     - +29.6 / +12.0
    * - tiles' own registers, hold at SS / FF
      -
      - +33.5 / +12.0
-     - FLATTILE
+     - +33.5 / +12.0
 
 On route-9 the tiles' registers read the same hold in flat timing as the tile alone, so the 5 ps
 that the tile's margin keeps for its copies was not needed there.
@@ -107,7 +107,7 @@ Fix: every repair of slew and capacitance at the top bounds the wire length at 1
    * - pins over the slew limit at SS
      - 0
      - 4
-     - SLEW12
+     - 0 (signoff-12)
 
 Clock slew and skew
 -------------------
@@ -125,18 +125,19 @@ timing against the specification's 100 ps.
    * - skew at SS / FF
      - 64.8 / 42.8
      - 61.4 / 38.4
-     - SKEW
+     - 65.7 / 45.4
    * - clocks check (sign-off)
      - pass (signoff-8)
      - pass (signoff-10)
-     - CLOCKS12
+     - pass (signoff-12)
 
 IR drop
 -------
 
 No miss, but the first outline had 0.6 mV left on VDD at the dose buffer's south-east SRAM, 50 um
-from its VDD bump. The new outline puts the dose buffer's SRAMs under the keep-out, between two VDD
-bumps of the assumed grid. The grid itself is unchanged.
+from its VDD bump. The new outline puts the dose buffer's SRAMs under the keep-out and nearer the
+bumps of the assumed grid; the grid itself is unchanged. In the release the worst drop moves to the
+edge store's SRAMs on the west edge, and 6.8 mV of VDD and 5.6 mV of VSS remain below the limit.
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +149,11 @@ bumps of the assumed grid. The grid itself is unchanged.
    * - VDD
      - 17.0 mV (2.42%), dose buffer
      - 12.8 mV (1.82%), dose buffer's clock buffer
-     - IRVDD
+     - 10.7 mV (1.53%), edge store's ``u_ram_0``
    * - VSS
      - 11.2 mV (1.60%)
      - 11.7 mV (1.67%), edge store's u_ram_1
-     - IRVSS
+     - 11.9 mV (1.70%), edge store's ``u_ram_1``
 
 DRC, LVS and antennas
 ---------------------
@@ -170,11 +171,11 @@ route is held to the same (the stage stops otherwise).
    * - router violations, antenna violations (top)
      - 0, 0
      - 0, 0
-     - DRT12
+     - 0, 0
    * - drc, lvs (sign-off)
      - pass, pass
      - tile pass, pass; top not run / not run
-     - DRCLVS
+     - pass, pass at both levels (signoff-11, signoff-12)
 
 Row rate
 --------

@@ -134,3 +134,45 @@ rules that stock blocks break too and are not judged. The run took 97 minutes.
   +11.0 ps at SS and +5.6 ps at FF. The next step is a hold ECO on the routed database as a scripted
   stage, with a delay buffer on this input and any other endpoint within a few picoseconds.
 * The top's figures are recorded in ``runs/signoff.csv`` by this run.
+
+Release 1.0 (signoff-9 to signoff-12)
+-------------------------------------
+
+signoff-9 was a whole run of the tile on route-8 in the working tree. Its 24 finished checks passed
+(setup +40.7 ps, hold +11.6 ps); it was stopped while its mutants ran, when its run folder was
+cleared for the release run. signoff-10 was a partial run of the top on route-9 (layout, timing,
+power, IR). Its slack passed every item, and it asked for the hold row of the open items to be
+removed; its electrical check failed on four pins of one net:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 4 pins over; worst _050493_/A1 0.3696 ns (at most 0.32),
+            load_slew30020/A 0.348 ns (at most 0.32)
+
+The net is the inverted ``scan_mode`` from the spine's centre to both columns, which no timed path
+reaches (run record Closure on the new outline). The top's repairs now bound every wire at 120 um.
+
+Release 1.0 is run rel-1: ``make signoff`` on a clean checkout of commit ``dea07b0``. It built
+both levels (the tile's DEF bit-identical to route-8, the top as route-10) and made a whole run of
+each, signoff-11 and signoff-12. Both pass:
+
+::
+
+    SIGNOFF PASS dmod_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+      levels, faults, record
+    figures: setup_slack_ns=0.040728 hold_slack_ns=0.011551 cell_area_um2=3842.8
+      die_area_um2=6747.5 power_mw=10.907 wire_length_um=1.1e+05 timed_endpoints=19298
+
+    PASS  lock, size, placement, structure, design, grid, crossings, equiv, macros, coverage, lvs
+    PASS  electrical (13 of 13), parasitics, slack (39 of 39), corners, bench (15 of 15), routing
+    PASS  exceptions, constrained, clocks (16 of 16), sdc, rtl, power, gatesim, ir, mutants
+    PASS  drc  3 of 3 (183 of the die's 912 windows), levels, goals (2 of 2)
+    figures: bench_row_cycles=32 setup_slack_ns=0.036908 hold_slack_ns=0.012509
+      cell_area_um2=9368.4 die_area_um2=87233 power_mw=182.03 wire_length_um=4.4233e+05
+    SIGNOFF PASS dmod_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clone has no lock folder beside it, so ``lock`` reads N/A there; in the working tree it passes
+(2 of 2). Hold at the top is +23.0 ps at SS, +16.9 ps at TT and +12.5 ps at FF in both modes. The
+worst IR drop is 10.7 mV (1.53%) of VDD and 11.9 mV (1.70%) of VSS, both at the edge store's SRAMs.
+The tile's run took 35 minutes and the top's 85. The figures are recorded in ``runs/signoff.csv``.
