@@ -584,18 +584,17 @@ and a chain of odd length returns its pattern inverted.
 The lengths are counted from the chain lists that stitching writes for both
 levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's), which are
 the same in route-10 as in route-9. The shift simulation through every chain
-of the routed top (``make scan-shift-top``) last passed on route-7, 17 of 17
-chains with 3,097 to 3,099 flops on ``clk_core``. rel-1 runs it on route-10
-after signoff-12, and its result is not yet in.
+of the routed top (``make scan-shift-top``) passes on route-10 in rel-1, 17 of
+17 chains, with 3,208 to 3,210 flops on each ``clk_core`` chain and 78 on
+``pclk``; the tile's four chains pass in the simulator and in Verilator.
 
 What is not signed off
 ----------------------
 
-Release 1.0 is not signed off. The open items are:
+Both levels of release 1.0 pass their whole sign-off runs (signoff-11 and
+signoff-12), and every own check of ``make signoff`` passes in rel-1. What
+stays open lies outside the sign-off command's checks:
 
-* The whole sign-off run of the top, signoff-12, and the steps of rel-1 that
-  follow it: the project's own checks on the routed levels (the shift
-  simulation among them) and the hand-off.
 * ``row_rate_record_runs`` in ``signoff/pending``. A row of at most 32
   segments takes more than 32 cycles when its records without crossings come
   after its edges in the list, or when it starts more than 64 records,
@@ -603,10 +602,13 @@ Release 1.0 is not signed off. The open items are:
   holds 8 edges. The review's cases ``late_horizontals`` and ``slivers`` take
   38.29 and 33.33 cycles a row on average, 44 and 36 at most
   (``make row-rate-misses``), while every case of the bench's run list takes
-  32.00 (design review, R19).
-
-The checks that signoff-12 leaves open will be added to this list when the run
-has ended.
+  32.00 (design review, R19). Those cases list each row's records without
+  crossings among its edges and start at most 64 records a row; no other
+  order was measured.
+* ``keepout_m8_spacing`` in ``signoff/pending``. The M8 VDD straps beside the
+  keep-out end 0.896 um short of it, and the router marks six M8 spacing
+  markers against the keep-out's obstruction (design review, R25). The chip's
+  own metal in the keep-out must stay clear of them.
 
 Two limits of the views remain whatever the runs find:
 
