@@ -176,3 +176,25 @@ The clone has no lock folder beside it, so ``lock`` reads N/A there; in the work
 (2 of 2). Hold at the top is +23.0 ps at SS, +16.9 ps at TT and +12.5 ps at FF in both modes. The
 worst IR drop is 10.7 mV (1.53%) of VDD and 11.9 mV (1.70%) of VSS, both at the edge store's SRAMs.
 The tile's run took 35 minutes and the top's 85. The figures are recorded in ``runs/signoff.csv``.
+
+The own checks of rel-1 that follow the two runs all pass (``sign-off: 13 passed, 0 failed``):
+
+::
+
+    correlation-tile   layout up to 3.63 ps more optimistic than sign-off (margin 10)
+    correlation-top    layout up to 7.52 ps more optimistic than sign-off (margin 10)
+    flat-timing-top    setup +31.3 ps (SS), hold +29.6 ps (SS) and +12.0 ps (FF), skew 65.7 / 45.4 ps
+    scan-shift-tile    scan shift: 8 passed, 0 failed
+    scan-shift-top     scan shift top: 17 passed, 0 failed (3,208 to 3,210 flops, 78 on pclk)
+    reset-xcheck       reset xcheck: 2 passed, 0 failed
+    stall-test         stall test, simulator: 2 passed, 0 failed (stall to hold 4)
+    stall-workload     stall workload: 2 passed, 0 failed (netlist: high-water 28, starve 53,
+                       pause 21; worst 4 cycles at each of 66 gates; bit-exact)
+    check-layout-tile  LAYOUT PASS dmod_tile (58.7%)
+    check-layout-top   LAYOUT PASS dmod_top (54.5%, aspect 1.60)
+    handoff            114 files; both modes linked, annotated and constrained without a warning;
+                       dmod_top_full: all 46 files it read are unchanged, dmod_tile_full: all 41
+
+The hand-off of rel-1 still printed slack figures from its three-corner session (shift hold -21.3
+ps at SS, for example); the check no longer prints them, since a session of one corner reads
+sign-off's figures (integration notes, Hand-off views).
