@@ -592,7 +592,8 @@ What is not signed off
 ----------------------
 
 Both levels of release 1.0 pass their whole sign-off runs (signoff-11 and
-signoff-12), and every own check of ``make signoff`` passes in rel-1. What
+signoff-12) and the release bars (signoff-13 and signoff-14), and every own
+check of ``make signoff`` passes in rel-1. What
 stays open lies outside the sign-off command's checks:
 
 * ``row_rate_record_runs`` in ``signoff/pending``. A row of at most 32

@@ -2,7 +2,8 @@ Closure on the new outline
 ==========================
 
 Runs: correlation-1, route-8 (tile), route-9 (top), signoff-9 (tile, whole), signoff-10 (top,
-partial), and the release runs route-10, signoff-11 and signoff-12 (see the table at the end).
+partial), and the release runs route-10 and signoff-11 to signoff-14 (run record Whole sign-off
+runs of both levels).
 
 The first full pass (route-7, signoff-8) left one hold path, a half-rate feeder and outlines under
 their utilization targets. The feeder was rebuilt for the full row rate and both levels were laid

@@ -459,6 +459,46 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 9,368
      - dea07b0
+   * - signoff-11
+     - tile
+     - rel-1, whole run of route-8 on a clean checkout, SIGNOFF PASS, 26 passed
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - dea07b0
+   * - signoff-12
+     - top
+     - rel-1, whole run of route-10, SIGNOFF PASS, 28 passed (IR 1.53% / 1.70%)
+     - +36.9
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 9,368
+     - dea07b0
+   * - signoff-13
+     - tile
+     - rel-1, release bars, SIGNOFF PASS, 27 passed
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - dea07b0
+   * - signoff-14
+     - top
+     - rel-1, release bars, SIGNOFF PASS, 29 passed
+     - +36.9
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 9,368
+     - dea07b0
 
 Records:
 
@@ -473,5 +513,5 @@ Records:
 * Whole sign-off runs of both levels: signoff-4 to signoff-8 and route-5 to route-7, the first whole runs of
   the top, their misses and the fixes to the power grid, the SRAMs' clocks and the shift constraints.
 * Closure on the new outline: route-8, route-9, route-10, correlation-1 and correlation-2, signoff-9
-  to signoff-12, the full-rate feeder and the outlines at 58% and 54%, class by class.
+  to signoff-14, the full-rate feeder and the outlines at 58% and 54%, class by class.
 * Stall under the sustained workload: the stall-workload run on the RTL and the routed top.

@@ -198,3 +198,24 @@ The own checks of rel-1 that follow the two runs all pass (``sign-off: 13 passed
 The hand-off of rel-1 still printed slack figures from its three-corner session (shift hold -21.3
 ps at SS, for example); the check no longer prints them, since a session of one corner reads
 sign-off's figures (integration notes, Hand-off views).
+
+Release bars (signoff-13 and signoff-14)
+----------------------------------------
+
+With both levels passing, ``signoff run --release`` was run on each level of rel-1 (clean checkout
+of ``dea07b0``), each into a folder of its own. The tile's and the top's runs overlapped in time.
+Both pass; the ``record`` check compares every figure with the one that signoff-11 and signoff-12
+wrote into ``runs/signoff.csv``:
+
+::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dmod_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+      levels, faults
+
+    PASS  drc          3 of 3 items passed (183 of the die's 912 windows)
+    PASS  levels, goals (2 of 2), record (16 of 16)
+    SIGNOFF PASS dmod_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The figures equal those of signoff-11 and signoff-12. The tile's run took 39 minutes and the top's
+81.
