@@ -190,7 +190,7 @@ $(TILE_VIEWS)/dmod_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_
 # tile's view of that corner.
 TOP := $(BUILD)/dmod_top
 TOP_STAGE_DIRS := $(TOP)/scan_stitch/% $(TOP)/cts/% $(TOP)/global_route/% $(TOP)/flat_timing/% \
-  $(TOP)/detail_route/% $(TOP)/eco/% $(TOP)/final/% $(TOP)/abstract/%
+  $(TOP)/detail_route/% $(TOP)/eco/% $(TOP)/final/% $(TOP)/abstract/% $(TOP)/keepout/%
 TOP_CORNER_SETTINGS = $(TILE_CORNER_SETTINGS) $(ADDITIONAL_LIBS_slow) $(ADDITIONAL_LIBS_fast)
 $(TOP_STAGE_DIRS): export REPAIR_CORNERS := $(REPAIR_CORNERS)
 $(TOP_STAGE_DIRS): export LIB_FILES_slow := $(LIB_FILES_slow)
@@ -259,6 +259,67 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call top_view,$(corner))))
 $(TOP_VIEWS)/dmod_top.lef: $(TOP_VIEWS)/dmod_top_slow.lib
 
+# TOP KEEP-OUT ECO
+# Release 1.0's final top with its grid pulled back from the keep-out, metal and vias only. Its GDS and
+# views are what chip integration receives, and its own sign-off configuration judges it against the
+# final database that it starts from.
+TOP_ECO := $(TOP)/keepout
+TOP_ECO_VIEWS := $(TOP_ECO)/abstract
+
+$(TOP_ECO)/stamp: $(TOP)/final/dmod_top.odb $(dmod_top_SDC) flow/keepout.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) FORCE
+	$(call stamp,$(TOP_CORNER_SETTINGS))
+$(TOP_ECO)/dmod_top.odb $(TOP_ECO)/dmod_top.def $(TOP_ECO)/dmod_top.v $(TOP_ECO)/dmod_top.spef &: $(TOP_ECO)/stamp
+	$(call layout_stage,keepout)
+
+$(TOP_ECO)/gds.stamp: $(TOP_ECO)/dmod_top.def $(TILE)/final/dmod_tile.gds flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) \
+  $(SC_LEF) $(SC_GDS) $(SRAM_LEF) FORCE
+	$(call stamp,)
+$(TOP_ECO)/dmod_top.gds: $(TOP_ECO)/gds.stamp
+	@echo "GDS of dmod_top after the keep-out ECO"
+	@$(PYTHON_EXE) flow/gds.py --def $(TOP_ECO)/dmod_top.def --top dmod_top --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef --cells $(SC_GDS) \
+	  --blocks $(TILE)/final/dmod_tile.gds --black-boxes fakeram_256x64 --out $@ > $(TOP_ECO)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_ECO)/gds.log; exit 1; }
+
+$(TOP_ECO_VIEWS)/stamp: $(TOP_ECO)/dmod_top.odb $(TOP_ECO)/dmod_top.spef $(dmod_top_SDC) flow/views.tcl flow/dmod_top.tcl \
+  $(FLOW_FILES) $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_$(corner).lib) FORCE
+	$(call stamp,$(FLOW_SETTINGS) $(LIB_FILES_typical) $(LIB_FILES_fast))
+define top_eco_view
+$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: export ADDITIONAL_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_$(1).lib
+$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: export VIEWS_SOURCE := keepout
+$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: export VIEWS_DIR := $(TOP_ECO_VIEWS)
+$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: $(TOP_ECO_VIEWS)/stamp
+	$$(call layout_stage,views,$(1))
+endef
+$(foreach corner,$(CORNERS),$(eval $(call top_eco_view,$(corner))))
+$(TOP_ECO_VIEWS)/dmod_top.lef: $(TOP_ECO_VIEWS)/dmod_top_slow.lib
+
+# RELEASE 1.0
+# The ECO starts from release 1.0's final databases. The hashes of their DEFs, netlists and parasitics
+# as the release build rel-1 made them are in eco/, and a build that differs fails here.
+RELEASE_1_0_HASHES := eco/release-1.0.sha256
+RELEASE_1_0_FILES := $(foreach level,dmod_tile dmod_top,$(foreach kind,def v spef,$(BUILD)/$(level)/final/$(level).$(kind)))
+
+.PHONY: check-release-1.0 check-release-1.0-bad release-1.0-hashes
+check-release-1.0:
+	sha256sum --strict -c $(RELEASE_1_0_HASHES)
+	@echo "the final databases of both levels are those of release 1.0"
+
+# The ECO's top in place of release 1.0's must fail.
+check-release-1.0-bad:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@sed 's|/final/dmod_top\.|/keepout/dmod_top.|' $(RELEASE_1_0_HASHES) | sha256sum --strict -c - > $(LAYOUT_BAD_DIR)/release.log 2>&1; \
+	  test $$? -eq 1
+	grep -F 'keepout/dmod_top.def: FAILED' $(LAYOUT_BAD_DIR)/release.log
+	@echo "the hash check fails on the ECO's top, as it must"
+
+release-1.0-hashes:
+	@test -d "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name the build folder of release 1.0"; exit 1; }
+	@{ echo "# Written by make release-1.0-hashes RELEASE_BUILD=$(RELEASE_BUILD), the build of release 1.0 (run rel-1)."; \
+	  cd $(RELEASE_BUILD)/.. && for file in $(RELEASE_1_0_FILES); do \
+	    sha256sum $(notdir $(RELEASE_BUILD))/$${file#$(BUILD)/} | sed 's|  $(notdir $(RELEASE_BUILD))/|  $(BUILD)/|'; \
+	  done; } > $(RELEASE_1_0_HASHES)
+
 # CORRELATION
 # The final database of a level timed once with the layout's extraction and once with the extraction of
 # its last whole sign-off run, one corner a session. The endpoints' differences set the hold margin of the
@@ -266,10 +327,14 @@ $(TOP_VIEWS)/dmod_top.lef: $(TOP_VIEWS)/dmod_top_slow.lib
 # SIGNOFF_RUN names another run folder.
 CORRELATION_MACROS_dmod_tile :=
 CORRELATION_MACROS_dmod_top := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_CORNER.lib
+CORRELATION_LAYOUT_dmod_tile := $(TILE)/final
+CORRELATION_LAYOUT_dmod_top := $(TOP_ECO)
+CORRELATION_RUN_dmod_tile := $(BUILD)/signoff/dmod_tile_full
+CORRELATION_RUN_dmod_top := $(BUILD)/signoff/dmod_top_eco_full
 
 .PHONY: correlation-tile correlation-top
 correlation-tile correlation-top: correlation-%:
-	@level=dmod_$*; run=$(or $(SIGNOFF_RUN),$(BUILD)/signoff/$${level}_full)/parasitics; out=$(BUILD)/$$level/correlation; \
+	@level=dmod_$*; run=$(or $(SIGNOFF_RUN),$(CORRELATION_RUN_dmod_$*))/parasitics; out=$(BUILD)/$$level/correlation; \
 	mkdir -p $$out; \
 	for corner in slow fast; do \
 	  spef=$$run/$$(test $$corner = slow && echo SS || echo FF).spef; \
@@ -280,7 +345,7 @@ correlation-tile correlation-top: correlation-%:
 	    echo "correlation of $$level at the $$corner corner with the $$parasitics extraction"; \
 	    DESIGN_NAME=$$level RESULTS_DIR=$(BUILD)/$$level SDC_FILE=constraints/$$level.func.sdc NUM_CORES=$(NUM_CORES) \
 	    CORNER=$$corner LIB_FILES="$$libs" ADDITIONAL_LIBS="$$macros" CORRELATION_PARASITICS=$$parasitics \
-	    CORRELATION_LAYOUT_DIR=$(BUILD)/$$level/final SIGNOFF_SPEF=$$spef \
+	    CORRELATION_LAYOUT_DIR=$(CORRELATION_LAYOUT_dmod_$*) SIGNOFF_SPEF=$$spef \
 	    $(PNR_RUN) flow/correlation.tcl > $$out/$${corner}_$$parasitics.log 2>&1 \
 	      || { tail -n 20 $$out/$${corner}_$$parasitics.log; exit 1; }; \
 	  done; \
@@ -329,17 +394,20 @@ early-top: $(BUILD)/dmod_top/synth/netlist.v
 	signoff run signoff/dmod_top.toml --early $<
 
 # A whole run of each level, which takes many minutes. The top's run reads the tile's, so the tile goes
-# first. Only SIGNOFF PASS passes here, and each run renews its figures in runs/signoff.csv.
-signoff-tile signoff-top: signoff-%:
+# first. Only SIGNOFF PASS passes here, and each run renews its figures in runs/signoff.csv. The top
+# as handed off is signoff-top-eco; signoff-top judges release 1.0's top before the keep-out ECO.
+signoff-tile signoff-top signoff-top-eco: signoff-%:
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/dmod_$*.toml -j 4 --record --out $(BUILD)/signoff/dmod_$*_full | tee $(BUILD)/signoff/dmod_$*_full.log
-	@tail -n 1 $(BUILD)/signoff/dmod_$*_full.log | grep -q '^SIGNOFF PASS'
+	signoff run signoff/dmod_$(subst -,_,$*).toml -j 4 --record --out $(BUILD)/signoff/dmod_$(subst -,_,$*)_full \
+	  | tee $(BUILD)/signoff/dmod_$(subst -,_,$*)_full.log
+	@tail -n 1 $(BUILD)/signoff/dmod_$(subst -,_,$*)_full.log | grep -q '^SIGNOFF PASS'
 
 # EVERY LEVEL
 # Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
-SIGNOFF_CHECKS := signoff-tile signoff-top correlation-tile correlation-top flat-timing-top scan-shift-tile \
-  scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top handoff
+SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top scan-shift-tile \
+  scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-bad \
+  check-release-1.0 check-release-1.0-bad handoff
 
 .PHONY: signoff
 signoff: tile top
@@ -395,8 +463,25 @@ check-layout-tile:
 	LEVEL=dmod_tile DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS= $(LAYOUT_CHECK)
 
 check-layout-top:
-	LEVEL=dmod_top DEF=$(TOP)/final/dmod_top.def TILE_DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" \
+	LEVEL=dmod_top DEF=$(TOP_ECO)/dmod_top.def TILE_DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" \
 	  SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef" $(LAYOUT_CHECK)
+	$(call keepout_check,$(TOP_ECO)/dmod_top.def,$(TOP_ECO)/keepout_spacing.rpt)
+
+# KEEP-OUT SPACING
+# Every shape of the top, cells and blocks included, against the keep-out with the spacing that the
+# technology LEF gives against a wide shape on its layer. The chip's own metal may reach the keep-out's
+# edge.
+keepout_check = openroad -python -exit scripts/keepout_spacing.py --def $(1) --report $(2) --keepout 45 45 \
+  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef
+
+.PHONY: check-keepout-bad
+# Release 1.0's final top, whose M8 VDD straps end 0.896 um from the keep-out, must fail.
+check-keepout-bad:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	$(call keepout_check,$(TOP)/final/dmod_top.def,$(LAYOUT_BAD_DIR)/keepout_spacing.rpt) \
+	  > $(LAYOUT_BAD_DIR)/keepout.log 2>&1; test $$? -eq 1
+	grep -m 1 -F 'MISS M8 VDD special wire at 0.896 um from the keep-out, under 1.000' $(LAYOUT_BAD_DIR)/keepout.log
+	@echo "the keep-out spacing check fails on release 1.0's straps, as it must"
 
 # A copy of the routed tile with one M7 wire added to the net stall.
 check-layout-bad:
@@ -420,7 +505,7 @@ bump-sources: $(BUILD)/dmod_top/place/placed.def
 # The routed top as committed in doc/: the tiles' cells, the SRAMs, the keep-out, the top's own cells and
 # wiring on M3 to M7, with labels.
 .PHONY: picture-top
-picture-top: $(TOP)/final/dmod_top.gds
+picture-top: $(TOP_ECO)/dmod_top.gds
 	$(PYTHON_EXE) scripts/layout_view.py --gds $< --width 900 --block dmod_tile --macro-lef $(SRAM_LEF) \
 	  --keepout 45 45 --keepout-label "PLL keep-out" --spine-label spine \
 	  $(foreach n,0 1 2 3 4 5 6 7,--label "u_tile_$(n)=tile $(n)") \
@@ -436,7 +521,8 @@ model-test:
 
 # TARGETS
 tile: $(TILE_VIEWS)/dmod_tile.lef $(TILE)/final/dmod_tile.gds
-top: $(TOP)/final/dmod_top.gds $(TOP_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib)
+top: $(TOP_ECO)/dmod_top.gds $(TOP_ECO_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_ECO_VIEWS)/dmod_top_$(corner).lib)
+eco-top: $(TOP_ECO)/dmod_top.def
 place-top: $(BUILD)/dmod_top/place/placed.odb
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/final/dmod_top.odb
