@@ -407,7 +407,7 @@ signoff-tile signoff-top signoff-top-eco: signoff-%:
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
 SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top scan-shift-tile \
   scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-bad \
-  check-release-1.0 check-release-1.0-bad handoff
+  check-release-1.0 check-release-1.0-bad mutant-answers handoff
 
 .PHONY: signoff
 signoff: tile top
@@ -536,10 +536,25 @@ gds-tile: $(TILE)/final/dmod_tile.gds
 equivalence-tile: $(BUILD)/dmod_tile/equivalence/pass
 equivalence-top: $(BUILD)/dmod_top/equivalence/pass
 
+# MUTANT ANSWERS
+# The three survivors of release 1.0's whole sign-off runs, each answered by a proof that it changes no
+# output, and each proof run once more on a control that must fail. Yosys compares the designs with
+# every flop cut, and SymbiYosys proves the capture condition of iteration 1 under the row-end spacing.
+MUTANT_DIR = $(BUILD)/tests/mutants
+
+.PHONY: mutant-answers
+mutant-answers:
+	@rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	@start=$$(date +%s); \
+	python3 tests/mutants/answers.py --out $(MUTANT_DIR); \
+	status=$$?; \
+	echo "mutant answers: $$(($$(date +%s) - start)) s, logs in $(MUTANT_DIR)"; \
+	test $$status -eq 0
+
 # CI
 # Every check runs, whatever failed before it, and the run fails if any did.
 CI_CHECKS := signoff-design-tile signoff-design-top model-test place-tile equivalence-tile early-tile early-top \
-  check-floorplan-tile check-floorplan-bad reset-xcheck
+  check-floorplan-tile check-floorplan-bad reset-xcheck mutant-answers
 
 ci:
 	@passed=0; failed=0; \

@@ -374,7 +374,7 @@ Mutant survivors
 
 The sign-off command's mutant check passes at both levels. Each survivor of
 the earlier runs was answered with a test where a difference can be seen at
-the ports, and we gave the reason where none can. The check draws the same
+the ports, and with the reason where none can. The check draws the same
 mutants after a change of the cases, so the runs before and after compare
 directly.
 
@@ -425,18 +425,19 @@ directly.
      - ``dmod_tile.sv:46``, ``strip[1]`` of ``u_tile_6`` stuck at 1
      - Equivalent. ``tile_index`` is tied to 6 (binary 110), so the register
        holds 1 in that bit from the first clock edge on. It can differ only
-       before the first edge, while the reset is still held.
+       before the first edge, while the reset is still held. Proved by
+       ``make mutant-answers``.
    * - tile
      - ``dmod_seg_unit.sv:99``, ``in_first[0]`` stuck at 0 in
        ``k >= in_first`` of crossing 1
      - Equivalent. With ``k`` = 1 the comparison is true for ``in_first`` 0
        and 1 only, and clearing bit 0 maps 1 to 0 and keeps every value of 2
        or more at 2 or more. Odd values of ``seg_first`` already occur in five
-       cases, ``workload`` among them.
+       cases, ``workload`` among them. Proved by ``make mutant-answers``.
    * - tile
      - ``dmod_prox_iter.sv:159``, ``pixel_valid`` stuck at 1 in the capture
        of ``u_prox_1``
-     - Equivalent under the segment bus rules. A row always arrives as 32
+     - Equivalent under the segment bus rules (proof: run record Answers to the surviving mutants). A row always arrives as 32
        valid pixels in consecutive held cycles, so ``arrival`` is back at 0
        between rows and position 2 is only seen with a valid pixel. The
        stall holds ``pixel_valid`` and the position together. Only row-end
