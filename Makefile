@@ -363,12 +363,26 @@ correlation-tile correlation-top: correlation-%:
 $(TOP)/flat_timing/%: export FLAT_STAGE := final
 $(TOP)/flat_timing/%: export FLAT_BLOCK_DIR := $(TILE)/final
 $(TOP)/flat_timing/%: export FLAT_MACRO_LIBS := $(SRAM_LIB)
+$(TOP)/flat_timing/%: export FLAT_BLOCK_SPEF := 1
 $(TOP)/flat_timing/stamp: $(TOP)/final/dmod_top.v $(TOP)/final/dmod_top.spef $(TILE)/final/dmod_tile.v \
   $(TILE)/final/dmod_tile.spef $(dmod_top_SDC) flow/flat_timing.tcl flow/dmod_top.tcl FORCE
 	$(call stamp,$(TOP_CORNER_SETTINGS))
 $(TOP)/flat_timing/flat_figures_slow.rpt $(TOP)/flat_timing/flat_figures_fast.rpt &: $(TOP)/flat_timing/stamp
 	$(call layout_stage,flat_timing,slow)
 	$(call layout_stage,flat_timing,fast)
+
+# The same session without the tiles' extraction must stop on the drivers that have no parasitics.
+.PHONY: flat-timing-bad
+flat-timing-bad: $(TOP)/flat_timing/flat_figures_slow.rpt
+	@rm -f $(TOP)/flat_timing/bad.log
+	@$(MAKE) --no-print-directory $(TOP)/flat_timing/bad.log
+$(TOP)/flat_timing/bad.log: export FLAT_BLOCK_SPEF := 0
+$(TOP)/flat_timing/bad.log:
+	@CORNER=slow LIB_FILES="$(LIB_FILES_slow)" $(PNR_RUN) flow/flat_timing.tcl > $@.tmp 2>&1; test $$? -ne 0
+	@grep -m 1 '^parasitics: ' $@.tmp
+	@grep -q 'drivers with a load have no parasitics' $@.tmp
+	@mv $@.tmp $@
+	@echo "flat timing stops on a design whose tiles have no parasitics, as it must"
 
 # EQUIVALENCE
 # The placed netlist of each level against its RTL, the tiles as boxes at the top.
@@ -405,9 +419,9 @@ signoff-tile signoff-top signoff-top-eco: signoff-%:
 # EVERY LEVEL
 # Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
-SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top scan-shift-tile \
+SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
   scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-bad \
-  check-release-1.0 check-release-1.0-bad mutant-answers handoff
+  check-release-1.0 check-release-1.0-bad mutant-answers handoff handoff-bad
 
 .PHONY: signoff
 signoff: tile top
@@ -581,8 +595,10 @@ clean:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+TILE_COPIES := 0 1 2 3 4 5 6 7
 HANDOFF_TIMER := sta -no_init -no_splash -threads 2 -exit
-TOP_SIGNOFF := $(BUILD)/signoff/dmod_top_full
+TOP_SIGNOFF := $(BUILD)/signoff/dmod_top_eco_full
 TILE_SIGNOFF := $(BUILD)/signoff/dmod_tile_full
 
 # Sign-off names its corners SS, TT and FF, and the flow slow, typical and fast.
@@ -591,8 +607,8 @@ LIBS_TT := $(LIB_FILES_typical) $(SRAM_LIB)
 LIBS_FF := $(LIB_FILES_fast) $(SRAM_LIB)
 HANDOFF_LIBS = LIBS_SS="$(LIBS_SS)$(1)" LIBS_TT="$(LIBS_TT)$(2)" LIBS_FF="$(LIBS_FF)$(3)"
 
-HANDOFF_SOURCES := $(TOP)/final/dmod_top.gds $(TOP)/final/dmod_top.v $(TILE)/final/dmod_tile.v $(TOP_VIEWS)/dmod_top.lef \
-  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib $(TILE_VIEWS)/dmod_tile_$(corner).lib) \
+HANDOFF_SOURCES := $(TOP_ECO)/dmod_top.gds $(TOP_ECO)/dmod_top.v $(TILE)/final/dmod_tile.v $(TOP_ECO_VIEWS)/dmod_top.lef \
+  $(foreach corner,$(CORNERS),$(TOP_ECO_VIEWS)/dmod_top_$(corner).lib $(TILE_VIEWS)/dmod_tile_$(corner).lib) \
   $(foreach run,$(TOP_SIGNOFF) $(TILE_SIGNOFF),$(run).log $(run)/report.json $(foreach corner,SS TT FF,$(run)/parasitics/$(corner).spef))
 
 .PHONY: handoff handoff-bad
@@ -601,12 +617,12 @@ handoff:
 	@for source in $(HANDOFF_SOURCES); do \
 	  test -s $$source || { echo "hand-off: missing $$source (the layout stage or sign-off run that makes it has not run)"; exit 1; }; \
 	done
-	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF_WORK)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF)/spef $(HANDOFF_WORK)
 
 	@$(PYTHON_EXE) scripts/handoff.py netlist --top dmod_top --lef $(SC_LEF) --out $(HANDOFF)/netlist/dmod_top.v \
-	  $(TILE)/final/dmod_tile.v $(TOP)/final/dmod_top.v
+	  $(TILE)/final/dmod_tile.v $(TOP_ECO)/dmod_top.v
 	@$(PYTHON_EXE) scripts/handoff.py netlist --top dmod_top --lef $(SC_LEF) --out $(HANDOFF_WORK)/dmod_top_alone.v \
-	  $(TOP)/final/dmod_top.v > /dev/null
+	  $(TOP_ECO)/dmod_top.v > /dev/null
 
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "flattening constraints/dmod_top.$$mode.sdc"; \
@@ -619,40 +635,90 @@ handoff:
 	  grep -h '^reference ' $(HANDOFF_WORK)/flatten.$$mode.log; \
 	done
 
+	@echo "joining the parasitics of the top and its tiles at each corner"
+	@pids=; for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON_EXE) scripts/handoff.py spef --top $(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    --block $(foreach n,$(TILE_COPIES),u_tile_$(n)=$(TILE_SIGNOFF)/parasitics/$$corner.spef) \
+	    --out $(HANDOFF)/spef/dmod_top_$$corner.spef > $(HANDOFF_WORK)/spef.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(HANDOFF_CORNERS); do tail -n 1 $(HANDOFF_WORK)/spef.$$corner.log; done; \
+	test $$status -eq 0
 	@$(PYTHON_EXE) scripts/handoff.py collect --out $(HANDOFF) \
-	  --file gds/dmod_top.gds $(TOP)/final/dmod_top.gds "dmod_top GDS, tiles merged (stamp $$(cut -c1-12 $(TOP)/final/gds.stamp))" \
-	  --file lef/dmod_top.lef $(TOP_VIEWS)/dmod_top.lef "dmod_top views (stamp $$(cut -c1-12 $(TOP_VIEWS)/stamp))" \
-	  $(foreach corner,$(CORNERS),--file lib/dmod_top_$(corner).lib $(TOP_VIEWS)/dmod_top_$(corner).lib \
-	    "dmod_top views at $(corner) (stamp $$(cut -c1-12 $(TOP_VIEWS)/stamp))") \
+	  --file gds/dmod_top.gds $(TOP_ECO)/dmod_top.gds "dmod_top GDS after the keep-out ECO, tiles merged (stamp $$(cut -c1-12 $(TOP_ECO)/gds.stamp))" \
+	  --file lef/dmod_top.lef $(TOP_ECO_VIEWS)/dmod_top.lef "dmod_top views (stamp $$(cut -c1-12 $(TOP_ECO_VIEWS)/stamp))" \
+	  $(foreach corner,$(CORNERS),--file lib/dmod_top_$(corner).lib $(TOP_ECO_VIEWS)/dmod_top_$(corner).lib \
+	    "dmod_top views at $(corner) (stamp $$(cut -c1-12 $(TOP_ECO_VIEWS)/stamp))") \
 	  --signoff dmod_top $(TOP_SIGNOFF) $(TOP_SIGNOFF).log --signoff dmod_tile $(TILE_SIGNOFF) $(TILE_SIGNOFF).log \
-	  --generated netlist/dmod_top.v "scripts/handoff.py from the final netlists (stamps dmod_tile $$(cut -c1-12 $(TILE)/final/stamp), dmod_top $$(cut -c1-12 $(TOP)/final/stamp))" \
-	  $(foreach mode,$(HANDOFF_MODES),--generated sdc/dmod_top.$(mode).sdc "scripts/handoff_sdc.tcl from constraints/dmod_top.$(mode).sdc")
+	  --generated netlist/dmod_top.v "scripts/handoff.py from the final netlists (stamps dmod_tile $$(cut -c1-12 $(TILE)/final/stamp), dmod_top after the keep-out ECO $$(cut -c1-12 $(TOP_ECO)/stamp))" \
+	  $(foreach mode,$(HANDOFF_MODES),--generated sdc/dmod_top.$(mode).sdc "scripts/handoff_sdc.tcl from constraints/dmod_top.$(mode).sdc") \
+	  $(foreach corner,$(HANDOFF_CORNERS),--generated spef/dmod_top_$(corner).spef \
+	    "scripts/handoff.py spef: the whole design at $(corner), from the sign-off runs' extractions of dmod_top and dmod_tile")
 
 	@for mode in $(HANDOFF_MODES); do \
-	  echo "timing session on the hand-off views, mode $$mode"; \
-	  $(call HANDOFF_LIBS) HANDOFF=$(HANDOFF) DESIGN=dmod_top MODE=$$mode EFFECTIVE=$(HANDOFF_WORK)/copy.$$mode.sdc \
-	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check.$$mode.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_WORK)/check.$$mode.log; exit 1; }; \
+	  echo "timing sessions on the hand-off views, mode $$mode: all corners together and each alone"; \
+	  pids=; $(call HANDOFF_LIBS) HANDOFF=$(HANDOFF) DESIGN=dmod_top MODE=$$mode EFFECTIVE=$(HANDOFF_WORK)/copy.$$mode.sdc \
+	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call HANDOFF_LIBS) CORNERS=$$corner HANDOFF=$(HANDOFF) DESIGN=dmod_top MODE=$$mode \
+	    EFFECTIVE=$(HANDOFF_WORK)/copy.$$mode.$$corner.sdc \
+	    $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/check.$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  test $$status -eq 0 || { echo "hand-off: a timing session of mode $$mode stopped"; \
+	    tail -n 5 $(HANDOFF_WORK)/check.$$mode*.log; exit 1; }; \
 	  $(PYTHON_EXE) scripts/handoff.py verify --log $(HANDOFF_WORK)/check.$$mode.log --mode $$mode --block dmod_tile=8 \
-	    --macros 8 --project $(HANDOFF_WORK)/project.$$mode.sdc --copy $(HANDOFF_WORK)/copy.$$mode.sdc || exit 1; \
+	    --macros 8 --project $(HANDOFF_WORK)/project.$$mode.sdc --copy $(HANDOFF_WORK)/copy.$$mode.sdc \
+	    --one $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/check.$$mode.$(corner).log) \
+	    --signoff dmod_top=$(TOP_SIGNOFF)/report.json dmod_tile=$(TILE_SIGNOFF)/report.json || exit 1; \
 	done
 	@$(PYTHON_EXE) scripts/handoff.py provenance $(TOP_SIGNOFF) $(TILE_SIGNOFF)
 
-# A netlist without the tile's module, and the functional SDC with one more constraint on a port that the
-# top does not have. The check must fail on both.
+# A netlist without the tile's module and the functional SDC with one more constraint on a port that the
+# top does not have; and the views as they are, read with the slow Liberty at the fast corner. The check
+# must fail on each: the first two as views that do not link or constrain, the last as a session of all
+# corners that disagrees with the one-corner sessions and with sign-off at the fast corner.
+HANDOFF_VERIFY_FUNC = --mode func --block dmod_tile=8 --macros 8 --project $(HANDOFF_WORK)/project.func.sdc \
+  --one $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/check.func.$(corner).log) \
+  --signoff dmod_top=$(TOP_SIGNOFF)/report.json dmod_tile=$(TILE_SIGNOFF)/report.json
+
 handoff-bad:
-	@test -d $(HANDOFF)/spef -a -f $(HANDOFF_WORK)/project.func.sdc || { echo "hand-off bad: run make handoff first"; exit 1; }
+	@test -d $(HANDOFF)/spef -a -f $(HANDOFF_WORK)/check.func.FF.log || { echo "hand-off bad: run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_WORK)/bad && mkdir -p $(HANDOFF_WORK)/bad/netlist $(HANDOFF_WORK)/bad/sdc
 	@ln -s $(abspath $(HANDOFF))/spef $(HANDOFF_WORK)/bad/spef
 	@awk '/^module dmod_tile /{ skip = 1 } !skip { print } /^endmodule/{ skip = 0 }' $(HANDOFF)/netlist/dmod_top.v \
 	  > $(HANDOFF_WORK)/bad/netlist/dmod_top.v
 	@{ cat $(HANDOFF)/sdc/dmod_top.func.sdc; echo 'set_false_path -from [get_ports scan_enable]'; } \
 	  > $(HANDOFF_WORK)/bad/sdc/dmod_top.func.sdc
+	@echo "timing sessions on a netlist without the tile, and on the views with the slow Liberty at the fast corner"
 	@$(call HANDOFF_LIBS) HANDOFF=$(HANDOFF_WORK)/bad DESIGN=dmod_top MODE=func EFFECTIVE=$(HANDOFF_WORK)/bad/copy.func.sdc \
-	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/bad/check.func.log 2>&1; \
-	$(PYTHON_EXE) scripts/handoff.py verify --log $(HANDOFF_WORK)/bad/check.func.log --mode func --block dmod_tile=8 --macros 8 \
-	  --project $(HANDOFF_WORK)/project.func.sdc --copy $(HANDOFF_WORK)/bad/copy.func.sdc > $(HANDOFF_WORK)/bad/verify.log 2>&1; \
+	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/bad/check.func.log 2>&1 & pid=$$!; \
+	LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_SS)" HANDOFF=$(HANDOFF) DESIGN=dmod_top MODE=func \
+	  EFFECTIVE=$(HANDOFF_WORK)/bad/copy.swapped.sdc \
+	  $(HANDOFF_TIMER) scripts/handoff_check.tcl > $(HANDOFF_WORK)/bad/check.swapped.log 2>&1; \
+	wait $$pid; true
+	@$(PYTHON_EXE) scripts/handoff.py verify --log $(HANDOFF_WORK)/bad/check.func.log --copy $(HANDOFF_WORK)/bad/copy.func.sdc \
+	  $(HANDOFF_VERIFY_FUNC) > $(HANDOFF_WORK)/bad/verify.log 2>&1; \
 	status=$$?; grep '^FAIL' $(HANDOFF_WORK)/bad/verify.log; test $$status -eq 1
 	@grep -q '^FAIL .*dmod_tile' $(HANDOFF_WORK)/bad/verify.log
 	@grep -q '^FAIL .*unresolved or unmatched.*scan_enable' $(HANDOFF_WORK)/bad/verify.log
-	@echo "the hand-off check fails on a netlist without the tile and on an SDC naming a missing port, as it must"
+	@$(PYTHON_EXE) scripts/handoff.py verify --log $(HANDOFF_WORK)/bad/check.swapped.log --copy $(HANDOFF_WORK)/bad/copy.swapped.sdc \
+	  $(HANDOFF_VERIFY_FUNC) > $(HANDOFF_WORK)/bad/verify.swapped.log 2>&1; \
+	status=$$?; grep '^slack\|^FAIL' $(HANDOFF_WORK)/bad/verify.swapped.log; test $$status -eq 1
+	@grep -q '^FAIL .* at FF: .* alone, more than' $(HANDOFF_WORK)/bad/verify.swapped.log
+	@grep -q "^FAIL .* at FF: .* against sign-off's" $(HANDOFF_WORK)/bad/verify.swapped.log
+	@echo "the hand-off check fails on a netlist without the tile, on an SDC naming a missing port and on the slow"
+	@echo "Liberty at the fast corner, as it must"
+
+# The three readings of the hand-off's parasitics that the integration notes compare, each in one
+# session of all three corners in the functional mode (tests/handoff/reading.tcl). A study for the
+# record of the hand-off's timing, outside make signoff.
+.PHONY: handoff-reading
+handoff-reading:
+	@test -f $(HANDOFF)/spef/dmod_top_SS.spef || { echo "handoff reading: run make handoff first"; exit 1; }
+	@pids=; for reading in name_path corner_path joined; do \
+	  $(call HANDOFF_LIBS) READING=$$reading HANDOFF=$(HANDOFF) MODE=func TOP_RUN=$(TOP_SIGNOFF) TILE_RUN=$(TILE_SIGNOFF) \
+	  $(HANDOFF_TIMER) tests/handoff/reading.tcl > $(HANDOFF_WORK)/reading.$$reading.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^READING' $(HANDOFF_WORK)/reading.*.log; test $$status -eq 0

@@ -43,10 +43,12 @@ level as they lie, and starts no layout stage and no sign-off run.
      - ``dmod_tile`` and ``dmod_top`` in one file, from the final netlists
        of both levels, without fill, tap and decap cells
      - ``scripts/handoff.py netlist``
-   * - ``spef/dmod_{top,tile}_{SS,TT,FF}.spef``
-     - parasitics of each level at each corner; the tile's file is read
-       once for every instance
-     - the sign-off run of that level
+   * - ``spef/dmod_top_{SS,TT,FF}.spef``
+     - parasitics of the whole design at each corner: the top's nets, each
+       tile instance's nets under its instance path, and each net that
+       crosses a tile's edge joined into one net from its driver to every
+       load
+     - ``scripts/handoff.py spef``, from the sign-off runs of both levels
    * - ``sdc/dmod_top.{func,shift}.sdc``
      - the top's constraints in each mode, flattened
      - ``scripts/handoff_sdc.tcl``
@@ -55,10 +57,23 @@ level as they lie, and starts no layout stage and no sign-off run.
        of each mode and corner
      - the sign-off run of that level
 
-We take the parasitics from the sign-off runs, because those are the
+The parasitics come from the sign-off runs, because those are the
 parasitics that were signed off. The run extracts them itself from the final
 DEF, with via resistances that the layout flow's extraction leaves out. The
-kit has one set of RC rules, so the three corners' files are equal. Figures
+kit has one set of RC rules, so the three corners' files are equal. The
+hand-off joins the top's file and the tile's into one file of the whole
+design for each corner: where a top net reaches a tile's pin, the tile's net
+on that port becomes part of the top net, its nodes renumbered under the top
+net's name and the pin made a node of the net, and a coupling capacitor that
+ends on such a pin ends on that node.
+
+Read the parasitics with one ``read_spef -corner C spef/dmod_top_C.spef``
+for each corner, after ``define_corners`` and the Liberty of each corner, and
+read nothing else into a corner. The timer keeps one set of parasitics for
+each corner, the one that the last ``read_spef -corner`` gave it, so a file
+read for one tile copy with ``-path`` takes the place of the top's instead of
+adding to it; and a set read with ``-name`` is kept apart from the corner's
+and not timed (see Check, below). Figures
 of paths through the SRAMs rest on the macro's typical-only view and are
 estimates.
 
@@ -75,35 +90,50 @@ propagates the clocks, as the helper does.
 Check
 ~~~~~
 
-The check reads the views together in a fresh timing session, once for each
-mode, because the timer cannot hold two modes' constraints at once. Each
-session reads the cells' and the SRAM's Liberty at the three corners, the
-hierarchical netlist, the top's parasitics and the tile's for each of its
-eight instances (``read_spef -path``), and the mode's SDC. The check fails
-when:
+The check reads the views as chip integration will, in fresh timing
+sessions, for each mode: one session of all three corners together, and one
+session of each corner alone, since the timer holds one mode's constraints at
+a time. Each session reads the cells' and the SRAM's Liberty of its corners
+(``define_corners``, ``read_liberty -corner``), the hierarchical netlist, the
+parasitics of the whole design for each corner (``read_spef -corner``) and
+the mode's SDC, and prints the worst setup and hold slack of each corner. The
+check fails when:
 
-* a file is missing, or the session stops early;
-* the session prints any warning or error other than two known messages of
+* a file is missing, or a session stops early;
+* a session prints any warning or error other than two known messages of
   the kit's Liberty files, which covers unresolved references and
   constraints that match nothing;
-* a line of the log is not understood, or a section is absent;
-* fewer than eight tiles or eight SRAMs are linked, or a parasitic file was
-  not read;
-* a driver with a load has no parasitics;
+* a line of a log is not understood, or a section is absent;
+* fewer than eight tiles or eight SRAMs are linked, or a corner's parasitic
+  file was not read;
+* in a session of one corner, a driver with a load has no parasitics, or
+  has them only in part;
 * the constraints that the copy gives differ from those of the project's
   SDC (both as written back by the timer);
+* at any corner, the setup or hold slack of the session of all corners is
+  more than 2 ps from that of the corner's own session, or more than 10 ps
+  (the correlation margin) from sign-off's, the lower of the two levels'
+  whole runs;
 * a sign-off run read a file that has changed since, so that its
   parasitics and reports no longer belong to these views.
 
-The session holds the three corners at once, so it reports no slack. On
-route-9 such a session read hold -63.6 ps at SS, where a session of SS alone
-on the same views read +29.1 ps, sign-off's figure (partial run signoff-10).
-The cause in the three-corner session was not traced further. The
-hand-off of release 1.0 was made before this change and still prints those
-mixed figures. Sign-off judges the slack, one corner a session.
-``make handoff-bad`` runs the check on a netlist without the tile's module and
-on an SDC that names a missing port, and passes only if the check fails on
-both.
+Release 1.0's check read each level's SPEF under the corner's name
+(``read_spef -name C -corner C``) and the tile's once for each copy
+(``-path``). On route-9 such a session of three corners read hold -63.6 ps
+at SS, where a session of SS alone read +29.1 ps. The cause, found by
+``make handoff-reading`` (run record Release 1.1, section Hand-off timing):
+a set read under a name is kept apart and not timed, so the session timed
+with no parasitics at all (279,344 drivers without), and a scan path from
+``scan_in`` read -60.5 ps of hold at SS. Read with ``-corner`` alone, each
+file took the place of the one before, so only the last tile copy kept its
+parasitics (251,883 drivers without). One SPEF of the whole design for each
+corner, read once with ``-corner``, leaves no loaded driver without
+parasitics, and the sessions of all corners and of one corner then agree.
+``make handoff-bad`` runs the check on a netlist without the tile's module,
+on an SDC that names a missing port and on the views read with the slow
+Liberty at the fast corner, and passes only if the check fails on each, the
+last on the slack of the fast corner against its own session and against
+sign-off.
 
 Runs behind the views
 ---------------------

@@ -23,16 +23,35 @@ link_design $design
 
 # PARASITICS
 # The level's own wires and every block copy come from their extraction. They are read ahead of the
-# constraints, whose port budgets measure the built tree.
+# constraints, whose port budgets measure the built tree. FLAT_BLOCK_SPEF = 0 leaves the copies out,
+# only to show that the check below stops.
 read_spef $source_dir/$design.spef
 set copies 0
 foreach cell [get_cells *] {
-  if {[get_property $cell ref_name] in $flat_blocks} {
+  if {[get_property $cell ref_name] in $flat_blocks && $::env(FLAT_BLOCK_SPEF) != 0} {
     read_spef -path [get_full_name $cell] $block_dir/[get_property $cell ref_name].spef
     incr copies
   }
 }
 puts "block copies with parasitics: $copies"
+# Every driver with a load must carry parasitics, or the figures would time a copy's wires as ideal.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers.\n(.*?)Found (\d+) partially unannotated drivers} $annotation -> \
+        unannotated listed partial]} {
+  error "unreadable parasitic annotation report"
+}
+set loaded 0
+foreach name [regexp -all -inline {\S+} $listed] {
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded
+  }
+}
+puts "parasitics: $unannotated drivers unannotated, $loaded of them with a load; $partial partially annotated"
+if {$loaded || $partial} {
+  error "$loaded drivers with a load have no parasitics and $partial have them only in part"
+}
 
 # CONSTRAINTS
 set clock_tree_built 1
@@ -41,6 +60,7 @@ set_propagated_clock [all_clocks]
 
 # SLACK
 set figures [open $stage_dir/flat_figures_$corner.rpt w]
+puts $figures "unannotated_drivers $unannotated"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]

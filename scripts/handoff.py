@@ -137,15 +137,206 @@ def collect(args):
                 for name in TIMING_REPORTS:
                     put(f"signoff/{level}/timing/{mode}/{corner}/{name}.rpt",
                         Path(run) / "timing" / mode / corner / f"{name}.rpt", tag, empty=name not in ("setup", "hold"))
-        for corner in CORNERS:
-            put(f"spef/{level}_{corner}.spef", Path(run) / "parasitics" / f"{corner}.spef",
-                f"{tag}, its own extraction")
         print(f"{level}: {verdict}" + (f" (failed: {', '.join(failed)})" if failed else ""))
 
     for dest, origin in args.generated:
         need(out / dest)
         rows.append((dest, origin))
     write_manifest(out, rows, root)
+
+
+# PARASITICS
+# The timer keeps one set of parasitics for each corner, the file that it read last, so a level's SPEF
+# read with -path for each copy of a block replaces the top's instead of adding to it. The hand-off
+# therefore gives one SPEF for each corner of the whole design. Each net of a block copy goes under the
+# copy's instance path, and each net that crosses a copy's edge becomes one net from its driver to every
+# load: the top's part and the copy's part join at a node where the block's pin was.
+SPEF_JOIN = 1000000
+
+
+def spef_sections(path):
+    """The header lines, the name map, the port lines and the nets (lists of lines) of a SPEF file."""
+    header, names, ports, nets = [], {}, [], []
+    part = "header"
+    with open(need(path)) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if part == "header":
+                if line.startswith("*NAME_MAP"):
+                    part = "names"
+                else:
+                    header.append(line)
+            elif line.startswith("*D_NET"):
+                part = "nets"
+                nets.append([line])
+            elif part == "names":
+                if line.startswith("*PORTS"):
+                    part = "ports"
+                elif line.strip():
+                    index, name = line.split(None, 1)
+                    names[int(index[1:])] = name
+            elif part == "ports":
+                if line.strip():
+                    ports.append(line)
+            elif line.strip():
+                nets[-1].append(line)
+    if part != "nets":
+        raise HandoffError(f"{path}: no net section")
+    for net in nets:
+        if net[-1] != "*END":
+            raise HandoffError(f"{path}: net {net[0].split()[1]} does not end with *END")
+    return header, names, ports, nets
+
+
+def spef_net(lines, path):
+    """The net's index, total capacitance, connections and the node words of its capacitors and resistors."""
+    head = lines[0].split()
+    conn, caps, ress, section = [], [], [], None
+    for line in lines[1:-1]:
+        words = line.split()
+        if words[0] in ("*CONN", "*CAP", "*RES"):
+            section = words[0]
+        elif section == "*CONN" and words[0] in ("*P", "*I"):
+            conn.append(words)
+        elif section == "*CAP" and len(words) in (3, 4):
+            caps.append(words[1:])
+        elif section == "*RES" and len(words) == 4:
+            ress.append(words[1:])
+        else:
+            raise HandoffError(f"{path}: a SPEF line that this merge does not read: {line}")
+    return int(head[1][1:]), float(head[2]), conn, caps, ress
+
+
+def spef(args):
+    header, top_names, top_ports, top_nets = spef_sections(args.top)
+    if not any(line.startswith("*DIVIDER /") for line in header):
+        raise HandoffError(f"{args.top}: expected the divider /")
+    by_name = {name: index for index, name in top_names.items()}
+    offset = max(top_names) + 1
+
+    # Each copy's names move past the top's, and its nets are read once for all copies of a file.
+    copies, parsed = [], {}
+    for entry in args.block:
+        instance, path = entry.split("=", 1)
+        if instance not in by_name:
+            raise HandoffError(f"{args.top}: no instance {instance} in the name map")
+        if path not in parsed:
+            names, ports, nets = spef_sections(path)[1:]
+            nets = [spef_net(lines, path) for lines in nets]
+            by_port = {}
+            for net in nets:
+                ends = [words[1] for words in net[2] if words[0] == "*P"]
+                if len(ends) > 1:
+                    raise HandoffError(f"{path}: net *{net[0]} joins the ports {', '.join(ends)}")
+                if ends:
+                    by_port[ends[0]] = net
+            parsed[path] = (names, nets, by_port)
+        copies.append((instance, by_name[instance], path, offset))
+        offset += max(parsed[path][0]) + 1
+    by_pin = {f"*{index}": (instance, path, base) for instance, index, path, base in copies}
+
+    # JOINS
+    # Where a top net reaches a copy's pin, that copy's port net becomes part of the top net. Its nodes
+    # move to the top net's name, numbered from SPEF_JOIN for each join, and the pin is the join's node.
+    joins, renamed = {}, {}
+    top_parsed = [spef_net(lines, args.top) for lines in top_nets]
+    for index, total, conn, caps, ress in top_parsed:
+        count = 0
+        for words in conn:
+            owner, _, pin = words[1].partition(":")
+            if words[0] == "*I" and owner in by_pin:
+                instance, path, base = by_pin[owner]
+                part = parsed[path][2].get(pin)
+                if part is None:
+                    raise HandoffError(f"{path}: no net on port {pin}, which the top's net *{index} reaches")
+                count += 1
+                start = SPEF_JOIN * count
+                joins.setdefault(index, []).append((words[1], instance, base, part, start))
+                renamed[(instance, part[0])] = (index, start)
+    for (instance, net), (index, start) in renamed.items():
+        if not net < SPEF_JOIN:
+            raise HandoffError(f"{instance}: net index {net} too large to join")
+
+    def block_node(word, instance, base):
+        if not word.startswith("*"):
+            return port_nodes.get((instance, word), f"*{by_name[instance]}:{word}")
+        net, _, sub = word[1:].partition(":")
+        moved = renamed.get((instance, int(net)))
+        if moved is not None:
+            if not sub:
+                raise HandoffError(f"{instance}: node {word} names a joined net without a node")
+            if int(sub) >= SPEF_JOIN:
+                raise HandoffError(f"{instance}: node {word} is numbered beyond the join range")
+            return f"*{moved[0]}:{moved[1] + int(sub)}"
+        return f"*{int(net) + base}" + (f":{sub}" if sub else "")
+
+    # Every join's pin, wherever it is named: a coupling capacitor of another net may end on it.
+    pin_nodes = {pin: f"*{index}:{start}" for index, parts in joins.items() for pin, _, _, _, start in parts}
+    port_nodes = {(instance, words[1]): f"*{index}:{start}" for index, parts in joins.items()
+                  for _, instance, _, part, start in parts for words in part[2] if words[0] == "*P"}
+
+    def top_node(word, index, nodes):
+        return pin_nodes.get(word, word)
+
+    with open(args.out, "w") as out:
+        for line in header:
+            out.write(line + "\n")
+        out.write("*NAME_MAP\n")
+        for index, name in top_names.items():
+            out.write(f"*{index} {name}\n")
+        for instance, _, path, base in copies:
+            for index, name in parsed[path][0].items():
+                out.write(f"*{index + base} {instance}/{name}\n")
+        out.write("\n*PORTS\n")
+        for line in top_ports:
+            out.write(line + "\n")
+
+        def write_net(name, total, conn, caps, ress):
+            out.write(f"\n*D_NET {name} {total:.6g}\n*CONN\n")
+            for words in conn:
+                out.write(" ".join(words) + "\n")
+            out.write("*CAP\n")
+            for number, words in enumerate(caps, 1):
+                out.write(f"{number} {' '.join(words)}\n")
+            out.write("*RES\n")
+            for number, words in enumerate(ress, 1):
+                out.write(f"{number} {' '.join(words)}\n")
+            out.write("*END\n")
+
+        joined = 0
+        for index, total, conn, caps, ress in top_parsed:
+            # A join's pin node, in the top's part and in the copy's part.
+            nodes = {pin: f"*{index}:{start}" for pin, _, _, _, start in joins.get(index, [])}
+            conn = [words for words in conn if words[1] not in nodes]
+            caps = [[top_node(word, index, nodes) for word in words[:-1]] + words[-1:] for words in caps]
+            ress = [[top_node(word, index, nodes) for word in words[:-1]] + words[-1:] for words in ress]
+            for pin, instance, base, part, start in joins.get(index, []):
+                _, part_total, part_conn, part_caps, part_ress = part
+                total += part_total
+                conn += [[words[0], block_node(words[1], instance, base)] + words[2:]
+                         for words in part_conn if words[0] != "*P"]
+                caps += [[block_node(word, instance, base) for word in words[:-1]] + words[-1:]
+                         for words in part_caps]
+                ress += [[block_node(word, instance, base) for word in words[:-1]] + words[-1:]
+                         for words in part_ress]
+                joined += 1
+            write_net(f"*{index}", total, conn, caps, ress)
+
+        for instance, _, path, base in copies:
+            kept = 0
+            for net in parsed[path][1]:
+                index, total, conn, caps, ress = net
+                if (instance, index) in renamed:
+                    continue
+                conn = [["*I", f"*{by_name[instance]}:{words[1]}"] + words[2:] if words[0] == "*P"
+                        else [words[0], block_node(words[1], instance, base)] + words[2:] for words in conn]
+                caps = [[block_node(word, instance, base) for word in words[:-1]] + words[-1:] for words in caps]
+                ress = [[block_node(word, instance, base) for word in words[:-1]] + words[-1:] for words in ress]
+                write_net(f"*{index + base}", total, conn, caps, ress)
+                kept += 1
+            print(f"spef: {instance}: {kept} nets of its own, "
+                  f"{sum(1 for key in renamed if key[0] == instance)} joined to the top's nets")
+    print(f"spef: {len(top_parsed)} nets of the top, {joined} joins to {len(copies)} block copies, written to {args.out}")
 
 
 # A run is only good for these views if every file it read is still as it was.
@@ -187,10 +378,10 @@ KNOWN_WARNINGS = (
 UNRESOLVED = re.compile(r"not found|neither a module nor|black box|no liberty cell|unknown|undefined", re.I)
 
 
-def verify(args):
-    problems, seen, messages = [], {}, {}
-    blocks = dict(item.split("=") for item in args.block)
-    for number, line in enumerate(need(args.log).read_text().splitlines(), 1):
+def read_session(path, problems):
+    """The HANDOFF lines of a session's log by section; a warning or a line not understood is a problem."""
+    seen, messages = {}, {}
+    for number, line in enumerate(need(path).read_text().splitlines(), 1):
         words = line.split()
         if any(pattern.match(line) for pattern in KNOWN_WARNINGS):
             continue
@@ -202,46 +393,122 @@ def verify(args):
                 continue
             kind = "unresolved or unmatched" if UNRESOLVED.search(line) else "warning"
             messages[key] = [len(problems), 0]
-            problems.append(f"line {number}, {kind}: {line}")
+            problems.append(f"{Path(path).name} line {number}, {kind}: {line}")
         elif words[:1] != ["HANDOFF"] or len(words) < 3:
-            problems.append(f"line {number}, not understood: {line}")
+            problems.append(f"{Path(path).name} line {number}, not understood: {line}")
         else:
             seen.setdefault(words[1], []).append(words[2:])
-
-    def section(name):
-        if name not in seen:
-            problems.append(f"no '{name}' section")
-        return seen.get(name, [])
-
-    corners = set(CORNERS)
-    if {entry[0] for entry in section("liberty") if int(entry[1]) > 0} != corners:
-        problems.append("Liberty was not read at every corner")
-    found = {entry[0]: int(entry[1]) for entry in section("block")}
-    for block, count in blocks.items():
-        if found.get(block) != int(count):
-            problems.append(f"{found.get(block, 0)} copies of {block} linked, expected {count}")
-    macros = [int(entry[0]) for entry in section("macros")]
-    if macros != [args.macros]:
-        problems.append(f"{macros} SRAM macros linked, expected {args.macros}")
-    reads = [tuple(entry) for entry in section("spef")]
-    expected = len(corners) * (1 + sum(int(count) for count in blocks.values()))
-    if len(set(reads)) != expected or len(reads) != expected:
-        problems.append(f"{len(reads)} parasitic files read, expected {expected}")
-    for entry in section("annotation"):
-        if entry[1:2] == ["unreadable"] or len(entry) != 7:
-            problems.append(f"annotation at {entry[0]}: report not understood")
-        elif int(entry[4]) or int(entry[6]):
-            problems.append(f"annotation at {entry[0]}: {entry[4]} loaded drivers without parasitics, "
-                            f"{entry[6]} partly without")
     for index, repeats in messages.values():
         if repeats:
             problems[index] += f" ({repeats} more like it)"
-    if len(seen.get("annotation", [])) != len(corners):
-        problems.append("annotation was not reported at every corner")
+    return seen
+
+
+def check_session(path, seen, corners, args, blocks, problems):
+    name = Path(path).name
+
+    def section(key):
+        if key not in seen:
+            problems.append(f"{name}: no '{key}' section")
+        return seen.get(key, [])
+
+    if {entry[0] for entry in section("liberty") if int(entry[1]) > 0} != set(corners):
+        problems.append(f"{name}: Liberty was not read at {', '.join(corners)}")
+    found = {entry[0]: int(entry[1]) for entry in section("block")}
+    for block, count in blocks.items():
+        if found.get(block) != int(count):
+            problems.append(f"{name}: {found.get(block, 0)} copies of {block} linked, expected {count}")
+    macros = [int(entry[0]) for entry in section("macros")]
+    if macros != [args.macros]:
+        problems.append(f"{name}: {macros} SRAM macros linked, expected {args.macros}")
+    reads = sorted(entry[0] for entry in section("spef"))
+    if reads != sorted(corners):
+        problems.append(f"{name}: parasitics read at {reads}, expected one file at each of {', '.join(corners)}")
+    if len(corners) == 1:
+        annotation = section("annotation")
+        if len(annotation) != 1 or len(annotation[0]) != 7 or annotation[0][0] != corners[0]:
+            problems.append(f"{name}: annotation report not understood")
+        else:
+            entry = annotation[0]
+            if int(entry[4]) or int(entry[6]):
+                problems.append(f"{name}: {entry[4]} loaded drivers without parasitics, {entry[6]} partly without")
+            else:
+                print(f"parasitics at {entry[0]}: {entry[2]} drivers without, none of them with a load")
     if not [entry for entry in section("sdc") if entry[0] == args.mode and int(entry[1]) > 0]:
-        problems.append(f"the {args.mode} constraints define no clock")
-    if [entry for entry in section("end")] != [[args.mode]]:
-        problems.append("the session did not reach its end")
+        problems.append(f"{name}: the {args.mode} constraints define no clock")
+    slack = {}
+    for entry in section("slack"):
+        if len(entry) != 5 or entry[1] != "setup" or entry[3] != "hold":
+            problems.append(f"{name}: slack line not understood: {' '.join(entry)}")
+            continue
+        slack[entry[0]] = {"setup": float(entry[2]), "hold": float(entry[4])}
+    if sorted(slack) != sorted(corners):
+        problems.append(f"{name}: slack read at {sorted(slack)}, expected {', '.join(corners)}")
+    if section("end") != [[args.mode]]:
+        problems.append(f"{name}: the session did not reach its end")
+    return slack
+
+
+def signoff_figures(args, problems):
+    """Sign-off's worst slack of each corner in ps, the lower of the levels' runs."""
+    figures = {}
+    for entry in args.signoff:
+        level, path = entry.split("=", 1)
+        report = json.loads(need(path).read_text())
+        for corner in CORNERS:
+            for kind in ("setup", "hold"):
+                key = f"{kind}_slack_{args.mode}_{corner}_ns"
+                if key not in report.get("figures", {}):
+                    problems.append(f"{path}: no figure {key}")
+                    continue
+                value = report["figures"][key] * 1000.0
+                here = figures.setdefault(corner, {}).get(kind)
+                if here is None or value < here[0]:
+                    figures[corner][kind] = (value, level)
+    return figures
+
+
+def verify(args):
+    problems = []
+    blocks = dict(item.split("=") for item in args.block)
+    seen = read_session(args.log, problems)
+    multi = check_session(args.log, seen, list(CORNERS), args, blocks, problems)
+    one = {}
+    for entry in args.one:
+        corner, path = entry.split("=", 1)
+        one.update(check_session(path, read_session(path, problems), [corner], args, blocks, problems))
+    if sorted(one) != sorted(CORNERS):
+        problems.append(f"one-corner sessions at {sorted(one)}, expected {', '.join(CORNERS)}")
+    signoff = signoff_figures(args, problems)
+
+    # SLACK
+    # The session of all corners must give each corner's slack as a session of that corner alone does,
+    # and both as sign-off does, within the correlation margin.
+    for corner in CORNERS:
+        if corner not in multi or corner not in one or corner not in signoff:
+            problems.append(f"slack at {corner} not compared: a figure is missing")
+            continue
+        for kind in ("setup", "hold"):
+            if kind not in signoff[corner]:
+                continue
+            together, alone = multi[corner][kind], one[corner][kind]
+            reference, level = signoff[corner][kind]
+            print(f"slack {args.mode} {corner} {kind}: {together:+.2f} ps with all corners, {alone:+.2f} alone, "
+                  f"{reference:+.2f} in sign-off ({level})")
+            if abs(together - alone) > args.match:
+                problems.append(f"{kind} at {corner}: {together:+.2f} ps with all corners against {alone:+.2f} "
+                                f"alone, more than {args.match} ps apart")
+            if abs(together - reference) > args.margin:
+                problems.append(f"{kind} at {corner}: {together:+.2f} ps against sign-off's {reference:+.2f} "
+                                f"({level}), more than {args.margin} ps apart")
+
+    # The worst hold path of each corner in the session of all corners, for the record.
+    paths = {entry[0]: entry for entry in seen.get("path", []) if len(entry) == 4 and entry[1] == "hold"}
+    for corner in CORNERS:
+        if corner not in paths:
+            problems.append(f"{Path(args.log).name}: no worst hold path at {corner}")
+        else:
+            print(f"worst hold path {args.mode} {corner}: {paths[corner][2]} to {paths[corner][3]}")
 
     written = [Path(args.project), Path(args.copy)]
     missing = [str(path) for path in written if not path.is_file() or not path.stat().st_size]
@@ -255,14 +522,12 @@ def verify(args):
         differing = next(index for index, pair in enumerate(zip(project + [""], copy + [""])) if pair[0] != pair[1])
         problems.append(f"the standalone SDC does not give the project's constraints, first at line {differing + 1}")
 
-    for entry in seen.get("annotation", []):
-        if len(entry) == 7:
-            print(f"parasitics at {entry[0]}: {entry[2]} drivers without, none of them with a load")
     if problems:
         for problem in problems:
             print(f"FAIL {problem}")
         raise HandoffError(f"{args.log}: {len(problems)} problems")
-    print(f"hand-off views in mode {args.mode}: linked, annotated and constrained without a warning")
+    print(f"hand-off views in mode {args.mode}: linked, annotated and constrained without a warning; slack of "
+          f"every corner within {args.match} ps of one-corner sessions and {args.margin} ps of sign-off")
 
 
 def main():
@@ -282,6 +547,11 @@ def main():
     one.add_argument("--signoff", nargs=3, action="append", default=[], metavar=("LEVEL", "RUN", "LOG"))
     one.add_argument("--generated", nargs=2, action="append", default=[], metavar=("DEST", "ORIGIN"))
 
+    one = commands.add_parser("spef")
+    one.add_argument("--top", required=True)
+    one.add_argument("--block", nargs="+", action="extend", default=[], metavar="INSTANCE=SPEF")
+    one.add_argument("--out", required=True)
+
     one = commands.add_parser("provenance")
     one.add_argument("--root", default=".")
     one.add_argument("run", nargs="+")
@@ -293,10 +563,14 @@ def main():
     one.add_argument("--macros", type=int, required=True)
     one.add_argument("--project", required=True)
     one.add_argument("--copy", required=True)
+    one.add_argument("--one", nargs="+", default=[], metavar="CORNER=LOG")
+    one.add_argument("--signoff", nargs="+", default=[], metavar="LEVEL=REPORT")
+    one.add_argument("--match", type=float, default=2.0, help="ps between all corners and one corner")
+    one.add_argument("--margin", type=float, default=10.0, help="ps between the session and sign-off")
 
     args = parser.parse_args()
     try:
-        {"netlist": netlist, "collect": collect, "provenance": provenance, "verify": verify}[args.command](args)
+        {"netlist": netlist, "collect": collect, "spef": spef, "provenance": provenance, "verify": verify}[args.command](args)
     except HandoffError as error:
         print(f"hand-off: {error}", file=sys.stderr)
         sys.exit(1)
