@@ -281,10 +281,16 @@ simulator, on cases written outside the tree with the model's case writer.
        end at 327.125 um and raise none. The router's own DRC check on the
        routed top lists them from y = 194 to 228 um.
      - minor
-     - The grid ends every M8 strap at least as far from the keep-out as the
-       VSS straps do, so the PLL's own metal can come up to its edge.
-     - not covered, since the sign-off DRC reads the GDS, which holds no
-       keep-out shape
+     - Release 1.1's keep-out ECO, a metal-only stage on release 1.0's
+       routed database, ends the seven M8 VDD straps at 327.248 um, 1.000 um
+       from the keep-out, and narrows their M7-M8 vias, so that every shape
+       of the top keeps its layer's spacing against a wide shape from the
+       keep-out, on every routing and cut layer (run record Keep-out ECO of
+       the top).
+     - keep-out spacing in ``check-layout-top``, seen failing on release
+       1.0's database (``check-keepout-bad``); the ECO's whole sign-off run
+       (configuration ``dmod_top_eco``, with ``frozen``, ``grid`` and
+       ``ir``)
    * - R26
      - The top's die is 373.248 x 233.712 um (87,232.5 um2, 1.597:1) with a
        core of 371.088 x 231.39 um. The tile's die is 61.56 x 109.608 um

@@ -1,5 +1,3 @@
-# Keep-out ECO of the top: release 1.0's final database with every shape pulled back to the spacing that
-# the technology LEF gives against a wide shape beside the PLL keep-out. Metal and vias only; no cell changes.
 set input_db final/$::env(DESIGN_NAME).odb
 set clock_tree_built 1
 source [file dirname [info script]]/corners.tcl

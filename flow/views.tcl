@@ -1,5 +1,5 @@
-# The top's hand-off views come from its keep-out ECO, which is a stage of its own.
 set source_stage final
+# The top's views come from the keep-out ECO, a stage of its own.
 if {[info exists ::env(VIEWS_SOURCE)]} {
   set source_stage $::env(VIEWS_SOURCE)
 }

@@ -499,6 +499,26 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 9,368
      - dea07b0
+   * - signoff-15
+     - tile
+     - partial run (parasitics, slack) of route-8 as rebuilt from 38c1fa7, for the hand-off's timing
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 
+     - 3,843
+     - 38c1fa7
+   * - signoff-16
+     - top
+     - partial run (parasitics, slack) of the keep-out ECO of route-10, for the hand-off's timing
+     - +36.9
+     - 0
+     - +12.5
+     - 
+     - 
+     - 9,368
+     - 38c1fa7
 
 Records:
 

@@ -1,5 +1,5 @@
-# One session of the hand-off views, as chip integration reads them: every corner of CORNERS in one
-# session (the default, all three), or one corner alone for the comparison.
+# CORNERS
+# Chip integration reads every corner in one session, and the check compares it with each corner alone.
 set corners {SS TT FF}
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
@@ -90,8 +90,8 @@ foreach corner $corners {
 
 # The worst hold path of each corner, by its start and end, for the record.
 foreach corner $corners {
-  with_output_to_variable path [list report_checks -path_delay min -scenes $corner -format short]
-  if {[regexp {Startpoint: (\S+).*Endpoint: (\S+)} $path -> from to]} {
+  with_output_to_variable path [list report_checks -path_delay min -scenes $corner -format short -sort_by_slack]
+  if {[regexp {Startpoint: (\S+)} $path -> from] && [regexp {Endpoint: (\S+)} $path -> to]} {
     puts "HANDOFF path $corner hold $from $to"
   } else {
     puts "HANDOFF path $corner hold unreadable"

@@ -1,4 +1,3 @@
-# Release 1.0's top as routed, before the keep-out ECO.
 include = "signoff/dmod_top.common.toml"
 
 [files]

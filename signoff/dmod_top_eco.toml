@@ -1,4 +1,3 @@
-# The top as handed off: release 1.0's final database with the grid pulled back from the PLL keep-out.
 include = "signoff/dmod_top.common.toml"
 
 [files]

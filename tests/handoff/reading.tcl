@@ -1,8 +1,4 @@
-# Three ways to read the parasitics of the hand-off in one session of all three corners, for the record
-# of the hand-off's timing: READING = name_path reads each level's SPEF under the corner's name and
-# each tile copy's with -path (release 1.0's check), corner_path reads the same files with -corner
-# alone, and joined reads the one SPEF of the whole design for each corner (release 1.1). The session
-# prints, for each corner, the drivers without parasitics and the worst setup and hold slack, in ps.
+# LIBRARIES AND DESIGN
 set corners {SS TT FF}
 set reading $::env(READING)
 define_corners {*}$corners
@@ -16,6 +12,9 @@ link_design dmod_top
 set copies [lmap cell [get_cells *] { expr {[get_property $cell is_hierarchical] ? [get_full_name $cell] : [continue]} }]
 puts "READING $reading copies [llength $copies]"
 
+# PARASITICS
+# name_path is release 1.0's check (each level under the corner's name, the tile once a copy with -path),
+# corner_path the same files with -corner alone, and joined the one SPEF of the whole design a corner.
 foreach corner $corners {
   switch $reading {
     name_path {
@@ -40,6 +39,7 @@ foreach corner $corners {
 }
 read_sdc $::env(HANDOFF)/sdc/dmod_top.$::env(MODE).sdc
 
+# FIGURES
 # The annotation report reads one set of parasitics: the default set, or the one of a name.
 proc annotation {args} {
   if {[catch {with_output_to_variable report [list report_parasitic_annotation {*}$args]} message]} {

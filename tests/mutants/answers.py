@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Answers to the mutants that survive the sign-off benches (make mutant-answers).
-
-Each surviving mutant is rebuilt in a copy of the RTL and shown to change no output: by a SAT
-comparison of the cut designs, or by a SymbiYosys proof under the row-end spacing of the
-specification. Each proof is run once more on a control, a near mutant that must fail, so a proof
-that cannot fail is not taken for an answer. A missing tool, a time-out or an unread log fails.
-"""
 import argparse
 import re
 import subprocess
