@@ -655,6 +655,8 @@ handoff:
 	  $(foreach corner,$(HANDOFF_CORNERS),--generated spef/dmod_top_$(corner).spef \
 	    "scripts/handoff.py spef: the whole design at $(corner), from the sign-off runs' extractions of dmod_top and dmod_tile")
 
+	@$(PYTHON_EXE) scripts/handoff.py lef-keepout --lef $(HANDOFF)/lef/dmod_top.lef --keepout 45 45
+
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "timing sessions on the hand-off views, mode $$mode: all corners together and each alone"; \
 	  pids=; $(call HANDOFF_LIBS) HANDOFF=$(HANDOFF) DESIGN=dmod_top MODE=$$mode EFFECTIVE=$(HANDOFF_WORK)/copy.$$mode.sdc \
@@ -675,9 +677,10 @@ handoff:
 	@$(PYTHON_EXE) scripts/handoff.py provenance $(TOP_SIGNOFF) $(TILE_SIGNOFF)
 
 # A netlist without the tile's module and the functional SDC with one more constraint on a port that the
-# top does not have; and the views as they are, read with the slow Liberty at the fast corner. The check
-# must fail on each: the first two as views that do not link or constrain, the last as a session of all
-# corners that disagrees with the one-corner sessions and with sign-off at the fast corner.
+# top does not have; the views as they are, read with the slow Liberty at the fast corner; and the
+# abstract with one obstruction grown into the keep-out. The check must fail on each: the first two as
+# views that do not link or constrain, the third as a session of all corners that disagrees with the
+# one-corner sessions and with sign-off at the fast corner.
 HANDOFF_VERIFY_FUNC = --mode func --block dmod_tile=8 --macros 8 --project $(HANDOFF_WORK)/project.func.sdc \
   --one $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/check.func.$(corner).log) \
   --signoff dmod_top=$(TOP_SIGNOFF)/report.json dmod_tile=$(TILE_SIGNOFF)/report.json
@@ -707,8 +710,13 @@ handoff-bad:
 	status=$$?; grep '^slack\|^FAIL' $(HANDOFF_WORK)/bad/verify.swapped.log; test $$status -eq 1
 	@grep -q '^FAIL .* at FF: .* alone, more than' $(HANDOFF_WORK)/bad/verify.swapped.log
 	@grep -q "^FAIL .* at FF: .* against sign-off's" $(HANDOFF_WORK)/bad/verify.swapped.log
-	@echo "the hand-off check fails on a netlist without the tile, on an SDC naming a missing port and on the slow"
-	@echo "Liberty at the fast corner, as it must"
+	@sed 's/RECT  328.248 0 373.248 188.712 ;/RECT  328.248 0 373.248 190 ;/' $(HANDOFF)/lef/dmod_top.lef \
+	  > $(HANDOFF_WORK)/bad/dmod_top.lef
+	@$(PYTHON_EXE) scripts/handoff.py lef-keepout --lef $(HANDOFF_WORK)/bad/dmod_top.lef --keepout 45 45 \
+	  > $(HANDOFF_WORK)/bad/lef.log 2>&1; test $$? -eq 1
+	@grep -m 1 '^FAIL .*M1 rectangle 328.248 0 373.248 190 reaches into the keep-out' $(HANDOFF_WORK)/bad/lef.log
+	@echo "the hand-off check fails on a netlist without the tile, on an SDC naming a missing port, on the slow"
+	@echo "Liberty at the fast corner and on an abstract whose obstruction reaches into the keep-out, as it must"
 
 # The three readings of the hand-off's parasitics that the integration notes compare, each in one
 # session of all three corners in the functional mode (tests/handoff/reading.tcl). A study for the

@@ -115,7 +115,8 @@ check fails when:
   (the correlation margin) from sign-off's, the lower of the two levels'
   whole runs;
 * a sign-off run read a file that has changed since, so that its
-  parasitics and reports no longer belong to these views.
+  parasitics and reports no longer belong to these views;
+* a pin or an obstruction of the top's LEF reaches into the keep-out.
 
 Release 1.0's check read each level's SPEF under the corner's name
 (``read_spef -name C -corner C``) and the tile's once for each copy
@@ -130,10 +131,10 @@ parasitics (251,883 drivers without). One SPEF of the whole design for each
 corner, read once with ``-corner``, leaves no loaded driver without
 parasitics, and the sessions of all corners and of one corner then agree.
 ``make handoff-bad`` runs the check on a netlist without the tile's module,
-on an SDC that names a missing port and on the views read with the slow
-Liberty at the fast corner, and passes only if the check fails on each, the
-last on the slack of the fast corner against its own session and against
-sign-off.
+on an SDC that names a missing port, on the views read with the slow
+Liberty at the fast corner and on a LEF with one obstruction grown into the
+keep-out, and passes only if the check fails on each, the third on the slack
+of the fast corner against its own session and against sign-off.
 
 Runs behind the views
 ---------------------
@@ -222,9 +223,12 @@ placement blockage and an obstruction on every layer from V0 to the pad layer,
 and the partition places no cell, pin, wire or via there. The M9 supply straps
 that pass below it stop at y = 187.712 um, and the bump of the assumed grid
 that would land in it is left out. The floorplan check fails on any shape in
-the corner. Note that the top's LEF obstructs the whole die on M1 to M9 and
-the pad layer, the keep-out included, so the chip must place its PLL by the
-coordinates above and not by a gap in the abstract.
+the corner. The top's LEF obstructs the die on every layer it uses but
+leaves the keep-out free, and ``make handoff`` fails when a pin or an
+obstruction of the abstract reaches into it. Since release 1.1 every shape of
+the top also keeps its layer's spacing against a wide shape from the
+keep-out (1.0 um on M8 and M9, 0.072 um on M4 to M7), so the chip's own metal
+may come up to the keep-out's edge (run record Keep-out ECO of the top).
 
 Pins
 ----
@@ -636,10 +640,6 @@ stays open lies outside the sign-off command's checks:
   32.00 (design review, R19). Those cases list each row's records without
   crossings among its edges and start at most 64 records a row; no other
   order was measured.
-* ``keepout_m8_spacing`` in ``signoff/pending``. The M8 VDD straps beside the
-  keep-out end 0.896 um short of it, and the router marks six M8 spacing
-  markers against the keep-out's obstruction (design review, R25). The chip's
-  own metal in the keep-out must stay clear of them.
 
 Two limits of the views remain whatever the runs find:
 

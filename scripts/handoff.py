@@ -339,6 +339,36 @@ def spef(args):
     print(f"spef: {len(top_parsed)} nets of the top, {joined} joins to {len(copies)} block copies, written to {args.out}")
 
 
+# The chip places its PLL in the keep-out, so no pin or obstruction of the abstract may reach into it.
+def lef_keepout(args):
+    size, layer, shapes, problems = None, None, {}, []
+    for number, line in enumerate(need(args.lef).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["SIZE"]:
+            size = (float(words[1]), float(words[3]))
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["POLYGON"]:
+            problems.append(f"line {number}: a polygon, which this check does not read")
+        elif words[:1] == ["RECT"]:
+            if size is None or layer is None:
+                problems.append(f"line {number}: a rectangle before the size or the layer")
+                continue
+            x1, y1, x2, y2 = (float(word) for word in words[1:5])
+            left, bottom = size[0] - args.keepout[0], size[1] - args.keepout[1]
+            shapes[layer] = shapes.get(layer, 0) + 1
+            if min(x1, x2) < size[0] and max(x1, x2) > left and min(y1, y2) < size[1] and max(y1, y2) > bottom:
+                problems.append(f"line {number}: {layer} rectangle {' '.join(words[1:5])} reaches into the keep-out")
+    if size is None or not shapes:
+        problems.append("no size or no rectangle read")
+    if problems:
+        for problem in problems:
+            print(f"FAIL {args.lef} {problem}")
+        raise HandoffError(f"{args.lef}: {len(problems)} problems")
+    print(f"abstract: {sum(shapes.values())} rectangles on {len(shapes)} layers ({', '.join(sorted(shapes))}), "
+          f"none in the keep-out of {args.keepout[0]:g} x {args.keepout[1]:g} um")
+
+
 # A run is only good for these views if every file it read is still as it was.
 def provenance(args):
     root = Path(args.root).resolve()
@@ -556,6 +586,10 @@ def main():
     one.add_argument("--root", default=".")
     one.add_argument("run", nargs="+")
 
+    one = commands.add_parser("lef-keepout")
+    one.add_argument("--lef", required=True)
+    one.add_argument("--keepout", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+
     one = commands.add_parser("verify")
     one.add_argument("--log", required=True)
     one.add_argument("--mode", required=True)
@@ -570,7 +604,8 @@ def main():
 
     args = parser.parse_args()
     try:
-        {"netlist": netlist, "collect": collect, "spef": spef, "provenance": provenance, "verify": verify}[args.command](args)
+        {"netlist": netlist, "collect": collect, "spef": spef, "provenance": provenance, "verify": verify,
+         "lef-keepout": lef_keepout}[args.command](args)
     except HandoffError as error:
         print(f"hand-off: {error}", file=sys.stderr)
         sys.exit(1)
