@@ -8,12 +8,16 @@ of the hardened ``dmod_tile`` (61.56 x 109.608 um each) and eight
 carries the supply. The partition is fed from flip-chip bumps on M9 and leaves
 a 45 x 45 um corner free for the chip's PLL.
 
-Release 1.0 is run route-10 of the top, which places the tile of run route-8.
-Both levels were built from a clean checkout of commit ``dea07b0`` by
-``make signoff`` (run rel-1), and the tile it built has a DEF identical to that
-of route-8. The figures below are read from the final DEF, reports and
-constraints of these runs and from the whole sign-off runs of rel-1, and each
-one names its run.
+Release 1.1 is run route-10 of the top, which places the tile of run route-8,
+after the keep-out ECO, a metal-only stage that pulls seven M8 supply straps
+back from the PLL keep-out. Both levels were built from a clean checkout of
+commit ``012b81f`` by ``make signoff`` (run rel-2), which rebuilds release
+1.0's routed databases (their DEFs, netlists and SPEFs equal those of
+release 1.0's run rel-1 by SHA-256) and then applies the ECO. The figures
+below are read from the final DEF, reports and constraints of these runs and
+from the whole sign-off runs of rel-1 and rel-2, and each one names its run.
+The ECO changes only M7, V7 and M8 of the top's supply grid, so figures of
+release 1.0's runs that do not read those layers stand for release 1.1 too.
 
 Hand-off views
 --------------
@@ -145,27 +149,30 @@ Runs behind the views
    * - Views
      - Run
    * - GDS, LEF and Liberty of the top
-     - route-10, with the tile's GDS of route-8 merged in
+     - route-10 after the keep-out ECO (rel-2), with the tile's GDS of
+       route-8 merged in
    * - netlist
-     - route-8 (``dmod_tile``) and route-10 (``dmod_top``)
+     - route-8 (``dmod_tile``) and route-10 (``dmod_top``); the ECO changes
+       no cell
    * - parasitics and sign-off results of the tile
-     - signoff-11
+     - signoff-17
    * - parasitics and sign-off results of the top, and the flattened SDC
-     - signoff-12
+     - signoff-18
 
-signoff-11 and signoff-12 are the whole sign-off runs of rel-1, one for each
-level. The views are collected once both runs have ended, because the check of
-the hand-off compares every file that a run read with the file as it lies.
+signoff-17 and signoff-18 are the whole sign-off runs of rel-2, one for each
+level, the top's with the ECO's configuration (``signoff/dmod_top_eco.toml``).
+The views are collected once both runs have ended, because the check of the
+hand-off compares every file that a run read with the file as it lies.
 
 .. list-table:: Sign-off results
    :header-rows: 1
 
    * - Figure
-     - ``dmod_tile`` (signoff-11)
-     - ``dmod_top`` (signoff-12)
+     - ``dmod_tile`` (signoff-17)
+     - ``dmod_top`` (signoff-18)
    * - verdict
-     - pass, 26 checks passed
-     - pass, 28 checks passed
+     - pass, 27 checks passed, ``lock`` included
+     - pass, 30 checks passed, ``lock`` and ``frozen`` included
    * - setup slack at SS
      - +40.7 ps
      - +36.9 ps
@@ -177,9 +184,9 @@ the hand-off compares every file that a run read with the file as it lies.
      - 182.0 mW, the tiles and SRAMs included
 
 The layout's own figures for route-10 are +36.1 ps of setup at SS and +13.1 ps
-of hold at FF, the latter after the ECO stage, which started from +5.6 ps.
-Timed flat with the eight routed tiles, route-10 reads +31.3 ps of setup at SS
-and +12.0 ps of hold at FF.
+of hold at FF, the latter after the hold ECO stage, which started from
++5.6 ps. Timed flat with the eight routed tiles, each with its extraction, route-10
+reads +31.3 ps of setup at SS and +12.0 ps of hold at FF (rel-2, flat timing).
 
 Outline and keep-out
 --------------------
@@ -625,10 +632,10 @@ of the routed top (``make scan-shift-top``) passes on route-10 in rel-1, 17 of
 What is not signed off
 ----------------------
 
-Both levels of release 1.0 pass their whole sign-off runs (signoff-11 and
-signoff-12) and the release bars (signoff-13 and signoff-14), and every own
-check of ``make signoff`` passes in rel-1. What
-stays open lies outside the sign-off command's checks:
+Both levels of release 1.1 pass their whole sign-off runs (signoff-17 and
+signoff-18, the top's with the ECO's configuration), and every own check of
+``make signoff`` passes in rel-2. Under the release bars the tile passes
+(signoff-19) and the top passes as well (signoff-20). What stays open lies outside the sign-off command's checks:
 
 * ``row_rate_record_runs`` in ``signoff/pending``. A row of at most 32
   segments takes more than 32 cycles when its records without crossings come

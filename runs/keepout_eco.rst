@@ -34,8 +34,8 @@ Distances to the keep-out
 ``scripts/keepout_spacing.py`` measures every shape of the top, cells and the tiles' abstracts
 included, against the keep-out, layer by layer, with the same distances. It fails when any shape is
 closer. The table is from ``make check-keepout-bad`` (release 1.0's database, which must fail) and
-``make check-layout-top`` (the ECO's), run on a rebuild of commit 38c1fa7, whose layout scripts, ECO
-stage and check are those of release 1.1:
+``make check-layout-top`` (the ECO's, eco-1), run on a rebuild of commit 38c1fa7, whose layout
+scripts, ECO stage and check are those of release 1.1; rel-2 repeats both with the same result:
 
 .. list-table::
    :header-rows: 1
@@ -191,4 +191,21 @@ configuration as release 1.0's ``signoff/dmod_top.toml``, and adds a ``[frozen]`
 release 1.0's final DEF: ports, netlist, clock tree, placement, pins, pin order and outline kept, and
 every layer kept but M7, V7 and M8. The ECO's own targets are the keep-out spacing check above (seen
 failing on release 1.0's database), the grid in one piece and the static drop within the top's 2.5%
-share; the whole run's results are in the release 1.1 record (Sign-off runs, release 1.1).
+share. The whole run of the ECO's top in the release run rel-2 (signoff-18, on eco-1) passes:
+
+::
+
+    PASS  frozen       24 of 24 items passed, 389 s
+    PASS  grid         7 of 7 items passed, 746 s
+    PASS  ir           2 of 2 items passed, 1950 s
+    PASS  drc          3 of 3 items passed, 4749 s
+    SIGNOFF PASS dmod_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The static drop is 10.7 mV (1.53%) on VDD and 11.9 mV (1.70%) on VSS, the same figures as release
+1.0's run signoff-12, after 0.104 um is trimmed off each of seven straps. Timing, power and wire
+figures equal signoff-12's too, and the layout's own figures of eco-1 equal route-10's (+36.1 ps of
+setup at SS, +13.1 ps of hold at FF). ``make check-release-1.0`` passes in rel-2, so the ECO started
+from release 1.0's databases as released.
+
+Not checked: the sign-off DRC reads the GDS, which holds no keep-out shape, so the spacing to the
+chip's own metal in the keep-out is judged only by the project's keep-out spacing check on the DEF.

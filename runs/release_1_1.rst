@@ -132,7 +132,64 @@ Sign-off's figure is the lower of the two levels' runs: the top's run times the 
 Liberty views, the tile's run times one tile alone, and the hand-off session times all of it flat.
 The session of all corners equals each corner's own session to the hundredth of a picosecond, and
 every figure lies within 10 ps of sign-off's. The widest gap is shift hold, 8.0 ps at SS, 7.3 at TT
-and 5.4 at FF. The flattened shift SDC counts the port budgets of ``clk_core`` from
-``u_feeder/u_setup/slot[0][58]``, the functional one from ``u_feeder/u_setup/ya[1][25]``, each the
-register nearest the mean clock arrival over the three corners, where sign-off picks one register
-for each corner; the gap was not traced further than that.
+and 5.4 at FF. In rel-2 the session names the worst hold path of each corner: in the shift mode it is
+``s_axis_tdata[113]`` to ``u_ingest/wr_data[113]`` at every corner, and in the functional mode the
+same path at SS and TT (a path inside ``u_tile_0`` at FF). Its port budget is a minimum input delay
+of 0 against a reference register, which the flattened SDC of each mode names once for all three
+corners as the register nearest the mean clock arrival: ``u_feeder/u_setup/ya[1][25]`` in the
+functional SDC and ``u_feeder/u_setup/slot[0][58]`` in the shift SDC, where sign-off picks one for
+each corner. The gap between the modes on this path lies in that choice; the two registers' arrivals
+were not read separately.
+
+Release run (rel-2)
+-------------------
+
+Release 1.1 is commit ``012b81f``. Run rel-2 is ``make signoff`` on a clean checkout of it beside the
+lock folder, on 15 cores, from 16:07 to 19:05. It rebuilt both levels from synthesis, rebuilt release
+1.0's routed databases (``check-release-1.0``: all six files equal rel-1's by SHA-256), applied the
+keep-out ECO (eco-1), made the whole sign-off runs signoff-17 (tile, 26 minutes) and signoff-18 (the
+ECO's top, 79 minutes), and ran every own check:
+
+::
+
+    correlation-tile       layout up to 3.63 ps more optimistic than sign-off (margin 10)
+    correlation-top        layout up to 7.52 ps more optimistic than sign-off (margin 10)
+    flat-timing-top        setup +31.3 ps (SS), hold +29.6 ps (SS) and +12.0 ps (FF), skew 65.7 / 45.4 ps;
+                           284 drivers without parasitics, none with a load
+    flat-timing-bad        stops without the tiles' extraction (216,896 loaded drivers without), as it must
+    scan-shift-tile        scan shift: 8 passed, 0 failed
+    scan-shift-top         scan shift top: 17 passed, 0 failed (3,208 to 3,210 flops, 78 on pclk)
+    reset-xcheck           reset xcheck: 2 passed, 0 failed
+    stall-test             stall test, simulator: 2 passed, 0 failed (stall to hold 4)
+    stall-workload         stall workload: 2 passed, 0 failed (netlist: high-water 28, starve 53,
+                           pause 21; worst 4 cycles at each of 66 gates; bit-exact)
+    check-layout-tile      LAYOUT PASS dmod_tile
+    check-layout-top       LAYOUT PASS dmod_top; keep-out spacing: every shape keeps its layer's
+                           spacing from the keep-out (M8 1.000, V7 1.035, M7 0.896 um)
+    check-keepout-bad      fails on release 1.0's M8 VDD straps at 0.896 um, as it must
+    check-release-1.0      6 of 6 files equal release 1.0's by SHA-256
+    check-release-1.0-bad  fails on the ECO's DEF, as it must
+    mutant-answers         mutant answers: 3 passed, 0 failed
+    handoff                111 files; both modes linked, annotated and constrained without a warning,
+                           each corner equal to its own session and within 8.0 ps of sign-off;
+                           abstract: 462 rectangles on 13 layers, none in the keep-out;
+                           dmod_top_eco_full: all 47 files it read are unchanged, dmod_tile_full: all 41
+    handoff-bad            fails on a netlist without the tile, an SDC naming a missing port, the slow
+                           Liberty at the fast corner and a LEF shape in the keep-out, as it must
+    sign-off: 19 passed, 0 failed
+
+Under the release bars (``signoff run --release``, each into a folder of its own, one after the
+other, while the own checks of rel-2 ran):
+
+::
+
+    PASS  lock (2 of 2), record (15 of 15)
+    SIGNOFF PASS dmod_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+      faults
+
+    PASS  frozen (24 of 24), drc (3 of 3), record (16 of 16)
+    SIGNOFF PASS dmod_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's run (signoff-19) took 26 minutes and the top's (signoff-20) 80; the ``record`` check
+compares every figure with the one that signoff-17 and signoff-18 wrote into ``runs/signoff.csv``.
+Both runs list the same surviving mutants as release 1.0's, which ``make mutant-answers`` answers.

@@ -519,6 +519,56 @@ macros or blocks. Each record below the table names its runs.
      - 
      - 9,368
      - 38c1fa7
+   * - eco-1
+     - top
+     - release build (rel-2), keep-out ECO of route-10: 7 M8 straps trimmed, 7 M7-M8 vias narrowed, no cell changed
+     - +36.1
+     - 0
+     - +13.1
+     - 
+     - 0
+     - 9,368
+     - 012b81f
+   * - signoff-17
+     - tile
+     - rel-2, whole run of route-8 on a clean checkout beside the lock, SIGNOFF PASS, 27 passed
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 012b81f
+   * - signoff-18
+     - top
+     - rel-2, whole run of eco-1 (configuration of the ECO), SIGNOFF PASS, 30 passed (IR 1.53% / 1.70%)
+     - +36.9
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 9,368
+     - 012b81f
+   * - signoff-19
+     - tile
+     - rel-2, release bars, SIGNOFF PASS, 28 passed
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 012b81f
+   * - signoff-20
+     - top
+     - rel-2, release bars on eco-1, SIGNOFF PASS, 31 passed
+     - +36.9
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 9,368
+     - 012b81f
 
 Records:
 
@@ -535,3 +585,6 @@ Records:
 * Closure on the new outline: route-8, route-9, route-10, correlation-1 and correlation-2, signoff-9
   to signoff-14, the full-rate feeder and the outlines at 58% and 54%, class by class.
 * Stall under the sustained workload: the stall-workload run on the RTL and the routed top.
+* Answers to the surviving mutants: the proofs of ``make mutant-answers``.
+* Keep-out ECO of the top: eco-1, the distances to the keep-out per layer before and after.
+* Release 1.1: signoff-15 to signoff-20 and rel-2, the hand-off's timing and the review of release 1.0.

@@ -26,3 +26,17 @@ dmod_top,setup_slack_ns,0.036908
 dmod_top,synth_cells,47347
 dmod_top,timed_endpoints,58439
 dmod_top,wire_length_um,442327
+dmod_top_eco,bench_row_cycles,32
+dmod_top_eco,cell_area_um2,9368.39
+dmod_top_eco,core_area_um2,85866.1
+dmod_top_eco,die_area_um2,87232.5
+dmod_top_eco,excepted_endpoints,360
+dmod_top_eco,exceptions,15
+dmod_top_eco,hold_slack_ns,0.012509
+dmod_top_eco,max_delays_ns,0.941
+dmod_top_eco,period_ns,0.941
+dmod_top_eco,power_mw,182.035
+dmod_top_eco,setup_slack_ns,0.036908
+dmod_top_eco,synth_cells,47347
+dmod_top_eco,timed_endpoints,58439
+dmod_top_eco,wire_length_um,442327

@@ -219,3 +219,59 @@ wrote into ``runs/signoff.csv``:
 
 The figures equal those of signoff-11 and signoff-12. The tile's run took 39 minutes and the top's
 81.
+
+Release 1.1 (signoff-15 to signoff-20)
+--------------------------------------
+
+signoff-15 and signoff-16 were partial runs (parasitics and slack) of the tile and of the keep-out
+ECO's top, rebuilt from commit 38c1fa7, which gave the hand-off's sessions their parasitics while the
+hand-off's reading was changed (run record Release 1.1). Their figures equal those of signoff-11 and
+signoff-12.
+
+Release 1.1 is run rel-2: ``make signoff`` on a clean checkout of commit ``012b81f``, placed beside
+the lock folder, so that ``lock`` is judged. It rebuilt both levels and release 1.0's routed
+databases (``check-release-1.0`` passes), applied the keep-out ECO and made a whole run of the tile
+(signoff-17) and of the top as handed off, with the ECO's configuration (signoff-18). Both pass:
+
+::
+
+    PASS  lock, placement, size, structure, design, equiv, grid, lvs, crossings, parasitics
+    PASS  electrical (13 of 13), slack (30 of 30), corners, routing, exceptions, constrained
+    PASS  clocks, sdc, rtl, coverage, bench (14 of 14), power, ir, gatesim, drc (3 of 3), mutants
+    figures: bench_row_cycles=32 synth_cells=21118 die_area_um2=6747.5 core_area_um2=6548.2
+      cell_area_um2=3842.8 wire_length_um=1.1e+05 power_mw=10.907 period_ns=0.941
+      setup_slack_ns=0.040728 hold_slack_ns=0.011551 timed_endpoints=19298 exceptions=2
+    SIGNOFF PASS dmod_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+      faults, record
+
+    PASS  lock (1 of 1), size, structure, design, equiv, placement, frozen (24 of 24), crossings
+    PASS  grid (7 of 7), lvs, parasitics, electrical (13 of 13), slack (39 of 39), corners, routing
+    PASS  bench (15 of 15), macros (11 of 11), power, coverage, exceptions, constrained, clocks, sdc
+    PASS  ir (2 of 2), gatesim, rtl, mutants, drc (3 of 3, 183 of the die's 912 windows), levels
+    PASS  goals (2 of 2)
+    figures: bench_row_cycles=32 synth_cells=47347 die_area_um2=87233 core_area_um2=85866
+      cell_area_um2=9368.4 wire_length_um=4.4233e+05 power_mw=182.03 period_ns=0.941
+      setup_slack_ns=0.036908 hold_slack_ns=0.012509 timed_endpoints=58439 exceptions=15
+    SIGNOFF PASS dmod_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tile's figures equal signoff-11's. The top's timing, power and wire figures equal signoff-12's,
+since the ECO changes only supply metal. Hold at the top is +23.0 ps at SS, +16.9 ps at TT and
++12.5 ps at FF in both modes. The static drop is 10.7 mV (1.53%) on VDD and 11.9 mV (1.70%) on VSS,
+as in signoff-12, against the top's 2.5%. ``frozen`` holds release 1.0's netlist, placement, clock
+tree, pins and outline, and every layer but M7, V7 and M8. The tile's run took 26 minutes and the
+top's 79.
+
+The own checks of rel-2 that follow the two runs all pass (``sign-off: 19 passed, 0 failed``, the
+two runs included); the run record Release 1.1 lists them. Under the release bars, each into a
+folder of its own and one after the other, the tile passes with 28 checks (signoff-19, 26 minutes)
+and the top as handed off with 31 (signoff-20, 80 minutes), ``record`` included:
+
+::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dmod_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+      faults
+
+    PASS  drc          3 of 3 items passed (183 of the die's 912 windows)
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS dmod_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
