@@ -26,7 +26,7 @@ module dmod_edge_setup
   output logic [16:0] out_divisor            // dy
 );
 
-  localparam int SLOTS = 8;                  // a power of two, the pointers wrap by their width
+  localparam int SLOTS = 36;
 
   typedef struct packed {
     kind_t kind;
@@ -194,16 +194,22 @@ module dmod_edge_setup
 
   division_t slot [SLOTS];
   logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] write_next;
   logic [PTR_W-1:0] read_ptr;
   logic [COUNT_W-1:0] count;
   logic take;
   logic [COUNT_W-1:0] room;
   logic [1:0] written;
 
+  function automatic logic [PTR_W-1:0] wrap(input logic [PTR_W:0] place);
+    return PTR_W'(place >= (PTR_W + 1)'(SLOTS) ? place - (PTR_W + 1)'(SLOTS) : place);
+  endfunction
+
   assign take = read && count != '0;
   assign room = COUNT_W'(SLOTS) - count + COUNT_W'(take);
   assign accept = room >= COUNT_W'(need);
   assign written = accept ? 2'(first_in) + 2'(second_in) : 2'd0;
+  assign write_next = wrap(write_ptr + 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,8 +221,8 @@ module dmod_edge_setup
       read_ptr <= '0;
       count <= '0;
     end else begin
-      write_ptr <= write_ptr + PTR_W'(written);
-      read_ptr <= read_ptr + PTR_W'(take);
+      write_ptr <= wrap(write_ptr + (PTR_W + 1)'(written));
+      read_ptr <= wrap(read_ptr + (PTR_W + 1)'(take));
       count <= count + COUNT_W'(written) - COUNT_W'(take);
     end
   end
@@ -226,7 +232,7 @@ module dmod_edge_setup
       slot[write_ptr] <= (first_in ? first_entry : lane_entry[1]);
     end
     if (accept && first_in && second_in) begin
-      slot[write_ptr + 1'b1] <= lane_entry[1];
+      slot[write_next] <= lane_entry[1];
     end
   end
 

@@ -79,6 +79,7 @@ module dmod_feeder
   logic [1:0] fetch_lanes;
   logic [ADDRESS_W-1:0] fetch_address;
   logic [127:0] fetch_word;
+  logic [15:0] fetch_rot;
   tag_t record_tag;
   logic [1:0] record_lanes;
   logic [ADDRESS_W-1:0] record_address;
@@ -146,6 +147,7 @@ module dmod_feeder
     .job_count     (job_count),
     .job_done      (job_done),
     .prepared      (prepared),
+    .bank_rot      (bank_rot),
     .rd_req        (rd_req),
     .rd_bank       (rd_bank),
     .rd_addr       (rd_addr),
@@ -161,6 +163,7 @@ module dmod_feeder
     .out_lanes     (fetch_lanes),
     .out_address   (fetch_address),
     .out_word      (fetch_word),
+    .out_rot       (fetch_rot),
     .waiting       (fetch_waiting),
     .fetch_bank    (fetch_bank),
     .taken         (taken)
@@ -171,7 +174,6 @@ module dmod_feeder
     .rst_n       (rst_n),
     .advance     (accept),
     .flush       (restart || cut),
-    .bank_rot    (bank_rot),
     .offset_x    (offset_x),
     .offset_y    (offset_y),
     .low_x       (low_x),
@@ -180,6 +182,7 @@ module dmod_feeder
     .in_lanes    (fetch_lanes),
     .in_address  (fetch_address),
     .in_word     (fetch_word),
+    .in_rot      (fetch_rot),
     .out_tag     (record_tag),
     .out_lanes   (record_lanes),
     .out_address (record_address),

@@ -10,6 +10,7 @@ module dmod_feeder_fetch
   input  logic [1:0][9:0] job_count,
   input  logic [1:0] job_done,
   input  logic [1:0] prepared,
+  input  logic [1:0][15:0] bank_rot,
   output logic rd_req,
   output logic rd_bank,
   output logic [7:0] rd_addr,
@@ -25,6 +26,7 @@ module dmod_feeder_fetch
   output logic [1:0] out_lanes,          // records of the word that belong to the item
   output logic [ADDRESS_W-1:0] out_address,
   output logic [127:0] out_word,
+  output logic [15:0] out_rot,            // rotation of the word's bank
   output logic waiting,                  // the next record of a loading bank is not written yet
   output logic fetch_bank,
   output logic [1:0] taken
@@ -238,12 +240,14 @@ module dmod_feeder_fetch
         out_lanes <= item_lanes[item_head];
         out_address <= item_address[item_head];
         out_word <= item_word[item_head];
+        out_rot <= bank_rot[item_bank[item_head]];
       end else begin
         out_tag.kind <= ret_kind;
         out_tag.bank <= ret_bank;
         out_lanes <= ret_lanes;
         out_address <= ret_address;
         out_word <= rd_data;
+        out_rot <= bank_rot[ret_bank];
       end
     end
   end

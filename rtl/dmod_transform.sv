@@ -6,7 +6,6 @@ module dmod_transform
   input  logic rst_n,
   input  logic advance,
   input  logic flush,
-  input  logic [1:0][15:0] bank_rot,
   input  logic [1:0][25:0] offset_x,
   input  logic [1:0][25:0] offset_y,
   input  logic [1:0][19:0] low_x,
@@ -15,6 +14,7 @@ module dmod_transform
   input  logic [1:0] in_lanes,
   input  logic [ADDRESS_W-1:0] in_address,
   input  logic [127:0] in_word,
+  input  logic [15:0] in_rot,
   output tag_t out_tag,
   output logic [1:0] out_lanes,
   output logic [ADDRESS_W-1:0] out_address,
@@ -37,7 +37,8 @@ module dmod_transform
   logic signed [15:0] coord_in [8];
   logic [31:0] sum [8];
 
-  assign rot = bank_rot[in_tag.bank];
+  // The rotation comes registered beside the word, so the bank select stays off the products.
+  assign rot = in_rot;
 
   // STAGE 1, ROTATION TERMS
   // x takes the product of y and the other way round:
