@@ -58,7 +58,8 @@
       "+test=directed +case=framing,late",
       "+test=resets +case=basic",
       "+test=die_table +case=die_entry",
-      "+test=random +case=random +seed=3"
+      "+test=random +case=random +seed=3",
+      "+test=directed +case=late_horizontals,rate_first,rate_alternate,rate_interleaved,rate_jobs,rate_random,rate_random_2,rate_random_3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -651,25 +651,125 @@ def one_row_rectangles(rows, per_row):
     return shapes
 
 
-def case_late_horizontals():
-    """16 one-row rectangles a row, and in each row the edges without crossings listed last."""
-    case = Case("late_horizontals")
-    swath_x, first_row, rows = 512, 300, 8
-    shapes = [shifted(shape, swath_x, first_row) for shape in one_row_rectangles(rows, 16)]
-    origin = (px(swath_x + 128), px(first_row + rows // 2))
+def ordered_job(case, shapes, origin, swath_x, first_row, rows, arrange, last_job=False):
+    """A job whose records of each row are put in the order that arrange(row, edges, empty) returns."""
     records = case.records(shapes, 0, origin, first_row, rows)
     entry = case.model.die_table[0]
-
-    def order(offsets):
+    by_row = {}
+    for offsets in records:
         x0, y0, x1, y1 = offsets
         points = transform(entry, origin[0], origin[1], x0, y0) + transform(entry, origin[0], origin[1], x1, y1)
         top = ((min(points[1], points[3]) + 1) >> 2) >> 4
-        return (top, 0 if setup_edge(*points) is not None else 1)
+        edges, empty = by_row.setdefault(top, ([], []))
+        (edges if setup_edge(*points) is not None else empty).append(offsets)
+    ordered = []
+    for row in sorted(by_row):
+        ordered += arrange(row - first_row, *by_row[row])
+    assert sorted(ordered) == sorted(records)
+    header = case.header(0, origin, swath_x, first_row, rows, len(ordered), last_job)
+    case.send(header, ordered)
+    return ordered
 
-    records = sorted(records, key=order)
-    header = case.header(0, origin, swath_x, first_row, rows, len(records), True)
-    case.send(header, records)
+
+def empty_last(row, edges, empty):
+    return edges + empty
+
+
+def empty_first(row, edges, empty):
+    return empty + edges
+
+
+def empty_alternate(row, edges, empty):
+    """Runs of 64 records without crossings where an even row meets the next."""
+    return edges + empty if row % 2 == 0 else empty + edges
+
+
+def empty_interleaved(row, edges, empty):
+    ordered = []
+    for pair in zip(edges, empty):
+        ordered += pair
+    return ordered + edges[len(empty):] + empty[len(edges):]
+
+
+def rate_case(name, arrange, jobs=1, rows=8, fill=None):
+    """Jobs of one-row rectangles, 16 a row (32 segments and 64 records) unless fill(row) says fewer."""
+    case = Case(name)
+    swath_x, first_row = 512, 300
+    shapes = []
+    for row in range(jobs * rows):
+        count = fill(row) if fill else 16
+        shapes += one_row_rectangles(row + 1, 16)[16 * row:16 * row + count]
+    shapes = [shifted(shape, swath_x, first_row) for shape in shapes]
+    for job in range(jobs):
+        job_row = first_row + job * rows
+        origin = (px(swath_x + 128), px(job_row + rows // 2))
+        ordered_job(case, shapes, origin, swath_x, job_row, rows, arrange, last_job=job == jobs - 1)
     return case
+
+
+def random_order(seed):
+    rng = random.Random(seed)
+
+    def arrange(row, edges, empty):
+        ordered = edges + empty
+        rng.shuffle(ordered)
+        return ordered
+    return arrange
+
+
+def random_fill(seed):
+    rng = random.Random(seed)
+    return lambda row: rng.randint(8, 16)
+
+
+def boundary_fill(rows):
+    """Full rows at the job boundaries and half-full rows between them."""
+    return lambda row: 16 if row % rows in (0, rows - 1) else 8
+
+
+def boundary_order(rows):
+    def arrange(row, edges, empty):
+        return empty_first(row, edges, empty) if row % rows == 0 else empty_last(row, edges, empty)
+    return arrange
+
+
+def case_late_horizontals():
+    """16 one-row rectangles a row, and in each row the edges without crossings listed last."""
+    return rate_case("late_horizontals", empty_last)
+
+
+def case_rate_first():
+    return rate_case("rate_first", empty_first)
+
+
+def case_rate_alternate():
+    return rate_case("rate_alternate", empty_alternate)
+
+
+def case_rate_interleaved():
+    return rate_case("rate_interleaved", empty_interleaved)
+
+
+def case_rate_jobs():
+    """Three jobs of eight rows, 64 records without crossings in a run at every job boundary."""
+    return rate_case("rate_jobs", boundary_order(8), jobs=3, rows=8, fill=boundary_fill(8))
+
+
+def case_rate_random():
+    return rate_case("rate_random", random_order(11))
+
+
+def case_rate_random_2():
+    return rate_case("rate_random_2", random_order(12), jobs=2, rows=8, fill=random_fill(12))
+
+
+def case_rate_random_3():
+    return rate_case("rate_random_3", random_order(13), jobs=3, rows=8, fill=random_fill(13))
+
+
+def case_full_jobs():
+    """Four jobs of four full rows, each job's records written while the job two ahead still holds its bank."""
+    return rate_case("full_jobs", boundary_order(4), jobs=4, rows=4)
 
 
 def case_slivers():
@@ -726,6 +826,14 @@ CASES = {
     "overlap": case_overlap,
     "late_horizontals": case_late_horizontals,
     "slivers": case_slivers,
+    "rate_first": case_rate_first,
+    "rate_alternate": case_rate_alternate,
+    "rate_interleaved": case_rate_interleaved,
+    "rate_jobs": case_rate_jobs,
+    "rate_random": case_rate_random,
+    "rate_random_2": case_rate_random_2,
+    "rate_random_3": case_rate_random_3,
+    "full_jobs": case_full_jobs,
 }
 
 
