@@ -225,7 +225,8 @@ bench-test-verilator:
 # The feeder alone on every case, in three runs each: records all written, random stalls with
 # refused reads, and records that arrive over time with stalls. Each run prints its verdict and
 # the row time, in the simulator and in Verilator.
-FEEDER_CASES := basic strip_edges calib origin overflow jobs workload random framing late die_entry dense
+FEEDER_CASES := basic strip_edges calib origin overflow jobs workload random framing late die_entry dense \
+  late_horizontals rate_alternate rate_jobs rate_random_3 full_jobs
 FEEDER_RUNS := plain +stall=25+deny=15 +cut=1+beat=30+stall=10
 FEEDER_SEED ?= 1
 FEEDER_DIR = $(BUILD)/tests/feeder
@@ -266,12 +267,13 @@ feeder-test-verilator:
 	test $$fail -eq 0
 
 # ROW RATE MISSES
-# Cases whose rows hold 32 segments but that the feeder does not finish in 32 cycles, in the top bench.
-# They fail today and are listed open (signoff/pending, row_rate_record_runs), so neither CI nor
-# make signoff runs them.
-ROW_RATE_MISS_CASES := late_horizontals slivers
+# Cases whose rows hold at most 32 segments but that the feeder does not finish in 32 cycles, in the
+# top bench: slivers reads 68 records a row, and full_jobs writes each job's bank while the rows of
+# the job before run. They fail today and are listed open (signoff/pending), so neither CI nor make
+# signoff runs them. make row-rate-record shows where their rows' cycles go.
+ROW_RATE_MISS_CASES := slivers full_jobs
 
-.PHONY: row-rate-misses
+.PHONY: row-rate-misses row-rate-record
 
 row-rate-misses:
 	@mkdir -p $(BENCH_DIR)
@@ -285,3 +287,12 @@ row-rate-misses:
 	done; \
 	echo "row rate misses: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+row-rate-record:
+	@mkdir -p $(BENCH_DIR)
+	@for c in $(ROW_RATE_MISS_CASES); do \
+	  log=$(BENCH_DIR)/record_$$c.log; \
+	  $(SIM_RUN) -f tb/dmod_tb.f tests/row_rate/row_monitor.sv --top dmod_tb --top row_monitor --seed $(BENCH_SEED) \
+	    +test=directed +case=$$c +period_ns=0.941 > $$log 2>&1; \
+	  python3 scripts/row_cycles.py --case $$c $$log || exit 1; \
+	done
