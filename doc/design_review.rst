@@ -199,13 +199,16 @@ simulator, on cases written outside the tree with the model's case writer.
        the fetch reads two records a cycle. The specification says that every
        row of at most 32 segments takes 32 cycles.
      - serious
-     - The interface specification has the host leave out every record that
-       crosses no sub-scanline after the transform, which the host already
-       computes to order the list. Such records add nothing and never stop
-       the admission, so no dose changes, and a row's part of the list is
-       then at most 32 records. A division queue of 16 entries would cover
-       the ordering but not the slivers.
-     - not covered, since no case of the tree lists such a row
+     - Release 1.2 deepens the queue in front of the divider from 8 to 36
+       divisions, so the fetch unit reads through the longest run of records
+       without crossings (64) while the divider works on the edges before
+       it (feeder design notes, section Front end). The slivers stay above
+       32 cycles, since a row that starts 68 records cannot be read in 32 at
+       two records a cycle.
+     - rate cases ``late_horizontals``, ``rate_first``, ``rate_alternate``,
+       ``rate_interleaved``, ``rate_jobs`` and three random orders in the
+       bench run ``test=directed`` (32.00 each); ``slivers`` at its read
+       bound of 34.00 in ``make row-rate-misses``
    * - R20
      - The partial sign-off run of route-9 fails ``electrical`` at SS in
        both modes with 4 pins above the slew limit of 320 ps, the worst
@@ -357,6 +360,26 @@ simulator, on cases written outside the tree with the model's case writer.
      - No change needed. The physical plan takes the column figures of
        route-9.
      - ``route-top``, ``check-layout-top``
+   * - R31
+     - Four jobs of four rows of 32 segments and 64 records each, streamed
+       back to back (case ``full_jobs``), take 37.33 cycles a row in the top
+       bench, 108 at most, against a read bound of 32.00. The ingest writes
+       the third job into bank 0 only once the first job has ended its last
+       row, the edge store refuses reads of a bank while it is written, so
+       the feeder reads the third job's first word 128 cycles later, when
+       the second job's rows have ended, and its first row ends 107 cycles
+       after that read. The feeder bench, with every record written at the
+       start, runs the case at 32.18.
+     - serious
+     - Not fixed in release 1.2. A trial in the top bench gave the bank back
+       to the ingest once the admission had seen the job's list end with no
+       spill range left, 33 cycles before the job's last row ended. The case
+       then took 35.20 cycles a row, 76 at most, still above its bound, and
+       the interface specification's rule that a bank is free after the
+       job's last row would have changed. The trial was not kept, and the
+       case stays a listed miss.
+     - ``make row-rate-misses``, ``make row-rate-record``; open in
+       ``signoff/pending``
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

@@ -41,7 +41,7 @@ which the global stall stops at edge 4.
      - ``dmod_edge_setup``
      - free
      - one stage for both records, removal of edges without crossings, end
-       of the list, queue of eight divisions
+       of the list, queue of 36 divisions
      - 902
      - 3705
    * - divider
@@ -83,7 +83,11 @@ which the global stall stops at edge 4.
 
 The figures are from synthesis of the feeder alone at the default effort,
 with the slow LVT libraries, without clock gate inference and with the
-hierarchy kept. The feeder has 32,619 cells, 8,125 of them registers, and
+hierarchy kept, made for release 1.1 with a queue of eight divisions. That
+synthesis was not repeated for the queue of 36. Its 28 more entries of 87
+bits add 2,436 flops to the edge setup, and the rotation register adds 16 to
+the fetch. The top's own logic grew from 47,363 cells (13,010 flops) to
+55,920 cells (15,470 flops) in the top's synthesis. The feeder has 32,619 cells, 8,125 of them registers, and
 the estimate of the layout meets 941 ps with 17 ps to spare. Two more
 synthesis seeds gave 32,313 and 32,288 cells with 7 and 14 ps to spare. The
 front end of one record a cycle had 25,233 cells in the same run, so the
@@ -164,7 +168,10 @@ two-word item queue has room for its data, counting the word in flight,
 because the macro does not hold its output. A returned word goes straight
 into the record register when the queue is empty and the front end
 advances, so the queue fills only while the front end waits and a word a
-cycle needs no more than two entries. Start and end items of a job take one
+cycle needs no more than two entries. The record register has a rotation register beside
+it, loaded with the rotation of the word's bank, so the transform's eight
+products start from a register and not from the bank select. Start and end
+items of a job take one
 cycle and go through the same request and return registers as the reads,
 so they stay in list order with the records.
 
@@ -195,14 +202,23 @@ row unit holds a descriptor for the queue and the queue is full. Restart
 and list-end flushes clear the valid bits of the stages whatever the
 enables.
 
-The eight entries let the fetch unit run ahead of the divider. A row whose
-edges arrive two to a word lets the front end through only one word every
-two cycles, and a run of ``2k`` records without crossings behind such a row
-leaves the divider idle for ``k`` cycles unless ``k`` edges wait in the queue.
-The workload case has 16 such records right behind 32 edges that start in
-one row, at two of its job starts. With four entries those two rows took 36
-cycles each, and so did two rows of ``overlap``. The pointers of the queue
-wrap by their width, so its size must be a power of two.
+The queue lets the fetch unit run ahead of the divider, and its depth is set
+by the longest run of records without crossings that a legal list can hold.
+A row of at most 32 segments and 64 records keeps the rate only if the
+fetch unit never waits on a full queue, since two records a cycle is then
+exactly what the rows need. While the fetch unit reads a run of ``2k``
+records without crossings, the divider takes ``k`` edges that must already
+wait in the queue. The longest run is 64 records (a row's 32 after its edges
+and the next row's 32 before its edges), so the queue needs 32 entries for
+the run. The divider stages and the descriptor queue behind it stay full
+during the run and cover its latency, while the four stages from the edge
+store's output to the queue (the record register, the two transform stages
+and the setup stage) hold records of the run and none of its edges. We add
+those four to the 32, and the queue has 36 entries. In the top bench the
+case ``rate_alternate``, which has such runs between all its rows, takes
+32.57 cycles a row with 32 entries and 32.00 with 33, 34, 35, 36, 40, 48
+and 64. The pointers wrap at 36, so the depth need not
+be a power of two.
 
 A job is taken when ``run`` is high and the next bank in turn holds a
 prepared job that the fetch unit has not taken. The unit keeps a taken flag
@@ -434,7 +450,7 @@ gives the runs with every record written, flush rows included, from
      - 32
    * - overflow
      - 17
-     - 63.62
+     - 63.00
      - 163
    * - random
      - 40
@@ -444,6 +460,18 @@ gives the runs with every record written, flush rows included, from
      - 12 to 40
      - 32.00
      - 32
+   * - late_horizontals, rate_alternate
+     - 10
+     - 32.00
+     - 32
+   * - rate_jobs, rate_random_3
+     - 26
+     - 32.00
+     - 32
+   * - full_jobs
+     - 18
+     - 32.18
+     - 33
 
 The top bench judges the mean over the rows of every case whose rows hold
 32 segments or fewer, with the beam port always ready and no stream gaps.
@@ -455,23 +483,55 @@ rectangles, and ``overlap`` has rows that start 36 records. Before the
 front end took two records a cycle, those rows took 64 and 36 cycles. The
 overflow and random cases hold rows of 33 to 64 segments and need passes.
 
+The rate cases have rows of 16 one-row rectangles (32 segments and 64
+records) in the orders that the list allows, from ``model/gen_cases.py``:
+
+* ``late_horizontals`` and ``rate_first`` list each row's 32 records without
+  crossings after and before its edges, ``rate_interleaved`` alternates
+  them, and ``rate_alternate`` puts them after the edges in even rows and
+  before them in odd rows, which gives runs of 64,
+* ``rate_jobs`` has three jobs of eight rows with runs of 64 at each job
+  boundary and half-full rows inside the jobs,
+* ``rate_random`` (one job) and ``rate_random_2`` and ``rate_random_3`` (two
+  and three jobs, 8 to 16 rectangles a row) shuffle each row's records with
+  seeds 11, 12 and 13.
+
+All eight take 32.00 in the top bench and are in its run list. With the
+queue of eight, ``late_horizontals`` took 38.29, ``rate_first`` 37.14,
+``rate_alternate`` 39.43 and ``rate_jobs`` 34.61.
+
+Two cases stay above 32 in the top bench and are run by
+``make row-rate-misses``. ``make row-rate-record`` shows where their rows'
+cycles go, from ``tests/row_rate/row_monitor.sv`` and
+``scripts/row_cycles.py``.
+
+* ``slivers`` has 68 records in each of its seven rows, 16 one-row
+  rectangles and a sliver without crossings. The read bound is
+  476 / (2 x 7) = 34.00 cycles a row, and each of rows 1 to 5 takes 34 in the
+  record. The bench's mean of 33.33 is lower than the bound because it runs
+  from the first row's end and counts the flush rows.
+* ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows), so
+  its read bound is 32.00, and it takes 37.33. The edge store refuses a read
+  of a bank while the ingest writes it, and the ingest writes a job into its
+  bank only once the job two ahead has ended its last row. The third job is
+  written during all four rows of the second, so the feeder reads its first
+  word only when those rows have ended, and its first row then ends 108
+  cycles after the second job's last row. The feeder bench, whose records
+  are all written at the start, runs the same case at 32.18. This case
+  misses the read bound by 5.33 cycles a row, and the cause lies in the
+  bank scheme of the ingest and the edge store, not in the feeder.
+
 Open points
 -----------
 
-* The rate holds for the cases of the tree, not for every list of rows of
-  at most 32 segments and 64 records. A run of records without crossings
-  right behind 32 edges that start in one row leaves the divider idle once
-  it is longer than the eight queue entries cover, which is more than the
-  16 records of the workload case, and that row then takes more than 32
-  cycles.
-* The feeder grew by 7,386 cells, against about 4,000 that were planned.
-  The transform doubles with the second record, and the division queue
-  holds 696 of the 1,318 new registers. Forming ``xg`` only for edges with
-  crossings, behind the queue, would save two of the eight products.
-* The estimate of the layout leaves 7 to 17 ps of slack over three
-  synthesis seeds for the feeder alone and 0 ps for the top. The closest
-  path at both levels runs from the bank bit of the record register through
-  the rotation select into the transform's products, which now load eight
-  multipliers. A rotation register beside the record register would take
-  the select off that path for 16 flops.
+* Jobs that follow each other and fill their rows reach the rate only when
+  the job before has rows enough to cover the writing of the next job and
+  the first row's latency of about 107 cycles (``full_jobs`` above). A trial
+  that gave a bank back once the admission had seen its list end with no
+  spill range left took ``full_jobs`` to 35.20 cycles a row in the top bench.
+  It was not kept (design review, R31).
+* The feeder grew by 7,386 cells for the second record, against about 4,000
+  that were planned, and the queue of 36 adds 2,436 flops. Forming ``xg``
+  only for edges with crossings, behind the queue, would save two of the
+  eight products.
 * No gate-level simulation of the feeder alone was run.

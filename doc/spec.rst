@@ -196,6 +196,17 @@ from the bank again and computes their crossings from the closed form, so each
 gives the same bits as it would from the table. Such a row takes more than 32
 cycles.
 
+The feeder sends one row every 32 cycles while each row has at most 32
+active edges and at most 64 records of the list take it as their first row,
+those without crossings included, and while the job's records are written
+before the feeder reads them. The edge store gives two records a cycle, so a
+job of ``E`` records and ``R`` rows cannot average fewer than ``E / (2 R)``
+cycles a row, and a row that starts more than 64 records takes more than 32.
+A bank takes a new job only once the job that it held has ended its last
+row, and a read waits while the bank is written. A job whose records fill
+its rows and that follows a job of only a few rows therefore starts late
+(feeder design notes, section Measured rates).
+
 Every row ends with the row-end flag, on its last segment or on a flag-only
 beat for a row without segments. Each row carries two more flags:
 
@@ -380,3 +391,12 @@ them flops), against a ceiling of 100,000 in the sign-off limits. The
 outlines derived from it are in the physical plan (sections Tile and Top,
 Outline). The sustained
 workload measures the rate with rows whose 32 segments all start in the row.
+
+A second change followed in release 1.2. Rows of 32 segments whose 64
+records list those without crossings after the edges took 38.29 cycles
+(case ``late_horizontals``, design review R19), because the queue in front of
+the divider held only eight edges. The queue now holds 36 divisions, and the
+fetch unit registers each word's rotation beside the record, which takes the
+bank select off the transform's products. The top's own logic grew to 55,920
+cells (15,470 flops) in synthesis. The cases of R19 and the rate cases that
+followed are listed in the verification plan (section Row rate).

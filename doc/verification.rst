@@ -212,9 +212,54 @@ half do. The generator asserts the segment counts of the bands and the record
 count of each job.
 
 Every case of the bench's run list takes 32.00 cycles a row on the full-rate
-feeder (runs ``test=workload``, ``test=directed`` with ``dense`` and
-``overlap``). Two cases outside the list are listed misses, run by
-``make row-rate-misses``, which fails on both today (design review, R19):
+feeder (runs ``test=workload``, ``test=directed`` with ``dense``,
+``overlap`` and the rate cases). The rate cases hold rows of 32 segments and
+64 records, 16 one-row rectangles a row, in the orders that a list sorted
+by first row allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rows
+     - Order of each row's records
+     - Queue of 8
+     - Queue of 36
+   * - ``late_horizontals``
+     - 8, one job
+     - the 32 without crossings after the edges
+     - 38.29
+     - 32.00
+   * - ``rate_first``
+     - 8, one job
+     - the 32 without crossings before the edges
+     - 37.14
+     - 32.00
+   * - ``rate_alternate``
+     - 8, one job
+     - after the edges in even rows and before them in odd rows, runs of 64
+     - 39.43
+     - 32.00
+   * - ``rate_interleaved``
+     - 8, one job
+     - one without crossings after each edge
+     - 32.00
+     - 32.00
+   * - ``rate_jobs``
+     - 24, three jobs
+     - runs of 64 at each job boundary, half-full rows inside the jobs
+     - 34.61
+     - 32.00
+   * - ``rate_random``, ``rate_random_2``, ``rate_random_3``
+     - 8, 16 and 24
+     - shuffled with seeds 11, 12 and 13, 8 to 16 rectangles a row in the
+       second and third
+     - 32.00
+     - 32.00
+
+Two cases outside the run list are listed misses, run by
+``make row-rate-misses``, which fails on both today. ``make row-rate-record``
+prints where each row's cycles go.
 
 .. list-table::
    :header-rows: 1
@@ -222,19 +267,23 @@ feeder (runs ``test=workload``, ``test=directed`` with ``dense`` and
    * - Case
      - Rows
      - Result
-   * - ``late_horizontals``: 16 one-row rectangles a row, the records without
-       crossings listed last in each row
-     - 8 rows of 32 segments and 64 records
-     - 38.29 cycles a row on average, 44 at most
-   * - ``slivers``: the same rectangles and one sliver between two
-       sub-scanlines a row
+     - Read bound
+   * - ``slivers``: the rectangles of ``late_horizontals`` and one sliver
+       between two sub-scanlines a row
      - 7 rows of 32 segments and 68 records
-     - 33.33 on average, 36 at most
+     - 33.33 cycles a row on average, 36 at most
+     - 476 / (2 x 7) = 34.00, and rows 1 to 5 take 34 each
+   * - ``full_jobs``: four jobs of four rows of ``late_horizontals``'s kind
+     - 16 rows of 32 segments and 64 records
+     - 37.33 on average, 108 at most
+     - 1,024 / (2 x 16) = 32.00
 
-The front end takes two records a cycle and the queue in front of the divider
-holds eight edges, so a run of records without crossings behind a row's
-edges, or a row that starts more than 64 records, leaves the divider idle.
-The item is open in ``signoff/pending`` as ``row_rate_record_runs``.
+``slivers`` is held by the edge store's two reads a cycle. ``full_jobs`` is
+above its read bound. The ingest writes the third job into its bank only
+once the first job has ended its last row, the edge store refuses the
+feeder's reads of that bank while it is written, and the third job's first
+row ends 108 cycles after the second job's last row (design review, R31).
+Both items are open in ``signoff/pending``.
 
 Plusargs
 --------
