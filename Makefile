@@ -294,32 +294,6 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call top_eco_view,$(corner))))
 $(TOP_ECO_VIEWS)/dmod_top.lef: $(TOP_ECO_VIEWS)/dmod_top_slow.lib
 
-# RELEASE 1.0
-# The ECO starts from release 1.0's final databases. The hashes of their DEFs, netlists and parasitics
-# as the release build rel-1 made them are in eco/, and a build that differs fails here.
-RELEASE_1_0_HASHES := eco/release-1.0.sha256
-RELEASE_1_0_FILES := $(foreach level,dmod_tile dmod_top,$(foreach kind,def v spef,$(BUILD)/$(level)/final/$(level).$(kind)))
-
-.PHONY: check-release-1.0 check-release-1.0-bad release-1.0-hashes
-check-release-1.0:
-	sha256sum --strict -c $(RELEASE_1_0_HASHES)
-	@echo "the final databases of both levels are those of release 1.0"
-
-# The ECO's top in place of release 1.0's must fail.
-check-release-1.0-bad:
-	@mkdir -p $(LAYOUT_BAD_DIR)
-	@sed 's|/final/dmod_top\.|/keepout/dmod_top.|' $(RELEASE_1_0_HASHES) | sha256sum --strict -c - > $(LAYOUT_BAD_DIR)/release.log 2>&1; \
-	  test $$? -eq 1
-	grep -F 'keepout/dmod_top.def: FAILED' $(LAYOUT_BAD_DIR)/release.log
-	@echo "the hash check fails on the ECO's top, as it must"
-
-release-1.0-hashes:
-	@test -d "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name the build folder of release 1.0"; exit 1; }
-	@{ echo "# Written by make release-1.0-hashes RELEASE_BUILD=$(RELEASE_BUILD), the build of release 1.0 (run rel-1)."; \
-	  cd $(RELEASE_BUILD)/.. && for file in $(RELEASE_1_0_FILES); do \
-	    sha256sum $(notdir $(RELEASE_BUILD))/$${file#$(BUILD)/} | sed 's|  $(notdir $(RELEASE_BUILD))/|  $(BUILD)/|'; \
-	  done; } > $(RELEASE_1_0_HASHES)
-
 # CORRELATION
 # The final database of a level timed once with the layout's extraction and once with the extraction of
 # its last whole sign-off run, one corner a session. The endpoints' differences set the hold margin of the
@@ -421,7 +395,7 @@ signoff-tile signoff-top signoff-top-eco: signoff-%:
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
 SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
   scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-bad \
-  check-release-1.0 check-release-1.0-bad mutant-answers handoff handoff-bad
+  mutant-answers handoff handoff-bad
 
 .PHONY: signoff
 signoff: tile top

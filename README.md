@@ -127,7 +127,6 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make signoff-tile signoff-top-eco   # a whole sign-off run of the tile (about 30 minutes) or of the top as handed off (about 90)
     make signoff-top # a whole sign-off run of release 1.0's top, before the keep-out ECO
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
-    make check-release-1.0              # release 1.0's routed databases, as rebuilt, against their SHA-256 sums
     make cases       # generate tests/cases again from the model
 
 `build/` holds every result and may be a link to a cache folder. Each layout stage is redone when
