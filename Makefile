@@ -69,6 +69,10 @@ FLOW_FILES := flow/load.tcl
 FLOW_SETTINGS = $(DESIGN_NAME) $(NUM_CORES) $(PLATFORM_DIR) $(LIB_FILES) $(ADDITIONAL_LIBS) \
   $(ADDITIONAL_LEFS) $(DONT_USE_CELLS)
 
+# The grid stage's trim at the keep-out and its folder are changed only by the keep-out check's bad
+# case, never from the caller's environment, which no stamp holds.
+unexport KEEPOUT_TRIM PDN_DIR
+
 # LEVELS
 # $(call level,LEVEL): the stages of one level, from synthesis to placement.
 define level
@@ -100,7 +104,7 @@ $(BUILD)/$(1)/scan/scan.odb: $(BUILD)/$(1)/scan/stamp
 
 $(BUILD)/$(1)/pdn/stamp: $(BUILD)/$(1)/scan/scan.odb $($(1)_SDC) flow/pdn.tcl flow/$(1).tcl $(FLOW_FILES) FORCE
 	$$(call stamp,$$(FLOW_SETTINGS))
-$(BUILD)/$(1)/pdn/pdn.odb: $(BUILD)/$(1)/pdn/stamp
+$(BUILD)/$(1)/pdn/pdn.odb $(BUILD)/$(1)/pdn/pdn.def &: $(BUILD)/$(1)/pdn/stamp
 	$$(call layout_stage,pdn)
 
 $(BUILD)/$(1)/place/stamp: $(BUILD)/$(1)/pdn/pdn.odb $($(1)_SDC) flow/place.tcl flow/$(1).tcl $(FLOW_FILES) $($(1)_BLOCK_REPORTS) FORCE
@@ -190,7 +194,7 @@ $(TILE_VIEWS)/dmod_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_
 # tile's view of that corner.
 TOP := $(BUILD)/dmod_top
 TOP_STAGE_DIRS := $(TOP)/scan_stitch/% $(TOP)/cts/% $(TOP)/global_route/% $(TOP)/flat_timing/% \
-  $(TOP)/detail_route/% $(TOP)/eco/% $(TOP)/final/% $(TOP)/abstract/% $(TOP)/keepout/%
+  $(TOP)/detail_route/% $(TOP)/eco/% $(TOP)/final/% $(TOP)/abstract/%
 TOP_CORNER_SETTINGS = $(TILE_CORNER_SETTINGS) $(ADDITIONAL_LIBS_slow) $(ADDITIONAL_LIBS_fast)
 $(TOP_STAGE_DIRS): export REPAIR_CORNERS := $(REPAIR_CORNERS)
 $(TOP_STAGE_DIRS): export LIB_FILES_slow := $(LIB_FILES_slow)
@@ -259,41 +263,6 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call top_view,$(corner))))
 $(TOP_VIEWS)/dmod_top.lef: $(TOP_VIEWS)/dmod_top_slow.lib
 
-# TOP KEEP-OUT ECO
-# Release 1.0's final top with its grid pulled back from the keep-out, metal and vias only. Its GDS and
-# views are what chip integration receives, and its own sign-off configuration judges it against the
-# final database that it starts from.
-TOP_ECO := $(TOP)/keepout
-TOP_ECO_VIEWS := $(TOP_ECO)/abstract
-
-$(TOP_ECO)/stamp: $(TOP)/final/dmod_top.odb $(dmod_top_SDC) flow/keepout.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) FORCE
-	$(call stamp,$(TOP_CORNER_SETTINGS))
-$(TOP_ECO)/dmod_top.odb $(TOP_ECO)/dmod_top.def $(TOP_ECO)/dmod_top.v $(TOP_ECO)/dmod_top.spef &: $(TOP_ECO)/stamp
-	$(call layout_stage,keepout)
-
-$(TOP_ECO)/gds.stamp: $(TOP_ECO)/dmod_top.def $(TILE)/final/dmod_tile.gds flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) \
-  $(SC_LEF) $(SC_GDS) $(SRAM_LEF) FORCE
-	$(call stamp,)
-$(TOP_ECO)/dmod_top.gds: $(TOP_ECO)/gds.stamp
-	@echo "GDS of dmod_top after the keep-out ECO"
-	@$(PYTHON_EXE) flow/gds.py --def $(TOP_ECO)/dmod_top.def --top dmod_top --tech $(KLAYOUT_TECH) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef --cells $(SC_GDS) \
-	  --blocks $(TILE)/final/dmod_tile.gds --black-boxes fakeram_256x64 --out $@ > $(TOP_ECO)/gds.log 2>&1 \
-	  || { tail -n 20 $(TOP_ECO)/gds.log; exit 1; }
-
-$(TOP_ECO_VIEWS)/stamp: $(TOP_ECO)/dmod_top.odb $(TOP_ECO)/dmod_top.spef $(dmod_top_SDC) flow/views.tcl flow/dmod_top.tcl \
-  $(FLOW_FILES) $(foreach corner,$(CORNERS),$(TILE_VIEWS)/dmod_tile_$(corner).lib) FORCE
-	$(call stamp,$(FLOW_SETTINGS) $(LIB_FILES_typical) $(LIB_FILES_fast))
-define top_eco_view
-$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: export ADDITIONAL_LIBS := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_$(1).lib
-$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: export VIEWS_SOURCE := keepout
-$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: export VIEWS_DIR := $(TOP_ECO_VIEWS)
-$(TOP_ECO_VIEWS)/dmod_top_$(1).lib: $(TOP_ECO_VIEWS)/stamp
-	$$(call layout_stage,views,$(1))
-endef
-$(foreach corner,$(CORNERS),$(eval $(call top_eco_view,$(corner))))
-$(TOP_ECO_VIEWS)/dmod_top.lef: $(TOP_ECO_VIEWS)/dmod_top_slow.lib
-
 # CORRELATION
 # The final database of a level timed once with the layout's extraction and once with the extraction of
 # its last whole sign-off run, one corner a session. The endpoints' differences set the hold margin of the
@@ -302,7 +271,7 @@ $(TOP_ECO_VIEWS)/dmod_top.lef: $(TOP_ECO_VIEWS)/dmod_top_slow.lib
 CORRELATION_MACROS_dmod_tile :=
 CORRELATION_MACROS_dmod_top := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_CORNER.lib
 CORRELATION_LAYOUT_dmod_tile := $(TILE)/final
-CORRELATION_LAYOUT_dmod_top := $(TOP_ECO)
+CORRELATION_LAYOUT_dmod_top := $(TOP)/final
 CORRELATION_RUN_dmod_tile := $(BUILD)/signoff/dmod_tile_full
 CORRELATION_RUN_dmod_top := $(BUILD)/signoff/dmod_top_eco_full
 
@@ -451,9 +420,9 @@ check-layout-tile:
 	LEVEL=dmod_tile DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS= $(LAYOUT_CHECK)
 
 check-layout-top:
-	LEVEL=dmod_top DEF=$(TOP_ECO)/dmod_top.def TILE_DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" \
+	LEVEL=dmod_top DEF=$(TOP)/final/dmod_top.def TILE_DEF=$(TILE)/final/dmod_tile.def TECH_LEF="$(TECH_LEF)" \
 	  SC_LEF="$(SC_LEF)" ADDITIONAL_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef" $(LAYOUT_CHECK)
-	$(call keepout_check,$(TOP_ECO)/dmod_top.def,$(TOP_ECO)/keepout_spacing.rpt)
+	$(call keepout_check,$(TOP)/final/dmod_top.def,$(TOP)/final/keepout_spacing.rpt)
 
 # KEEP-OUT SPACING
 # Every shape of the top, cells and blocks included, against the keep-out with the spacing that the
@@ -493,7 +462,7 @@ bump-sources: $(BUILD)/dmod_top/place/placed.def
 # The routed top as committed in doc/: the tiles' cells, the SRAMs, the keep-out, the top's own cells and
 # wiring on M3 to M7, with labels.
 .PHONY: picture-top
-picture-top: $(TOP_ECO)/dmod_top.gds
+picture-top: $(TOP)/final/dmod_top.gds
 	$(PYTHON_EXE) scripts/layout_view.py --gds $< --width 900 --block dmod_tile --macro-lef $(SRAM_LEF) \
 	  --keepout 45 45 --keepout-label "PLL keep-out" --spine-label spine \
 	  $(foreach n,0 1 2 3 4 5 6 7,--label "u_tile_$(n)=tile $(n)") \
@@ -509,8 +478,7 @@ model-test:
 
 # TARGETS
 tile: $(TILE_VIEWS)/dmod_tile.lef $(TILE)/final/dmod_tile.gds
-top: $(TOP_ECO)/dmod_top.gds $(TOP_ECO_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_ECO_VIEWS)/dmod_top_$(corner).lib)
-eco-top: $(TOP_ECO)/dmod_top.def
+top: $(TOP)/final/dmod_top.gds $(TOP_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib)
 place-top: $(BUILD)/dmod_top/place/placed.odb
 cts-top: $(TOP)/cts/cts.odb
 route-top: $(TOP)/final/dmod_top.odb
@@ -581,8 +549,8 @@ LIBS_TT := $(LIB_FILES_typical) $(SRAM_LIB)
 LIBS_FF := $(LIB_FILES_fast) $(SRAM_LIB)
 HANDOFF_LIBS = LIBS_SS="$(LIBS_SS)$(1)" LIBS_TT="$(LIBS_TT)$(2)" LIBS_FF="$(LIBS_FF)$(3)"
 
-HANDOFF_SOURCES := $(TOP_ECO)/dmod_top.gds $(TOP_ECO)/dmod_top.v $(TILE)/final/dmod_tile.v $(TOP_ECO_VIEWS)/dmod_top.lef \
-  $(foreach corner,$(CORNERS),$(TOP_ECO_VIEWS)/dmod_top_$(corner).lib $(TILE_VIEWS)/dmod_tile_$(corner).lib) \
+HANDOFF_SOURCES := $(TOP)/final/dmod_top.gds $(TOP)/final/dmod_top.v $(TILE)/final/dmod_tile.v $(TOP_VIEWS)/dmod_top.lef \
+  $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib $(TILE_VIEWS)/dmod_tile_$(corner).lib) \
   $(foreach run,$(TOP_SIGNOFF) $(TILE_SIGNOFF),$(run).log $(run)/report.json $(foreach corner,SS TT FF,$(run)/parasitics/$(corner).spef))
 
 .PHONY: handoff handoff-bad
@@ -594,9 +562,9 @@ handoff:
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF)/spef $(HANDOFF_WORK)
 
 	@$(PYTHON_EXE) scripts/handoff.py netlist --top dmod_top --lef $(SC_LEF) --out $(HANDOFF)/netlist/dmod_top.v \
-	  $(TILE)/final/dmod_tile.v $(TOP_ECO)/dmod_top.v
+	  $(TILE)/final/dmod_tile.v $(TOP)/final/dmod_top.v
 	@$(PYTHON_EXE) scripts/handoff.py netlist --top dmod_top --lef $(SC_LEF) --out $(HANDOFF_WORK)/dmod_top_alone.v \
-	  $(TOP_ECO)/dmod_top.v > /dev/null
+	  $(TOP)/final/dmod_top.v > /dev/null
 
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "flattening constraints/dmod_top.$$mode.sdc"; \
@@ -619,12 +587,12 @@ handoff:
 	for corner in $(HANDOFF_CORNERS); do tail -n 1 $(HANDOFF_WORK)/spef.$$corner.log; done; \
 	test $$status -eq 0
 	@$(PYTHON_EXE) scripts/handoff.py collect --out $(HANDOFF) \
-	  --file gds/dmod_top.gds $(TOP_ECO)/dmod_top.gds "dmod_top GDS after the keep-out ECO, tiles merged (stamp $$(cut -c1-12 $(TOP_ECO)/gds.stamp))" \
-	  --file lef/dmod_top.lef $(TOP_ECO_VIEWS)/dmod_top.lef "dmod_top views (stamp $$(cut -c1-12 $(TOP_ECO_VIEWS)/stamp))" \
-	  $(foreach corner,$(CORNERS),--file lib/dmod_top_$(corner).lib $(TOP_ECO_VIEWS)/dmod_top_$(corner).lib \
-	    "dmod_top views at $(corner) (stamp $$(cut -c1-12 $(TOP_ECO_VIEWS)/stamp))") \
+	  --file gds/dmod_top.gds $(TOP)/final/dmod_top.gds "dmod_top GDS, tiles merged (stamp $$(cut -c1-12 $(TOP)/final/gds.stamp))" \
+	  --file lef/dmod_top.lef $(TOP_VIEWS)/dmod_top.lef "dmod_top views (stamp $$(cut -c1-12 $(TOP_VIEWS)/stamp))" \
+	  $(foreach corner,$(CORNERS),--file lib/dmod_top_$(corner).lib $(TOP_VIEWS)/dmod_top_$(corner).lib \
+	    "dmod_top views at $(corner) (stamp $$(cut -c1-12 $(TOP_VIEWS)/stamp))") \
 	  --signoff dmod_top $(TOP_SIGNOFF) $(TOP_SIGNOFF).log --signoff dmod_tile $(TILE_SIGNOFF) $(TILE_SIGNOFF).log \
-	  --generated netlist/dmod_top.v "scripts/handoff.py from the final netlists (stamps dmod_tile $$(cut -c1-12 $(TILE)/final/stamp), dmod_top after the keep-out ECO $$(cut -c1-12 $(TOP_ECO)/stamp))" \
+	  --generated netlist/dmod_top.v "scripts/handoff.py from the final netlists (stamps dmod_tile $$(cut -c1-12 $(TILE)/final/stamp), dmod_top $$(cut -c1-12 $(TOP)/final/stamp))" \
 	  $(foreach mode,$(HANDOFF_MODES),--generated sdc/dmod_top.$(mode).sdc "scripts/handoff_sdc.tcl from constraints/dmod_top.$(mode).sdc") \
 	  $(foreach corner,$(HANDOFF_CORNERS),--generated spef/dmod_top_$(corner).spef \
 	    "scripts/handoff.py spef: the whole design at $(corner), from the sign-off runs' extractions of dmod_top and dmod_tile")

@@ -1,9 +1,4 @@
-set source_stage final
-# The top's views come from the keep-out ECO, a stage of its own.
-if {[info exists ::env(VIEWS_SOURCE)]} {
-  set source_stage $::env(VIEWS_SOURCE)
-}
-set input_db $source_stage/$::env(DESIGN_NAME).odb
+set input_db final/$::env(DESIGN_NAME).odb
 set corner $::env(CORNER)
 set clock_tree_built 1
 
@@ -12,15 +7,12 @@ set clock_tree_built 1
 proc set_driving_cell {args} {}
 source [file dirname [info script]]/load.tcl
 set stage_dir $results/abstract
-if {[info exists ::env(VIEWS_DIR)]} {
-  set stage_dir $::env(VIEWS_DIR)
-}
 file mkdir $stage_dir
 
 # VIEWS
 # Each corner is written in a session of its own, since a session with several corners gives every view
 # the clock-to-output of the slowest.
-read_spef $results/$source_stage/$design.spef
+read_spef $results/final/$design.spef
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
