@@ -363,8 +363,8 @@ signoff-tile signoff-top signoff-top-eco: signoff-%:
 # Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
 SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
-  scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-bad \
-  mutant-answers handoff handoff-bad
+  scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-grid \
+  check-keepout-bad mutant-answers handoff handoff-bad
 
 .PHONY: signoff
 signoff: tile top
@@ -427,18 +427,31 @@ check-layout-top:
 # KEEP-OUT SPACING
 # Every shape of the top, cells and blocks included, against the keep-out with the spacing that the
 # technology LEF gives against a wide shape on its layer. The chip's own metal may reach the keep-out's
-# edge.
+# edge. The grid stage trims the supply to these distances, and check-keepout-grid reads its DEF as it
+# lies.
 keepout_check = openroad -python -exit scripts/keepout_spacing.py --def $(1) --report $(2) --keepout 45 45 \
   --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TILE_VIEWS)/dmod_tile.lef
 
-.PHONY: check-keepout-bad
-# Release 1.0's final top, whose M8 VDD straps end 0.896 um from the keep-out, must fail.
-check-keepout-bad:
-	@mkdir -p $(LAYOUT_BAD_DIR)
-	$(call keepout_check,$(TOP)/final/dmod_top.def,$(LAYOUT_BAD_DIR)/keepout_spacing.rpt) \
-	  > $(LAYOUT_BAD_DIR)/keepout.log 2>&1; test $$? -eq 1
-	grep -m 1 -F 'MISS M8 VDD special wire at 0.896 um from the keep-out, under 1.000' $(LAYOUT_BAD_DIR)/keepout.log
-	@echo "the keep-out spacing check fails on release 1.0's straps, as it must"
+.PHONY: check-keepout-grid check-keepout-bad
+check-keepout-grid:
+	$(call keepout_check,$(TOP)/pdn/pdn.def,$(TOP)/pdn/keepout_spacing.rpt)
+
+# The grid stage once more, from the top's scan database as it lies, in a folder of its own and with
+# the trim switched off. pdngen ends the M8 VDD straps 0.896 um from the keep-out, so the check must fail.
+KEEPOUT_BAD_DIR := $(TOP)/pdn_untrimmed
+
+check-keepout-bad: $(KEEPOUT_BAD_DIR)/pdn.def
+	$(call keepout_check,$<,$(KEEPOUT_BAD_DIR)/keepout_spacing.rpt) > $(KEEPOUT_BAD_DIR)/keepout.log 2>&1; \
+	  test $$? -eq 1
+	grep -q '^keep-out spacing: [0-9]* misses$$' $(KEEPOUT_BAD_DIR)/keepout.log
+	grep -m 1 -F 'MISS M8 VDD special wire at 0.896 um from the keep-out, under 1.000' $(KEEPOUT_BAD_DIR)/keepout.log
+	@echo "the keep-out spacing check fails on the untrimmed grid, as it must"
+
+$(KEEPOUT_BAD_DIR)/pdn.def: FORCE
+	@test -s $(TOP)/scan/scan.odb || { echo "keep-out bad case: no $(TOP)/scan/scan.odb"; exit 1; }
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "pdn of dmod_top without the keep-out trim"
+	@KEEPOUT_TRIM=0 PDN_DIR=$(@D) $(PNR_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -n 30 $(@D)/pdn.log; exit 1; }
 
 # A copy of the routed tile with one M7 wire added to the net stall.
 check-layout-bad:
