@@ -273,7 +273,7 @@ CORRELATION_MACROS_dmod_top := $(SRAM_LIB) $(TILE_VIEWS)/dmod_tile_CORNER.lib
 CORRELATION_LAYOUT_dmod_tile := $(TILE)/final
 CORRELATION_LAYOUT_dmod_top := $(TOP)/final
 CORRELATION_RUN_dmod_tile := $(BUILD)/signoff/dmod_tile_full
-CORRELATION_RUN_dmod_top := $(BUILD)/signoff/dmod_top_eco_full
+CORRELATION_RUN_dmod_top := $(BUILD)/signoff/dmod_top_full
 
 .PHONY: correlation-tile correlation-top
 correlation-tile correlation-top: correlation-%:
@@ -351,18 +351,16 @@ early-top: $(BUILD)/dmod_top/synth/netlist.v
 	signoff run signoff/dmod_top.toml --early $<
 
 # A whole run of each level, which takes many minutes. The top's run reads the tile's, so the tile goes
-# first. Only SIGNOFF PASS passes here, and each run renews its figures in runs/signoff.csv. The top
-# as handed off is signoff-top-eco; signoff-top judges release 1.0's top before the keep-out ECO.
-signoff-tile signoff-top signoff-top-eco: signoff-%:
+# first. Only SIGNOFF PASS passes here, and each run renews its figures in runs/signoff.csv.
+signoff-tile signoff-top: signoff-%:
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/dmod_$(subst -,_,$*).toml -j 4 --record --out $(BUILD)/signoff/dmod_$(subst -,_,$*)_full \
-	  | tee $(BUILD)/signoff/dmod_$(subst -,_,$*)_full.log
-	@tail -n 1 $(BUILD)/signoff/dmod_$(subst -,_,$*)_full.log | grep -q '^SIGNOFF PASS'
+	signoff run signoff/dmod_$*.toml -j 4 --record --out $(BUILD)/signoff/dmod_$*_full | tee $(BUILD)/signoff/dmod_$*_full.log
+	@tail -n 1 $(BUILD)/signoff/dmod_$*_full.log | grep -q '^SIGNOFF PASS'
 
 # EVERY LEVEL
 # Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
-SIGNOFF_CHECKS := signoff-tile signoff-top-eco correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
+SIGNOFF_CHECKS := signoff-tile signoff-top correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
   scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-grid \
   check-keepout-bad mutant-answers handoff handoff-bad
 
@@ -553,7 +551,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 TILE_COPIES := 0 1 2 3 4 5 6 7
 HANDOFF_TIMER := sta -no_init -no_splash -threads 2 -exit
-TOP_SIGNOFF := $(BUILD)/signoff/dmod_top_eco_full
+TOP_SIGNOFF := $(BUILD)/signoff/dmod_top_full
 TILE_SIGNOFF := $(BUILD)/signoff/dmod_tile_full
 
 # Sign-off names its corners SS, TT and FF, and the flow slow, typical and fast.
