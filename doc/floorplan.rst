@@ -305,6 +305,19 @@ and M9 between the bumps (run record Whole sign-off runs). Vias between M6 and M
 between M8 and M9 one of 0.114 um, because the default via arrays break the
 kit's cut spacing.
 
+The chip may draw wide metal up to the edge of the PLL keep-out, so every
+shape of the top keeps from the keep-out the spacing that the technology LEF
+asks against a wide shape on its layer: the widest entry of a routing layer's
+spacing table (1.0 um on M8 and M9, 0.072 um on M4 to M7) and the default
+spacing of a cut layer. pdngen stops the straps at the keep-out's
+obstructions, but it ends the seven M8 VDD straps beside it 0.896 um short of
+its west edge. The grid stage therefore trims every supply shape that comes
+too close right after pdngen, ahead of the grid checks. The M8 straps then end
+1.000 um from the keep-out, and each of their M7-M8 vias keeps 4 of its 7 cut
+columns. The stage stops when a shape stays too close, and
+``make check-keepout-grid`` measures the grid's DEF before placement (run
+record Keep-out spacing at the grid stage).
+
 Clocks
 ------
 

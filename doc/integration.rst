@@ -19,6 +19,13 @@ from the whole sign-off runs of rel-1 and rel-2, and each one names its run.
 The ECO changes only M7, V7 and M8 of the top's supply grid, so figures of
 release 1.0's runs that do not read those layers stand for release 1.1 too.
 
+After release 1.1 the flow no longer has the ECO stage. The top's grid stage
+trims the same straps and narrows the same vias right after pdngen, so the
+views come from the top's final database and ``signoff/dmod_top.toml`` signs
+it off. This flow has been run through the grid stage only, whose supply
+shapes equal those of the ECO's DEF (run record Keep-out spacing at the grid
+stage). The figures in these notes are those of release 1.1.
+
 Hand-off views
 --------------
 
@@ -160,7 +167,8 @@ Runs behind the views
      - signoff-18
 
 signoff-17 and signoff-18 are the whole sign-off runs of rel-2, one for each
-level, the top's with the ECO's configuration (``signoff/dmod_top_eco.toml``).
+level, the top's with the ECO's own configuration of release 1.1, which held
+every layer but M7, V7 and M8 to release 1.0's final DEF.
 The views are collected once both runs have ended, because the check of the
 hand-off compares every file that a run read with the file as it lies.
 
@@ -235,7 +243,9 @@ leaves the keep-out free, and ``make handoff`` fails when a pin or an
 obstruction of the abstract reaches into it. Since release 1.1 every shape of
 the top also keeps its layer's spacing against a wide shape from the
 keep-out (1.0 um on M8 and M9, 0.072 um on M4 to M7), so the chip's own metal
-may come up to the keep-out's edge (run record Keep-out ECO of the top).
+may come up to the keep-out's edge. The grid stage now trims the supply to
+these distances (physical plan, Power grid), and ``make check-layout-top``
+measures every shape of the final DEF against them.
 
 Pins
 ----

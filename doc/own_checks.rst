@@ -570,7 +570,38 @@ Not covered
 
 * The top's final DEF (with fill) has not been checked. The integration run
   of ``make check-layout-top`` is still open.
-* Signal wires over the blocks on the layers that they obstruct, spacing to
-  the keep-out and every other rule of the kit are left to DRC at sign-off.
+* Signal wires over the blocks on the layers that they obstruct and every
+  other rule of the kit are left to DRC at sign-off. The spacing to the
+  keep-out has a check of its own, below.
 * A ``FILLS`` section is not read. Neither level writes one.
 * The scan chains of the routed design are not traced, as above.
+
+Keep-out spacing
+----------------
+
+``scripts/keepout_spacing.py`` reads a DEF of the top with the technology,
+cell, SRAM and tile LEFs and measures every shape within 3 um of the PLL
+keep-out, cells, pins and the tiles' abstracts included, against the spacing
+that its layer asks from a wide shape. It prints one row per layer and
+``MISS ...`` per shape that is closer, and exits with 1 on any miss. A layer
+without a spacing rule and a DEF without the keep-out's placement blockage are
+misses too, and a DEF that does not read stops it with exit code 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+   * - ``make check-layout-top``
+     - ``build/dmod_top/final/dmod_top.def``, after the layout check
+   * - ``make check-keepout-grid``
+     - ``build/dmod_top/pdn/pdn.def``, the grid stage's DEF
+   * - ``make check-keepout-bad``
+     - the grid stage run again into ``build/dmod_top/pdn_untrimmed`` with
+       ``KEEPOUT_TRIM=0``, which must fail with the miss of the M8 VDD straps
+
+The first two read their DEFs as they lie and never start a layout stage,
+and the third reads the top's scan database as it lies. The grid stage
+measures its supply shapes itself and stops when one stays too close after
+the trim. The check on its DEF is a second reading of the same rules, from
+the LEF through another reader, with cells and pins included.

@@ -209,3 +209,6 @@ from release 1.0's databases as released.
 
 Not checked: the sign-off DRC reads the GDS, which holds no keep-out shape, so the spacing to the
 chip's own metal in the keep-out is judged only by the project's keep-out spacing check on the DEF.
+
+After release 1.1 the same trim moved into the grid stage, and this stage, its configuration and
+the hash check of release 1.0 were removed (run record Keep-out spacing at the grid stage).

@@ -25,15 +25,14 @@ faint. The picture is made by `scripts/layout_view.py` from the top's GDS (`make
 
 The repository holds no release tag; each release is named by its commit.
 
-Release 1.1 starts from release 1.0's routed databases, which `make` rebuilds unchanged (their
-DEFs, netlists and SPEFs equal rel-1's by SHA-256, `make check-release-1.0`), and adds two things
-for chip integration:
+Release 1.1 started from release 1.0's routed databases, rebuilt unchanged (their DEFs, netlists
+and SPEFs equalled rel-1's by SHA-256), and added two things for chip integration:
 
 * A metal-only ECO at the PLL keep-out. Seven M8 VDD straps ended 0.896 um from the keep-out, where
-  the M8 rule asks 1.0 um from a wide shape. The ECO stage trims them and narrows their M7-M8 vias,
-  so that every shape on every layer keeps its spacing from the keep-out, and adds, moves or removes
-  no cell. The ECO's top has its own sign-off configuration, with a frozen table against release
-  1.0's database (run record Keep-out ECO of the top).
+  the M8 rule asks 1.0 um from a wide shape. The ECO stage trimmed them and narrowed their M7-M8
+  vias, so that every shape on every layer kept its spacing from the keep-out, and added, moved or
+  removed no cell. The ECO's top had its own sign-off configuration, with a frozen table against
+  release 1.0's database (run record Keep-out ECO of the top).
 * Hand-off timing read as sign-off reads it. The hand-off now gives one SPEF of the whole design
   for each corner. A session of the hand-off views at all three corners gives each corner's setup
   and hold exactly as that corner's own session does, and within 8.0 ps of sign-off's figures
@@ -49,6 +48,13 @@ and the keep-out spacing, the hash check of release 1.0's databases, the mutant 
 hand-off, each with its bad case where it has one. Under the release bars (`signoff run --release`)
 `dmod_tile` passes with 28 checks (signoff-19) and the top with 31 (signoff-20). Release 1.0's
 commit is left as it was.
+
+After release 1.1 the grid stage keeps the keep-out spacing itself. Right after pdngen it trims
+the same straps and narrows the same vias, so placement and routing see the final grid, the top's
+results are those of `build/dmod_top/final`, and `signoff/dmod_top.toml` signs the top off. The ECO
+stage, its sign-off configuration and the hash check of release 1.0 are gone, and each release is
+rebuilt at its own commit. This flow has been run through the top's grid stage only (run record
+Keep-out spacing at the grid stage), so the figures below are still those of release 1.1.
 
 What stays open (`signoff/pending`), outside the sign-off command's checks:
 
@@ -124,8 +130,8 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make reset-xcheck scan-shift-tile scan-shift-top   # own checks: outputs known after reset, shift through every chain
     make flat-timing-top check-layout-tile check-layout-top   # own checks on the routed levels
     make correlation-tile correlation-top   # the layout's extraction against the last whole sign-off run's
-    make signoff-tile signoff-top-eco   # a whole sign-off run of the tile (about 30 minutes) or of the top as handed off (about 90)
-    make signoff-top # a whole sign-off run of release 1.0's top, before the keep-out ECO
+    make signoff-tile signoff-top       # a whole sign-off run of the tile (about 30 minutes) or of the top (about 90)
+    make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and the grid without its trim, which must fail
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
     make cases       # generate tests/cases again from the model
 
