@@ -569,6 +569,26 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 9,368
      - 012b81f
+   * - pdn-1
+     - top
+     - grid stage with the keep-out trim, on the scan database of a build of 9c4c080: 7 M8 straps trimmed, 7 M7-M8 vias narrowed, keep-out spacing passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9c45c43
+   * - pdn-2
+     - top
+     - grid stage with KEEPOUT_TRIM=0 (check-keepout-bad), keep-out spacing fails with 14 M8 misses at 0.896 um, as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9c45c43
 
 Records:
 
@@ -588,3 +608,4 @@ Records:
 * Answers to the surviving mutants: the proofs of ``make mutant-answers``.
 * Keep-out ECO of the top: eco-1, the distances to the keep-out per layer before and after.
 * Release 1.1: signoff-15 to signoff-20 and rel-2, the hand-off's timing and the review of release 1.0.
+* Keep-out spacing at the grid stage: pdn-1 and pdn-2, the trim at the grid stage against the ECO.
