@@ -362,7 +362,7 @@ signoff-tile signoff-top: signoff-%:
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
 SIGNOFF_CHECKS := signoff-tile signoff-top correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
   scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-grid \
-  check-keepout-bad mutant-answers handoff handoff-bad
+  check-keepout-bad check-tile-1.1 check-tile-1.1-bad mutant-answers handoff handoff-bad
 
 .PHONY: signoff
 signoff: tile top
@@ -450,6 +450,31 @@ $(KEEPOUT_BAD_DIR)/pdn.def: FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo "pdn of dmod_top without the keep-out trim"
 	@KEEPOUT_TRIM=0 PDN_DIR=$(@D) $(PNR_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -n 30 $(@D)/pdn.log; exit 1; }
+
+# TILE OF RELEASE 1.1
+# The tile's RTL and layout settings are release 1.1's, so its databases and views must come out bit for
+# bit as in that release's run rel-2. The GDS is left out, since it holds the time it was written.
+TILE_1_1_HASHES := runs/release_1_1_tile.sha256
+TILE_1_1_FILES := $(foreach kind,def v spef,dmod_tile/final/dmod_tile.$(kind)) dmod_tile/abstract/dmod_tile.lef \
+  $(foreach corner,$(CORNERS),dmod_tile/abstract/dmod_tile_$(corner).lib)
+
+.PHONY: check-tile-1.1 check-tile-1.1-bad tile-1.1-hashes
+check-tile-1.1:
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/$(TILE_1_1_HASHES)
+	@echo "the tile's databases and views are those of release 1.1"
+
+# The same hashes against the top's files, which must fail.
+check-tile-1.1-bad:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	@sed 's|dmod_tile/final/dmod_tile\.|dmod_top/final/dmod_top.|' $(TILE_1_1_HASHES) \
+	  | (cd $(BUILD) && sha256sum --strict -c -) > $(LAYOUT_BAD_DIR)/tile_1_1.log 2>&1; test $$? -ne 0
+	grep -F 'dmod_top/final/dmod_top.def: FAILED' $(LAYOUT_BAD_DIR)/tile_1_1.log
+	@echo "the hash check fails on files that are not release 1.1's tile, as it must"
+
+tile-1.1-hashes:
+	@test -n "$(RELEASE_BUILD)" || { echo "name the build of release 1.1: RELEASE_BUILD=folder"; exit 1; }
+	@{ echo "# Written by make tile-1.1-hashes RELEASE_BUILD=$(RELEASE_BUILD), the build of release 1.1 (run rel-2)."; \
+	  cd $(RELEASE_BUILD) && sha256sum $(TILE_1_1_FILES); } > $(TILE_1_1_HASHES)
 
 # A copy of the routed tile with one M7 wire added to the net stall.
 check-layout-bad:
@@ -674,6 +699,26 @@ handoff-bad:
 # The three readings of the hand-off's parasitics that the integration notes compare, each in one
 # session of all three corners in the functional mode (tests/handoff/reading.tcl). A study for the
 # record of the hand-off's timing, outside make signoff.
+# Clock arrivals at SS of the reference registers that the hand-off SDCs and the top's sign-off run name,
+# in the hand-off's flat session and in a session of the top alone with the tile's views and the top's
+# sign-off parasitics, as the top's sign-off run times it.
+.PHONY: handoff-arrivals
+handoff-arrivals:
+	@test -f $(HANDOFF)/spef/dmod_top_SS.spef -a -f $(TOP_SIGNOFF)/parasitics/SS.spef \
+	  || { echo "handoff arrivals: run make signoff-top and make handoff first"; exit 1; }
+	@pids=; for mode in func shift; do \
+	  $(call HANDOFF_LIBS) SESSION=flat CORNER=SS MODE=$$mode HANDOFF=$(HANDOFF) NETLIST=$(HANDOFF)/netlist/dmod_top.v \
+	    SPEF=$(HANDOFF)/spef/dmod_top_SS.spef AUDIT_SDC=$(TOP_SIGNOFF)/timing/$$mode/SS/audit.sdc \
+	    $(HANDOFF_TIMER) tests/handoff/arrivals.tcl \
+	    > $(HANDOFF_WORK)/arrivals.flat.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	  $(call HANDOFF_LIBS, $(TILE_VIEWS)/dmod_tile_slow.lib) SESSION=top CORNER=SS MODE=$$mode HANDOFF=$(HANDOFF) \
+	    NETLIST=$(TOP)/final/dmod_top.v SPEF=$(TOP_SIGNOFF)/parasitics/SS.spef AUDIT_SDC=$(TOP_SIGNOFF)/timing/$$mode/SS/audit.sdc \
+	    $(HANDOFF_TIMER) tests/handoff/arrivals.tcl \
+	    > $(HANDOFF_WORK)/arrivals.top.$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^ARRIVAL' $(HANDOFF_WORK)/arrivals.*.log; test $$status -eq 0
+
 .PHONY: handoff-reading
 handoff-reading:
 	@test -f $(HANDOFF)/spef/dmod_top_SS.spef || { echo "handoff reading: run make handoff first"; exit 1; }
