@@ -289,11 +289,12 @@ simulator, on cases written outside the tree with the model's case writer.
        from the keep-out, and narrows their M7-M8 vias, so that every shape
        of the top keeps its layer's spacing against a wide shape from the
        keep-out, on every routing and cut layer (run record Keep-out ECO of
-       the top).
-     - keep-out spacing in ``check-layout-top``, seen failing on release
-       1.0's database (``check-keepout-bad``); the ECO's whole sign-off run
-       (configuration ``dmod_top_eco``, with ``frozen``, ``grid`` and
-       ``ir``)
+       the top). From release 1.2 the grid stage makes the same trim right
+       after pdngen, and the ECO stage is gone (run record Keep-out spacing
+       at the grid stage).
+     - keep-out spacing in ``check-keepout-grid`` and ``check-layout-top``,
+       seen failing on the grid without its trim (``check-keepout-bad``); the
+       top's whole sign-off run (``grid``, ``ir``, ``drc``)
    * - R26
      - The top's die is 373.248 x 233.712 um (87,232.5 um2, 1.597:1) with a
        core of 371.088 x 231.39 um. The tile's die is 61.56 x 109.608 um

@@ -28,8 +28,9 @@ which the global stall stops at edge 4.
    * - fetch
      - ``dmod_feeder_fetch``
      - free
-     - job order, one word read a cycle, two-word item queue
-     - 471
+     - job order, one word read a cycle, two-word item queue, rotation
+       register
+     - 487
      - 1563
    * - transform
      - ``dmod_transform``
@@ -42,7 +43,7 @@ which the global stall stops at edge 4.
      - free
      - one stage for both records, removal of edges without crossings, end
        of the list, queue of 36 divisions
-     - 902
+     - 3346
      - 3705
    * - divider
      - ``dmod_divider``
@@ -81,14 +82,19 @@ which the global stall stops at edge 4.
      - 657
      - 2534
 
-The figures are from synthesis of the feeder alone at the default effort,
-with the slow LVT libraries, without clock gate inference and with the
-hierarchy kept, made for release 1.1 with a queue of eight divisions. That
-synthesis was not repeated for the queue of 36. Its 28 more entries of 87
-bits add 2,436 flops to the edge setup, and the rotation register adds 16 to
-the fetch. The top's own logic grew from 47,363 cells (13,010 flops) to
-55,920 cells (15,470 flops) in the top's synthesis. The feeder has 32,619 cells, 8,125 of them registers, and
-the estimate of the layout meets 941 ps with 17 ps to spare. Two more
+The cell counts are from synthesis of the feeder alone at the default
+effort, with the slow LVT libraries, without clock gate inference and with
+the hierarchy kept, made for release 1.1 with a queue of eight divisions.
+That synthesis was not repeated for the queue of 36, so the edge setup's and
+the fetch's cell counts are release 1.1's. The register counts are those of
+the top's synthesis of release 1.2, in which every unit but those two has
+the registers of release 1.1. The queue's 28 more entries of 87 bits and its
+wider pointers add 2,444 flops to the edge setup, and the rotation register
+adds 16 to the fetch. The top's own logic grew from 47,363 cells (13,010
+flops) to 55,920 cells (15,470 flops) in the top's synthesis.
+
+For release 1.1 the feeder alone had 32,619 cells, 8,125 of them registers,
+and the estimate of the layout met 941 ps with 17 ps to spare. Two more
 synthesis seeds gave 32,313 and 32,288 cells with 7 and 14 ps to spare. The
 front end of one record a cycle had 25,233 cells in the same run, so the
 second record costs 7,386 cells. Most of them are the second half of the
@@ -192,7 +198,7 @@ row unit: the edge crosses ``(((ya + 1) mod 4) + dy) / 4`` sub-scanlines,
 and its top row is past the job when ``ya >= 64 * row_count - 1``. A start or
 end item takes one entry of the queue.
 
-The division queue holds eight entries and feeds the divider one a cycle.
+The division queue holds 36 entries and feeds the divider one a cycle.
 The stages up to the setup advance on ``accept``, which is high when the
 queue has room for every edge of the word with crossings, counting the
 entry that the divider takes in the same cycle. The room asked for leaves

@@ -147,6 +147,64 @@ Liberty at the fast corner and on a LEF with one obstruction grown into the
 keep-out, and passes only if the check fails on each, the third on the slack
 of the fast corner against its own session and against sign-off.
 
+Port budgets in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the check read shift hold at SS 8.0 ps below sign-off's
+(+15.00 against +23.04 ps), on ``s_axis_tdata[113]`` to
+``u_ingest/wr_data[113]``, whose budget is a minimum input delay of 0 from
+the reference register. ``make handoff-arrivals`` reads the clock arrivals
+at SS, midway between early and late, in the hand-off's flat session and in
+a session of the top alone with the tile's views, as the top's sign-off run
+times it. On rel-2's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session, mode
+     - Registers with an arrival
+     - Mean arrival (ps)
+     - Hand-off SDC's register (ps)
+     - Sign-off's register (ps)
+   * - top alone, func
+     - 12,944 of 13,026
+     - 390.90
+     - ``slot[0][58]`` 382.05 (shift SDC), ``ya[1][25]`` 390.51 (func SDC)
+     - 
+   * - top alone, shift
+     - 6,860 of 13,026
+     - 380.92
+     - ``slot[0][58]`` 382.05
+     - ``slot[1][73]`` 390.98
+   * - top alone, shift, ``scan_en`` left free
+     - 12,944
+     - 390.90
+     - 
+     - 
+   * - flat, shift
+     - 12,292
+     - 388.33
+     - ``slot[0][58]`` 382.05
+     - ``slot[1][73]`` 390.98
+
+The registers are ``u_feeder/u_setup/...``. In the shift mode ``scan_en``
+holds the SE pin of every clock gate at 1, and a gate held so passes no
+clock edge in the open timer, so 6,084 of the top's registers have no
+arrival in its sessions. The hand-off SDC is written in such a session
+(``scripts/handoff_sdc.tcl``) and names the register nearest the mean of the
+other 6,860, ``slot[0][58]``. Sign-off times the registers behind the gates
+too, takes the mean over all 12,944 and counts the shift budgets from
+``slot[1][73]``, 8.9 ps later at SS. The port's data is therefore launched
+8.9 ps earlier in the hand-off's sessions than in sign-off's, and the hold
+slack of that path is 8.0 ps lower. The hand-off is pessimistic for hold and
+optimistic for setup by that much, and shift setup keeps more than 700 ps.
+The gap stays within the check's 10 ps. In the functional mode no gate is
+held open, the means agree within 4 ps, and the gaps stay under 1 ps.
+
+The same gates leave the registers behind them untimed in the shift mode of
+any open-timer session of these views. Their shift paths are timed only by
+sign-off (both levels' ``slack`` checks in the shift mode).
+
 Runs behind the views
 ---------------------
 

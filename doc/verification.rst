@@ -125,6 +125,12 @@ runs it.
    * - ``+test=random +case=random +seed=3``
      - Random shapes, with random ``beam_ready`` and short stream gaps.
      - model
+   * - ``+test=directed +case=late_horizontals,rate_first,rate_alternate,``
+       ``rate_interleaved,rate_jobs,rate_random,rate_random_2,rate_random_3``
+     - Rows of 32 segments and 64 records in every order that a list sorted
+       by first row allows (see Row rate). Each case fails above 32.0 cycles
+       a row.
+     - R19
 
 Four findings are not covered here. R3 needs no run, because ``SEG_LANES`` is
 32 and the two-beat path is not built. R12 to R14 concern the floorplan and

@@ -196,8 +196,13 @@ on the half-rate feeder). Two attempts were made on the feeder:
        admission one item ahead (32,619 cells)
      - every case of the run list 32.00; the review's cases ``late_horizontals`` 38.29 and
        ``slivers`` 33.33 (``make row-rate-misses``)
+   * - the same with a 36-entry division queue and a rotation register (release 1.2, 55,920
+       cells for the top's own logic)
+     - ``late_horizontals`` and seven more rate cases 32.00 and in the run list; ``slivers`` 33.33
+       at its read bound of 34.00; ``full_jobs`` 37.33 against a bound of 32.00
 
-The second attempt holds any row whose records without crossings are spread among its edges and
-that starts at most 64 records. Rows that list those records last, or that start more than 64,
-stay open as ``row_rate_record_runs``. A third attempt, a deeper queue, would cover the first kind
-and not the second, and was not made before the release.
+The second attempt held any row whose records without crossings are spread among its edges and
+that starts at most 64 records. The third covers every order of such records in a row of at most
+64 (run record Row rate of release 1.2). Rows that start more than 64 records stay open as
+``row_rate_slivers``, and jobs of full rows that follow each other wait for their bank
+(``row_rate_bank_wait``).
