@@ -198,8 +198,18 @@ too, takes the mean over all 12,944 and counts the shift budgets from
 8.9 ps earlier in the hand-off's sessions than in sign-off's, and the hold
 slack of that path is 8.0 ps lower. The hand-off is pessimistic for hold and
 optimistic for setup by that much, and shift setup keeps more than 700 ps.
-The gap stays within the check's 10 ps. In the functional mode no gate is
+The gap stayed within the check's 10 ps. In the functional mode no gate is
 held open, the means agree within 4 ps, and the gaps stay under 1 ps.
+
+From release 1.2 the copy takes the helper's mean as sign-off does.
+``scripts/handoff_sdc.tcl`` finds the ports that drive the clock gates' SE
+pins (``scan_en``), lifts their case analysis while the helper measures, and
+picks the register nearest that mean among those that keep their clock with
+the case analysis in place, so that chip integration's open-timer sessions
+have an arrival at it. The feeder's larger queue has more registers outside
+the gates, and with the copy of release 1.1 the two means of the shift mode
+at SS would stand 11.3 ps apart on route-12's extraction, against 9.9 ps on
+release 1.1's.
 
 The same gates leave the registers behind them untimed in the shift mode of
 any open-timer session of these views. Their shift paths are timed only by

@@ -167,6 +167,105 @@ proc flat::run {path} {
   }
 }
 
+# REFERENCE PINS AS SIGN-OFF PICKS THEM
+# Sign-off takes the mean clock arrival over every register, those behind a clock gate whose SE pin a
+# case analysis holds at 1 included. This timer passes no edge through such a gate, so in the shift
+# mode it would leave half the top's registers out of the mean and name a register 9 ps early. The
+# helper's mean is therefore taken with the case analysis of the ports that drive the gates' SE pins
+# lifted, and the register nearest it is picked among those that keep their clock with it in place.
+namespace eval flat {
+  variable cases {}
+  variable gate_ports {}
+}
+
+proc flat::case_traced {command op} {
+  variable cases
+  if {[info level] == 1} {
+    lassign [lrange $command 1 end] value objects
+    lappend cases $value $objects
+  }
+}
+trace add execution ::set_case_analysis enter flat::case_traced
+
+# The ports that reach a clock gate's SE pin through single-input cells.
+proc flat::find_gate_ports {} {
+  set ports {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    set pin [get_pins [get_full_name $gate]/SE]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [get_nets -of_objects $pin]
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port]} {
+        lappend ports [get_full_name $port]
+        break
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        error "the SE pin of [get_full_name $gate] is driven through [get_full_name [get_cells -of_objects $driver]], not from a port"
+      }
+      set pin $inputs
+    }
+  }
+  return [lsort -unique $ports]
+}
+
+proc flat::at_mean_arrival {clock} {
+  variable cases
+  variable gate_ports
+  set held {}
+  dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+    dict set held [sta::get_full_name $pin] 1
+  }
+  set lifted {}
+  foreach {value objects} $cases {
+    set ports [lmap object $objects { expr {[get_full_name $object] in $gate_ports ? $object : [continue]} }]
+    if {[llength $ports]} {
+      unset_case_analysis $ports
+      lappend lifted $value $ports
+    }
+  }
+  # The arrivals are read while the case analysis is lifted, since setting it again leaves them stale.
+  lassign [::clock_arrival::measure $clock] name pins means
+  set ranked {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    if {![dict exists $held $label]} continue
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off $label $pin]
+  }
+  foreach {value ports} $lifted {
+    set_case_analysis $value $ports
+  }
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  if {![llength $ranked]} {
+    error "no register of $name keeps its clock under the mode's case analysis"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "reference %s: mean over %d registers, %d of them clocked under the case analysis" $name \
+    [dict size $pins] [dict size $held]]
+  set ::clock_arrival::chosen($name,$label) $pin
+  return [list -clock $name -reference_pin $pin]
+}
+
+# The helper is defined by the project SDC itself, so it is replaced once that SDC has sourced it.
+proc flat::replace_helper {command code result op} {
+  if {[info commands ::at_mean_arrival] ne "" && [info commands ::flat::signoff_at_mean_arrival] eq ""} {
+    rename ::at_mean_arrival ::flat::signoff_at_mean_arrival
+    interp alias {} ::at_mean_arrival {} ::flat::at_mean_arrival
+  }
+}
+trace add execution ::source leave flat::replace_helper
+set flat::gate_ports [flat::find_gate_ports]
+puts "clock gates' SE pins are driven from: $flat::gate_ports"
+
 flat::run $::env(SDC_FILE)
 
 # CLOCK TREE
@@ -182,7 +281,8 @@ foreach clock [all_clocks] {
 set references {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock label
-  lappend references "# $clock counts from $label, the register nearest the mean clock arrival at SS, TT and FF."
+  lappend references "# $clock counts from $label, the register nearest the mean clock arrival at SS, TT and FF over every"
+  lappend references "# register, those behind clock gates included, as sign-off takes it."
   puts "reference $clock $label"
 }
 
