@@ -589,6 +589,46 @@ macros or blocks. Each record below the table names its runs.
      - 
      - 
      - 9c45c43
+   * - route-11
+     - top
+     - queue of 36 and rotation register (43daf9d's RTL), release 1.1's flow; global route 24 overflow tracks in the spine, detailed route clean
+     - +26.8
+     - 0
+     - +12.2
+     - 24
+     - 0
+     - 11,078
+     - 43daf9d
+   * - signoff-21
+     - top
+     - whole run of route-11, stopped after ``lvs`` (every check up to it passed) to start the release build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,078
+     - 43daf9d
+   * - route-12
+     - both
+     - both levels from synthesis with the grid stage's keep-out trim; the tile equals rel-2's by SHA-256, plan utilization 56.5%
+     - +26.8
+     - 0
+     - +12.2
+     - 24
+     - 0
+     - 11,078
+     - 7c5928f
+   * - rel-3
+     - both
+     - ``make signoff`` on a clean checkout of 5c2af08, stopped after 21 minutes, in the tile's whole run, to change the hand-off SDC's reference register
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5c2af08
 
 Records:
 
@@ -609,3 +649,7 @@ Records:
 * Keep-out ECO of the top: eco-1, the distances to the keep-out per layer before and after.
 * Release 1.1: signoff-15 to signoff-20 and rel-2, the hand-off's timing and the review of release 1.0.
 * Keep-out spacing at the grid stage: pdn-1 and pdn-2, the trim at the grid stage against the ECO.
+* Row rate of release 1.2: where the rows' cycles went on release 1.1's RTL, the queue of 36 and the rate
+  cases.
+* Release 1.2: route-11, route-12, signoff-21 to signoff-25, rel-3 and rel-4, the layout with the larger
+  feeder, its worst paths, the hand-off's reference registers and the release run.
