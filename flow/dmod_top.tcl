@@ -116,10 +116,11 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # layout's timer gives an untimed net no slew. Nets are buffered beyond 120 um.
 set max_wire_length 120
 # The hold margin covers the layout's extraction against sign-off's. At an endpoint within 50 ps of a
-# miss it read hold up to 7.3 ps better than sign-off's on route-7 and 8.9 ps on route-9 (runs
-# correlation-1 and correlation-2, doc/constraints.rst), so the top repairs to 10 ps.
+# miss it read hold up to 7.3 ps better than sign-off's on route-7, 8.9 ps on route-9 and 12.2 ps on
+# release 1.2's top (runs correlation-1 and correlation-2, constraints notes; release build rel-4), so
+# the top repairs to 13 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 13
 
 # ROUTING
 # The segment bus, its taps and the scan links fill the spine's horizontal tracks. With the feeder
