@@ -90,8 +90,8 @@ the fetch's cell counts are release 1.1's. The register counts are those of
 the top's synthesis of release 1.2, in which every unit but those two has
 the registers of release 1.1. The queue's 28 more entries of 87 bits and its
 wider pointers add 2,444 flops to the edge setup, and the rotation register
-adds 16 to the fetch. The top's own logic grew from 47,363 cells (13,010
-flops) to 55,920 cells (15,470 flops) in the top's synthesis.
+adds 16 to the fetch. The top's own logic grew from 47,347 cells (13,010
+flops) to 55,904 cells (15,470 flops) in the top's synthesis.
 
 For release 1.1 the feeder alone had 32,619 cells, 8,125 of them registers,
 and the estimate of the layout met 941 ps with 17 ps to spare. Two more
@@ -540,4 +540,14 @@ Open points
   that were planned, and the queue of 36 adds 2,436 flops. Forming ``xg``
   only for edges with crossings, behind the queue, would save two of the
   eight products.
+* The rotation register took the bank select off the transform's products,
+  which were the closest path of release 1.1. In release 1.2 the closest
+  path at SS, +48.7 ps in the top's sign-off run signoff-23 (+26.8 ps in
+  route-12's final report), runs from the fetch unit's record index
+  ``seq_index`` back into itself. The index is compared with the bank's
+  record count twice (``have_record``, and ``pair`` one record further),
+  the result gates the read, and the index then steps by one or two.
+  Registering both compares a cycle ahead would shorten it. The transform's
+  products follow at +50.7 ps, the admission's step unit at +52.4 ps and the
+  setup's ``dy`` at +53.7 ps.
 * No gate-level simulation of the feeder alone was run.

@@ -450,6 +450,65 @@ SS and 45.4 ps at FF. The tile's flow from synthesis to GDS and views takes
 about 70 s on 8 threads, the top's about 6 minutes, a whole sign-off run of
 the tile about 35 minutes and of the top about 90.
 
+Release 1.2's top
+~~~~~~~~~~~~~~~~~
+
+The division queue of 36 and the rotation register add 2,460 flops to the
+feeder, and the top's own logic grew by 18% in synthesis. We kept the
+outline. The top's cells now fill 56.5% of the core less the keep-out by the
+plan's definition (``make check-layout-top`` on route-12), against 54.5% in
+release 1.1, so the die stays at 373.248 x 233.712 um and no growth toward
+the die goal of 92,000 um2 was needed. The tile is release 1.1's, rebuilt bit
+for bit. The figures are those of route-12, which the release build repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dmod_top`` 1.1 (route-10)
+     - ``dmod_top`` 1.2 (route-12)
+   * - synthesized cells (without macros)
+     - 47,347
+     - 55,904
+   * - flops
+     - 13,010
+     - 15,470
+   * - placed cells, placed cell area (um2)
+     - 49,659, 8,409.7
+     - 58,792, 10,096.8
+   * - plan utilization at placement
+     - 51.2%
+     - 53.2%
+   * - WNS at global placement (ps)
+     - -169.6
+     - -123.0
+   * - clock tree, before repair (setup / hold, ps)
+     - -206.4 / -54.5
+     - -168.7 / -66.4
+   * - clock tree, after repair
+     - +52.1 / +10.0
+     - +33.5 / +10.0
+   * - global route, after repair
+     - +28.1 / +10.0
+     - +27.0 / +10.0
+   * - routed, extracted, before the ECO
+     - +36.1 / +5.6
+     - +26.8 / +5.9
+   * - final, after the ECO (cells)
+     - +36.1 / +13.1 (59,065)
+     - +26.8 / +12.2 (68,897)
+   * - global route overflow
+     - 8 tracks
+     - 24 tracks, in the spine
+   * - final cell area (um2)
+     - 9,368
+     - 11,078
+
+Global routing leaves 24 tracks of overflow, all in the spine between
+x = 135 and 298 um, where release 1.1 left 8, and detailed routing ends with
+no violation. The worst setup paths are discussed in the feeder design notes
+(section Open points).
+
 The top's global placement holds the units in regions that are removed before
 legalizing: the feeder, ingest, registers and APB bridge in the west column,
 the beam port, packer and dose buffer in the east column, each column's spine

@@ -8,23 +8,16 @@ of the hardened ``dmod_tile`` (61.56 x 109.608 um each) and eight
 carries the supply. The partition is fed from flip-chip bumps on M9 and leaves
 a 45 x 45 um corner free for the chip's PLL.
 
-Release 1.1 is run route-10 of the top, which places the tile of run route-8,
-after the keep-out ECO, a metal-only stage that pulls seven M8 supply straps
-back from the PLL keep-out. Both levels were built from a clean checkout of
-commit ``012b81f`` by ``make signoff`` (run rel-2), which rebuilds release
-1.0's routed databases (their DEFs, netlists and SPEFs equal those of
-release 1.0's run rel-1 by SHA-256) and then applies the ECO. The figures
-below are read from the final DEF, reports and constraints of these runs and
-from the whole sign-off runs of rel-1 and rel-2, and each one names its run.
-The ECO changes only M7, V7 and M8 of the top's supply grid, so figures of
-release 1.0's runs that do not read those layers stand for release 1.1 too.
-
-After release 1.1 the flow no longer has the ECO stage. The top's grid stage
-trims the same straps and narrows the same vias right after pdngen, so the
-views come from the top's final database and ``signoff/dmod_top.toml`` signs
-it off. This flow has been run through the grid stage only, whose supply
-shapes equal those of the ECO's DEF (run record Keep-out spacing at the grid
-stage). The figures in these notes are those of release 1.1.
+Release 1.2 is commit ``de1858e``. Both levels were built from a clean
+checkout of it by ``make signoff`` (run rel-4): the tile is release 1.1's,
+rebuilt bit for bit (its DEF, netlist, SPEF, LEF and Liberty views equal
+release 1.1's by SHA-256), and the top, with the feeder's larger queue, is
+run route-12, whose grid stage keeps the supply out of the keep-out's
+spacing. The figures below are read from the final DEF, reports and
+constraints of rel-4 and from its whole sign-off runs signoff-22 (tile) and
+signoff-23 (top), and each one names its run. The outline and the pins are
+those of release 1.1 (the DEFs' die areas and pin sections are equal), so
+the tables of those sections stand for route-12 too.
 
 Hand-off views
 --------------
@@ -207,9 +200,13 @@ pins (``scan_en``), lifts their case analysis while the helper measures, and
 picks the register nearest that mean among those that keep their clock with
 the case analysis in place, so that chip integration's open-timer sessions
 have an arrival at it. The feeder's larger queue has more registers outside
-the gates, and with the copy of release 1.1 the two means of the shift mode
-at SS would stand 11.3 ps apart on route-12's extraction, against 9.9 ps on
-release 1.1's.
+the gates, and in rel-4 the two means of the shift mode at SS stand 11.81 ps
+apart (359.82 ps over 9,320 registers, 371.63 ps over 15,404), against
+9.98 ps in release 1.1. The copy of release 1.2 names
+``u_feeder/u_setup/slot[35][56]`` (369.68 ps) in both modes, and sign-off
+counts from ``u_ingest/header[23]`` (370.92 ps), so the check reads shift
+hold at SS 1.11 ps below sign-off's (+28.98 against +30.09 ps). Every figure
+of the check lies within 4.3 ps of sign-off's (run record Release 1.2).
 
 The same gates leave the registers behind them untimed in the shift mode of
 any open-timer session of these views. Their shift paths are timed only by
@@ -224,19 +221,16 @@ Runs behind the views
    * - Views
      - Run
    * - GDS, LEF and Liberty of the top
-     - route-10 after the keep-out ECO (rel-2), with the tile's GDS of
-       route-8 merged in
+     - route-12 as rebuilt in rel-4, with the tile's GDS merged in
    * - netlist
-     - route-8 (``dmod_tile``) and route-10 (``dmod_top``); the ECO changes
-       no cell
+     - the tile and the top of rel-4
    * - parasitics and sign-off results of the tile
-     - signoff-17
+     - signoff-22
    * - parasitics and sign-off results of the top, and the flattened SDC
-     - signoff-18
+     - signoff-23
 
-signoff-17 and signoff-18 are the whole sign-off runs of rel-2, one for each
-level, the top's with the ECO's own configuration of release 1.1, which held
-every layer but M7, V7 and M8 to release 1.0's final DEF.
+signoff-22 and signoff-23 are the whole sign-off runs of rel-4, one for each
+level.
 The views are collected once both runs have ended, because the check of the
 hand-off compares every file that a run read with the file as it lies.
 
@@ -244,25 +238,25 @@ hand-off compares every file that a run read with the file as it lies.
    :header-rows: 1
 
    * - Figure
-     - ``dmod_tile`` (signoff-17)
-     - ``dmod_top`` (signoff-18)
+     - ``dmod_tile`` (signoff-22)
+     - ``dmod_top`` (signoff-23)
    * - verdict
      - pass, 27 checks passed, ``lock`` included
-     - pass, 30 checks passed, ``lock`` and ``frozen`` included
+     - pass, 29 checks passed, ``lock`` included
    * - setup slack at SS
      - +40.7 ps
-     - +36.9 ps
+     - +48.7 ps
    * - hold slack, worst corner
      - +11.6 ps (FF)
-     - +12.5 ps (FF)
+     - +11.9 ps (FF)
    * - power
      - 10.9 mW (TT, workload run)
-     - 182.0 mW, the tiles and SRAMs included
+     - 186.6 mW, the tiles and SRAMs included
 
-The layout's own figures for route-10 are +36.1 ps of setup at SS and +13.1 ps
+The layout's own figures for route-12 are +26.8 ps of setup at SS and +12.2 ps
 of hold at FF, the latter after the hold ECO stage, which started from
-+5.6 ps. Timed flat with the eight routed tiles, each with its extraction, route-10
-reads +31.3 ps of setup at SS and +12.0 ps of hold at FF (rel-2, flat timing).
++5.9 ps. Timed flat with the eight routed tiles, each with its extraction, route-12
+reads +26.8 ps of setup at SS and +8.5 ps of hold at FF (rel-4, flat timing).
 
 Outline and keep-out
 --------------------
@@ -472,19 +466,21 @@ bumps down to those pins, so the limit is shared out between the levels.
    * - ``dmod_tile``
      - 0.5%
      - M6 pins to the tile's cells
-     - 0.28% of VDD, 0.26% of VSS (signoff-11)
+     - 0.28% of VDD, 0.26% of VSS (signoff-22)
    * - ``dmod_top``
      - 2.5%
      - bumps to the top's cells, SRAMs and the tiles' M6 pins
-     - 1.53% of VDD, 1.70% of VSS (signoff-12)
+     - 1.56% of VDD, 1.75% of VSS (signoff-23)
    * - both
      - 3%
      - bumps to any cell
-     - 1.81% of VDD, 1.96% of VSS, the two levels' worst drops added
+     - 1.84% of VDD, 2.01% of VSS, the two levels' worst drops added
 
 The dose buffer's SRAMs stand under the keep-out (physical plan, section
-Macros). The worst drops of the release lie at the edge store's SRAMs on the
-west edge: 10.7 mV of VDD at ``u_ram_0`` and 11.9 mV of VSS at ``u_ram_1``.
+Macros). The worst drops of release 1.2 lie at the edge store's SRAMs on the
+west edge: 10.9 mV of VDD at ``u_ram_0`` and 12.3 mV of VSS at ``u_ram_1``,
+against 10.7 and 11.9 mV in release 1.0 (signoff-12), since the larger feeder
+draws more current in the west column.
 
 Clocks
 ------
@@ -501,15 +497,15 @@ Clocks
    * - ``clk_core``
      - 941 ps
      - 5.0 ns
-     - 347.6 to 413.3 ps
-     - 196.7 to 242.1 ps
-     - 16.1 fF
+     - 337.5 to 402.8 ps
+     - 192.7 to 236.8 ps
+     - 16.8 fF
    * - ``pclk``
      - 10.0 ns
      - 5.0 ns
-     - 80.8 to 97.4 ps
-     - 49.7 to 59.6 ps
-     - 2.7 fF
+     - 79.4 to 95.8 ps
+     - 48.7 to 58.8 ps
+     - 2.4 fF
 
 Both clocks enter on the south edge and are asynchronous to each other. The
 clocks need no phase relation, because the APB bridge synchronizes every
@@ -517,34 +513,34 @@ crossing. The top's tree balances its own registers against the tiles'
 insertion delay, so the chip sees one clock pin for each clock.
 
 The ``clk_core`` figures are the clock arrivals at every register of the top
-and of the eight tiles, 51,352 in all, timed flat with the routed tiles and
-without derates (run route-10, ``flat_figures_slow.rpt`` and
+and of the eight tiles, 53,812 in all, timed flat with the routed tiles and
+without derates (run rel-4, ``flat_figures_slow.rpt`` and
 ``flat_figures_fast.rpt``). The ``pclk`` figures come from the top's own
-latency reports with the 5% derates (run route-10). The pin loads are those of
-the top's SS Liberty view (run route-10), which also carries the insertion delay
+latency reports with the 5% derates (run route-12). The pin loads are those of
+the top's SS Liberty view (run route-12), which also carries the insertion delay
 of each clock as its minimum and maximum clock tree paths.
 
-.. list-table:: ``clk_core`` arrivals, flat (run route-10)
+.. list-table:: ``clk_core`` arrivals, flat (run rel-4)
    :header-rows: 1
 
    * - Registers
      - SS (ps)
      - FF (ps)
    * - the tiles' own
-     - 382.7 to 400.0
-     - 226.1 to 239.4
+     - 378.3 to 393.9
+     - 222.2 to 236.4
    * - the spine taps
-     - 347.6 to 413.3
-     - 196.7 to 242.1
+     - 343.6 to 402.8
+     - 193.7 to 236.8
    * - the rest of the top
-     - 348.0 to 410.9
-     - 199.6 to 240.8
+     - 337.5 to 397.6
+     - 192.7 to 233.8
    * - spread over all of them
-     - 65.7
-     - 45.4
+     - 65.3
+     - 44.1
 
 The specification allows a skew of 100 ps across the registers of the top and
-the tiles. The spread above leaves 34.3 ps of it at SS. Clock gates and the
+the tiles. The spread above leaves 34.7 ps of it at SS. Clock gates and the
 SRAMs' clock pins are not counted. The SRAMs join the tree through buffers of
 their own and are timed as any other endpoint.
 
@@ -681,7 +677,7 @@ chains 2i and 2i + 1 cover ``u_tile_i``. Chain 16 holds the APB bridge's flops
 on ``pclk``. ASAP7's scan flop has only a ``QN`` output, so every link inverts,
 and a chain of odd length returns its pattern inverted.
 
-.. list-table:: Chains (stitch order of route-10 and route-8)
+.. list-table:: Chains (stitch order of route-12 and the tile)
    :header-rows: 1
 
    * - Chains
@@ -691,9 +687,9 @@ and a chain of odd length returns its pattern inverted.
      - Length
    * - 0 to 15
      - ``clk_core``
-     - 807 or 808
+     - 961 or 962
      - two, of 1,200 or 1,201 flops
-     - 3,208 to 3,210
+     - 3,362 to 3,364
    * - 16
      - ``pclk``
      - 78
@@ -701,30 +697,37 @@ and a chain of odd length returns its pattern inverted.
      - 78
 
 The lengths are counted from the chain lists that stitching writes for both
-levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's), which are
-the same in route-10 as in route-9. The shift simulation through every chain
-of the routed top (``make scan-shift-top``) passes on route-10 in rel-1, 17 of
-17 chains, with 3,208 to 3,210 flops on each ``clk_core`` chain and 78 on
-``pclk``; the tile's four chains pass in the simulator and in Verilator.
+levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's). The
+queue's flops lengthen each ``clk_core`` chain by 154 flops against release
+1.1. The shift simulation through every chain of the routed top (``make
+scan-shift-top``) passes in rel-4, 17 of 17 chains, with 3,362 to 3,364 flops
+on each ``clk_core`` chain and 78 on ``pclk``; the tile's four chains pass in
+the simulator and in Verilator.
 
 What is not signed off
 ----------------------
 
-Both levels of release 1.1 pass their whole sign-off runs (signoff-17 and
-signoff-18, the top's with the ECO's configuration), and every own check of
-``make signoff`` passes in rel-2. Under the release bars the tile passes
-(signoff-19) and the top passes as well (signoff-20). What stays open lies outside the sign-off command's checks:
+Both levels of release 1.2 pass their whole sign-off runs (signoff-22 and
+signoff-23), and under the release bars the tile passes (signoff-24) and the
+top passes as well (signoff-25). Of the 18 own checks of ``make signoff`` in rel-4,
+17 pass and ``correlation-top`` fails.
+What stays open:
 
-* ``row_rate_record_runs`` in ``signoff/pending``. A row of at most 32
-  segments takes more than 32 cycles when its records without crossings come
-  after its edges in the list, or when it starts more than 64 records,
-  because the front end takes two records a cycle and the divider's queue
-  holds 8 edges. The review's cases ``late_horizontals`` and ``slivers`` take
-  38.29 and 33.33 cycles a row on average, 44 and 36 at most
-  (``make row-rate-misses``), while every case of the bench's run list takes
-  32.00 (design review, R19). Those cases list each row's records without
-  crossings among its edges and start at most 64 records a row; no other
-  order was measured.
+* ``correlation_top_hold_margin`` in ``signoff/pending``. The layout's
+  extraction reads hold at ``g_tile[7].dose_q[5]/SI`` 12.20 ps more
+  optimistic than sign-off's, beyond the top's hold margin of 10 ps, so
+  ``make correlation-top`` fails. Sign-off's hold there is +41.94 ps at SS,
+  and its worst is +11.9 ps at FF. A margin of 13 ps closes it on route-13
+  (design review, R32) and has had no whole sign-off run.
+* ``row_rate_slivers``. A row that starts 68 records takes 34 cycles at two
+  records a cycle, its read bound (``slivers``, 33.33 on the bench's mean).
+* ``row_rate_bank_wait``. Jobs of full rows that follow each other wait for
+  their bank, and ``full_jobs`` takes 37.33 cycles a row against a read bound
+  of 32.00 (design review, R31).
+* In the shift mode an open timer passes no clock edge through a clock gate
+  whose SE pin ``scan_en`` holds at 1, so the registers behind the gates are
+  untimed in chip integration's sessions of these views. Sign-off times
+  them.
 
 Two limits of the views remain whatever the runs find:
 

@@ -605,3 +605,15 @@ and the third reads the top's scan database as it lies. The grid stage
 measures its supply shapes itself and stops when one stays too close after
 the trim. The check on its DEF is a second reading of the same rules, from
 the LEF through another reader, with cells and pins included.
+
+Tile of release 1.1
+-------------------
+
+Release 1.2 keeps release 1.1's tile, so ``make check-tile-1.1`` compares the
+tile's final DEF, netlist and SPEF, its LEF and its three Liberty views with
+the SHA-256 sums of release 1.1's build (run rel-2), which
+``runs/release_1_1_tile.sha256`` holds (written by ``make tile-1.1-hashes``).
+The GDS is left out, because it records the time it was written.
+``make check-tile-1.1-bad`` checks the same sums against the top's final
+files and passes only if that check fails. In rel-4 all seven files were
+equal and the bad case failed on the top's DEF, as it must.

@@ -397,6 +397,6 @@ records list those without crossings after the edges took 38.29 cycles
 (case ``late_horizontals``, design review R19), because the queue in front of
 the divider held only eight edges. The queue now holds 36 divisions, and the
 fetch unit registers each word's rotation beside the record, which takes the
-bank select off the transform's products. The top's own logic grew to 55,920
+bank select off the transform's products. The top's own logic grew to 55,904
 cells (15,470 flops) in synthesis. The cases of R19 and the rate cases that
 followed are listed in the verification plan (section Row rate).

@@ -196,7 +196,7 @@ on the half-rate feeder). Two attempts were made on the feeder:
        admission one item ahead (32,619 cells)
      - every case of the run list 32.00; the review's cases ``late_horizontals`` 38.29 and
        ``slivers`` 33.33 (``make row-rate-misses``)
-   * - the same with a 36-entry division queue and a rotation register (release 1.2, 55,920
+   * - the same with a 36-entry division queue and a rotation register (release 1.2, 55,904
        cells for the top's own logic)
      - ``late_horizontals`` and seven more rate cases 32.00 and in the run list; ``slivers`` 33.33
        at its read bound of 34.00; ``full_jobs`` 37.33 against a bound of 32.00

@@ -629,6 +629,76 @@ macros or blocks. Each record below the table names its runs.
      - 
      - 
      - 5c2af08
+   * - signoff-22
+     - tile
+     - rel-4, whole run of the tile as rebuilt (equal to release 1.1's), SIGNOFF PASS, 27 passed
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - de1858e
+   * - signoff-23
+     - top
+     - rel-4, whole run of route-12 as rebuilt, SIGNOFF PASS, 29 passed (IR 1.56% / 1.75%)
+     - +48.7
+     - 0
+     - +11.9
+     - 
+     - 0
+     - 11,078
+     - de1858e
+   * - signoff-24
+     - tile
+     - rel-4, release bars, SIGNOFF PASS, 28 passed
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - de1858e
+   * - signoff-25
+     - top
+     - rel-4, release bars, SIGNOFF PASS, 30 passed
+     - +48.7
+     - 0
+     - +11.9
+     - 
+     - 0
+     - 11,078
+     - de1858e
+   * - rel-4
+     - both
+     - ``make signoff`` on a clean checkout of de1858e beside the lock: both whole runs SIGNOFF PASS, sign-off: 19 passed, 1 failed (``correlation-top``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - de1858e
+   * - route-13
+     - top
+     - route-12 with the top's hold margin at 13 ps, from rel-4's tile and synthesis
+     - +39.6
+     - 0
+     - +13.4
+     - 
+     - 0
+     - 11,205
+     - 9ad4429, margin 13
+   * - signoff-26
+     - top
+     - partial run (parasitics, slack) of route-13, SIGNOFF PARTIAL; ``correlation-top`` on it passes, 9.65 ps of optimism against 13
+     - +46.0
+     - 0
+     - +13.3
+     - 
+     - 
+     - 11,205
+     - 9ad4429, margin 13
 
 Records:
 

@@ -10,89 +10,94 @@ the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS co
 
 ![The routed top level, labelled](doc/top_layout.png)
 
-The routed top of release 1.1 (373.248 x 233.712 um, drawn from the GDS of the keep-out ECO in run
-rel-2): the edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light
-blue) in two rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east,
-and the beam port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring
-faint. The picture is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
+The routed top of release 1.2 (373.248 x 233.712 um, drawn from the GDS of run rel-4): the
+edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light blue) in two
+rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east, and the beam
+port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring faint. The picture
+is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 ## Releases
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
+| 1.2 | `de1858e` | rel-4: `make signoff` on a clean checkout, with signoff-22 (tile) and signoff-23 (top); release bars signoff-24 and signoff-25 | both levels SIGNOFF PASS (tile 27 checks, top 29), 17 of 18 own checks (`correlation-top` fails); release bars: tile 28 checks, top 30 checks |
 | 1.1 | `012b81f` | rel-2: `make signoff` on a clean checkout, with signoff-17 (tile) and signoff-18 (top after the keep-out ECO); release bars signoff-19 and signoff-20 | both levels SIGNOFF PASS (tile 27 checks, top 30 with `frozen`), 17 of 17 own checks; release bars: tile 28 checks, top 31 checks |
 | 1.0 | `dea07b0` | rel-1: `make signoff` on a clean checkout, with signoff-11 (tile) and signoff-12 (top); release bars signoff-13 and signoff-14 | both levels SIGNOFF PASS, 13 of 13 own checks |
 
-The repository holds no release tag; each release is named by its commit.
+The repository holds no release tag; each release is named by its commit and is rebuilt at it.
 
-Release 1.1 started from release 1.0's routed databases, rebuilt unchanged (their DEFs, netlists
-and SPEFs equalled rel-1's by SHA-256), and added two things for chip integration:
+Release 1.2 changes the top's RTL for the row rate and leaves the tile as it was:
 
-* A metal-only ECO at the PLL keep-out. Seven M8 VDD straps ended 0.896 um from the keep-out, where
-  the M8 rule asks 1.0 um from a wide shape. The ECO stage trimmed them and narrowed their M7-M8
-  vias, so that every shape on every layer kept its spacing from the keep-out, and added, moved or
-  removed no cell. The ECO's top had its own sign-off configuration, with a frozen table against
-  release 1.0's database (run record Keep-out ECO of the top).
-* Hand-off timing read as sign-off reads it. The hand-off now gives one SPEF of the whole design
-  for each corner. A session of the hand-off views at all three corners gives each corner's setup
-  and hold exactly as that corner's own session does, and within 8.0 ps of sign-off's figures
-  (integration notes, Hand-off views; run record Release 1.1).
+* The queue in front of the feeder's divider holds 36 divisions instead of 8, so the front end reads
+  through the longest run of records without crossings that a row of 32 segments and 64 records
+  allows while the divider works on the edges before it. Every such order measured takes 32.00
+  cycles a row in the top bench: `late_horizontals` (38.29 in release 1.1), records without
+  crossings first, interleaved, in runs of 64, at job boundaries and in three random orders, all now
+  in the bench's run list (run record Row rate of release 1.2). A rotation register beside the
+  record register takes the bank select off the transform's products.
+* The top's grid stage keeps every supply shape its layer's spacing from the PLL keep-out, so the
+  top needs no ECO, and `make check-keepout-bad` sees the check fail on the untrimmed grid.
+* The hand-off's SDC counts its port budgets from the register that sign-off counts from. Release
+  1.1's copy left the registers behind the clock gates out of the mean in the shift mode, which put
+  its shift hold 8.0 ps below sign-off's (integration notes, Port budgets in the shift mode).
+* The top's own logic grew from 47,347 to 55,904 cells in synthesis, on the same outline (plan
+  utilization 56.5%). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release 1.1's by
+  SHA-256 (`make check-tile-1.1`).
 
-Both levels of release 1.1 are signed off by their whole runs in rel-2: `dmod_tile` SIGNOFF PASS
-with 27 checks passed (signoff-17) and the top as handed off, after the ECO, SIGNOFF PASS with 30
-(signoff-18, `lock` and `frozen` included). Every own check of `make signoff` passes in rel-2
-(`sign-off: 19 passed, 0 failed`, the two whole runs included): the correlation of the two
-extractions at both levels, flat timing across the hierarchy, the scan shift through every chain of
-both levels, the four-state reset check, the stall test and the stall workload, the layout targets
-and the keep-out spacing, the hash check of release 1.0's databases, the mutant answers and the
-hand-off, each with its bad case where it has one. Under the release bars (`signoff run --release`)
-`dmod_tile` passes with 28 checks (signoff-19) and the top with 31 (signoff-20). Release 1.0's
-commit is left as it was.
+Both levels of release 1.2 are signed off by their whole runs in rel-4: `dmod_tile` SIGNOFF PASS
+with 27 checks passed (signoff-22) and `dmod_top` SIGNOFF PASS with 29 (signoff-23), `lock` included
+at both, with the locked bench. `make signoff` ends with `sign-off: 19 passed, 1 failed`: the own
+checks pass (the correlation of the tile's extractions, flat timing across the hierarchy, the scan
+shift through every chain of both levels, the four-state reset check, the stall test and the stall
+workload, the layout targets, the keep-out spacing of the grid with its bad case, the tile's hash
+check against release 1.1, the mutant answers and the hand-off with its bad cases) except
+`correlation-top`, below. Under the release bars (`signoff run --release`) `dmod_tile` passes with
+28 checks (signoff-24) and the top with 30 (signoff-25).
 
-After release 1.1 the grid stage keeps the keep-out spacing itself. Right after pdngen it trims
-the same straps and narrows the same vias, so placement and routing see the final grid, the top's
-results are those of `build/dmod_top/final`, and `signoff/dmod_top.toml` signs the top off. The ECO
-stage, its sign-off configuration and the hash check of release 1.0 are gone, and each release is
-rebuilt at its own commit. This flow has been run through the top's grid stage only (run record
-Keep-out spacing at the grid stage), so the figures below are still those of release 1.1.
+What stays open (`signoff/pending`):
 
-What stays open (`signoff/pending`), outside the sign-off command's checks:
+* `row_rate_slivers`: a row that starts 68 records cannot be read in 32 cycles at two records a
+  cycle. `slivers` takes 33.33 cycles a row against its read bound of 34.00 (`make row-rate-misses`).
+* `row_rate_bank_wait`: four jobs of four full rows streamed back to back (`full_jobs`) take 37.33
+  cycles a row against a read bound of 32.00, because the ingest writes a job into its bank only
+  once the job two ahead has ended and the feeder cannot read a bank while it is written (design
+  review, R31). This case misses its bound and is a defect of the bank scheme, not a miss at the
+  bound.
+* `correlation_top_hold_margin`: at one scan input of a segment tap the layout's extraction reads
+  hold 12.20 ps better than sign-off's, beyond the top's hold margin of 10 ps, so
+  `make correlation-top` fails in rel-4, although sign-off's hold keeps +11.9 ps at FF. A margin of
+  13 ps, which the check derives, brings it to 9.65 ps on route-13 (partial run signoff-26). Main
+  carries that margin after release 1.2, without a whole sign-off run (design review, R32).
 
-* `row_rate_record_runs`: a row of at most 32 segments whose records without crossings come after
-  its edges in the list, or that starts more than 64 records, takes more than 32 cycles, because the
-  front end takes two records a cycle and the divider's queue holds 8 edges. The review's cases take
-  38.29 and 33.33 cycles a row (`make row-rate-misses`, which fails on both); every case of the
-  bench's run list takes 32.00.
-
-Beside it, the SRAMs have a typical Liberty view only, derated by 10%, and no layout, and the IR
-drop rests on the assumed bump map (integration notes). The three mutants that survive the sign-off
-benches are answered by proofs that they change no output (`make mutant-answers`, run record
-Answers to the surviving mutants).
+Beside them, the SRAMs have a typical Liberty view only, derated by 10%, and no layout; the IR drop
+rests on the assumed bump map; and in the shift mode an open timer leaves the registers behind the
+clock gates untimed, which only sign-off times (integration notes). The three mutants that survive
+the sign-off benches are answered by proofs that they change no output (`make mutant-answers`).
 
 Runs are named as in `runs/runs.rst`; the closure of each class of check is recorded in
 `runs/closure.rst`, and the open items, each with its figure, are in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Bit-exact doses against the model | every case | 11 of 11 bench runs pass in the simulator and Verilator; 15 of 15 bench items in sign-off | `make bench-test`, signoff-18 |
-| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload, whose 13 rows of 32 segments that all start in the row take 32 cycles each; dense and overlap 32.00; two listed misses, 38.29 and 33.33 (open item `row_rate_record_runs`) | `test=workload`, `make row-rate-misses` |
-| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 28 high-water, 53 stream-empty and 21 pause events on the routed top, bit-exact | `make stall-test`, `make stall-workload` (rel-2) |
-| Control outputs after reset | never unknown | known in both runs | `make reset-xcheck` (rel-2) |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,208 to 3,210 flops through two tile chains each, and 78 on `pclk`) | `make scan-shift-tile`, `make scan-shift-top` (rel-2) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +36.9 ps; flat with the routed tiles +31.3 ps | signoff-17, signoff-18, rel-2 flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +12.5 ps at FF, +23.0 ps at SS; flat +12.0 ps at FF, +29.6 ps at SS | signoff-17, signoff-18, rel-2 flat timing |
-| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner; at most 8.0 ps from sign-off (shift hold at SS) | `make handoff` (rel-2) |
-| Skew across the top and the tiles | at most 100 ps | 65.7 ps at SS, 45.4 ps at FF (spread of every register's clock arrival, flat) | rel-2 flat timing |
-| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | route-8 |
-| Top cells of its own | about 50,000 (ceiling 100,000) | 47,347 synthesized, 59,065 routed | route-10 |
-| Utilization, tile | 58% | 58.7% routed | route-8, `make check-layout-tile` (rel-2) |
-| Utilization, top (plan's definition) | 54% | 54.5% routed | route-10, `make check-layout-top` (rel-2) |
-| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 87,232.5 um2 | signoff-17, signoff-18 |
-| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 373.248 x 233.712 um (1.60), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.000 um against 1.0), no shape of the LEF in it; tile 61.56 x 109.608 um | `make check-layout-top`, `make handoff` (rel-2) |
-| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | `make check-layout-top` (rel-2) |
-| SLVT share | at most 32% of cells | tile 2.3%, top 5.5% | route-8, route-10 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.53% on VDD and 1.70% on VSS | signoff-17, signoff-18 |
-| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 182.0 mW with its tiles and SRAMs | signoff-17, signoff-18 |
+| Bit-exact doses against the model | every case | 12 of 12 bench runs pass in the simulator and Verilator; 16 of 16 bench items in sign-off | `make bench-test`, signoff-23 |
+| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; two listed misses, `slivers` 33.33 (bound 34.00) and `full_jobs` 37.33 (bound 32.00) | `test=workload`, `test=directed`, `make row-rate-misses` |
+| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 29 high-water, 52 stream-empty and 21 pause events on the routed top, bit-exact | `make stall-test`, `make stall-workload` (rel-4) |
+| Control outputs after reset | never unknown | known in both runs | `make reset-xcheck` (rel-4) |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,362 to 3,364 flops through two tile chains each, and 78 on `pclk`) | `make scan-shift-tile`, `make scan-shift-top` (rel-4) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +48.7 ps; flat with the routed tiles +26.8 ps | signoff-22, signoff-23, rel-4 flat timing |
+| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +11.9 ps at FF, +30.1 ps at SS; flat +8.5 ps at FF, +31.2 ps at SS | signoff-22, signoff-23, rel-4 flat timing |
+| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner; at most 4.3 ps from sign-off (functional setup at FF), shift hold at SS 1.1 ps below it (8.0 in release 1.1) | `make handoff` (rel-4) |
+| Skew across the top and the tiles | at most 100 ps | 65.3 ps at SS, 44.1 ps at FF (spread of every register's clock arrival, flat) | rel-4 flat timing |
+| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | signoff-22 |
+| Top cells of its own | about 50,000 (ceiling 100,000) | 55,904 synthesized, 68,897 routed | signoff-23 |
+| Utilization, tile | 58% | 58.7% routed | `make check-layout-tile` (rel-4) |
+| Utilization, top (plan's definition) | 54% | 56.5% routed | `make check-layout-top` (rel-4) |
+| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 87,232.5 um2 | signoff-22, signoff-23 |
+| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 373.248 x 233.712 um (1.60), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.000 um against 1.0), no shape of the LEF in it; tile 61.56 x 109.608 um | `make check-layout-top`, `make check-keepout-grid`, `make handoff` (rel-4) |
+| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | `make check-layout-top` (rel-4) |
+| SLVT share | at most 32% of cells | tile 2.3%, top 6.7% | route-12 |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.56% on VDD and 1.75% on VSS | signoff-22, signoff-23 |
+| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 186.6 mW with its tiles and SRAMs | signoff-22, signoff-23 |
 
 ## Layout of the repository
 
@@ -133,6 +138,9 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make signoff-tile signoff-top       # a whole sign-off run of the tile (about 30 minutes) or of the top (about 90)
     make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and the grid without its trim, which must fail
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
+    make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
+    make row-rate-misses row-rate-record     # the two listed row-rate misses, and where their rows' cycles go
+    make handoff-arrivals               # clock arrivals of the port budgets' reference registers in the hand-off and at sign-off
     make cases       # generate tests/cases again from the model
 
 `build/` holds every result and may be a link to a cache folder. Each layout stage is redone when
