@@ -1,4 +1,4 @@
-// Edge stream ingest that frames jobs and loads their records into the two banks.
+// Edge stream ingest that frames jobs into four job slots and loads their records into the two banks.
 module dmod_axis_ingest
   import dmod_pkg::*;
 (
@@ -21,16 +21,19 @@ module dmod_axis_ingest
 
   // EDGE STORE WRITE PORT
   output logic               wr_en,
-  output logic               wr_bank,
+  output logic               wr_bank,          // low bit of the slot written
   output logic [7:0]         wr_addr,
   output logic [127:0]       wr_data,
 
   // JOBS
-  output logic [1:0]         job_valid,
-  output logic [1:0]         job_closed,
-  output logic [1:0][9:0]    job_count,
-  output job_t [1:0]         job_info,
-  input  logic [1:0]         job_done,
+  output logic [JOB_SLOTS-1:0]       job_valid,
+  output logic [JOB_SLOTS-1:0]       job_closed,
+  output logic [JOB_SLOTS-1:0][9:0]  job_count,
+  output job_t [JOB_SLOTS-1:0]       job_info,
+  input  logic [JOB_SLOTS-1:0]       job_done,
+  output logic [JOB_SLOTS-1:0][7:0]  job_base,     // bank word of the job's first two records
+  input  logic [JOB_SLOTS-1:0][8:0]  free_words,   // words of its job that the feeder no longer reads
+  input  logic [JOB_SLOTS-1:0]       first_reads,  // the feeder reads the job's list the first time
 
   output logic               framing_event
 );
@@ -67,8 +70,8 @@ module dmod_axis_ingest
   assign header_good = (beat_rows != '0) && edges_good && !s_axis_tlast;
 
   // JOB IN LOADING
-  logic       cur_bank;
-  logic       next_bank;
+  logic [1:0] cur_slot;
+  logic [1:0] next_slot;
   logic [9:0] issued;          // records sent to the write stage
   logic [9:0] edges_due;
   logic [9:0] issued_next;
@@ -78,18 +81,18 @@ module dmod_axis_ingest
   assign reach_count = (issued + 10'd2) >= edges_due;
 
   // NEXT STATE
-  logic open_bank;
+  logic open_slot;
   logic capture_header;
   logic write_beat;
-  logic close_bank;
+  logic close_slot;
   logic framing;
 
   always_comb begin
     state_next = state;
-    open_bank = 1'b0;
+    open_slot = 1'b0;
     capture_header = 1'b0;
     write_beat = 1'b0;
-    close_bank = 1'b0;
+    close_slot = 1'b0;
     framing = 1'b0;
     case (state)
       HEADER_DUE, DROP: begin
@@ -103,21 +106,21 @@ module dmod_axis_ingest
         end
       end
       OPEN: begin
-        if (!job_valid[next_bank]) begin
-          open_bank = 1'b1;
+        if (!job_valid[next_slot]) begin
+          open_slot = 1'b1;
           state_next = RECORDS;
         end
       end
       RECORDS: begin
         if (take && s_axis_tuser) begin
           framing = 1'b1;
-          close_bank = 1'b1;
+          close_slot = 1'b1;
           capture_header = header_good;
           state_next = header_good ? OPEN : DROP;
         end else if (take) begin
           write_beat = 1'b1;
           if (reach_count || s_axis_tlast) begin
-            close_bank = 1'b1;
+            close_slot = 1'b1;
             framing = !reach_count;
             state_next = HEADER_DUE;
           end
@@ -129,22 +132,40 @@ module dmod_axis_ingest
     endcase
   end
 
-  // BANK STATE AHEAD OF TREADY
+  // SLOT STATE AHEAD OF TREADY
   // tready is a register, so it is computed from the next cycle's state. A header due while
-  // the next bank is busy is refused until the feeder frees that bank.
-  logic [1:0] valid_next;
-  logic       next_bank_next;
+  // the next slot is busy is refused until the feeder frees that slot. Each bank is a ring of
+  // 256 words: a job starts at the word after the last one of the job before it in the bank,
+  // which is the job two slots back. A record beat is refused while its word is one of that
+  // job's words that the feeder may still read: beat w of the job reaches the older job's n
+  // words once w + n passes 256, and may then go only below the older job's free words. No
+  // beat is written while the feeder reads the older job's list the first time, since the
+  // write would take the bank from those reads.
+  logic [JOB_SLOTS-1:0] valid_next;
+  logic [1:0] next_slot_next;
+  logic [1:0] slot_next;
+  logic [1:0] older_slot;
+  logic [8:0] word_next;
+  logic [8:0] older_words;
+  logic       write_ok_next;
   logic       ready_next;
 
   always_comb begin
     valid_next = job_valid & ~job_done;
-    if (open_bank) begin
-      valid_next[next_bank] = 1'b1;
+    if (open_slot) begin
+      valid_next[next_slot] = 1'b1;
     end
   end
 
-  assign next_bank_next = open_bank ? !next_bank : next_bank;
-  assign ready_next = (state_next == RECORDS) || ((state_next != OPEN) && !valid_next[next_bank_next]);
+  assign next_slot_next = open_slot ? next_slot + 2'd1 : next_slot;
+  assign slot_next = open_slot ? next_slot : cur_slot;
+  assign older_slot = slot_next ^ 2'd2;
+  assign word_next = open_slot ? 9'd0 : write_beat ? issued_next[9:1] : issued[9:1];
+  assign older_words = 9'((job_count[older_slot] + 10'd1) >> 1);
+  assign write_ok_next = !valid_next[older_slot]
+                         || (!first_reads[older_slot] && {1'b0, word_next} + {1'b0, older_words} < {1'b0, free_words[older_slot]} + 10'd256);
+  assign ready_next = ((state_next == RECORDS) && write_ok_next)
+                      || ((state_next != OPEN) && (state_next != RECORDS) && !valid_next[next_slot_next]);
 
   // FRAMING REGISTERS
   logic [118:0] header;
@@ -153,18 +174,18 @@ module dmod_axis_ingest
     if (!rst_n) begin
       state <= HEADER_DUE;
       ready_q <= 1'b0;
-      cur_bank <= 1'b0;
-      next_bank <= 1'b0;
+      cur_slot <= '0;
+      next_slot <= '0;
       issued <= '0;
       edges_due <= '0;
       framing_event <= 1'b0;
     end else begin
       state <= state_next;
       ready_q <= ready_next;
-      next_bank <= next_bank_next;
+      next_slot <= next_slot_next;
       framing_event <= framing;
-      if (open_bank) begin
-        cur_bank <= next_bank;
+      if (open_slot) begin
+        cur_slot <= next_slot;
         issued <= '0;
         edges_due <= header[113:104];
       end else if (write_beat) begin
@@ -186,7 +207,9 @@ module dmod_axis_ingest
   // record counted before it is in the bank.
   logic       stage_update;
   logic       stage_close;
+  logic [1:0] stage_slot;
   logic [9:0] stage_count;
+  logic [1:0][7:0] bank_next;      // word after the last one written into each bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,15 +218,17 @@ module dmod_axis_ingest
       stage_close <= 1'b0;
     end else begin
       wr_en <= write_beat;
-      stage_update <= write_beat || close_bank;
-      stage_close <= close_bank;
+      stage_update <= write_beat || close_slot;
+      stage_close <= close_slot;
     end
   end
 
+  assign wr_bank = stage_slot[0];
+
   always_ff @(posedge clk) begin
-    if (write_beat || close_bank) begin
-      wr_bank <= cur_bank;
-      wr_addr <= issued[8:1];
+    if (write_beat || close_slot) begin
+      stage_slot <= cur_slot;
+      wr_addr <= job_base[cur_slot] + issued[8:1];
       wr_data <= s_axis_tdata;
       stage_count <= write_beat ? issued_next : issued;
     end
@@ -233,11 +258,11 @@ module dmod_axis_ingest
       job_count <= '0;
     end else begin
       job_valid <= valid_next;
-      for (int b = 0; b < 2; b++) begin
-        if (open_bank && (next_bank == 1'(b))) begin
+      for (int b = 0; b < JOB_SLOTS; b++) begin
+        if (open_slot && (next_slot == 2'(b))) begin
           job_closed[b] <= 1'b0;
           job_count[b] <= '0;
-        end else if (stage_update && (wr_bank == 1'(b))) begin
+        end else if (stage_update && (stage_slot == 2'(b))) begin
           job_count[b] <= stage_count;
           job_closed[b] <= job_closed[b] || stage_close;
         end
@@ -246,9 +271,26 @@ module dmod_axis_ingest
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (open_bank && (next_bank == 1'(b))) begin
+    for (int b = 0; b < JOB_SLOTS; b++) begin
+      if (open_slot && (next_slot == 2'(b))) begin
         job_info[b] <= opened_job;
+      end
+    end
+  end
+
+  // BANK RINGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_next <= '0;
+      job_base <= '0;
+    end else begin
+      if (wr_en) begin
+        bank_next[wr_bank] <= wr_addr + 8'd1;
+      end
+      for (int b = 0; b < JOB_SLOTS; b++) begin
+        if (open_slot && (next_slot == 2'(b))) begin
+          job_base[b] <= bank_next[b % 2];
+        end
       end
     end
   end

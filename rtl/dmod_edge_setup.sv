@@ -1,13 +1,14 @@
 // Edge setup of two records a cycle, removal of edges without crossings and the queue in front of the divider.
 module dmod_edge_setup
   import dmod_feeder_pkg::*;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic flush,
-  input  logic [1:0][19:0] bank_swath_x,
-  input  logic [1:0][19:0] bank_first_row,
-  input  logic [1:0][11:0] bank_row_count,
+  input  logic [JOB_SLOTS-1:0][19:0] slot_swath_x,
+  input  logic [JOB_SLOTS-1:0][19:0] slot_first_row,
+  input  logic [JOB_SLOTS-1:0][11:0] slot_row_count,
   output logic accept,                       // the stages up to this one advance
   input  tag_t in_tag,
   input  logic [1:0] in_lanes,
@@ -17,7 +18,7 @@ module dmod_edge_setup
   input  logic [1:0][25:0] in_x1,
   input  logic [1:0][25:0] in_y1,
   output logic cut,                          // list end found, every younger item is void
-  output logic cut_bank,
+  output logic [SLOT_W-1:0] cut_slot,
   input  logic read,                         // the divider takes the head
   output tag_t out_tag,
   output logic [INDEX_W-1:0] out_index,      // list place of an edge
@@ -30,7 +31,7 @@ module dmod_edge_setup
 
   typedef struct packed {
     kind_t kind;
-    logic bank;
+    logic [SLOT_W-1:0] job;
     logic [INDEX_W-1:0] index;
     setup_t setup;
     logic [16:0] dividend;
@@ -62,8 +63,8 @@ module dmod_edge_setup
   logic signed [19:0] swath_x;
   logic signed [19:0] first_row;
 
-  assign swath_x = bank_swath_x[in_tag.bank];
-  assign first_row = bank_first_row[in_tag.bank];
+  assign swath_x = slot_swath_x[in_tag.slot];
+  assign first_row = slot_first_row[in_tag.slot];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -92,7 +93,7 @@ module dmod_edge_setup
   always_ff @(posedge clk) begin
     if (accept) begin
       tag.kind <= in_tag.kind;
-      tag.bank <= in_tag.bank;
+      tag.slot <= in_tag.slot;
       lanes <= in_lanes;
       address <= in_address;
       for (int lane = 0; lane < 2; lane++) begin
@@ -121,7 +122,7 @@ module dmod_edge_setup
   logic beyond [2];
   division_t lane_entry [2];
 
-  assign row_count = bank_row_count[tag.bank];
+  assign row_count = slot_row_count[tag.slot];
   assign last_ya = 27'($signed({3'b0, row_count - 1'b1, 6'b111111}));
 
   always_comb begin
@@ -134,7 +135,7 @@ module dmod_edge_setup
       beyond[lane] = ya[lane] >= last_ya;
 
       lane_entry[lane].kind = beyond[lane] ? KIND_END : KIND_EDGE;
-      lane_entry[lane].bank = tag.bank;
+      lane_entry[lane].job = tag.slot;
       lane_entry[lane].index = INDEX_W'({address, 1'(lane)});
       if (ya[lane] < -27'sd262144) begin
         lane_entry[lane].setup.ya = 19'h40000;
@@ -186,7 +187,7 @@ module dmod_edge_setup
   end
 
   assign cut = accept && tag.valid && ((live[0] && beyond[0]) || (live[1] && beyond[1]));
-  assign cut_bank = tag.bank;
+  assign cut_slot = tag.slot;
 
   // QUEUE
   localparam int PTR_W = $clog2(SLOTS);
@@ -238,7 +239,7 @@ module dmod_edge_setup
 
   assign out_tag.valid = count != '0;
   assign out_tag.kind = slot[read_ptr].kind;
-  assign out_tag.bank = slot[read_ptr].bank;
+  assign out_tag.slot = slot[read_ptr].job;
   assign out_index = slot[read_ptr].index;
   assign out_setup = slot[read_ptr].setup;
   assign out_dividend = slot[read_ptr].dividend;

@@ -2,17 +2,21 @@
 module dmod_feeder
   import dmod_feeder_pkg::*;
   import dmod_pkg::job_t;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic stall_tap,
   input  logic run,
-  input  logic [1:0] job_valid,
-  input  logic [1:0] job_closed,
-  input  logic [1:0][9:0] job_count,
-  input  job_t [1:0] job_info,
-  output logic [1:0] job_done,
+  input  logic [JOB_SLOTS-1:0] job_valid,
+  input  logic [JOB_SLOTS-1:0] job_closed,
+  input  logic [JOB_SLOTS-1:0][9:0] job_count,
+  input  job_t [JOB_SLOTS-1:0] job_info,
+  input  logic [JOB_SLOTS-1:0][7:0] job_base,
+  output logic [JOB_SLOTS-1:0] job_done,
+  output logic [JOB_SLOTS-1:0][8:0] free_words,
+  output logic [JOB_SLOTS-1:0] first_reads,   // the fetch unit reads the slot's list the first time
   output logic rd_req,
   output logic rd_bank,
   output logic [7:0] rd_addr,
@@ -54,27 +58,28 @@ module dmod_feeder
   );
 
   // FRONT END, FREE CLOCK
-  logic [1:0] prepared;
-  logic [1:0][25:0] offset_x;
-  logic [1:0][25:0] offset_y;
-  logic [1:0][19:0] low_x;
-  logic [1:0][19:0] low_y;
-  logic [1:0][15:0] bank_rot;
-  logic [1:0][19:0] bank_swath_x;
-  logic [1:0][19:0] bank_first_row;
-  logic [1:0][11:0] bank_row_count;
+  logic [JOB_SLOTS-1:0] prepared;
+  logic [JOB_SLOTS-1:0][25:0] offset_x;
+  logic [JOB_SLOTS-1:0][25:0] offset_y;
+  logic [JOB_SLOTS-1:0][19:0] low_x;
+  logic [JOB_SLOTS-1:0][19:0] low_y;
+  logic [JOB_SLOTS-1:0][15:0] slot_rot;
+  logic [JOB_SLOTS-1:0][19:0] slot_swath_x;
+  logic [JOB_SLOTS-1:0][19:0] slot_first_row;
+  logic [JOB_SLOTS-1:0][11:0] slot_row_count;
   logic accept;
   logic advance;
   logic cut;
-  logic cut_bank;
+  logic [SLOT_W-1:0] cut_slot;
   logic restart;
   logic restart_seen;
   logic restart_toggle;
-  logic restart_bank;
+  logic [SLOT_W-1:0] restart_slot;
   logic [INDEX_W-1:0] restart_index;
   logic fetch_waiting;
-  logic fetch_bank;
-  logic [1:0] taken;
+  logic [SLOT_W-1:0] fetch_slot;
+  logic fetch_reading;
+  logic [JOB_SLOTS-1:0] taken;
   tag_t fetch_tag;
   logic [1:0] fetch_lanes;
   logic [ADDRESS_W-1:0] fetch_address;
@@ -128,13 +133,13 @@ module dmod_feeder
     .low_y     (low_y)
   );
 
-  // The ingest holds a bank's header until the bank is released.
+  // The ingest holds a slot's header until the slot is released.
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_rot[b] = job_info[b].rot;
-      bank_swath_x[b] = job_info[b].swath_x;
-      bank_first_row[b] = job_info[b].first_row;
-      bank_row_count[b] = job_info[b].row_count;
+    for (int b = 0; b < JOB_SLOTS; b++) begin
+      slot_rot[b] = job_info[b].rot;
+      slot_swath_x[b] = job_info[b].swath_x;
+      slot_first_row[b] = job_info[b].first_row;
+      slot_row_count[b] = job_info[b].row_count;
     end
   end
 
@@ -147,7 +152,8 @@ module dmod_feeder
     .job_count     (job_count),
     .job_done      (job_done),
     .prepared      (prepared),
-    .bank_rot      (bank_rot),
+    .slot_rot      (slot_rot),
+    .job_base      (job_base),
     .rd_req        (rd_req),
     .rd_bank       (rd_bank),
     .rd_addr       (rd_addr),
@@ -155,9 +161,9 @@ module dmod_feeder
     .rd_data       (rd_data),
     .advance       (accept),
     .cut           (cut),
-    .cut_bank      (cut_bank),
+    .cut_slot      (cut_slot),
     .restart       (restart),
-    .restart_bank  (restart_bank),
+    .restart_slot  (restart_slot),
     .restart_index (restart_index),
     .out_tag       (fetch_tag),
     .out_lanes     (fetch_lanes),
@@ -165,7 +171,8 @@ module dmod_feeder
     .out_word      (fetch_word),
     .out_rot       (fetch_rot),
     .waiting       (fetch_waiting),
-    .fetch_bank    (fetch_bank),
+    .fetch_slot    (fetch_slot),
+    .reading       (fetch_reading),
     .taken         (taken)
   );
 
@@ -196,9 +203,9 @@ module dmod_feeder
     .clk            (clk),
     .rst_n          (rst_n),
     .flush          (restart),
-    .bank_swath_x   (bank_swath_x),
-    .bank_first_row (bank_first_row),
-    .bank_row_count (bank_row_count),
+    .slot_swath_x   (slot_swath_x),
+    .slot_first_row (slot_first_row),
+    .slot_row_count (slot_row_count),
     .accept         (accept),
     .in_tag         (record_tag),
     .in_lanes       (record_lanes),
@@ -208,7 +215,7 @@ module dmod_feeder
     .in_x1          (x1),
     .in_y1          (y1),
     .cut            (cut),
-    .cut_bank       (cut_bank),
+    .cut_slot       (cut_slot),
     .read           (advance),
     .out_tag        (setup_tag),
     .out_index      (setup_index),
@@ -227,7 +234,7 @@ module dmod_feeder
     .in_valid     (setup_tag.valid),
     .in_dividend  (dividend),
     .in_divisor   (divisor),
-    .in_side      ({setup_tag.kind, setup_tag.bank, setup_index, setup}),
+    .in_side      ({setup_tag.kind, setup_tag.slot, setup_index, setup}),
     .out_valid    (quotient_valid),
     .out_quotient (quotient),
     .out_divisor  (quotient_divisor),
@@ -236,14 +243,14 @@ module dmod_feeder
 
   assign quotient_tag.valid = quotient_valid;
   assign quotient_tag.kind = quotient_side.kind;
-  assign quotient_tag.bank = quotient_side.bank;
+  assign quotient_tag.slot = quotient_side.slot;
 
   dmod_feeder_start u_start (
     .clk            (clk),
     .rst_n          (rst_n),
     .advance        (advance),
     .flush          (restart),
-    .bank_row_count (bank_row_count),
+    .slot_row_count (slot_row_count),
     .in_tag         (quotient_tag),
     .in_index       (quotient_side.index),
     .in_setup       (quotient_side.setup),
@@ -329,16 +336,18 @@ module dmod_feeder
   logic ticket_emit;
   logic ticket_cont;
   logic ticket_last;
-  logic ticket_bank;
+  logic [SLOT_W-1:0] ticket_slot;
   logic ticket_pass;
   logic ticket_take;
   logic pass_done;
   logic late;
   logic in_job;
   logic admit_waiting;
-  logic job_bank;
+  logic [SLOT_W-1:0] job_slot;
+  logic job_open;
+  logic [INDEX_W-1:0] keep_from;
   logic scan_active;
-  logic [1:0] job_finished;
+  logic [JOB_SLOTS-1:0] job_finished;
   logic scan_valid;
   entry_t scan_entry;
   logic scan_row_end;
@@ -376,17 +385,19 @@ module dmod_feeder
     .ticket_emit    (ticket_emit),
     .ticket_cont    (ticket_cont),
     .ticket_last    (ticket_last),
-    .ticket_bank    (ticket_bank),
+    .ticket_slot    (ticket_slot),
     .ticket_pass    (ticket_pass),
     .ticket_take    (ticket_take),
     .pass_done      (pass_done),
     .restart_toggle (restart_toggle),
-    .restart_bank   (restart_bank),
+    .restart_slot   (restart_slot),
     .restart_index  (restart_index),
     .late           (late),
     .in_job         (in_job),
     .waiting        (admit_waiting),
-    .job_bank       (job_bank)
+    .job_slot       (job_slot),
+    .job_open       (job_open),
+    .keep_from      (keep_from)
   );
 
   dmod_feeder_scan u_scan (
@@ -402,7 +413,7 @@ module dmod_feeder
     .ticket_emit  (ticket_emit),
     .ticket_cont  (ticket_cont),
     .ticket_last  (ticket_last),
-    .ticket_bank  (ticket_bank),
+    .ticket_slot  (ticket_slot),
     .ticket_pass  (ticket_pass),
     .ticket_take  (ticket_take),
     .pass_done    (pass_done),
@@ -448,10 +459,51 @@ module dmod_feeder
       starve_q <= 1'b0;
       busy <= 1'b0;
     end else begin
-      job_done <= job_finished & {2{advanced}};
+      job_done <= job_finished & {JOB_SLOTS{advanced}};
       late_edge <= late && advanced;
-      starve_q <= admit_waiting && fetch_waiting && fetch_bank == job_bank;
+      starve_q <= admit_waiting && fetch_waiting && fetch_slot == job_slot;
       busy <= taken != '0 || in_job || scan_active;
+    end
+  end
+
+  // WORDS THAT THE INGEST MAY WRITE AGAIN
+  // Slot s keeps its records in bank s mod 2, and the ingest writes the job of slot s + 2 into
+  // the same bank's ring after it, reaching the older job's words from its first one up. Until
+  // the admission takes a job, all its words stay live. While the admission works on it, they
+  // stay live from the first record that an overflow pass may read again. Once the admission
+  // has left a job, no record of it is read again. A slot that the ingest frees clears its
+  // flag before it is opened again. While the fetch unit reads a job's list the first time,
+  // the ingest writes nothing into that bank for the job two slots on, since a write takes the
+  // bank from a read.
+  logic admit_open_q;
+  logic [SLOT_W-1:0] admit_slot_q;
+  logic [JOB_SLOTS-1:0] left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_open_q <= 1'b0;
+      admit_slot_q <= '0;
+      left <= '0;
+      free_words <= '0;
+      first_reads <= '0;
+    end else begin
+      admit_open_q <= job_open;
+      admit_slot_q <= job_slot;
+      for (int b = 0; b < JOB_SLOTS; b++) begin
+        first_reads[b] <= fetch_reading && fetch_slot == SLOT_W'(b);
+        if (!job_valid[b]) begin
+          left[b] <= 1'b0;
+        end else if (admit_open_q && admit_slot_q == SLOT_W'(b) && !(job_open && job_slot == SLOT_W'(b))) begin
+          left[b] <= 1'b1;
+        end
+        if (left[b]) begin
+          free_words[b] <= 9'd256;
+        end else if (job_open && job_slot == SLOT_W'(b)) begin
+          free_words[b] <= keep_from[9:1];
+        end else begin
+          free_words[b] <= '0;
+        end
+      end
     end
   end
 

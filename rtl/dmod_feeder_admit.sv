@@ -2,10 +2,11 @@
 module dmod_feeder_admit
   import dmod_feeder_pkg::*;
   import dmod_pkg::job_t;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,                      // held clock
   input  logic rst_n,
-  input  job_t [1:0] job_info,
+  input  job_t [JOB_SLOTS-1:0] job_info,
   input  logic head_valid,
   input  desc_t head_desc,
   input  logic head_epoch,
@@ -33,17 +34,19 @@ module dmod_feeder_admit
   output logic ticket_emit,
   output logic ticket_cont,
   output logic ticket_last,
-  output logic ticket_bank,
+  output logic [SLOT_W-1:0] ticket_slot,
   output logic ticket_pass,
   input  logic ticket_take,
   output logic pass_done,
   output logic restart_toggle,
-  output logic restart_bank,
+  output logic [SLOT_W-1:0] restart_slot,
   output logic [INDEX_W-1:0] restart_index,
   output logic late,
   output logic in_job,
   output logic waiting,                  // an unfinished row needs a descriptor
-  output logic job_bank
+  output logic [SLOT_W-1:0] job_slot,
+  output logic job_open,                 // admitting job_slot's rows, passes included
+  output logic [INDEX_W-1:0] keep_from   // first record of job_slot that may be read again
 );
 
   typedef enum logic [2:0] {
@@ -72,7 +75,7 @@ module dmod_feeder_admit
 
   // NEXT JOB, taken from its start item once this job's list has ended
   logic next_valid;
-  logic next_bank;
+  logic [SLOT_W-1:0] next_slot;
   logic [ROW_W-1:0] next_row_count;
   logic next_last_job;
   logic next_cont;
@@ -122,7 +125,7 @@ module dmod_feeder_admit
   assign spill_any = spill_start != next_index;
   assign step_done = step_count == '0;
   assign last_row = row == row_count - 1'b1;
-  assign start_job = job_info[head_desc.tag.bank];
+  assign start_job = job_info[head_desc.tag.slot];
   assign start_cont = prev_valid && prev_swath == start_job.swath_x && prev_end == 21'(start_job.first_row);
   assign slope_step = {head_desc.slope[X_W-5:0], 4'b0};
 
@@ -212,6 +215,10 @@ module dmod_feeder_admit
   assign close = state == ADMIT && !issue && !ticket_valid && !spill_any && after_ends && (admit_push || admit_drop);
 
   assign in_job = state != IDLE;
+  assign job_open = state != IDLE && state != FLUSH;
+  // Every record before the spill range is admitted and never read again, and
+  // the range starts at the next unadmitted record when it is empty.
+  assign keep_from = spill_start;
   assign waiting = !head_valid && ((state == ADMIT && !list_done) || state == PASS_WAIT || state == PASS);
 
   // TABLE WRITES AND PASS SEGMENTS
@@ -334,7 +341,7 @@ module dmod_feeder_admit
       ticket_emit <= 1'b0;
       ticket_cont <= 1'b0;
       ticket_last <= 1'b0;
-      ticket_bank <= 1'b0;
+      ticket_slot <= '0;
       ticket_pass <= 1'b0;
       row_tag <= 2'd1;
     end else if (issue || close) begin
@@ -342,7 +349,7 @@ module dmod_feeder_admit
       ticket_emit <= 1'b1;
       ticket_cont <= row != '0 || first_cont;
       ticket_last <= last_row;
-      ticket_bank <= job_bank;
+      ticket_slot <= job_slot;
       ticket_pass <= spill_any;
       row_tag <= row_tag + 1'b1;
     end else if (state == FLUSH && !ticket_valid) begin
@@ -365,14 +372,14 @@ module dmod_feeder_admit
       row_count <= '0;
       last_job <= 1'b0;
       first_cont <= 1'b0;
-      job_bank <= 1'b0;
+      job_slot <= '0;
       list_done <= 1'b0;
       flush_left <= 1'b0;
       prev_valid <= 1'b0;
       prev_swath <= '0;
       prev_end <= '0;
       next_valid <= 1'b0;
-      next_bank <= 1'b0;
+      next_slot <= '0;
       next_row_count <= '0;
       next_last_job <= 1'b0;
       next_cont <= 1'b0;
@@ -382,7 +389,7 @@ module dmod_feeder_admit
       front_clear <= 1'b0;
       pass_done <= 1'b0;
       restart_toggle <= 1'b0;
-      restart_bank <= 1'b0;
+      restart_slot <= '0;
       restart_index <= '0;
       late <= 1'b0;
     end else begin
@@ -397,7 +404,7 @@ module dmod_feeder_admit
       end
       if (capture) begin
         next_valid <= 1'b1;
-        next_bank <= head_desc.tag.bank;
+        next_slot <= head_desc.tag.slot;
         next_row_count <= start_job.row_count;
         next_last_job <= start_job.last_job;
         next_cont <= start_cont;
@@ -408,7 +415,7 @@ module dmod_feeder_admit
           if (next_valid || is_start) begin
             state <= ADMIT;
             next_valid <= 1'b0;
-            job_bank <= next_valid ? next_bank : head_desc.tag.bank;
+            job_slot <= next_valid ? next_slot : head_desc.tag.slot;
             row <= '0;
             row_count <= next_valid ? next_row_count : start_job.row_count;
             last_job <= next_valid ? next_last_job : start_job.last_job;
@@ -428,7 +435,7 @@ module dmod_feeder_admit
               state <= PASS_HOLD;
             end else if (switch_job) begin
               next_valid <= 1'b0;
-              job_bank <= next_valid ? next_bank : head_desc.tag.bank;
+              job_slot <= next_valid ? next_slot : head_desc.tag.slot;
               row <= '0;
               row_count <= next_valid ? next_row_count : start_job.row_count;
               last_job <= next_valid ? next_last_job : start_job.last_job;
@@ -482,7 +489,7 @@ module dmod_feeder_admit
             state <= PASS_WAIT;
             pass_done <= 1'b0;
             restart_toggle <= !restart_toggle;
-            restart_bank <= job_bank;
+            restart_slot <= job_slot;
             restart_index <= spill_start;
             pass_end <= next_index;
             front_clear <= 1'b1;

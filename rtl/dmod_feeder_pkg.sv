@@ -9,18 +9,19 @@ package dmod_feeder_pkg;
   localparam int ADDRESS_W = 8;     // edge-store word, two records each
   localparam int AET_DEPTH = 32;
   localparam int QUEUE_DEPTH = 2;
+  localparam int SLOT_W = 2;        // job slot, four jobs over the two banks
 
   // ITEMS OF THE FRONT END
   typedef enum logic [1:0] {
     KIND_EDGE  = 2'd0,
-    KIND_START = 2'd1,              // first item of a job, carries only the bank
+    KIND_START = 2'd1,              // first item of a job, carries only the slot
     KIND_END   = 2'd2               // the job's list ends here
   } kind_t;
 
   typedef struct packed {
     logic valid;
     kind_t kind;
-    logic bank;
+    logic [SLOT_W-1:0] slot;        // job slot; its bank is the low bit
   } tag_t;
 
   // EDGE AFTER SETUP, carried beside the divider
@@ -36,7 +37,7 @@ package dmod_feeder_pkg;
   // ITEM IN THE DIVIDER, beside the quotient
   typedef struct packed {
     kind_t kind;
-    logic bank;
+    logic [SLOT_W-1:0] slot;
     logic [INDEX_W-1:0] index;
     setup_t setup;
   } side_t;

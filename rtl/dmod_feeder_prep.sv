@@ -1,111 +1,109 @@
-// Transform constants of each bank's job, worked out once by shift and add.
+// Transform constants of each slot's job, worked out once by shift and add, in slot order.
 module dmod_feeder_prep
   import dmod_pkg::job_t;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic [1:0] job_valid,
-  input  job_t [1:0] job_info,
-  output logic [1:0] prepared,
-  output logic [1:0][25:0] offset_x,     // ox + tx - (rot * oy >>> 20)
-  output logic [1:0][25:0] offset_y,     // oy + ty + (rot * ox >>> 20)
-  output logic [1:0][19:0] low_x,        // low bits of rot * ox
-  output logic [1:0][19:0] low_y         // low bits of rot * oy
+  input  logic [JOB_SLOTS-1:0] job_valid,
+  input  job_t [JOB_SLOTS-1:0] job_info,
+  output logic [JOB_SLOTS-1:0] prepared,
+  output logic [JOB_SLOTS-1:0][25:0] offset_x,     // ox + tx - (rot * oy >>> 20)
+  output logic [JOB_SLOTS-1:0][25:0] offset_y,     // oy + ty + (rot * ox >>> 20)
+  output logic [JOB_SLOTS-1:0][19:0] low_x,        // low bits of rot * ox
+  output logic [JOB_SLOTS-1:0][19:0] low_y         // low bits of rot * oy
 );
 
-  // rot * oy comes first and rot * ox second, each in 16 cycles, most
-  // significant bit first, and each is stored in the cycle after its last bit.
-  // The bank's offset register takes the origin plus the shift in the first
-  // of the 16 cycles, so that the store adds only the product.
+  // rot * oy and rot * ox are formed side by side in 16 cycles, most
+  // significant bit first, and stored in the cycle after their last bit, so a
+  // job is prepared in 18 cycles, well inside the 33 beats that the stream
+  // takes for a job of one full row. The slot's offset registers take the
+  // origins plus the shifts in the first of the 16 cycles, so that the store
+  // adds only the products. Slots open in turn, so the unit works on them in
+  // turn.
   logic busy;
-  logic bank;
-  logic second;                          // working on rot * ox
+  logic [1:0] slot;                      // slot worked on, or the next one in turn
   logic [4:0] count;                     // bits still to add, 0 in the store cycle
-  logic signed [41:0] product;
+  logic signed [41:0] product_x;         // rot * ox
+  logic signed [41:0] product_y;         // rot * oy
 
   job_t job;
-  logic signed [25:0] origin;
   logic [3:0] bit_index;
-  logic signed [41:0] add;
+  logic signed [41:0] add_x;
+  logic signed [41:0] add_y;
   logic start;
-  logic start_bank;
   logic store;
+  logic first;
 
-  assign job = job_info[bank];
-  assign origin = second ? job.origin_x : job.origin_y;
+  assign job = job_info[slot];
   assign bit_index = 4'(count - 5'd1);
-  assign start_bank = !(job_valid[0] && !prepared[0]);
-  assign start = !busy && job_valid[start_bank] && !prepared[start_bank];
+  assign start = !busy && job_valid[slot] && !prepared[slot];
   assign store = busy && count == '0;
+  assign first = busy && count == 5'd16;
 
   // MULTIPLY
   always_comb begin
-    add = '0;
+    add_x = '0;
+    add_y = '0;
     if (job.rot[bit_index] && bit_index == 4'd15) begin
-      add = -42'(origin);
+      add_x = -42'(job.origin_x);
+      add_y = -42'(job.origin_y);
     end else if (job.rot[bit_index]) begin
-      add = 42'(origin);
+      add_x = 42'(job.origin_x);
+      add_y = 42'(job.origin_y);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      bank <= 1'b0;
-      second <= 1'b0;
+      slot <= '0;
       count <= '0;
-      product <= '0;
+      product_x <= '0;
+      product_y <= '0;
     end else if (start) begin
       busy <= 1'b1;
-      bank <= start_bank;
-      second <= 1'b0;
       count <= 5'd16;
-      product <= '0;
-    end else if (busy && !job_valid[bank]) begin
+      product_x <= '0;
+      product_y <= '0;
+    end else if (busy && !job_valid[slot]) begin
       busy <= 1'b0;
+      slot <= slot + 2'd1;
     end else if (store) begin
-      busy <= !second;
-      second <= 1'b1;
-      count <= 5'd16;
-      product <= '0;
+      busy <= 1'b0;
+      slot <= slot + 2'd1;
     end else if (busy) begin
-      product <= (product <<< 1) + add;
+      product_x <= (product_x <<< 1) + add_x;
+      product_y <= (product_y <<< 1) + add_y;
       count <= count - 5'd1;
     end
   end
 
-  // PER-BANK RESULTS
+  // PER-SLOT RESULTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepared <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < JOB_SLOTS; b++) begin
         if (!job_valid[b]) begin
           prepared[b] <= 1'b0;
-        end else if (store && second && bank == 1'(b)) begin
+        end else if (store && slot == 2'(b)) begin
           prepared[b] <= 1'b1;
         end
       end
     end
   end
 
-  logic first;
-
-  assign first = busy && count == 5'd16;
-
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (first && !second && bank == 1'(b)) begin
+    for (int b = 0; b < JOB_SLOTS; b++) begin
+      if (first && slot == 2'(b)) begin
         offset_x[b] <= job.origin_x + job.tx;
-      end else if (store && !second && bank == 1'(b)) begin
-        offset_x[b] <= offset_x[b] - 26'(product >>> 20);
-        low_y[b] <= product[19:0];
-      end
-      if (first && second && bank == 1'(b)) begin
         offset_y[b] <= job.origin_y + job.ty;
-      end else if (store && second && bank == 1'(b)) begin
-        offset_y[b] <= offset_y[b] + 26'(product >>> 20);
-        low_x[b] <= product[19:0];
+      end else if (store && slot == 2'(b)) begin
+        offset_x[b] <= offset_x[b] - 26'(product_y >>> 20);
+        offset_y[b] <= offset_y[b] + 26'(product_x >>> 20);
+        low_x[b] <= product_x[19:0];
+        low_y[b] <= product_y[19:0];
       end
     end
   end

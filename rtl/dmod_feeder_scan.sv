@@ -1,6 +1,7 @@
 // Active edge table, kept as a ring that turns one slot a cycle, and the row scan.
 module dmod_feeder_scan
   import dmod_feeder_pkg::*;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,                      // held clock
   input  logic rst_n,
@@ -14,7 +15,7 @@ module dmod_feeder_scan
   input  logic ticket_emit,
   input  logic ticket_cont,
   input  logic ticket_last,
-  input  logic ticket_bank,
+  input  logic [SLOT_W-1:0] ticket_slot,
   input  logic ticket_pass,
   output logic ticket_take,
   input  logic pass_done,
@@ -24,7 +25,7 @@ module dmod_feeder_scan
   output logic push_ready,
   output logic pops_done,
   output logic active,
-  output logic [1:0] job_finished,       // one held cycle, the bank's last row has ended
+  output logic [JOB_SLOTS-1:0] job_finished, // one held cycle, the slot's last row has ended
   output logic out_valid,                // a segment of the row, this cycle
   output entry_t out_entry,
   output logic out_row_end,              // every segment of the row is out
@@ -65,7 +66,7 @@ module dmod_feeder_scan
   logic row_emit;
   logic row_cont;
   logic row_last;
-  logic row_bank;
+  logic [SLOT_W-1:0] row_slot;
   logic row_pass;
   logic [5:0] cycles;                    // cycles of the row so far, stops at 32
 
@@ -269,13 +270,13 @@ module dmod_feeder_scan
       row_emit <= 1'b0;
       row_cont <= 1'b0;
       row_last <= 1'b0;
-      row_bank <= 1'b0;
+      row_slot <= '0;
       row_pass <= 1'b0;
       job_finished <= '0;
     end else begin
       job_finished <= '0;
       if (row_end && row_last) begin
-        job_finished[row_bank] <= 1'b1;
+        job_finished[row_slot] <= 1'b1;
       end
       if (ticket_take) begin
         active <= 1'b1;
@@ -284,7 +285,7 @@ module dmod_feeder_scan
         row_emit <= ticket_emit;
         row_cont <= ticket_cont;
         row_last <= ticket_last;
-        row_bank <= ticket_bank;
+        row_slot <= ticket_slot;
         row_pass <= ticket_pass;
       end else if (row_end) begin
         active <= 1'b0;

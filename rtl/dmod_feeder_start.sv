@@ -1,12 +1,13 @@
 // Rows of the edge in the job, signed slope and the crossing x at the first sub-scanline of its first row.
 module dmod_feeder_start
   import dmod_feeder_pkg::*;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic advance,
   input  logic flush,
-  input  logic [1:0][11:0] bank_row_count,
+  input  logic [JOB_SLOTS-1:0][11:0] slot_row_count,
   input  tag_t in_tag,
   input  logic [INDEX_W-1:0] in_index,
   input  setup_t in_setup,
@@ -55,7 +56,7 @@ module dmod_feeder_start
   always_ff @(posedge clk) begin
     if (advance) begin
       tag_1.kind <= in_tag.kind;
-      tag_1.bank <= in_tag.bank;
+      tag_1.slot <= in_tag.slot;
       index_1 <= in_index;
       slope_1 <= in_setup.negative ? -in_quotient : in_quotient;
       row_first_1 <= above ? '0 : 12'(ya_plus[18:6]);
@@ -91,7 +92,7 @@ module dmod_feeder_start
 
   assign slope_wide = XF_W'($signed(slope_1));
   assign row_last = last_1[19:6];
-  assign row_count = bank_row_count[tag_1.bank];
+  assign row_count = slot_row_count[tag_1.slot];
   assign past = row_last >= $signed({2'b0, row_count});
 
   always_ff @(posedge clk) begin
@@ -107,7 +108,7 @@ module dmod_feeder_start
   always_ff @(posedge clk) begin
     if (advance) begin
       tag_2.kind <= tag_1.kind;
-      tag_2.bank <= tag_1.bank;
+      tag_2.slot <= tag_1.slot;
       index_2 <= index_1;
       row_first_2 <= row_first_1;
       row_last_2 <= past ? row_count - 1'b1 : row_last[ROW_W-1:0];

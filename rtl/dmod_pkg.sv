@@ -22,6 +22,11 @@ package dmod_pkg;
   localparam int COV_W = 9;
   localparam int CAL_GAIN_RESET = 1020;
 
+  // JOB SLOTS
+  // Up to four jobs are held at once. Slot s keeps its records in bank s mod 2, so a job can be
+  // written into the words that the job two slots back no longer reads.
+  localparam int JOB_SLOTS = 4;
+
   // JOB DESCRIPTOR, latched with the header
   typedef struct packed {
     logic signed [25:0] origin_x;

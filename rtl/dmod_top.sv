@@ -150,11 +150,15 @@ module dmod_top
   logic         wr_bank;
   logic [7:0]   wr_addr;
   logic [127:0] wr_data;
-  logic [1:0]   job_valid;
-  logic [1:0]   job_closed;
-  logic [1:0][9:0] job_count;
-  job_t [1:0]   job_info;
-  logic [1:0]   job_done;
+  logic [JOB_SLOTS-1:0]      job_valid;
+  logic [JOB_SLOTS-1:0]      job_closed;
+  logic [JOB_SLOTS-1:0][9:0] job_count;
+  job_t [JOB_SLOTS-1:0]      job_info;
+  logic [JOB_SLOTS-1:0]      job_done;
+  logic [JOB_SLOTS-1:0][8:0] free_words;
+  logic [JOB_SLOTS-1:0][7:0] job_base;
+  logic [JOB_SLOTS-1:0]      first_reads;
+  logic [1:0]                bank_busy;
   logic         rd_req;
   logic         rd_bank;
   logic [7:0]   rd_addr;
@@ -183,6 +187,9 @@ module dmod_top
     .job_count(job_count),
     .job_info(job_info),
     .job_done(job_done),
+    .job_base(job_base),
+    .free_words(free_words),
+    .first_reads(first_reads),
     .framing_event(framing_event)
   );
 
@@ -199,6 +206,9 @@ module dmod_top
     .rd_gnt(rd_gnt),
     .rd_data(rd_data)
   );
+
+  // A bank is in use while a job of either of its slots is held.
+  assign bank_busy = {job_valid[3] || job_valid[1], job_valid[2] || job_valid[0]};
 
   // STALL
   logic             hw_q;
@@ -236,7 +246,10 @@ module dmod_top
     .job_closed(job_closed),
     .job_count(job_count),
     .job_info(job_info),
+    .job_base(job_base),
     .job_done(job_done),
+    .free_words(free_words),
+    .first_reads(first_reads),
     .rd_req(rd_req),
     .rd_bank(rd_bank),
     .rd_addr(rd_addr),
@@ -270,7 +283,7 @@ module dmod_top
     .lookup_rot(lookup_rot),
     .framing_event(framing_event),
     .late_edge_event(late_edge),
-    .bank_busy(job_valid),
+    .bank_busy(bank_busy),
     .feeder_busy(feeder_busy),
     .feeder_row_end(seg_row_end),
     .buffer_words(buffer_words),

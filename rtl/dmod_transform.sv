@@ -1,15 +1,16 @@
 // Die transform of both records of a word in two stages.
 module dmod_transform
   import dmod_feeder_pkg::*;
+  import dmod_pkg::JOB_SLOTS;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic advance,
   input  logic flush,
-  input  logic [1:0][25:0] offset_x,
-  input  logic [1:0][25:0] offset_y,
-  input  logic [1:0][19:0] low_x,
-  input  logic [1:0][19:0] low_y,
+  input  logic [JOB_SLOTS-1:0][25:0] offset_x,
+  input  logic [JOB_SLOTS-1:0][25:0] offset_y,
+  input  logic [JOB_SLOTS-1:0][19:0] low_x,
+  input  logic [JOB_SLOTS-1:0][19:0] low_y,
   input  tag_t in_tag,
   input  logic [1:0] in_lanes,
   input  logic [ADDRESS_W-1:0] in_address,
@@ -37,7 +38,7 @@ module dmod_transform
   logic signed [15:0] coord_in [8];
   logic [31:0] sum [8];
 
-  // The rotation comes registered beside the word, so the bank select stays off the products.
+  // The rotation comes registered beside the word, so the slot select stays off the products.
   assign rot = in_rot;
 
   // STAGE 1, ROTATION TERMS
@@ -47,7 +48,7 @@ module dmod_transform
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       coord_in[i] = in_word[16*i +: 16];
-      sum[i] = 32'(rot * coord_in[i]) + 32'(i % 2 == 0 ? low_x[in_tag.bank] : low_y[in_tag.bank]);
+      sum[i] = 32'(rot * coord_in[i]) + 32'(i % 2 == 0 ? low_x[in_tag.slot] : low_y[in_tag.slot]);
     end
   end
 
@@ -64,7 +65,7 @@ module dmod_transform
   always_ff @(posedge clk) begin
     if (advance) begin
       tag_1.kind <= in_tag.kind;
-      tag_1.bank <= in_tag.bank;
+      tag_1.slot <= in_tag.slot;
       lanes_1 <= in_lanes;
       address_1 <= in_address;
       for (int i = 0; i < 8; i++) begin
@@ -88,14 +89,14 @@ module dmod_transform
   always_ff @(posedge clk) begin
     if (advance) begin
       out_tag.kind <= tag_1.kind;
-      out_tag.bank <= tag_1.bank;
+      out_tag.slot <= tag_1.slot;
       out_lanes <= lanes_1;
       out_address <= address_1;
       for (int lane = 0; lane < 2; lane++) begin
-        out_x0[lane] <= offset_x[tag_1.bank] + 26'(coord_1[4*lane]) - 26'($signed(term[4*lane+1]));
-        out_y0[lane] <= offset_y[tag_1.bank] + 26'(coord_1[4*lane+1]) + 26'($signed(term[4*lane]));
-        out_x1[lane] <= offset_x[tag_1.bank] + 26'(coord_1[4*lane+2]) - 26'($signed(term[4*lane+3]));
-        out_y1[lane] <= offset_y[tag_1.bank] + 26'(coord_1[4*lane+3]) + 26'($signed(term[4*lane+2]));
+        out_x0[lane] <= offset_x[tag_1.slot] + 26'(coord_1[4*lane]) - 26'($signed(term[4*lane+1]));
+        out_y0[lane] <= offset_y[tag_1.slot] + 26'(coord_1[4*lane+1]) + 26'($signed(term[4*lane]));
+        out_x1[lane] <= offset_x[tag_1.slot] + 26'(coord_1[4*lane+2]) - 26'($signed(term[4*lane+3]));
+        out_y1[lane] <= offset_y[tag_1.slot] + 26'(coord_1[4*lane+3]) + 26'($signed(term[4*lane+2]));
       end
     end
   end
