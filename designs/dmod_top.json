@@ -52,7 +52,7 @@
       "+test=workload +case=workload",
       "+test=stalls +case=workload +seed=1",
       "+test=stalls +case=workload +ready=quarter +seed=2",
-      "+test=directed +case=origin,overflow",
+      "+test=directed +case=origin,overflow,overflow_jobs",
       "+test=directed +case=jobs",
       "+test=directed +case=dense",
       "+test=directed +case=framing,late",

@@ -772,6 +772,37 @@ def case_full_jobs():
     return rate_case("full_jobs", boundary_order(4), jobs=4, rows=4)
 
 
+def case_one_row_jobs():
+    """Eight jobs of one full row each, back to back, so that every row starts a job."""
+    return rate_case("one_row_jobs", empty_last, jobs=8, rows=1)
+
+
+def row_rectangles(row, count):
+    """count one-row rectangles in row, at a pitch that fits them into the swath."""
+    pitch = 256 // count
+    return [rectangle(4 + pitch * index, row + 0.25, 4 + pitch * index + pitch / 2, row + 0.75)
+            for index in range(count)]
+
+
+def case_overflow_jobs():
+    """Jobs back to back whose first job ends on a row of 40 edges, so that its overflow pass reads
+    the bank again while the job two slots on is written into the same bank's lower words."""
+    case = Case("overflow_jobs")
+    swath_x, first_row = 512, 300
+    plan = [[16, 16, 16, 20], [4], [16, 16, 16, 16], [16, 8]]
+    job_row = first_row
+    for index, fills in enumerate(plan):
+        rows = len(fills)
+        shapes = []
+        for row, count in enumerate(fills):
+            shapes += row_rectangles(job_row + row, count)
+        shapes = [shifted(shape, swath_x, 0) for shape in shapes]
+        origin = (px(swath_x + 128), px(job_row + rows // 2))
+        ordered_job(case, shapes, origin, swath_x, job_row, rows, empty_last, last_job=index == len(plan) - 1)
+        job_row += rows
+    return case
+
+
 def case_slivers():
     """16 one-row rectangles a row and a sliver between two sub-scanlines, 68 records a row."""
     case = Case("slivers")
@@ -834,6 +865,8 @@ CASES = {
     "rate_random_2": case_rate_random_2,
     "rate_random_3": case_rate_random_3,
     "full_jobs": case_full_jobs,
+    "overflow_jobs": case_overflow_jobs,
+    "one_row_jobs": case_one_row_jobs,
 }
 
 

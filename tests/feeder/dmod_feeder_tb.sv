@@ -4,6 +4,7 @@
 module dmod_feeder_tb;
 
   import dmod_pkg::job_t;
+  import dmod_pkg::JOB_SLOTS;
 
   // LIMITS
   localparam int MAX_WRITES = 1024;
@@ -38,11 +39,13 @@ module dmod_feeder_tb;
   // DEVICE
   logic stall_tap = 1'b0;
   logic run = 1'b0;
-  logic [1:0] job_valid = '0;
-  logic [1:0] job_closed = '0;
-  logic [1:0][9:0] job_count = '0;
-  job_t [1:0] job_info = '0;
-  logic [1:0] job_done;
+  logic [JOB_SLOTS-1:0] job_valid = '0;
+  logic [JOB_SLOTS-1:0] job_closed = '0;
+  logic [JOB_SLOTS-1:0][9:0] job_count = '0;
+  job_t [JOB_SLOTS-1:0] job_info = '0;
+  logic [JOB_SLOTS-1:0] job_done;
+  logic [JOB_SLOTS-1:0][8:0] free_words;
+  logic [JOB_SLOTS-1:0][7:0] job_base = '0;
   logic rd_req;
   logic rd_bank;
   logic [7:0] rd_addr;
@@ -70,7 +73,9 @@ module dmod_feeder_tb;
     .job_closed  (job_closed),
     .job_count   (job_count),
     .job_info    (job_info),
+    .job_base    (job_base),
     .job_done    (job_done),
+    .free_words  (free_words),
     .rd_req      (rd_req),
     .rd_bank     (rd_bank),
     .rd_addr     (rd_addr),
@@ -201,79 +206,146 @@ module dmod_feeder_tb;
   endtask
 
   // EDGE STORE
+  // Four job slots over two banks, slot s in bank s mod 2, each bank a ring of 256 words in
+  // which a job starts after the job two slots back. A job's word reaches the older job's words
+  // only past the ring's end, and may then be written only below the older job's free_words. Without
+  // cut-through, every word that may be written is written at once; with it, one word in a
+  // cycle that has a beat. Jobs are written one after the other, as the stream brings them, so
+  // a slot two back always holds an older job.
   logic [127:0] bank_mem [2][256];
-  int bank_job [2];                      // job loaded in the bank
+  int slot_job [JOB_SLOTS];              // job held in the slot
   int next_job = 0;
-  logic next_bank = 1'b0;
-  logic [1:0] writing = '0;              // a record beat goes into the bank this cycle
+  int next_slot = 0;
+  logic [JOB_SLOTS-1:0] beat = '0;       // a record beat for the slot in this cycle
+  logic [1:0] writing = '0;              // a word is written into the bank in this cycle
   logic deny = 1'b0;
   logic taken_q = 1'b0;
+  int overlap_words = 0;                 // words written over those of the held job two slots back
+  int overlap_rereads = 0;               // re-reads while such words were in the bank
+  logic [JOB_SLOTS-1:0] overlapped = '0;
+
+  int bank_next [2] = '{0, 0};           // ring word after the last one written
+
+  function automatic int limit_words(input int slot);
+    int older;
+    older = (slot + 2) % JOB_SLOTS;
+    if (!job_valid[older]) begin
+      return 256;
+    end else if (dut.first_reads[older]) begin
+      return 0;
+    end
+    return 256 - (int'(job_count[older]) + 1) / 2 + int'(free_words[older]);
+  endfunction
 
   always @(posedge clk) begin
     int job;
     int written;
+    int older;
     if (!rst_n) begin
       job_valid <= '0;
       job_closed <= '0;
       job_count <= '0;
       next_job = 0;
-      next_bank = 1'b0;
+      next_slot = 0;
+      overlapped <= '0;
+      bank_next = '{0, 0};
     end else begin
-      for (int b = 0; b < 2; b++) begin
+      for (int b = 0; b < JOB_SLOTS; b++) begin
+        older = (b + 2) % JOB_SLOTS;
         if (job_done[b]) begin
           if (!job_valid[b]) begin
-            fail($sformatf("job done for the empty bank %0d", b));
+            fail($sformatf("job done for the empty slot %0d", b));
           end
           job_valid[b] <= 1'b0;
           job_closed[b] <= 1'b0;
           job_count[b] <= '0;
-        end else if (job_valid[b] && !job_closed[b] && writing[b]) begin
-          job = bank_job[b];
+          overlapped[b] <= 1'b0;
+        end else if (job_valid[b] && !job_closed[b]) begin
+          job = slot_job[b];
           written = int'(job_count[b]);
-          bank_mem[b][written / 2] = {records[job][written + 1], records[job][written]};
-          written = written + 2 > record_count[job] ? record_count[job] : written + 2;
+          while (written < record_count[job] && written / 2 < limit_words(b)
+                 && (cut_through == 0 || (beat[b] && written == int'(job_count[b])))) begin
+            bank_mem[b % 2][(int'(job_base[b]) + written / 2) % 256] = {records[job][written + 1], records[job][written]};
+            bank_next[b % 2] = (int'(job_base[b]) + written / 2 + 1) % 256;
+            if (job_valid[older] && written / 2 + (int'(job_count[older]) + 1) / 2 >= 256) begin
+              overlap_words++;
+              overlapped[older] <= 1'b1;
+            end
+            written = written + 2 > record_count[job] ? record_count[job] : written + 2;
+          end
           job_count[b] <= 10'(written);
           job_closed[b] <= written == record_count[job];
         end
       end
-      if (next_job < job_total && !job_valid[next_bank] && !job_done[next_bank]) begin
+      // As on the stream, a job opens only once the job before it is closed.
+      if (next_job < job_total && !job_valid[next_slot] && !job_done[next_slot]
+          && (job_closed | ~job_valid) == '1) begin
         job = next_job;
-        bank_job[next_bank] = job;
-        job_info[next_bank] <= jobs[job];
-        job_valid[next_bank] <= 1'b1;
-        if (cut_through != 0) begin
-          job_count[next_bank] <= '0;
-          job_closed[next_bank] <= record_count[job] == 0;
-        end else begin
-          for (int r = 0; r < record_count[job]; r += 2) begin
-            bank_mem[next_bank][r / 2] = {records[job][r + 1], records[job][r]};
-          end
-          job_count[next_bank] <= 10'(record_count[job]);
-          job_closed[next_bank] <= 1'b1;
-        end
+        slot_job[next_slot] = job;
+        job_info[next_slot] <= jobs[job];
+        job_base[next_slot] <= 8'(bank_next[next_slot % 2]);
+        job_valid[next_slot] <= 1'b1;
+        job_count[next_slot] <= '0;
+        job_closed[next_slot] <= record_count[job] == 0;
         next_job = next_job + 1;
-        next_bank = !next_bank;
+        next_slot = (next_slot + 1) % JOB_SLOTS;
       end
     end
   end
 
-  // A beat write blocks a read of the same bank, and a refused read is repeated.
+  // A word write blocks a read of the same bank, and a refused read is repeated.
   always @(negedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      writing[b] = cut_through != 0 && job_valid[b] && !job_closed[b]
-                   && $urandom_range(99) < 32'(beat_percent);
+    writing = '0;
+    for (int b = 0; b < JOB_SLOTS; b++) begin
+      beat[b] = cut_through != 0 && job_valid[b] && !job_closed[b]
+                && $urandom_range(99) < 32'(beat_percent);
+      if (job_valid[b] && !job_closed[b] && int'(job_count[b]) / 2 < limit_words(b)
+          && (cut_through == 0 || beat[b])) begin
+        writing[b % 2] = 1'b1;
+      end
     end
     deny = deny_percent != 0 && $urandom_range(99) < 32'(deny_percent);
   end
 
   assign rd_gnt = !writing[rd_bank] && !deny;
 
+  // Each word read must be the word of the job that the read is for, whatever was written into
+  // the bank since: the records of the read's slot and word.
+  int read_job;
+  int read_word;
+  logic read_check = 1'b0;
+
   always @(posedge clk) begin
     taken_q <= rd_req && rd_gnt;
+    read_check <= 1'b0;
     if (rd_req && rd_gnt) begin
       rd_data <= bank_mem[rd_bank][rd_addr];
+      read_job <= slot_job[dut.u_fetch.req_slot];
+      read_word <= (int'(rd_addr) - int'(job_base[dut.u_fetch.req_slot]) + 256) % 256;
+      read_check <= 1'b1;
+      if (dut.u_fetch.req_slot[0] != rd_bank) begin
+        fail("a read of a slot went to the other bank");
+      end
     end else begin
       rd_data <= {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && read_check) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (2 * read_word + lane < record_count[read_job]
+            && rd_data[64*lane +: 64] !== records[read_job][2 * read_word + lane]) begin
+          fail($sformatf("record %0d of job %0d read back as %016h, written as %016h", 2 * read_word + lane,
+                         read_job, rd_data[64*lane +: 64], records[read_job][2 * read_word + lane]));
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && dut.restart && overlapped[dut.restart_slot]) begin
+      overlap_rereads++;
     end
   end
 
@@ -468,6 +540,8 @@ module dmod_feeder_tb;
     if (busy) begin
       fail("busy after the last row");
     end
+    $display("FIGURE overlap %0d words written below a held job, %0d re-reads of such a job",
+             overlap_words, overlap_rereads);
     if (rows_seen > 1) begin
       $display("FIGURE feeder_row_cycles %0.2f mean, %0d longest, %0d rows",
                real'(last_end_cycle - first_end_cycle) / real'(rows_seen - 1), longest_row, rows_seen);
