@@ -226,7 +226,7 @@ bench-test-verilator:
 # refused reads, and records that arrive over time with stalls. Each run prints its verdict and
 # the row time, in the simulator and in Verilator.
 FEEDER_CASES := basic strip_edges calib origin overflow jobs workload random framing late die_entry dense \
-  late_horizontals rate_alternate rate_jobs rate_random_3 full_jobs
+  late_horizontals rate_alternate rate_jobs rate_random_3 full_jobs overflow_jobs one_row_jobs
 FEEDER_RUNS := plain +stall=25+deny=15 +cut=1+beat=30+stall=10
 FEEDER_SEED ?= 1
 FEEDER_DIR = $(BUILD)/tests/feeder
@@ -268,10 +268,10 @@ feeder-test-verilator:
 
 # ROW RATE MISSES
 # Cases whose rows hold at most 32 segments but that the feeder does not finish in 32 cycles, in the
-# top bench: slivers reads 68 records a row, and full_jobs writes each job's bank while the rows of
-# the job before run. They fail today and are listed open (signoff/pending), so neither CI nor make
+# top bench: slivers reads 68 records a row, and full_jobs and one_row_jobs take a header beat of the
+# stream for each job. They fail today and are listed open (signoff/pending), so neither CI nor make
 # signoff runs them. make row-rate-record shows where their rows' cycles go.
-ROW_RATE_MISS_CASES := slivers full_jobs
+ROW_RATE_MISS_CASES := slivers full_jobs one_row_jobs
 
 .PHONY: row-rate-misses row-rate-record
 
