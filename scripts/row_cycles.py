@@ -80,7 +80,9 @@ def read_bound(name):
     jobs = case.model.jobs
     records = sum(len(job.records) for job in jobs)
     rows = sum(job.header.row_count for job in jobs)
-    return records, rows, records / (2 * rows)
+    # The stream brings a header beat for each job and then its records, two a beat.
+    beats = sum((len(job.records) + 1) // 2 + 1 for job in jobs)
+    return records, rows, records / (2 * rows), len(jobs), beats, beats / rows
 
 
 def main():
@@ -91,8 +93,11 @@ def main():
     rows = rows_of(read_cycles(args.log))
     if len(rows) < 2:
         raise SystemExit(f"{args.log}: fewer than two rows")
-    records, job_rows, bound = read_bound(args.case)
+    records, job_rows, bound, jobs, beats, stream_bound = read_bound(args.case)
     print(f"case {args.case}: {records} records, {job_rows} rows, read bound {records} / (2 x {job_rows}) = {bound:.2f} cycles a row")
+    if jobs > 1:
+        print(f"  {jobs} jobs back to back on the stream: {beats} beats with the headers, "
+              f"stream bound {beats} / {job_rows} = {stream_bound:.2f} cycles a row")
     print(f"{'row':>4s} {'cycles':>6s} {'waited':>6s}  {'divider idle':>12s} {'queue full':>10s} {'no crossings':>12s} {'refused':>7s}  causes of the wait")
     for index, row in enumerate(rows):
         if index == 0:
