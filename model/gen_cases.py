@@ -785,20 +785,22 @@ def row_rectangles(row, count):
 
 
 def case_overflow_jobs():
-    """Jobs back to back whose first job ends on a row of 40 edges, so that its overflow pass reads
-    the bank again while the job two slots on is written into the same bank's lower words."""
+    """Jobs back to back whose first job has 40 tall rectangles over all its rows, so that every row
+    ends with an overflow pass that reads the job's list again from record 80 or so, while the third
+    job, written into the same bank's ring after it, wraps round onto the first job's words."""
     case = Case("overflow_jobs")
     swath_x, first_row = 512, 300
-    plan = [[16, 16, 16, 20], [4], [16, 16, 16, 16], [16, 8]]
     job_row = first_row
-    for index, fills in enumerate(plan):
-        rows = len(fills)
-        shapes = []
-        for row, count in enumerate(fills):
-            shapes += row_rectangles(job_row + row, count)
-        shapes = [shifted(shape, swath_x, 0) for shape in shapes]
+    plans = [
+        (4, [rectangle(4 + 6 * index, 0.25, 6 + 6 * index, 3.75) for index in range(40)]),
+        (1, row_rectangles(0, 4)),
+        (7, [shape for row in range(7) for shape in row_rectangles(row, 16)]),
+        (2, row_rectangles(0, 8) + row_rectangles(1, 8)),
+    ]
+    for index, (rows, shapes) in enumerate(plans):
+        shapes = [shifted(shape, swath_x, job_row) for shape in shapes]
         origin = (px(swath_x + 128), px(job_row + rows // 2))
-        ordered_job(case, shapes, origin, swath_x, job_row, rows, empty_last, last_job=index == len(plan) - 1)
+        ordered_job(case, shapes, origin, swath_x, job_row, rows, empty_last, last_job=index == len(plans) - 1)
         job_row += rows
     return case
 
