@@ -372,15 +372,19 @@ simulator, on cases written outside the tree with the model's case writer.
        after that read. The feeder bench, with every record written at the
        start, runs the case at 32.18.
      - serious
-     - Not fixed in release 1.2. A trial in the top bench gave the bank back
-       to the ingest once the admission had seen the job's list end with no
-       spill range left, 33 cycles before the job's last row ended. The case
-       then took 35.20 cycles a row, 76 at most, still above its bound, and
-       the interface specification's rule that a bank is free after the
-       job's last row would have changed. The trial was not kept, and the
-       case stays a listed miss.
-     - ``make row-rate-misses``, ``make row-rate-record``; open in
-       ``signoff/pending``
+     - Not fixed in release 1.2, where a trial that gave the bank back once
+       the admission had seen the job's list end took the case to 35.20.
+       Fixed after it: four job slots over the two banks, each bank a ring
+       of 256 words, and the ingest writes a job only into words that the job
+       two slots back no longer reads (interface specification, section Edge
+       store and job slots). ``full_jobs`` takes 32.27 cycles a row, against
+       a stream bound of 32.25 (4 header beats and 512 record beats over 16
+       rows). Eight jobs of one full row (``one_row_jobs``) take 33.14
+       against a stream bound of 33.00. Both stay listed above 32, each at
+       its stream bound.
+     - ``make row-rate-misses``, ``make row-rate-record``, case
+       ``overflow_jobs`` in the feeder bench (every word read checked) and in
+       the top bench's run list; listed in ``signoff/pending``
    * - R32
      - In the release build of 1.2 (rel-4), ``make correlation-top`` fails.
        At SS the layout's extraction reads the hold slack of

@@ -91,7 +91,10 @@ the top's synthesis of release 1.2, in which every unit but those two has
 the registers of release 1.1. The queue's 28 more entries of 87 bits and its
 wider pointers add 2,444 flops to the edge setup, and the rotation register
 adds 16 to the fetch. The top's own logic grew from 47,347 cells (13,010
-flops) to 55,904 cells (15,470 flops) in the top's synthesis.
+flops) to 55,904 cells (15,470 flops) in the top's synthesis. The job slots
+that followed release 1.2 double the job constants and the ingest's job
+registers and add the slot tags; the top's synthesis then had 59,339 cells
+(16,251 flops), and the feeder alone was not synthesized for them either.
 
 For release 1.1 the feeder alone had 32,619 cells, 8,125 of them registers,
 and the estimate of the layout met 941 ps with 17 ps to spare. Two more
@@ -124,24 +127,38 @@ Ports
      - a new job may start
    * - ``job_valid``, ``job_closed``
      - in
-     - 2 each
-     - bank holds a job, bank takes no more records
+     - 4 each
+     - job slot holds a job, the job takes no more records
    * - ``job_count``
      - in
-     - 2 x 10
-     - records written into each bank
+     - 4 x 10
+     - records written for each slot
    * - ``job_info``
      - in
-     - 2 x ``job_t``
-     - header and die entry latched for each bank
+     - 4 x ``job_t``
+     - header and die entry latched for each slot
+   * - ``job_base``
+     - in
+     - 4 x 8
+     - bank word of each slot's records ``0`` and ``1``
    * - ``job_done``
      - out
-     - 2
-     - one-cycle pulse, the bank's last row has ended
+     - 4
+     - one-cycle pulse, the slot's last row has ended
+   * - ``free_words``
+     - out
+     - 4 x 9
+     - words of each slot's job, from its first, that the feeder no longer
+       reads (interface specification, section Edge store and job slots)
+   * - ``first_reads``
+     - out
+     - 4
+     - the fetch unit reads the slot's list the first time
    * - ``rd_req``, ``rd_bank``, ``rd_addr``
      - out
      - 1, 1, 8
-     - word read, word ``a`` holds records ``2a`` and ``2a + 1``
+     - word read in the bank of the slot, the slot's ``job_base`` plus
+       ``a`` for records ``2a`` and ``2a + 1``
    * - ``rd_gnt``, ``rd_data``
      - in
      - 1, 128
@@ -166,7 +183,8 @@ Ports
 Front end
 ---------
 
-The fetch unit reads one word a cycle. Word ``a`` of a bank holds records
+The fetch unit reads one word a cycle. Word ``a`` of a job, at the job's
+base word in its slot's bank, holds records
 ``2a`` (lane 0) and ``2a + 1`` (lane 1), so a read at an even index fetches
 both records when the second one is written, and a read at an odd index or
 of the last written record fetches one lane. A read is only issued when the
@@ -175,8 +193,8 @@ because the macro does not hold its output. A returned word goes straight
 into the record register when the queue is empty and the front end
 advances, so the queue fills only while the front end waits and a word a
 cycle needs no more than two entries. The record register has a rotation register beside
-it, loaded with the rotation of the word's bank, so the transform's eight
-products start from a register and not from the bank select. Start and end
+it, loaded with the rotation of the word's job slot, so the transform's eight
+products start from a register and not from the slot select. Start and end
 items of a job take one
 cycle and go through the same request and return registers as the reads,
 so they stay in list order with the records.
@@ -226,14 +244,17 @@ case ``rate_alternate``, which has such runs between all its rows, takes
 and 64. The pointers wrap at 36, so the depth need not
 be a power of two.
 
-A job is taken when ``run`` is high and the next bank in turn holds a
+A job is taken when ``run`` is high and the next job slot in turn holds a
 prepared job that the fetch unit has not taken. The unit keeps a taken flag
-and a done flag per bank. The done flag is set by ``job_done`` and cleared
+and a done flag per slot. The done flag is set by ``job_done`` and cleared
 only once the ingest drops ``job_valid``, so a finished job is never taken
-twice. The header fields that the front end and the admission use are read
-from ``job_info``, which the ingest holds until the bank is released.
+twice. A re-read or a cut returns to an older slot, and the taken flags of
+every slot from the one after it up to the current one are cleared, so
+those jobs are read again after it. The header fields that the front end and
+the admission use are read from ``job_info``, which the ingest holds until
+the slot is released.
 
-A list ends when all records of a closed bank are read, where the end item
+A list ends when all records of a closed job are read, where the end item
 is folded into the next job's start item if that job is already ready, or at
 the edge past the last row described above.
 
@@ -248,7 +269,12 @@ comes with the sum, and the second stage forms the panel coordinates::
     xg = (ox + tx - ((rot*oy) >>> 20)) + x - ((low(rot*oy) + rot*y) >>> 20)
 
 and likewise for ``yg`` with plus signs. The prep unit computes ``rot*oy``
-and then ``rot*ox`` in 16 cycles each when a bank's job arrives.
+and ``rot*ox`` side by side in 16 cycles when a slot's job arrives, and a job
+is prepared 18 cycles after its slot opens, inside the 33 beats that the
+stream takes for a job of one full row. Slots are prepared in turn. With the
+two products one after the other, eight jobs of one row each took 36.57
+cycles a row in the top bench, the fetch unit waiting for each job's
+constants.
 
 Within a record both differences of the end points stay below 2^17, so
 ``dx`` and ``dy`` are exact in 18 bits and ``yb = ya + dy``. Before the
@@ -382,7 +408,7 @@ places from ``spill_start`` to the next unadmitted record. New edges join
 the range while it is not empty, so it stays contiguous. A row with a spill
 range ends with a pass:
 
-#. The admission unit toggles ``restart_toggle`` and names the bank and
+#. The admission unit toggles ``restart_toggle`` and names the job slot and
    ``spill_start``. The front end clears its pipeline and reads again from
    there, and every descriptor carries the toggle value it was read under.
    The admission drops descriptors of the old value.
@@ -399,7 +425,7 @@ late edges.
 Job transitions
 ---------------
 
-Banks are taken in turn, bank 0 first. The admission unit reads the row
+Job slots are taken in turn, slot 0 first. The admission unit reads the row
 count, the last-job flag, the swath and the first row from ``job_info`` when
 it takes a job's start item, and sets ``cont`` of the first row when the
 previous job in the stream has the same swath and ends at the row before.
@@ -408,8 +434,51 @@ its first row follows the last row of the job without a gap. After a job with
 ``last_job`` the unit issues two flush rows with ``emit`` and ``cont``
 clear.
 
-``job_done`` pulses when the scan ends the job's last row. The bank may then
+``job_done`` pulses when the scan ends the job's last row. The slot may then
 still be loading, where the list ended at an edge past the last row.
+
+Job slots and bank rings
+------------------------
+
+The ingest holds four jobs, and slot ``s`` keeps its records in bank
+``s mod 2`` as a ring of 256 words after those of the job two slots back
+(top partition notes, section Ingest, job slots and banks). The feeder tells
+the ingest, for each slot, how many of the job's words from its first it no
+longer reads (``free_words``) and whether the fetch unit reads the job's list
+the first time (``first_reads``). Both are registered on the free clock.
+
+* Until the admission takes a job, every word is kept: the fetch unit may
+  still read it, and so may a pass.
+* While the admission works on the job, the words from ``keep_from`` on are
+  kept. ``keep_from`` is ``spill_start``, which is the first record of the
+  spill range, or the next unadmitted record while the range is empty. A
+  pass reads again from ``spill_start`` only, and ``spill_start`` never
+  falls within a job, so a word once given up is never read again.
+* Once the admission leaves the job, by taking the next job's first row or
+  by going idle after its last row, no record of it is read again, and all
+  256 words are free. The flag is cleared when the ingest frees the slot.
+
+``first_reads`` stops the ingest from writing into the bank of a job that the
+fetch unit is reading, so a new job's writes never take cycles from the
+first reads of the job before it in the bank. A pass's reads of a job whose
+bank the ingest writes may be refused and are repeated.
+
+With a job in each ring's first half, such as the four jobs of 128 words of
+``full_jobs``, the ingest writes the third job while the first is still
+admitted and does not wait at all. A job of 512 records fills its ring, and
+the job two slots on then follows it word by word behind ``keep_from``.
+
+The feeder bench checks every word that the edge store returns against the
+records of the job that it was read for, so a word given up too early fails
+the run. The case ``overflow_jobs`` has a first job of 40 rectangles over all
+four of its rows, so every row ends with a pass that reads the list again
+from the spill range, and a third job of seven full rows (224 words) that
+wraps round its bank's ring onto the first job's words. In the feeder bench
+with every record written, 48 words of the third job go over the first job's
+while four of its passes are still to come. A scratch copy of the design
+that gives all of a job's words up as soon as the admission takes it fails
+the feeder bench at record 32 of the first job and the top bench at row 2's
+first word; the design as committed passes both.
 
 Stall
 -----
@@ -423,7 +492,7 @@ A held register keeps its value through a stall, so ``job_done`` and
 ``late_edge`` are registered on the free clock and count a held pulse only
 in the cycle after a held edge. ``starve_q`` is set while the admission waits
 for a descriptor and the fetch unit waits for an unwritten record of the same
-bank.
+job slot.
 
 Measured rates
 --------------
@@ -478,6 +547,14 @@ gives the runs with every record written, flush rows included, from
      - 18
      - 32.18
      - 33
+   * - one_row_jobs
+     - 10
+     - 32.78
+     - 33
+   * - overflow_jobs
+     - 16
+     - 68.47
+     - 227
 
 The top bench judges the mean over the rows of every case whose rows hold
 32 segments or fewer, with the beam port always ready and no stream gaps.
@@ -506,36 +583,40 @@ All eight take 32.00 in the top bench and are in its run list. With the
 queue of eight, ``late_horizontals`` took 38.29, ``rate_first`` 37.14,
 ``rate_alternate`` 39.43 and ``rate_jobs`` 34.61.
 
-Two cases stay above 32 in the top bench and are run by
+Three cases stay above 32 in the top bench and are run by
 ``make row-rate-misses``. ``make row-rate-record`` shows where their rows'
 cycles go, from ``tests/row_rate/row_monitor.sv`` and
-``scripts/row_cycles.py``.
+``scripts/row_cycles.py``, and gives each case's bounds.
 
 * ``slivers`` has 68 records in each of its seven rows, 16 one-row
   rectangles and a sliver without crossings. The read bound is
   476 / (2 x 7) = 34.00 cycles a row, and each of rows 1 to 5 takes 34 in the
   record. The bench's mean of 33.33 is lower than the bound because it runs
   from the first row's end and counts the flush rows.
-* ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows), so
-  its read bound is 32.00, and it takes 37.33. The edge store refuses a read
-  of a bank while the ingest writes it, and the ingest writes a job into its
-  bank only once the job two ahead has ended its last row. The third job is
-  written during all four rows of the second, so the feeder reads its first
-  word only when those rows have ended, and its first row then ends 108
-  cycles after the second job's last row. The feeder bench, whose records
-  are all written at the start, runs the same case at 32.18. This case
-  misses the read bound by 5.33 cycles a row, and the cause lies in the
-  bank scheme of the ingest and the edge store, not in the feeder.
+* ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows)
+  streamed back to back. Its read bound is 32.00, and the stream brings them
+  in 512 record beats and 4 header beats, so its stream bound is
+  516 / 16 = 32.25. It takes 32.27. Each job's first row waits 2 cycles in the
+  record: one for the header beat and one for the cycle in which the ingest
+  opens the slot with the die entry. Before the job slots, with one job a
+  bank, the third job's writes waited for the first job's last row and the
+  case took 37.33.
+* ``one_row_jobs`` has eight jobs of one full row each (512 records, 8 rows).
+  Its read bound is 32.00 and its stream bound 264 / 8 = 33.00. It takes
+  33.14, and each row 34 in the record, for the same two cycles a job.
+
+The second and third cases equal their stream bound within a cycle a row and
+miss their read bound only by the stream's header beats and the ingest's
+opening cycle, which no row of a single job pays.
 
 Open points
 -----------
 
-* Jobs that follow each other and fill their rows reach the rate only when
-  the job before has rows enough to cover the writing of the next job and
-  the first row's latency of about 107 cycles (``full_jobs`` above). A trial
-  that gave a bank back once the admission had seen its list end with no
-  spill range left took ``full_jobs`` to 35.20 cycles a row in the top bench.
-  It was not kept (design review, R31).
+* Each job costs the stream one cycle beside its header beat, in which the
+  ingest looks up the die entry from the registered header. Looking it up
+  from the header beat itself would save that cycle a job (``one_row_jobs``
+  would then be at its stream bound), at the price of the die table's read
+  on the input port's path.
 * The feeder grew by 7,386 cells for the second record, against about 4,000
   that were planned, and the queue of 36 adds 2,436 flops. Forming ``xg``
   only for edges with crossings, behind the queue, would save two of the
@@ -544,7 +625,7 @@ Open points
   which were the closest path of release 1.1. In release 1.2 the closest
   path at SS, +48.7 ps in the top's sign-off run signoff-23 (+26.8 ps in
   route-12's final report), runs from the fetch unit's record index
-  ``seq_index`` back into itself. The index is compared with the bank's
+  ``seq_index`` back into itself. The index is compared with the slot's
   record count twice (``have_record``, and ``pair`` one record further),
   the result gates the read, and the index then steps by one or two.
   Registering both compares a cycle ahead would shorten it. The transform's

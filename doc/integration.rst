@@ -721,9 +721,11 @@ What stays open:
   (design review, R32) and has had no whole sign-off run.
 * ``row_rate_slivers``. A row that starts 68 records takes 34 cycles at two
   records a cycle, its read bound (``slivers``, 33.33 on the bench's mean).
-* ``row_rate_bank_wait``. Jobs of full rows that follow each other wait for
-  their bank, and ``full_jobs`` takes 37.33 cycles a row against a read bound
-  of 32.00 (design review, R31).
+* ``row_rate_job_headers``. Jobs streamed back to back pay the stream's
+  header beat and the ingest's opening cycle: ``full_jobs`` takes 32.27
+  cycles a row against a stream bound of 32.25 and ``one_row_jobs`` 33.14
+  against 33.00, both against a read bound of 32.00 (design review, R31).
+  The host keeps the rate only with jobs of several rows each.
 * In the shift mode an open timer passes no clock edge through a clock gate
   whose SE pin ``scan_en`` holds at 1, so the registers behind the gates are
   untimed in chip integration's sessions of these views. Sign-off times

@@ -59,7 +59,7 @@ Top ports
      - 1
      - clk_core
      - west
-     - low while the core is in reset or no bank can take the beat
+     - low while the core is in reset or no job slot or word can take the beat
    * - ``s_axis_tlast``
      - in
      - 1
@@ -207,7 +207,7 @@ half of the last beat is ignored.
 Framing
 ~~~~~~~
 
-The ingest accepts a header into a free bank and latches, in the same cycle,
+The ingest accepts a header into a free job slot and latches, in the same cycle,
 the header and the die table entry that it names. A later write to that entry
 does not change the job.
 
@@ -217,42 +217,58 @@ does not change the job.
    * - Event
      - Outcome
    * - good header while a header is due
-     - bank opened, records follow
+     - job slot opened, records follow
    * - header with ``row_count`` 0, ``edge_count`` 0 or above 512, or with ``s_axis_tlast`` set
      - ``framing_error`` set, beats dropped up to the next header
    * - beat without ``s_axis_tuser`` while a header is due
      - ``framing_error`` set, beats dropped up to the next header
    * - record beat that reaches ``edge_count``
-     - bank closed with ``edge_count`` records
+     - job closed with ``edge_count`` records
    * - ``s_axis_tlast`` before ``edge_count``
-     - ``framing_error`` set, bank closed with the records written
+     - ``framing_error`` set, job closed with the records written
    * - header while records are due
-     - ``framing_error`` set, bank closed with the records written, and the
+     - ``framing_error`` set, job closed with the records written, and the
        beat is taken as the next job's header
-   * - header while no bank is free
-     - ``s_axis_tready`` stays low until a bank is free
+   * - header while no job slot is free
+     - ``s_axis_tready`` stays low until a slot is free
+   * - record beat whose word the job two slots back may still read
+     - ``s_axis_tready`` stays low until the feeder no longer reads that word
 
-A record beat that reaches ``edge_count`` closes the bank whether or not it
+A record beat that reaches ``edge_count`` closes the job whether or not it
 carries ``s_axis_tlast``, and the next beat must be a header. A header that
-interrupts a job and is itself bad closes the job's bank and is then dropped
-as a bad header. A closed bank with fewer records than its header announced is
-rendered with the records that it holds, and a bank closed with no records
+interrupts a job and is itself bad closes the job and is then dropped
+as a bad header. A closed job with fewer records than its header announced is
+rendered with the records that it holds, and a job closed with no records
 renders ``row_count`` empty rows. A stream that stops inside a job leaves the
 feeder waiting at the first missing record, with the stall raised, until the
-records come or the core is reset. While a bank is loading the feeder may already
+records come or the core is reset. While a job is loading the feeder may already
 render it. When the feeder needs a record that has not been written yet, it
 waits and raises the stall.
 
-Edge store arbitration
-~~~~~~~~~~~~~~~~~~~~~~
+Edge store and job slots
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank is two macros, read and written together as one 128-bit word of two
-records. The ingest write and a feeder read can meet on one bank in one cycle.
-The write is performed, and the read is repeated in the next cycle. A beat is
-never refused because of a read.
+records. The ingest holds up to four jobs in four job slots, used in turn,
+slot 0 first after reset. Slot ``s`` keeps its job's records in bank
+``s mod 2``, and each bank is a ring of 256 words: a job's first two records
+go into the word after the last word of the job before it in the same bank,
+which is the job of slot ``s - 2``, and the next words follow modulo 256.
 
-Banks are used in turn, bank 0 first after reset. A bank is free again when
-the feeder has finished the job's last row.
+* A slot is free again once the feeder has finished its job's last row.
+* While the feeder reads a job's list the first time, the ingest writes no
+  word of the job two slots on, which shares the bank.
+* A word of a job may be written over by the job two slots on once the
+  feeder no longer reads it: before the admission takes the job, every word
+  is kept; while the admission works on the job, every word from the first
+  record that an overflow pass may read again is kept; once the admission
+  has left the job, none is.
+* A record beat that would write a kept word is refused, with
+  ``s_axis_tready`` low, until the word is free.
+
+The ingest write and a feeder read can meet on one bank in one cycle. The
+write is performed, and the read is repeated in the next cycle. A beat is
+never refused because of a read.
 
 Beam port
 ---------
@@ -299,7 +315,8 @@ pclk cycles. ``apb_pslverr`` is valid with ``apb_pready``.
      - R, W1C
      - 0
      - [0] ``framing_error`` (W1C). [1] ``late_edge`` (W1C).
-       [8] bank 0 in use. [9] bank 1 in use. [10] feeder busy.
+       [8] bank 0 in use (slot 0 or 2 holds a job). [9] bank 1 in use
+       (slot 1 or 3 holds a job). [10] feeder busy.
        [24:16] dose buffer words
    * - 0x100 + 16*i
      - ``DIE_TX[i]``
@@ -337,7 +354,7 @@ register's fields are ignored on writes and read as 0.
 Calibration
 ~~~~~~~~~~~
 
-``CAL`` writes are accepted only while the block is idle: both banks free, the
+``CAL`` writes are accepted only while the block is idle: every job slot free, the
 feeder idle and no row-end flag sent in the last 64 ``clk_core`` cycles.
 Otherwise the write gets ``apb_pslverr`` and changes nothing. ``CAL`` reads
 return 0 without an error.

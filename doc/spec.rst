@@ -202,10 +202,12 @@ those without crossings included, and while the job's records are written
 before the feeder reads them. The edge store gives two records a cycle, so a
 job of ``E`` records and ``R`` rows cannot average fewer than ``E / (2 R)``
 cycles a row, and a row that starts more than 64 records takes more than 32.
-A bank takes a new job only once the job that it held has ended its last
-row, and a read waits while the bank is written. A job whose records fill
-its rows and that follows a job of only a few rows therefore starts late
-(feeder design notes, section Measured rates).
+Jobs that follow each other on the stream come at two records a beat and
+one header beat a job, so ``J`` jobs of ``E`` records in all and ``R`` rows
+in all cannot average fewer than ``(E / 2 + J) / R`` cycles a row. Four jobs
+are held at once, and the ingest writes a job into the edge store while the
+rows of the two jobs before it run (section Edge store and job slots of the
+interface specification).
 
 Every row ends with the row-end flag, on its last segment or on a flag-only
 beat for a row without segments. Each row carries two more flags:
@@ -400,3 +402,17 @@ fetch unit registers each word's rotation beside the record, which takes the
 bank select off the transform's products. The top's own logic grew to 55,904
 cells (15,470 flops) in synthesis. The cases of R19 and the rate cases that
 followed are listed in the verification plan (section Row rate).
+
+A third change followed, after release 1.2. Four jobs of four full rows
+streamed back to back (case ``full_jobs``, design review R31) took 37.33
+cycles a row, because a bank took a new job only once the job that it held
+had ended its last row, and the feeder's reads of the third job waited while
+the ingest wrote it. The ingest now holds four jobs in four job slots over the
+two banks, each bank a ring of 256 words in which a job follows the job two
+slots before it, and writes a job only into words that the job before it in
+the bank no longer reads. The job constants are formed side by side in 18
+cycles. ``full_jobs`` takes 32.27 cycles a row, at its stream bound of
+32.25, and the top's own logic grew to 59,339 cells (16,251 flops) in
+synthesis. The interface specification's rule that a bank is free once its
+job has ended its last row is replaced by the rules of its section Edge store
+and job slots.

@@ -3,8 +3,8 @@ Top partition notes
 
 The top partition feeds the eight tiles and collects their doses. The edge
 stream enters on the west edge through the ingest, which writes job headers and
-edge records into two banks of edge-list macros. The feeder reads a bank,
-broadcasts segments through one tap register per tile, and the tiles return
+edge records into two banks of edge-list macros, four jobs at a time. The
+feeder reads a job, broadcasts segments through one tap register per tile, and the tiles return
 one dose each per cycle through a return tap per tile. The packer groups the
 doses into 256-bit words for the dose buffer, which streams them to the beam
 port on the east edge. Registers and the die table live in ``clk_core`` behind
@@ -58,15 +58,15 @@ an APB bridge whose front end runs on ``pclk``.
      - ``u_beam_port``
      - ``clk_core``
 
-Ingest and banks
-----------------
+Ingest, job slots and banks
+---------------------------
 
 The ingest acts on the port signals directly and keeps ``s_axis_tready`` in a
 register, which is computed from the next cycle's state. A good header is
-captured in the cycle it is taken and opens the next bank one cycle later,
+captured in the cycle it is taken and opens the next job slot one cycle later,
 when the die entry is looked up from the registered die index and latched with
-the header into the bank's ``job_t``. Every job therefore costs one cycle with
-``tready`` low after its header.
+the header into the slot's ``job_t``. Every job therefore costs one cycle with
+``tready`` low after its header, beside the header beat itself.
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +76,16 @@ the header into the bank's ``job_t``. Every job therefore costs one cycle with
      - ``tready``
    * - ``HEADER_DUE``
      - a header is expected
-     - high while the next bank is free
+     - high while the next slot is free
    * - ``OPEN``
-     - a header is captured and waits for its bank
+     - a header is captured and waits for its slot
      - low
    * - ``RECORDS``
-     - records of the open bank are due
-     - high
+     - records of the open slot are due
+     - high while the next beat's word is free
    * - ``DROP``
      - beats are dropped up to the next header
-     - high while the next bank is free
+     - high while the next slot is free
 
 The framing cases of the interface specification map onto these states as
 follows:
@@ -94,24 +94,49 @@ follows:
   ``tlast`` goes to ``DROP`` and raises ``framing_error``.
 * A record beat in ``HEADER_DUE`` does the same. Beats in ``DROP`` are dropped
   without a further error.
-* A record beat that reaches the edge count closes the bank, with or without
+* A record beat that reaches the edge count closes the job, with or without
   ``tlast``, and the ingest returns to ``HEADER_DUE``. An earlier ``tlast``
   closes it with the records written and raises ``framing_error``.
-* A header in ``RECORDS`` closes the bank with the records written, raises
-  ``framing_error`` and is taken as the next header. If the other bank is
+* A header in ``RECORDS`` closes the job with the records written, raises
+  ``framing_error`` and is taken as the next header. If the next slot is
   still busy the header waits in ``OPEN`` with ``tready`` low.
 
-A record beat goes to a write stage register and into both macros of the bank
-one cycle later. The bank's record count and closed flag are updated in the
-same cycle as that write, so the feeder never sees a record counted before it
-is in the macro.
-
-A bank's life is: free, opened by a header (``job_valid`` set, count 0),
+A slot's life is: free, opened by a header (``job_valid`` set, count 0),
 loading (count rising, the feeder may already read it), closed, and free again
-on the feeder's one-cycle ``job_done``. Banks are opened in turn, bank 0 first
-after reset, so the bank that a header needs is always the one that the feeder
+on the feeder's one-cycle ``job_done``. Slots are opened in turn, slot 0 first
+after reset, so the slot that a header needs is always the one that the feeder
 finishes first. ``job_done`` must be a single free-clock pulse, because it
 clears ``job_valid`` in every cycle that it is high.
+
+Slot ``s`` keeps its records in bank ``s mod 2``. Each bank is a ring of 256
+words. When a slot opens, its ``job_base`` is the word after the last one
+written into its bank, and record beat ``w`` of the job goes to word
+``job_base + w`` modulo 256. The job two slots back, in the same bank, holds
+``n`` words from the word where the new job's ring wraps onto it, so beat
+``w`` reaches that job's words only once ``w + n`` is 256 or more, and its
+word of that job is then ``w + n - 256``. The feeder gives the ingest two
+registered signals for each slot:
+
+* ``free_words``: how many of the job's words, from its first one, it no
+  longer reads. 0 until the admission takes the job; then the admission's
+  first record that an overflow pass may read again (``keep_from``, which
+  is the start of the spill range and the next unadmitted record when the
+  range is empty), halved; and 256 once the admission has left the job. The
+  flag that the admission has left a slot is cleared when the slot is freed,
+  before the slot opens again.
+* ``first_reads``: the fetch unit reads the job's list the first time.
+
+A record beat for slot ``s`` is taken only while slot ``s - 2`` is free, or
+while ``first_reads`` of that slot is low and ``w + n < 256 + free_words``.
+``keep_from`` never falls within a job, so a word once free stays free. A
+refused beat holds ``tready`` low. The second rule keeps writes off a bank
+that the fetch unit is reading, because a write takes the bank from a read.
+
+A record beat goes to a write stage register and into both macros of the bank
+one cycle later. The slot's record count and closed flag are updated in the
+same cycle as that write, so the feeder never sees a record counted before it
+is in the macro. The fetch unit adds the slot's ``job_base`` to the record's
+word when it issues the read.
 
 In the edge store a write and a feeder read on the same bank in one cycle give
 the write, and ``rd_gnt`` is low so that the feeder repeats the read.
@@ -174,7 +199,7 @@ on the registered die index of the captured header.
 
 A ``CAL`` write is forwarded to the tiles as registered ``cal_we``,
 ``cal_beam``, ``cal_gain`` and ``cal_offset``, and only while the block is
-idle: both banks free, the feeder not busy, and no ``seg_row_end`` at the
+idle: every job slot free, the feeder not busy, and no ``seg_row_end`` at the
 feeder output for 64 cycles. The last condition is a counter that restarts on
 every cycle with ``seg_row_end`` high and saturates at 64. It starts saturated
 after reset. A refused ``CAL`` write gets pslverr.

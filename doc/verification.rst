@@ -15,8 +15,8 @@ The bench holds one driver or monitor for each interface:
 * The edge stream master plays ``stream.hex`` on ``s_axis_*``. It can leave
   gaps in ``s_axis_tvalid``: short random ones, longer ones just after a
   header, and one gap of 600 to 1200 cycles early in each job after the
-  first. The ingest otherwise stays a whole bank ahead of the feeder, so only
-  that long gap makes the feeder run dry in the middle of a job.
+  first. The ingest otherwise stays at least a job ahead of the feeder, so
+  only that long gap makes the feeder run dry in the middle of a job.
 * The APB master applies ``apb.hex`` after reset and before the first beat,
   and sets ``CTRL.run`` if the case has not. Each access checks
   ``apb_pslverr`` against the register map. A small model of the die table,
@@ -263,9 +263,11 @@ by first row allows:
      - 32.00
      - 32.00
 
-Two cases outside the run list are listed misses, run by
-``make row-rate-misses``, which fails on both today. ``make row-rate-record``
-prints where each row's cycles go.
+Three cases outside the run list are listed misses, run by
+``make row-rate-misses``, which fails on all three today. ``make row-rate-record``
+prints where each row's cycles go and each case's bounds. Jobs streamed back
+to back also have a stream bound: one header beat a job and two records a
+beat, ``(E / 2 + J) / R`` for ``J`` jobs.
 
 .. list-table::
    :header-rows: 1
@@ -274,22 +276,35 @@ prints where each row's cycles go.
      - Rows
      - Result
      - Read bound
+     - Stream bound
    * - ``slivers``: the rectangles of ``late_horizontals`` and one sliver
        between two sub-scanlines a row
      - 7 rows of 32 segments and 68 records
      - 33.33 cycles a row on average, 36 at most
      - 476 / (2 x 7) = 34.00, and rows 1 to 5 take 34 each
+     - one job
    * - ``full_jobs``: four jobs of four rows of ``late_horizontals``'s kind
      - 16 rows of 32 segments and 64 records
-     - 37.33 on average, 108 at most
+     - 32.27 on average, 36 at most
      - 1,024 / (2 x 16) = 32.00
+     - 516 / 16 = 32.25
+   * - ``one_row_jobs``: eight jobs of one such row each
+     - 8 rows of 32 segments and 64 records
+     - 33.14 on average, 36 at most
+     - 512 / (2 x 8) = 32.00
+     - 264 / 8 = 33.00
 
-``slivers`` is held by the edge store's two reads a cycle. ``full_jobs`` is
-above its read bound. The ingest writes the third job into its bank only
-once the first job has ended its last row, the edge store refuses the
-feeder's reads of that bank while it is written, and the third job's first
-row ends 108 cycles after the second job's last row (design review, R31).
-Both items are open in ``signoff/pending``.
+``slivers`` is held by the edge store's two reads a cycle. ``full_jobs`` and
+``one_row_jobs`` are held by the stream's header beats and by the cycle in
+which the ingest opens each job's slot; the record shows 2 cycles at each
+job's first row. Before the job slots, ``full_jobs`` took 37.33, because the
+ingest wrote the third job only once the first had ended its last row
+(design review, R31). The three items are open in ``signoff/pending``.
+
+The case ``overflow_jobs`` in the run of ``origin`` and ``overflow`` has a
+first job whose every row ends with an overflow pass while the third job is
+written round the bank's ring onto the first job's words. Its rows hold up to
+80 segments, so its rate is not judged; it is judged bit for bit.
 
 Plusargs
 --------
