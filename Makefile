@@ -137,6 +137,10 @@ TILE_CORNER_SETTINGS = $(FLOW_SETTINGS) $(REPAIR_CORNERS) $(LIB_FILES_fast)
 $(TILE)/%: export REPAIR_CORNERS := $(REPAIR_CORNERS)
 $(TILE)/%: export LIB_FILES_slow := $(LIB_FILES_slow)
 $(TILE)/%: export LIB_FILES_fast := $(LIB_FILES_fast)
+# A stage of the tile that is built for one of the top's stages would take the top's block views
+# from it, so the tile names its own, which are none.
+$(TILE)/%: export ADDITIONAL_LIBS_slow :=
+$(TILE)/%: export ADDITIONAL_LIBS_fast :=
 
 $(TILE)/scan_stitch/stamp: $(TILE)/place/placed.odb $(dmod_tile_SDC) flow/scan_stitch.tcl flow/dmod_tile.tcl $(FLOW_FILES) FORCE
 	$(call stamp,$(FLOW_SETTINGS))
