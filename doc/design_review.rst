@@ -386,19 +386,20 @@ simulator, on cases written outside the tree with the model's case writer.
        ``overflow_jobs`` in the feeder bench (every word read checked) and in
        the top bench's run list; listed in ``signoff/pending``
    * - R32
-     - In the release build of 1.2 (rel-4), ``make correlation-top`` fails.
+     - In the first release build of 1.2 (rel-4), ``make correlation-top`` fails.
        At SS the layout's extraction reads the hold slack of
        ``g_tile[7].dose_q[5]/SI``, a scan input of a segment tap, at +54.14 ps
        and sign-off's at +41.94 ps, 12.20 ps more optimistic, while the
        layout repairs hold with a margin of 10 ps. Sign-off's hold keeps
        +11.9 ps at FF and +30.1 ps at SS.
      - minor
-     - Not in release 1.2. A hold margin of 13 ps at the top, the margin that
-       the check derives, gave route-13, whose optimism is 9.65 ps at the same
-       endpoint (partial run signoff-26, parasitics and slack only) and whose
-       sign-off hold is +13.3 ps at FF. Main carries that margin after
-       release 1.2, and it has had no whole sign-off run.
-     - ``make correlation-top``; open in ``signoff/pending``
+     - Fixed in the release build rel-5 of 1.2: a hold margin of 13 ps at the
+       top, the margin that the check derived. route-13 (partial run
+       signoff-26) read 9.65 ps of optimism at the same endpoint; in rel-5
+       ``make correlation-top`` passes with 8.23 ps at
+       ``g_tile[5].dose_q[5]/SI`` (FF), and sign-off's hold is +13.7 ps at FF
+       (signoff-29).
+     - ``make correlation-top`` in ``make signoff`` (rel-5)
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

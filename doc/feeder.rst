@@ -93,7 +93,7 @@ wider pointers add 2,444 flops to the edge setup, and the rotation register
 adds 16 to the fetch. The top's own logic grew from 47,347 cells (13,010
 flops) to 55,904 cells (15,470 flops) in the top's synthesis. The job slots
 that followed release 1.2 double the job constants and the ingest's job
-registers and add the slot tags; the top's synthesis then had 59,339 cells
+registers and add the slot tags; the top's synthesis then had 59,323 cells
 (16,251 flops), and the feeder alone was not synthesized for them either.
 
 For release 1.1 the feeder alone had 32,619 cells, 8,125 of them registers,
@@ -622,13 +622,16 @@ Open points
   only for edges with crossings, behind the queue, would save two of the
   eight products.
 * The rotation register took the bank select off the transform's products,
-  which were the closest path of release 1.1. In release 1.2 the closest
-  path at SS, +48.7 ps in the top's sign-off run signoff-23 (+26.8 ps in
-  route-12's final report), runs from the fetch unit's record index
-  ``seq_index`` back into itself. The index is compared with the slot's
+  which were the closest path of release 1.1. In release 1.2 (signoff-29)
+  the closest path at SS is the stream's header beat into the ingest's
+  header register, +37.9 ps, and in route-14's final report the divider's
+  remainder, +34.1 ps. In the first build of 1.2 the closest path at SS,
+  +48.7 ps in the top's sign-off run signoff-23 (+26.8 ps in route-12's
+  final report), ran from the fetch unit's record index
+  ``seq_index`` back into itself. The index is compared with the job's
   record count twice (``have_record``, and ``pair`` one record further),
   the result gates the read, and the index then steps by one or two.
   Registering both compares a cycle ahead would shorten it. The transform's
-  products follow at +50.7 ps, the admission's step unit at +52.4 ps and the
-  setup's ``dy`` at +53.7 ps.
+  products followed at +50.7 ps, the admission's step unit at +52.4 ps and
+  the setup's ``dy`` at +53.7 ps.
 * No gate-level simulation of the feeder alone was run.

@@ -509,6 +509,54 @@ x = 135 and 298 um, where release 1.1 left 8, and detailed routing ends with
 no violation. The worst setup paths are discussed in the feeder design notes
 (section Open points).
 
+The job slots that followed route-12 (release 1.2 as built in rel-5) add 781
+flops, mostly the ingest's job registers and the feeder's job constants for
+two more slots, on the same outline and regions. route-14 is that top; rel-5
+repeats it bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dmod_top`` (route-12, first build)
+     - ``dmod_top`` 1.2 (route-14)
+   * - synthesized cells (without macros), flops
+     - 55,904, 15,470
+     - 59,323, 16,251
+   * - placed cells, placed cell area (um2)
+     - 58,792, 10,096.8
+     - 62,207, 10,645.4
+   * - plan utilization at placement, routed
+     - 53.2%, 56.5%
+     - 53.9%, 57.4%
+   * - WNS at global placement (ps)
+     - -123.0
+     - -175.0
+   * - clock tree, before / after repair (setup / hold, ps)
+     - -168.7 / -66.4, +33.5 / +10.0
+     - -248.9 / -59.5, +13.8 / +12.6
+   * - global route, after repair
+     - +27.0 / +10.0
+     - +29.1 / +13.0
+   * - routed, extracted, before the ECO
+     - +26.8 / +5.9
+     - +34.1 / +2.9
+   * - final, after the ECO (cells)
+     - +26.8 / +12.2 (68,897)
+     - +34.1 / +13.8 (74,566)
+   * - global route overflow
+     - 24 tracks, in the spine
+     - 3 tracks
+   * - final cell area (um2)
+     - 11,078
+     - 11,828
+
+The hold figures of route-14 are read with the top's hold margin of 13 ps,
+which route-12 did not have. Global routing of route-14 leaves 3 tracks of
+overflow (the last congestion report names two gcells, at the spine's east
+end near x = 298 um and in the west column near x = 71 um), and detailed
+routing ends with no violation (signoff-29, ``routing``).
+
 The top's global placement holds the units in regions that are removed before
 legalizing: the feeder, ingest, registers and APB bridge in the west column,
 the beam port, packer and dose buffer in the east column, each column's spine

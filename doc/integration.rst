@@ -8,16 +8,18 @@ of the hardened ``dmod_tile`` (61.56 x 109.608 um each) and eight
 carries the supply. The partition is fed from flip-chip bumps on M9 and leaves
 a 45 x 45 um corner free for the chip's PLL.
 
-Release 1.2 is commit ``de1858e``. Both levels were built from a clean
-checkout of it by ``make signoff`` (run rel-4): the tile is release 1.1's,
+Release 1.2 is commit ``35fa584``. Both levels were built from a clean
+checkout of it by ``make signoff`` (run rel-5): the tile is release 1.1's,
 rebuilt bit for bit (its DEF, netlist, SPEF, LEF and Liberty views equal
-release 1.1's by SHA-256), and the top, with the feeder's larger queue, is
-run route-12, whose grid stage keeps the supply out of the keep-out's
-spacing. The figures below are read from the final DEF, reports and
-constraints of rel-4 and from its whole sign-off runs signoff-22 (tile) and
-signoff-23 (top), and each one names its run. The outline and the pins are
-those of release 1.1 (the DEFs' die areas and pin sections are equal), so
-the tables of those sections stand for route-12 too.
+release 1.1's by SHA-256), and the top, with the feeder's larger queue and
+the ingest's four job slots, is run route-14, whose grid stage keeps the
+supply out of the keep-out's spacing. The figures below are read from the
+final DEF, reports and constraints of rel-5 and from its whole sign-off runs
+signoff-28 (tile) and signoff-29 (top), and each one names its run. The
+outline and the pins are those of release 1.1 (the DEFs' die areas and pin
+sections are equal), so the tables of those sections stand for route-14
+too. The first build of 1.2 (commit ``de1858e``, run rel-4) is superseded;
+figures of it below name rel-4.
 
 Hand-off views
 --------------
@@ -199,14 +201,16 @@ From release 1.2 the copy takes the helper's mean as sign-off does.
 pins (``scan_en``), lifts their case analysis while the helper measures, and
 picks the register nearest that mean among those that keep their clock with
 the case analysis in place, so that chip integration's open-timer sessions
-have an arrival at it. The feeder's larger queue has more registers outside
-the gates, and in rel-4 the two means of the shift mode at SS stand 11.81 ps
-apart (359.82 ps over 9,320 registers, 371.63 ps over 15,404), against
-9.98 ps in release 1.1. The copy of release 1.2 names
-``u_feeder/u_setup/slot[35][56]`` (369.68 ps) in both modes, and sign-off
-counts from ``u_ingest/header[23]`` (370.92 ps), so the check reads shift
-hold at SS 1.11 ps below sign-off's (+28.98 against +30.09 ps). Every figure
-of the check lies within 4.3 ps of sign-off's (run record Release 1.2).
+have an arrival at it. The feeder's larger queue and the job slots have more
+registers outside the gates, and in rel-5 the two means of the shift mode at
+SS stand 12.80 ps apart (364.35 ps over 10,094 registers, 377.15 ps over
+16,185), against 9.98 ps in release 1.1 (``make handoff-arrivals``). The
+copy of release 1.2 names ``u_feeder/u_prep/low_x[55]`` (377.15 ps) in both
+modes, and sign-off counts from ``u_feeder/u_fetch/req_index[5]``
+(377.20 ps), so the check reads shift hold at SS 0.72 ps above sign-off's
+(+33.34 against +32.62 ps). Every figure of the check lies within 1.4 ps of
+sign-off's (run record Release 1.2). In the first build (rel-4) the gap was
+1.11 ps and every figure within 4.3 ps.
 
 The same gates leave the registers behind them untimed in the shift mode of
 any open-timer session of these views. Their shift paths are timed only by
@@ -221,15 +225,15 @@ Runs behind the views
    * - Views
      - Run
    * - GDS, LEF and Liberty of the top
-     - route-12 as rebuilt in rel-4, with the tile's GDS merged in
+     - route-14 as rebuilt in rel-5, with the tile's GDS merged in
    * - netlist
-     - the tile and the top of rel-4
+     - the tile and the top of rel-5
    * - parasitics and sign-off results of the tile
-     - signoff-22
+     - signoff-28
    * - parasitics and sign-off results of the top, and the flattened SDC
-     - signoff-23
+     - signoff-29
 
-signoff-22 and signoff-23 are the whole sign-off runs of rel-4, one for each
+signoff-28 and signoff-29 are the whole sign-off runs of rel-5, one for each
 level.
 The views are collected once both runs have ended, because the check of the
 hand-off compares every file that a run read with the file as it lies.
@@ -238,25 +242,26 @@ hand-off compares every file that a run read with the file as it lies.
    :header-rows: 1
 
    * - Figure
-     - ``dmod_tile`` (signoff-22)
-     - ``dmod_top`` (signoff-23)
+     - ``dmod_tile`` (signoff-28)
+     - ``dmod_top`` (signoff-29)
    * - verdict
      - pass, 27 checks passed, ``lock`` included
      - pass, 29 checks passed, ``lock`` included
    * - setup slack at SS
      - +40.7 ps
-     - +48.7 ps
+     - +37.9 ps
    * - hold slack, worst corner
      - +11.6 ps (FF)
-     - +11.9 ps (FF)
+     - +13.7 ps (FF)
    * - power
      - 10.9 mW (TT, workload run)
-     - 186.6 mW, the tiles and SRAMs included
+     - 188.3 mW, the tiles and SRAMs included
 
-The layout's own figures for route-12 are +26.8 ps of setup at SS and +12.2 ps
+The layout's own figures for route-14 are +34.1 ps of setup at SS and +13.8 ps
 of hold at FF, the latter after the hold ECO stage, which started from
-+5.9 ps. Timed flat with the eight routed tiles, each with its extraction, route-12
-reads +26.8 ps of setup at SS and +8.5 ps of hold at FF (rel-4, flat timing).
++2.9 ps. Timed flat with the eight routed tiles, each with its extraction,
+route-14 reads +21.4 ps of setup at SS and +10.4 ps of hold at FF (rel-5,
+flat timing).
 
 Outline and keep-out
 --------------------
@@ -466,19 +471,19 @@ bumps down to those pins, so the limit is shared out between the levels.
    * - ``dmod_tile``
      - 0.5%
      - M6 pins to the tile's cells
-     - 0.28% of VDD, 0.26% of VSS (signoff-22)
+     - 0.28% of VDD, 0.26% of VSS (signoff-28)
    * - ``dmod_top``
      - 2.5%
      - bumps to the top's cells, SRAMs and the tiles' M6 pins
-     - 1.56% of VDD, 1.75% of VSS (signoff-23)
+     - 1.58% of VDD, 1.76% of VSS (signoff-29)
    * - both
      - 3%
      - bumps to any cell
-     - 1.84% of VDD, 2.01% of VSS, the two levels' worst drops added
+     - 1.86% of VDD, 2.02% of VSS, the two levels' worst drops added
 
 The dose buffer's SRAMs stand under the keep-out (physical plan, section
 Macros). The worst drops of release 1.2 lie at the edge store's SRAMs on the
-west edge: 10.9 mV of VDD at ``u_ram_0`` and 12.3 mV of VSS at ``u_ram_1``,
+west edge: 11.0 mV of VDD at ``u_ram_0`` and 12.3 mV of VSS at ``u_ram_1``,
 against 10.7 and 11.9 mV in release 1.0 (signoff-12), since the larger feeder
 draws more current in the west column.
 
@@ -497,14 +502,14 @@ Clocks
    * - ``clk_core``
      - 941 ps
      - 5.0 ns
-     - 337.5 to 402.8 ps
-     - 192.7 to 236.8 ps
-     - 16.8 fF
+     - 343.3 to 409.6 ps
+     - 194.9 to 236.4 ps
+     - 15.7 fF
    * - ``pclk``
      - 10.0 ns
      - 5.0 ns
-     - 79.4 to 95.8 ps
-     - 48.7 to 58.8 ps
+     - 79.3 to 95.9 ps
+     - 48.9 to 59.1 ps
      - 2.4 fF
 
 Both clocks enter on the south edge and are asynchronous to each other. The
@@ -513,34 +518,34 @@ crossing. The top's tree balances its own registers against the tiles'
 insertion delay, so the chip sees one clock pin for each clock.
 
 The ``clk_core`` figures are the clock arrivals at every register of the top
-and of the eight tiles, 53,812 in all, timed flat with the routed tiles and
-without derates (run rel-4, ``flat_figures_slow.rpt`` and
+and of the eight tiles, 54,593 in all, timed flat with the routed tiles and
+without derates (run rel-5, ``flat_figures_slow.rpt`` and
 ``flat_figures_fast.rpt``). The ``pclk`` figures come from the top's own
-latency reports with the 5% derates (run route-12). The pin loads are those of
-the top's SS Liberty view (run route-12), which also carries the insertion delay
+latency reports with the 5% derates (run route-14). The pin loads are those of
+the top's SS Liberty view (run route-14), which also carries the insertion delay
 of each clock as its minimum and maximum clock tree paths.
 
-.. list-table:: ``clk_core`` arrivals, flat (run rel-4)
+.. list-table:: ``clk_core`` arrivals, flat (run rel-5)
    :header-rows: 1
 
    * - Registers
      - SS (ps)
      - FF (ps)
    * - the tiles' own
-     - 378.3 to 393.9
-     - 222.2 to 236.4
+     - 379.2 to 394.4
+     - 222.1 to 234.5
    * - the spine taps
-     - 343.6 to 402.8
-     - 193.7 to 236.8
+     - 345.4 to 406.0
+     - 194.9 to 235.2
    * - the rest of the top
-     - 337.5 to 397.6
-     - 192.7 to 233.8
+     - 343.3 to 409.6
+     - 197.3 to 236.4
    * - spread over all of them
-     - 65.3
-     - 44.1
+     - 66.3
+     - 41.5
 
 The specification allows a skew of 100 ps across the registers of the top and
-the tiles. The spread above leaves 34.7 ps of it at SS. Clock gates and the
+the tiles. The spread above leaves 33.7 ps of it at SS. Clock gates and the
 SRAMs' clock pins are not counted. The SRAMs join the tree through buffers of
 their own and are timed as any other endpoint.
 
@@ -626,7 +631,7 @@ and interface specification, section Resets at the APB port).
      - Core
      - APB port
    * - ``rst_core_n`` alone
-     - Clears the banks, the ingest framing, the feeder, every tile pipeline
+     - Clears the job slots, the ingest framing, the feeder, every tile pipeline
        and its calibration, the dose buffer and the registers. Jobs in
        progress and the words not yet sent are lost.
      - An access during the reset, or one that waits when it asserts,
@@ -677,7 +682,7 @@ chains 2i and 2i + 1 cover ``u_tile_i``. Chain 16 holds the APB bridge's flops
 on ``pclk``. ASAP7's scan flop has only a ``QN`` output, so every link inverts,
 and a chain of odd length returns its pattern inverted.
 
-.. list-table:: Chains (stitch order of route-12 and the tile)
+.. list-table:: Chains (stitch order of route-14 and the tile)
    :header-rows: 1
 
    * - Chains
@@ -687,9 +692,9 @@ and a chain of odd length returns its pattern inverted.
      - Length
    * - 0 to 15
      - ``clk_core``
-     - 961 or 962
+     - 1,010 or 1,011
      - two, of 1,200 or 1,201 flops
-     - 3,362 to 3,364
+     - 3,411 to 3,413
    * - 16
      - ``pclk``
      - 78
@@ -698,27 +703,20 @@ and a chain of odd length returns its pattern inverted.
 
 The lengths are counted from the chain lists that stitching writes for both
 levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's). The
-queue's flops lengthen each ``clk_core`` chain by 154 flops against release
-1.1. The shift simulation through every chain of the routed top (``make
-scan-shift-top``) passes in rel-4, 17 of 17 chains, with 3,362 to 3,364 flops
-on each ``clk_core`` chain and 78 on ``pclk``; the tile's four chains pass in
-the simulator and in Verilator.
+queue's flops and the job slots lengthen each ``clk_core`` chain by 203 flops
+against release 1.1. The shift simulation through every chain of the routed
+top (``make scan-shift-top``) passes in rel-5, 17 of 17 chains, with 3,411 to
+3,413 flops on each ``clk_core`` chain and 78 on ``pclk``; the tile's four
+chains pass in the simulator and in Verilator.
 
 What is not signed off
 ----------------------
 
-Both levels of release 1.2 pass their whole sign-off runs (signoff-22 and
-signoff-23), and under the release bars the tile passes (signoff-24) and the
-top passes as well (signoff-25). Of the 18 own checks of ``make signoff`` in rel-4,
-17 pass and ``correlation-top`` fails.
-What stays open:
+Both levels of release 1.2 pass their whole sign-off runs (signoff-28 and
+signoff-29), and under the release bars the tile passes (signoff-30) and the
+top passes as well (signoff-31). All 20 own checks of ``make signoff`` in rel-5
+pass. What stays open:
 
-* ``correlation_top_hold_margin`` in ``signoff/pending``. The layout's
-  extraction reads hold at ``g_tile[7].dose_q[5]/SI`` 12.20 ps more
-  optimistic than sign-off's, beyond the top's hold margin of 10 ps, so
-  ``make correlation-top`` fails. Sign-off's hold there is +41.94 ps at SS,
-  and its worst is +11.9 ps at FF. A margin of 13 ps closes it on route-13
-  (design review, R32) and has had no whole sign-off run.
 * ``row_rate_slivers``. A row that starts 68 records takes 34 cycles at two
   records a cycle, its read bound (``slivers``, 33.33 on the bench's mean).
 * ``row_rate_job_headers``. Jobs streamed back to back pay the stream's

@@ -615,5 +615,5 @@ the SHA-256 sums of release 1.1's build (run rel-2), which
 ``runs/release_1_1_tile.sha256`` holds (written by ``make tile-1.1-hashes``).
 The GDS is left out, because it records the time it was written.
 ``make check-tile-1.1-bad`` checks the same sums against the top's final
-files and passes only if that check fails. In rel-4 all seven files were
+files and passes only if that check fails. In rel-4 and in rel-5 all seven files were
 equal and the bad case failed on the top's DEF, as it must.

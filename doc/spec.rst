@@ -412,7 +412,7 @@ two banks, each bank a ring of 256 words in which a job follows the job two
 slots before it, and writes a job only into words that the job before it in
 the bank no longer reads. The job constants are formed side by side in 18
 cycles. ``full_jobs`` takes 32.27 cycles a row, at its stream bound of
-32.25, and the top's own logic grew to 59,339 cells (16,251 flops) in
+32.25, and the top's own logic grew to 59,323 cells (16,251 flops) in
 synthesis. The interface specification's rule that a bank is free once its
 job has ended its last row is replaced by the rules of its section Edge store
 and job slots.

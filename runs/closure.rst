@@ -196,13 +196,17 @@ on the half-rate feeder). Two attempts were made on the feeder:
        admission one item ahead (32,619 cells)
      - every case of the run list 32.00; the review's cases ``late_horizontals`` 38.29 and
        ``slivers`` 33.33 (``make row-rate-misses``)
-   * - the same with a 36-entry division queue and a rotation register (release 1.2, 55,904
-       cells for the top's own logic)
+   * - the same with a 36-entry division queue and a rotation register (first build of 1.2,
+       55,904 cells for the top's own logic)
      - ``late_horizontals`` and seven more rate cases 32.00 and in the run list; ``slivers`` 33.33
        at its read bound of 34.00; ``full_jobs`` 37.33 against a bound of 32.00
+   * - the same with four job slots over two bank rings and the job constants side by side
+       (release 1.2, 59,323 cells)
+     - every case of the run list 32.00, ``overflow_jobs`` in it; ``full_jobs`` 32.27 and
+       ``one_row_jobs`` 33.14 at their stream bounds of 32.25 and 33.00
 
 The second attempt held any row whose records without crossings are spread among its edges and
 that starts at most 64 records. The third covers every order of such records in a row of at most
-64 (run record Row rate of release 1.2). Rows that start more than 64 records stay open as
-``row_rate_slivers``, and jobs of full rows that follow each other wait for their bank
-(``row_rate_bank_wait``).
+64, and the fourth lets the ingest write a job while the two before it run (run record Row rate
+of release 1.2). Rows that start more than 64 records stay open as ``row_rate_slivers``, and
+jobs streamed back to back pay the stream's header beat (``row_rate_job_headers``).

@@ -1,12 +1,100 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``de1858e``. It changes the top's RTL for the row rate
-(run record Row rate of release 1.2), moves the keep-out trim of the top's
-supply grid into the grid stage (run record Keep-out spacing at the grid
-stage), and has the hand-off's SDC count its port budgets from the register
-that sign-off counts from. The tile's RTL and layout settings are release
-1.1's.
+Release 1.2 is commit ``35fa584``, built and signed off in run rel-5. It
+changes the top's RTL for the row rate twice: the queue of 36 divisions and
+the rotation register (run record Row rate of release 1.2), and the four job
+slots over the two bank rings (same record, section Job slots). It moves the
+keep-out trim of the top's supply grid into the grid stage (run record
+Keep-out spacing at the grid stage), has the hand-off's SDC count its port
+budgets from the register that sign-off counts from, and sets the top's hold
+margin to 13 ps. The tile's RTL and layout settings are release 1.1's.
+
+A first build of 1.2, commit ``de1858e`` in run rel-4, passed both whole
+sign-off runs, but ``make correlation-top`` failed in it and ``full_jobs``
+stayed 5.33 cycles a row above its bound. It is superseded, and the sections
+after Release run (rel-5) record it.
+
+Release run (rel-5)
+-------------------
+
+Run rel-5 is ``make signoff`` on a clean checkout of ``35fa584`` beside the
+lock folder, on 15 cores, from 02:29. It rebuilt both levels from synthesis
+in 6 minutes (the top equal to route-14, the tile equal to release 1.1's),
+made the whole sign-off runs signoff-28 (tile, SIGNOFF PASS with 27 checks,
+``lock`` included) and signoff-29 (top, SIGNOFF PASS with 29 checks, ``lock``
+included, with the locked bench), and ran the own checks:
+
+::
+
+    signoff-tile           SIGNOFF PASS dmod_tile: 27 passed (signoff-28)
+    signoff-top            SIGNOFF PASS dmod_top: 29 passed (signoff-29)
+    correlation-tile       layout's optimism 3.63 ps against the tile's hold margin
+    correlation-top        layout's optimism 8.23 ps at g_tile[5].dose_q[5]/SI (FF) against the top's margin of 13 ps
+    flat-timing-top        setup +21.4 ps (SS), hold +29.7 ps (SS) and +10.4 ps (FF), skew 66.3 / 41.5 ps
+    flat-timing-bad        stops without the tiles' extraction, as it must
+    scan-shift-tile        8 passed (4 chains, simulator and Verilator)
+    scan-shift-top         17 passed (16 chains of 3,411 to 3,413 flops, 78 on pclk)
+    reset-xcheck           2 passed
+    stall-test             2 passed, stall to hold 4 cycles
+    stall-workload         2 passed, 4 cycles at each of 66 gates, RTL and routed top bit-exact
+    check-layout-tile      LAYOUT PASS dmod_tile, plan utilization 58.7%
+    check-layout-top       LAYOUT PASS dmod_top, plan utilization 57.4%, SLVT 9.6%, spine 11.8 um
+    check-keepout-grid     every shape of the grid keeps its layer's spacing from the keep-out
+    check-keepout-bad      fails on the untrimmed grid, as it must
+    check-tile-1.1         the tile's seven files equal release 1.1's
+    check-tile-1.1-bad     fails on the top's files, as it must
+    mutant-answers         3 passed
+    handoff                both modes pass, 111 files; every corner within 1.4 ps of sign-off
+    handoff-bad            every bad case fails, as it must
+    sign-off: 20 passed, 0 failed
+
+It ended at 06:13, after 3 hours and 44 minutes. The tile's whole run ended at
+03:00, the top's took the 92 minutes after it, and the hand-off with its bad
+cases took about an hour at the end. ``runs/signoff.csv`` holds the figures that rel-5's
+whole runs recorded.
+
+The release bars followed, each in a folder of its own and one after the
+other, started once the top's whole run had ended while the own checks went
+on: ``dmod_tile`` SIGNOFF PASS with 28 checks (signoff-30, 04:33 to 05:05)
+and the top SIGNOFF PASS with 30 checks (signoff-31, 05:05 to 06:47).
+
+The top of rel-5 against the first build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - rel-4 (first build)
+     - rel-5 (release 1.2)
+   * - sign-off's setup at SS / hold at FF / hold at SS (ps)
+     - +48.7 / +11.9 / +30.1
+     - +37.9 / +13.7 / +32.6
+   * - flat setup at SS / hold at FF (ps)
+     - +26.8 / +8.5
+     - +21.4 / +10.4
+   * - cells, synthesis / routed
+     - 55,904 / 68,897
+     - 59,323 / 74,566
+   * - cell area (um2), plan utilization
+     - 11,078, 56.5%
+     - 11,828, 57.4%
+   * - layout's hold optimism against sign-off (ps)
+     - 12.20 (margin 10)
+     - 8.23 (margin 13)
+   * - IR drop VDD / VSS, power
+     - 1.56% / 1.75%, 186.6 mW
+     - 1.58% / 1.76%, 188.3 mW
+
+The worst setup paths of signoff-29 at SS run from the stream's header
+beat into the ingest's header register: ``s_axis_tdata[95]`` to
+``u_ingest/header[13]`` at +37.9 ps. The port budget puts the input 375 ps
+after the reference register's clock, and the beat's row and edge counts are
+then reduced (OR4, two OR5) and gate the capture enable of the 119 header
+flops. The worst path of route-14's final report inside the top is the
+divider's remainder from stage 7 to stage 8, +34.1 ps in the layout's view.
+The worst hold at FF, +13.7 ps, is a scan path between two header flops of
+the ingest (``header[43]`` to ``header[8]``, SI).
 
 Layout with the larger feeder
 -----------------------------
@@ -102,7 +190,7 @@ sign-off's.
 Release run (rel-4)
 -------------------
 
-Release 1.2 is commit ``de1858e``. Run rel-4 is ``make signoff`` on a clean
+The first build is commit ``de1858e``. Run rel-4 is ``make signoff`` on a clean
 checkout of it beside the lock folder, on 15 cores, from 21:42. It rebuilt
 both levels from synthesis (the tile equal to release 1.1's, the top equal
 to route-12), made the whole sign-off runs signoff-22 (tile, SIGNOFF PASS
@@ -193,12 +281,17 @@ the margin of 10 ps.
 What failed or went unchecked
 -----------------------------
 
-* ``correlation-top`` in rel-4, above. The release's ``make signoff`` ends
-  with it failed.
-* ``full_jobs`` stays above its read bound (run record Row rate of release
-  1.2).
+* In the first build (rel-4), ``correlation-top`` failed, above. In rel-5,
+  with the top's margin of 13 ps, it passes.
+* ``full_jobs`` and ``one_row_jobs`` stay above the read bound of 32.00, at
+  their stream bounds of 32.25 and 33.00 (32.27 and 33.14), and ``slivers``
+  at its read bound; they are listed in ``signoff/pending`` and run by
+  ``make row-rate-misses`` only.
 * The feeder alone was not synthesized again, so its unit table keeps
-  release 1.1's cell counts for the edge setup and the fetch.
+  release 1.1's cell counts for the edge setup and the fetch, and none for
+  the job slots.
 * In the shift mode an open timer leaves the registers behind the clock
   gates untimed, so chip integration's sessions of the views do not time
   them. Sign-off does.
+* The route-14 layout and its partial run signoff-27 were made before rel-5
+  from the same RTL and settings; rel-5 repeats route-14's top.

@@ -699,6 +699,76 @@ macros or blocks. Each record below the table names its runs.
      - 
      - 11,205
      - 9ad4429, margin 13
+   * - route-14
+     - top
+     - the job slots (four jobs over two bank rings, products side by side), from synthesis (59,323 cells) to GDS and views; final report at SS and FF
+     - +34.1
+     - 0
+     - +13.8
+     - 
+     - 0
+     - 11,828
+     - 35fa584
+   * - signoff-27
+     - top
+     - partial run of route-14 (design, equiv, coverage, bench, parasitics, electrical, slack, corners, rtl, mutants, exceptions, constrained, clocks, sdc), SIGNOFF PARTIAL with 14 passed
+     - +37.9
+     - 0
+     - +13.7
+     - 
+     - 
+     - 11,828
+     - 35fa584
+   * - rel-5
+     - both
+     - ``make signoff`` on a clean checkout of 35fa584 beside the lock: both whole runs SIGNOFF PASS, sign-off: 20 passed, 0 failed; the top equals route-14 bit for bit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35fa584
+   * - signoff-28
+     - tile
+     - whole run of rel-5's tile (release 1.1's), SIGNOFF PASS, 27 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 35fa584
+   * - signoff-29
+     - top
+     - whole run of rel-5's top (route-14), SIGNOFF PASS, 29 checks, ``lock`` and the locked bench included
+     - +37.9
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 11,828
+     - 35fa584
+   * - signoff-30
+     - tile
+     - release bars on rel-5's tile, SIGNOFF PASS, 28 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 35fa584
+   * - signoff-31
+     - top
+     - release bars on rel-5's top, SIGNOFF PASS, 30 checks
+     - +37.9
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 11,828
+     - 35fa584
 
 Records:
 
@@ -721,5 +791,6 @@ Records:
 * Keep-out spacing at the grid stage: pdn-1 and pdn-2, the trim at the grid stage against the ECO.
 * Row rate of release 1.2: where the rows' cycles went on release 1.1's RTL, the queue of 36 and the rate
   cases.
-* Release 1.2: route-11, route-12, signoff-21 to signoff-25, rel-3 and rel-4, the layout with the larger
-  feeder, its worst paths, the hand-off's reference registers and the release run.
+* Release 1.2: route-11 to route-14, signoff-21 to signoff-31, rel-3 to rel-5, the layout with the
+  larger feeder and the job slots, its worst paths, the hand-off's reference registers, the first
+  build and the release run.

@@ -10,7 +10,7 @@ the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS co
 
 ![The routed top level, labelled](doc/top_layout.png)
 
-The routed top of release 1.2 (373.248 x 233.712 um, drawn from the GDS of run rel-4): the
+The routed top of release 1.2 (373.248 x 233.712 um, drawn from the GDS of run rel-5): the
 edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light blue) in two
 rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east, and the beam
 port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring faint. The picture
@@ -20,7 +20,8 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
-| 1.2 | `de1858e` | rel-4: `make signoff` on a clean checkout, with signoff-22 (tile) and signoff-23 (top); release bars signoff-24 and signoff-25 | both levels SIGNOFF PASS (tile 27 checks, top 29), 17 of 18 own checks (`correlation-top` fails); release bars: tile 28 checks, top 30 checks |
+| 1.2 | `35fa584` | rel-5: `make signoff` on a clean checkout, with signoff-28 (tile) and signoff-29 (top); release bars signoff-30 and signoff-31 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 20 own checks; release bars: tile 28 checks, top 30 checks |
+| 1.2, first build (withdrawn) | `de1858e` | rel-4, with signoff-22 to signoff-25 | both levels SIGNOFF PASS, 17 of 18 own checks (`correlation-top` failed) and `full_jobs` 5.33 cycles a row above its bound; superseded by `35fa584` |
 | 1.1 | `012b81f` | rel-2: `make signoff` on a clean checkout, with signoff-17 (tile) and signoff-18 (top after the keep-out ECO); release bars signoff-19 and signoff-20 | both levels SIGNOFF PASS (tile 27 checks, top 30 with `frozen`), 17 of 17 own checks; release bars: tile 28 checks, top 31 checks |
 | 1.0 | `dea07b0` | rel-1: `make signoff` on a clean checkout, with signoff-11 (tile) and signoff-12 (top); release bars signoff-13 and signoff-14 | both levels SIGNOFF PASS, 13 of 13 own checks |
 
@@ -35,39 +36,42 @@ Release 1.2 changes the top's RTL for the row rate and leaves the tile as it was
   crossings first, interleaved, in runs of 64, at job boundaries and in three random orders, all now
   in the bench's run list (run record Row rate of release 1.2). A rotation register beside the
   record register takes the bank select off the transform's products.
+* The ingest holds four jobs in four job slots over the edge store's two banks, each bank a ring of
+  256 words, and writes a job only into words that the job two slots back no longer reads
+  (interface specification, section Edge store and job slots). Four jobs of four full rows streamed
+  back to back (`full_jobs`) take 32.27 cycles a row, against 37.33 in the first build of 1.2, at
+  their stream bound of 32.25 (one header beat a job). The case `overflow_jobs`, whose first job
+  is read again by overflow passes while the third is written round the ring onto its words, is in
+  the bench's run list.
 * The top's grid stage keeps every supply shape its layer's spacing from the PLL keep-out, so the
-  top needs no ECO, and `make check-keepout-bad` sees the check fail on the untrimmed grid.
+  top needs no keep-out ECO, and `make check-keepout-bad` sees the check fail on the untrimmed grid.
 * The hand-off's SDC counts its port budgets from the register that sign-off counts from. Release
   1.1's copy left the registers behind the clock gates out of the mean in the shift mode, which put
   its shift hold 8.0 ps below sign-off's (integration notes, Port budgets in the shift mode).
-* The top's own logic grew from 47,347 to 55,904 cells in synthesis, on the same outline (plan
-  utilization 56.5%). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release 1.1's by
-  SHA-256 (`make check-tile-1.1`).
+* The top's hold margin is 13 ps, the margin that `make correlation-top` derived on the first build
+  of 1.2; in rel-5 the layout's extraction is at most 8.23 ps more optimistic than sign-off's.
+* The top's own logic grew from 47,347 to 59,323 cells in synthesis, on the same outline (plan
+  utilization 57.4% routed). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release
+  1.1's by SHA-256 (`make check-tile-1.1`).
 
-Both levels of release 1.2 are signed off by their whole runs in rel-4: `dmod_tile` SIGNOFF PASS
-with 27 checks passed (signoff-22) and `dmod_top` SIGNOFF PASS with 29 (signoff-23), `lock` included
-at both, with the locked bench. `make signoff` ends with `sign-off: 19 passed, 1 failed`: the own
-checks pass (the correlation of the tile's extractions, flat timing across the hierarchy, the scan
-shift through every chain of both levels, the four-state reset check, the stall test and the stall
-workload, the layout targets, the keep-out spacing of the grid with its bad case, the tile's hash
-check against release 1.1, the mutant answers and the hand-off with its bad cases) except
-`correlation-top`, below. Under the release bars (`signoff run --release`) `dmod_tile` passes with
-28 checks (signoff-24) and the top with 30 (signoff-25).
+Both levels of release 1.2 are signed off by their whole runs in rel-5: `dmod_tile` SIGNOFF PASS
+with 27 checks passed (signoff-28) and `dmod_top` SIGNOFF PASS with 29 (signoff-29), `lock` included
+at both, with the locked bench. `make signoff` ends with `sign-off: 20 passed, 0 failed`: the
+correlation of both levels' extractions, flat timing across the hierarchy and its bad case, the
+scan shift through every chain of both levels, the four-state reset check, the stall test and the
+stall workload, the layout targets, the keep-out spacing of the grid with its bad case, the tile's
+hash check against release 1.1 with its bad case, the mutant answers and the hand-off with its bad
+cases. Under the release bars (`signoff run --release`) `dmod_tile` passes with 28 checks
+(signoff-30) and the top with 30 (signoff-31). Run record: `runs/release_1_2.rst`.
 
 What stays open (`signoff/pending`):
 
 * `row_rate_slivers`: a row that starts 68 records cannot be read in 32 cycles at two records a
   cycle. `slivers` takes 33.33 cycles a row against its read bound of 34.00 (`make row-rate-misses`).
-* `row_rate_bank_wait`: four jobs of four full rows streamed back to back (`full_jobs`) take 37.33
-  cycles a row against a read bound of 32.00, because the ingest writes a job into its bank only
-  once the job two ahead has ended and the feeder cannot read a bank while it is written (design
-  review, R31). This case misses its bound and is a defect of the bank scheme, not a miss at the
-  bound.
-* `correlation_top_hold_margin`: at one scan input of a segment tap the layout's extraction reads
-  hold 12.20 ps better than sign-off's, beyond the top's hold margin of 10 ps, so
-  `make correlation-top` fails in rel-4, although sign-off's hold keeps +11.9 ps at FF. A margin of
-  13 ps, which the check derives, brings it to 9.65 ps on route-13 (partial run signoff-26). Main
-  carries that margin after release 1.2, without a whole sign-off run (design review, R32).
+* `row_rate_job_headers`: jobs streamed back to back bring a header beat each, and the ingest takes
+  one more cycle to open each job's slot. `full_jobs` takes 32.27 cycles a row against its stream
+  bound of 32.25, and eight jobs of one full row (`one_row_jobs`) 33.14 against 33.00, both against
+  a read bound of 32.00 (design review, R31).
 
 Beside them, the SRAMs have a typical Liberty view only, derated by 10%, and no layout; the IR drop
 rests on the assumed bump map; and in the shift mode an open timer leaves the registers behind the
@@ -79,25 +83,25 @@ Runs are named as in `runs/runs.rst`; the closure of each class of check is reco
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Bit-exact doses against the model | every case | 12 of 12 bench runs pass in the simulator and Verilator; 16 of 16 bench items in sign-off | `make bench-test`, signoff-23 |
-| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; two listed misses, `slivers` 33.33 (bound 34.00) and `full_jobs` 37.33 (bound 32.00) | `test=workload`, `test=directed`, `make row-rate-misses` |
-| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 29 high-water, 52 stream-empty and 21 pause events on the routed top, bit-exact | `make stall-test`, `make stall-workload` (rel-4) |
-| Control outputs after reset | never unknown | known in both runs | `make reset-xcheck` (rel-4) |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,362 to 3,364 flops through two tile chains each, and 78 on `pclk`) | `make scan-shift-tile`, `make scan-shift-top` (rel-4) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +48.7 ps; flat with the routed tiles +26.8 ps | signoff-22, signoff-23, rel-4 flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +11.9 ps at FF, +30.1 ps at SS; flat +8.5 ps at FF, +31.2 ps at SS | signoff-22, signoff-23, rel-4 flat timing |
-| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner; at most 4.3 ps from sign-off (functional setup at FF), shift hold at SS 1.1 ps below it (8.0 in release 1.1) | `make handoff` (rel-4) |
-| Skew across the top and the tiles | at most 100 ps | 65.3 ps at SS, 44.1 ps at FF (spread of every register's clock arrival, flat) | rel-4 flat timing |
-| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | signoff-22 |
-| Top cells of its own | about 50,000 (ceiling 100,000) | 55,904 synthesized, 68,897 routed | signoff-23 |
-| Utilization, tile | 58% | 58.7% routed | `make check-layout-tile` (rel-4) |
-| Utilization, top (plan's definition) | 54% | 56.5% routed | `make check-layout-top` (rel-4) |
-| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 87,232.5 um2 | signoff-22, signoff-23 |
-| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 373.248 x 233.712 um (1.60), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.000 um against 1.0), no shape of the LEF in it; tile 61.56 x 109.608 um | `make check-layout-top`, `make check-keepout-grid`, `make handoff` (rel-4) |
-| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | `make check-layout-top` (rel-4) |
-| SLVT share | at most 32% of cells | tile 2.3%, top 6.7% | route-12 |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.56% on VDD and 1.75% on VSS | signoff-22, signoff-23 |
-| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 186.6 mW with its tiles and SRAMs | signoff-22, signoff-23 |
+| Bit-exact doses against the model | every case | 12 of 12 bench runs pass in the simulator and Verilator; 16 of 16 bench items in sign-off | `make bench-test`, signoff-29 |
+| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; three listed misses, `slivers` 33.33 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 33.14 (stream bound 33.00) | `test=workload`, `test=directed`, `make row-rate-misses` |
+| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | `make stall-test`, `make stall-workload` (rel-5) |
+| Control outputs after reset | never unknown | known in both runs | `make reset-xcheck` (rel-5) |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`) | `make scan-shift-tile`, `make scan-shift-top` (rel-5) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +37.9 ps; flat with the routed tiles +21.4 ps | signoff-28, signoff-29, rel-5 flat timing |
+| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +13.7 ps at FF, +32.6 ps at SS; flat +10.4 ps at FF, +29.7 ps at SS | signoff-28, signoff-29, rel-5 flat timing |
+| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner; at most 1.4 ps from sign-off (shift hold at TT), shift hold at SS 0.7 ps above it (8.0 below in release 1.1) | `make handoff` (rel-5) |
+| Skew across the top and the tiles | at most 100 ps | 66.3 ps at SS, 41.5 ps at FF (spread of every register's clock arrival, flat) | rel-5 flat timing |
+| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | signoff-28 |
+| Top cells of its own | about 50,000 (ceiling 100,000) | 59,323 synthesized, 74,566 routed | signoff-29 |
+| Utilization, tile | 58% | 58.7% routed | `make check-layout-tile` (rel-5) |
+| Utilization, top (plan's definition) | 54% | 57.4% routed | `make check-layout-top` (rel-5) |
+| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 87,232.5 um2 | signoff-28, signoff-29 |
+| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 373.248 x 233.712 um (1.60), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.000 um against 1.0), no shape of the LEF in it; tile 61.56 x 109.608 um | `make check-layout-top`, `make check-keepout-grid`, `make handoff` (rel-5) |
+| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | `make check-layout-top` (rel-5) |
+| SLVT share | at most 32% of cells | tile 2.3%, top 9.6% | `make check-layout-tile`, `make check-layout-top` (rel-5) |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.58% on VDD and 1.76% on VSS | signoff-28, signoff-29 |
+| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 188.3 mW with its tiles and SRAMs | signoff-28, signoff-29 |
 
 ## Layout of the repository
 
@@ -139,7 +143,7 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and the grid without its trim, which must fail
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
     make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
-    make row-rate-misses row-rate-record     # the two listed row-rate misses, and where their rows' cycles go
+    make row-rate-misses row-rate-record     # the three listed row-rate misses, and where their rows' cycles go and their bounds
     make handoff-arrivals               # clock arrivals of the port budgets' reference registers in the hand-off and at sign-off
     make cases       # generate tests/cases again from the model
 
