@@ -491,6 +491,22 @@ check-layout-bad:
 	grep -qF 'MISS net stall has a wire or via on M7, above M6' $(LAYOUT_BAD_DIR)/check.log
 	@echo "the layout check fails on a wire above M6, as it must"
 
+# AREA RECORD
+# The top's cells by unit, by the stage that added them and, for hold cells, by the class of path that
+# they repair, from each stage's database as it lies.
+AREA_STAGES := scan/scan place/placed scan_stitch/stitched cts/cts global_route/global_route detail_route/routed eco/eco
+
+.PHONY: area-record
+area-record:
+	@mkdir -p $(TOP)/area
+	@for stage in $(AREA_STAGES); do \
+	  name=$$(dirname $$stage); \
+	  test -s $(TOP)/$$stage.odb || { echo "no $(TOP)/$$stage.odb"; exit 1; }; \
+	  DB=$(TOP)/$$stage.odb OUT=$(TOP)/area/$$name.tsv $(PNR_RUN) scripts/area_cells.tcl > $(TOP)/area/$$name.log 2>&1 \
+	    || { tail -n 20 $(TOP)/area/$$name.log; exit 1; }; \
+	done
+	python3 scripts/area_record.py --cells $(TOP)/area --out $(TOP)/area/area.rpt --run "$(or $(AREA_RUN),this build)"
+
 # BUMP MAP
 # Prints the [power] sources of the top's sign-off configuration from its placed grid.
 .PHONY: bump-sources

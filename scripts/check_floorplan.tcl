@@ -435,10 +435,12 @@ figure sram_area_um2 $sram_area
 figure core_area_um2 $core_area
 figure keepout_area_um2 $keepout_area
 figure plan_utilization_pct $utilization
-# The routed level must reach its target. A placed level must stay under it, because the tree and the
-# repairs still add cells.
-if {$routed_design && $utilization < [dict get $target utilization]} {
-  miss [format "plan_utilization_pct %.1f is below %s" $utilization [dict get $target utilization]]
+# The routed level must lie within a point of its target, above or below. A placed level must stay
+# under it, because the tree and the repairs still add cells.
+set utilization_tolerance 1.0
+if {$routed_design && abs($utilization - [dict get $target utilization]) > $utilization_tolerance} {
+  miss [format "plan_utilization_pct %.1f is more than %.1f point from %s" $utilization $utilization_tolerance \
+    [dict get $target utilization]]
 } elseif {!$routed_design && $utilization > [dict get $target utilization]} {
   miss [format "plan_utilization_pct %.1f is above %s" $utilization [dict get $target utilization]]
 }
