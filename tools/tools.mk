@@ -25,6 +25,20 @@ define synthesize
 	@grep -h '^Note: \[FLOW-040\]' $(RESULTS_DIR)/synth/synth.log
 endef
 
+# FEEDER ALONE
+# The feeder synthesized by itself with every module kept, for the unit table of the feeder notes.
+FEEDER_SYNTH_DIR = $(BUILD)/feeder_synth
+
+.PHONY: feeder-synth
+feeder-synth:
+	@mkdir -p $(FEEDER_SYNTH_DIR)
+	@RESULTS_DIR=$(FEEDER_SYNTH_DIR) LIB_FILES="$(LIB_FILES_slow)" TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES) SYNTH_FILES="$(dmod_top_RTL)" \
+	  $(SYNTH) tools/feeder_synth.tcl > $(FEEDER_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(FEEDER_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h '^Note: \[FLOW-040\]' $(FEEDER_SYNTH_DIR)/synth.log
+	python3 scripts/unit_table.py --cells $(FEEDER_SYNTH_DIR)/cells.rpt --top dmod_feeder --out $(FEEDER_SYNTH_DIR)/units.rpt
+
 # LAYOUT
 # $(call layout_stage,STAGE[,CORNER]): runs flow/STAGE.tcl in the router's session, with the
 # libraries of one corner where it is given.
