@@ -211,7 +211,7 @@ $(TOP)/scan_stitch/stamp: $(TOP)/place/placed.odb $(dmod_top_SDC) flow/scan_stit
 $(TOP)/scan_stitch/stitched.odb $(TOP)/scan_stitch/chains.txt &: $(TOP)/scan_stitch/stamp
 	$(call layout_stage,scan_stitch)
 
-$(TOP)/cts/stamp: $(TOP)/scan_stitch/stitched.odb $(dmod_top_SDC) flow/cts.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) \
+$(TOP)/cts/stamp: $(TOP)/scan_stitch/stitched.odb $(dmod_top_SDC) flow/cts.tcl flow/scan_order.tcl flow/dmod_top.tcl $(TILE_CORNER_FILES) \
   $(TILE_VIEWS)/dmod_tile_fast.lib FORCE
 	$(call stamp,$(TOP_CORNER_SETTINGS) $(CTS_ARGS))
 $(TOP)/cts/cts.odb: $(TOP)/cts/stamp

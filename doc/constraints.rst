@@ -224,17 +224,39 @@ the layout's extraction is the more optimistic.
      - +4.49
 
 The figures are from run correlation-1 (route-7 against signoff-8, route-2
-against signoff-4). The top first repaired hold to the largest difference
-rounded up, 8 ps, in place of the 15 ps it had. On route-9 the same comparison
-(run correlation-2, against the partial run signoff-10) found 8.92 ps at SS,
-on a scan input of a spine tap, and 5.77 ps at FF, so ``make correlation-top``
-failed against 8 ps. The top now repairs to 10 ps, the larger of the two runs
-rounded up with a picosecond to spare, since the largest difference is the tail
-of some 12,000 endpoints and moves from one layout to the next. The tile keeps 10 ps: 5 ps for its
-extraction and 5 ps for its copies at the top, where flat timing reads each
-tile register's hold again (``tile_hold_wns_ps`` in the flat figures). Setup
-needs no such margin, since the layout's extraction read setup 6.9 ps worse
-than sign-off's on average at the top and 5.4 ps worse in the tile.
+against signoff-4). The top's margin then followed the largest difference of
+each new layout, rounded up with a picosecond to spare: 10 ps after run
+correlation-2 (8.92 ps at SS on a scan input of a spine tap) and 13 ps in
+release 1.2, whose first build read 12.2 ps (rel-4) and whose release run
+8.23 ps, at FF on ``g_tile[5].dose_q[5]$_DFF_P_/SI``. That endpoint is the
+scan input of one of the top's spine taps, not a tile pin.
+
+Run correlation-3 found the cause on that path. Resistance, vias, pin
+capacitance and the clock arrival agree between the two extractions within a
+few tenths of a picosecond. The capacitance does not. The layout's extractor,
+at its default context depth, reads M2 wires 26% and M3 wires 11% heavier than
+sign-off's extraction of the same DEF (232 against 185 aF/um on M2, fitted over
+77,700 nets), mostly as capacitance to ground. The link from
+``dose_q[7]`` runs 31.5 um of M2 along the spine, so its QN drove 13.65 fF in
+the layout's view and 10.66 fF in sign-off's, which made the launch 6.9 ps
+slower and the SI slew larger. The top now extracts with a context depth of
+one layer (``extraction_context_depth`` in the top's settings, used by the ECO
+and the final stage), at which M2 agrees within 1%. On the same database the
+largest difference fell from 8.23 to 4.89 ps at SS and 4.05 ps at FF.
+
+On the first layout of release 1.3 (run area-8 against its partial sign-off
+run) the largest hold difference was 4.56 ps at SS and 3.39 ps at FF, and
+``make correlation-top`` derives 5 ps. The top repairs to 6 ps, a picosecond
+above it for the next layout. The tile keeps 10 ps and its default depth,
+because its databases stay those of release 1.1: 5 ps for its extraction and
+5 ps for its copies at the top, where flat timing reads each tile register's
+hold again (``tile_hold_wns_ps`` in the flat figures). Setup needs no such
+margin at the tile, where the layout read setup 5.4 ps worse than sign-off on
+average. At the top the depth of one makes the layout's setup optimistic on a
+few ports' paths, by up to 16.4 ps at ``scan_out[14]`` on area-8, more than
+the setup margin of 10 ps. Sign-off's setup slack on that layout was +42.3 ps,
+so nothing missed, but a later layout can't lean on the setup margin alone at
+the ports.
 
 The ECO stage after detailed routing extracts the routed database and repairs
 what is still below the setup margin or the hold margin, with every other cell

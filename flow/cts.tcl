@@ -63,13 +63,18 @@ foreach pair $held_pins {
   }
 }
 
+# SCAN ORDER
+if {[info exists scan_order_on_leaves] && $scan_order_on_leaves} {
+  source [file dirname [info script]]/scan_order.tcl
+}
+
 estimate_parasitics -placement
 read_port_budgets
 write_figures $stage_dir/before_repair.rpt
 
 # TIMING REPAIR
 repair_nets
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup_and_hold cts
 detailed_placement
 check_placement
 global_connect

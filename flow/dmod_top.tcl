@@ -1,8 +1,11 @@
 # FLOORPLAN
-set die_size {373.248 233.712}
+# The height is the two tile rows and the spine. The width is the widest on the macro grid inside an
+# aspect of 1.65, and the 12.096 um it gained over release 1.2 went to the west column, where the
+# feeder filled two thirds of the rows (floorplan notes).
+set die_size {385.344 233.712}
 set core_margin 1.08
 set tap_distance 25
-set west_column_width 67.75
+set west_column_width 79.75
 set channel_width 2.592
 set spine_width 12.0
 set east_column_width 45.0
@@ -97,6 +100,9 @@ set scan_chain_end_barred {*_sync/stage\[0\]*}
 set scan_bands_across 1   ;# the spine's strips, so that their links cross the spine
 set scan_enable_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}   ;# root, branch, leaf
 set scan_enable_fanout {16 40}   ;# branch, leaf
+# Once the tree stands, each chain is ordered again leaf by leaf. On release 1.2's top, 5,333 links
+# crossed from one leaf to another and took most of the 5,823 hold cells on SI (run area-1).
+set scan_order_on_leaves 1
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -115,12 +121,18 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # reaches, came to 370 ps of slew at SS in sign-off against 320 (run signoff-10 partial), and the
 # layout's timer gives an untimed net no slew. Nets are buffered beyond 120 um.
 set max_wire_length 120
-# The hold margin covers the layout's extraction against sign-off's. At an endpoint within 50 ps of a
-# miss it read hold up to 7.3 ps better than sign-off's on route-7, 8.9 ps on route-9 and 12.2 ps on
-# release 1.2's top (runs correlation-1 and correlation-2, constraints notes; release build rel-4), so
-# the top repairs to 13 ps.
+# The hold margin covers the layout's extraction against sign-off's. At its default context depth the
+# extraction read M2 26% heavier than sign-off and hold on the spine's scan links up to 8.2 ps better
+# (run correlation-3). At a depth of one it read hold at most 4.56 ps better on the first layout of
+# release 1.3 (run area-8), so the top repairs to 6 ps (constraints notes, Margins and correlation).
 set setup_margin 10
-set hold_margin 13
+set hold_margin 6
+set extraction_context_depth 1
+
+# Hold repair takes the kit's delay cells, one of which replaced two to four buffers (run area-2). At
+# the ECO it pads only the ends that miss: with padding, 52 such ends took 2,276 cells on release 1.2.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_options {eco -hold_missed_only}
 
 # ROUTING
 # The segment bus, its taps and the scan links fill the spine's horizontal tracks. With the feeder

@@ -7,7 +7,7 @@ set stage_dir $results/eco
 set block [ord::get_db_block]
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed
 write_spef $stage_dir/before.spef
 foreach corner $::env(REPAIR_CORNERS) {
   read_spef -corner $corner $stage_dir/before.spef
@@ -51,7 +51,7 @@ if {$changed} {
   }
   global_route -start_incremental
   repair_nets
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_setup_and_hold eco
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -18,7 +18,7 @@ write_verilog $stage_dir/$design.v
 
 # EXTRACTION
 # The kit has one set of rules, so both corners read the same parasitics, each by its own read_spef.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed
 write_spef $stage_dir/$design.spef
 foreach corner $::env(REPAIR_CORNERS) {
   read_spef -corner $corner $stage_dir/$design.spef

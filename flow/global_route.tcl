@@ -19,7 +19,7 @@ if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
 }
 global_route -start_incremental
 repair_nets
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup_and_hold global_route
 detailed_placement
 check_placement
 global_connect
