@@ -42,9 +42,10 @@ scan-shift-tile:
 # The same shift through the 17 chains of the top's last netlist, with the eight tiles from their
 # routed netlist, in the simulator alone. Each tile chain that a top chain passes is expanded from
 # the tile's chains.txt, so the probes reach the tiles' flops too. Verilator is left out, because
-# its build of the whole netlist had not got past the front end after 20 minutes.
+# its build of the whole netlist had not got past the front end after 20 minutes. The top's chains are
+# ordered again on the clock tree's leaves, so their order is the clock tree stage's.
 SCAN_TOP_NETLIST ?= $(BUILD)/dmod_top/final/dmod_top.v
-SCAN_TOP_CHAINS ?= $(BUILD)/dmod_top/scan_stitch/chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/dmod_top/cts/chains.txt
 SCAN_TOP_CHAIN_COUNT := 17
 SCAN_TOP_DIR = $(BUILD)/tests/scan_top
 SCAN_TOP_FILES = $(SCAN_TOP_DIR)/cells.v $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_NETLIST) $(SCAN_TOP_NETLIST)
