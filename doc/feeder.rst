@@ -23,78 +23,74 @@ which the global stall stops at edge 4.
      - ``dmod_feeder_prep``
      - free
      - ``rot * ox`` and ``rot * oy`` by shift and add, once per job
-     - 236
-     - 1448
+     - 464
+     - 2774
    * - fetch
      - ``dmod_feeder_fetch``
      - free
      - job order, one word read a cycle, two-word item queue, rotation
        register
-     - 487
-     - 1563
+     - 505
+     - 1924
    * - transform
      - ``dmod_transform``
      - free
      - two stages, both records of a word
-     - 460
-     - 6612
+     - 462
+     - 6167
    * - edge setup
      - ``dmod_edge_setup``
      - free
      - one stage for both records, removal of edges without crossings, end
        of the list, queue of 36 divisions
-     - 3346
-     - 3705
+     - 3383
+     - 13663
    * - divider
      - ``dmod_divider``
      - free
      - 15 stages of two quotient bits, ``trunc(dx * 2^14 / dy)``
-     - 1600
-     - 6980
+     - 1615
+     - 6931
    * - first row
      - ``dmod_feeder_start``
      - free
      - rows of the edge in the job, slope sign, crossing x at its first row
-     - 278
-     - 1778
+     - 280
+     - 1999
    * - queue
      - ``dmod_feeder_queue``
      - both
      - two descriptors, written free, read held
-     - 228
-     - 586
+     - 230
+     - 844
    * - admission
      - ``dmod_feeder_admit``
      - held
      - admission rule, row tickets, late edges, overflow passes
-     - 220
-     - 1078
+     - 224
+     - 1658
    * - edge table
      - ``dmod_feeder_scan``
      - held
      - ring of 32 entries and a skid of two, row scan, row counts
-     - 3049
-     - 4235
+     - 3052
+     - 4688
    * - crossings
      - ``dmod_feeder_cross``
      - held
      - hold stage, two lane stages, feeder output register
      - 657
-     - 2534
+     - 2189
 
-The cell counts are from synthesis of the feeder alone at the default
-effort, with the slow LVT libraries, without clock gate inference and with
-the hierarchy kept, made for release 1.1 with a queue of eight divisions.
-That synthesis was not repeated for the queue of 36, so the edge setup's and
-the fetch's cell counts are release 1.1's. The register counts are those of
-the top's synthesis of release 1.2, in which every unit but those two has
-the registers of release 1.1. The queue's 28 more entries of 87 bits and its
-wider pointers add 2,444 flops to the edge setup, and the rotation register
-adds 16 to the fetch. The top's own logic grew from 47,347 cells (13,010
-flops) to 55,904 cells (15,470 flops) in the top's synthesis. The job slots
-that followed release 1.2 double the job constants and the ingest's job
-registers and add the slot tags; the top's synthesis then had 59,323 cells
-(16,251 flops), and the feeder alone was not synthesized for them either.
+The cell and register counts are from synthesis of the feeder alone with
+every module kept, on the top's slow LVT and SLVT libraries at 941 ps
+(``make feeder-synth``, run syn-3 on release 1.2's RTL, which release 1.3
+keeps). It gave 43,094 cells, 11,018 registers and 6,670 um2, and the estimate
+of the layout missed 941 ps by 2 ps, within the 3% by which layouts part from
+it. The feeder's own module holds 256 cells, 146 of them registers. The edge
+setup is now the largest unit, and its queue of 36 divisions of 88 bits holds
+3,168 of its 3,383 registers. The table of release 1.2 kept release 1.1's
+counts for the edge setup and the fetch.
 
 For release 1.1 the feeder alone had 32,619 cells, 8,125 of them registers,
 and the estimate of the layout met 941 ps with 17 ps to spare. Two more

@@ -557,6 +557,57 @@ overflow (the last congestion report names two gcells, at the spine's east
 end near x = 298 um and in the west column near x = 71 um), and detailed
 routing ends with no violation (signoff-29, ``routing``).
 
+Release 1.3's top
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 read 57.4% by the plan's definition, 3.4 points over the target,
+so release 1.3 takes area out of the top and widens the die (run record Area
+recovery of the top). The height stays at 233.712 um, since it is two tile
+rows and the spine, and the spine can't exceed the 12 um of a channel. The
+aspect window then bounds the width at 1.65 x 233.712 = 385.6 um, or
+385.344 um on the macro grid (892 steps of 0.432 um). The 12.096 um gained
+go to the west column, 79.75 um wide in place of 67.75, where the feeder had
+filled two thirds of the rows. The tiles, the spine and the east column
+move east with the core's edge, so channels, pins and the keep-out corner
+keep their places relative to the macros. The die is 90,058 um2, inside the
+die goal of 92,000 um2. The bump grid is unchanged, since its pitch of 50 um
+from (12.5, 25) um reaches no new bump column before x = 412.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - top's own cells, routed (66,776 cells)
+     - 11,217.6
+     - ``make check-layout-top`` on route-15
+   * - eight tiles at 3,842.8 each
+     - 30,742.3
+     - release 1.1's tile
+   * - eight SRAMs
+     - 5,617.9
+     -
+   * - sum
+     - 47,577.8
+     -
+   * - core of 383.184 x 231.39 um less the keep-out (88,664.9 - 1,921.9)
+     - 86,743.0
+     -
+   * - plan utilization, routed
+     - 54.8%
+     -
+
+Routed at 54.0%, the top would hold 10,481 um2 of its own cells, only 67 um2
+more than its synthesized netlist (10,413.6 um2). The clock tree (173 um2),
+the slew and capacitance buffers (256 um2), the scan enable tree (88 um2)
+and setup and hold repair (330 um2) come on top, so 54.0%
+can't be reached on this outline by the layout alone. It needs a smaller
+netlist (run record Area recovery of the top, section What limits the
+figure). At placement the top reads 52.1%. The global route's final congestion
+report totals 63 (37 on M4, 18 on M2, 8 on M6), and detailed routing ends
+with no violation.
+
 The top's global placement holds the units in regions that are removed before
 legalizing: the feeder, ingest, registers and APB bridge in the west column,
 the beam port, packer and dose buffer in the east column, each column's spine

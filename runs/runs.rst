@@ -769,6 +769,136 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 11,828
      - 35fa584
+   * - area-1
+     - top
+     - release 1.2 built again from an empty build (commit 340de6c), its cells listed by ``make area-record`` at every stage
+     - +34.1
+     - 0
+     - +13.8
+     - 
+     - 0
+     - 11,828
+     - 340de6c
+   * - syn-3
+     - feeder
+     - the feeder alone, every module kept (``make feeder-synth``): 43,094 cells, 11,018 registers, 6,670 um2
+     - -2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 6,670
+     - 1230817
+   * - correlation-3
+     - top
+     - rel-5's top rebuilt, both extractions of the worst hold path compared; at a context depth of one the largest difference falls from 8.23 to 4.89 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,828
+     - 340de6c
+   * - area-2
+     - top
+     - delay cells for every repair, hold margin 13 ps, four threads; to GDS, final report at SS and FF
+     - +25.7
+     - 0
+     - +13.9
+     - 
+     - 0
+     - 11,528
+     - uncommitted
+   * - area-3
+     - top
+     - area-2 at a hold margin of 5 ps; to GDS, final report at SS and FF
+     - +36.2
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 11,349
+     - uncommitted
+   * - area-4
+     - top
+     - area-2 with recovery of power and area after the tree; to GDS, final report at SS and FF
+     - +25.8
+     - 0
+     - +13.9
+     - 
+     - 0
+     - 11,524
+     - uncommitted
+   * - area-5
+     - top
+     - delay cells for hold alone, no padding in the ECO, die 385.344 um wide; to GDS, final report at SS and FF
+     - +37.4
+     - 0
+     - +12.9
+     - 
+     - 0
+     - 11,420
+     - uncommitted
+   * - area-6
+     - top
+     - area-5 with no padding at any stage; to GDS, final report at SS and FF
+     - +20.1
+     - 0
+     - +13.0
+     - 
+     - 0
+     - 11,390
+     - uncommitted
+   * - area-7
+     - top
+     - area-5 with the chains ordered on the leaves of the tree; to GDS, final report at SS and FF
+     - +55.0
+     - 0
+     - +13.0
+     - 
+     - 0
+     - 11,286
+     - uncommitted
+   * - area-8
+     - top
+     - area-7 extracted one layer deep, hold margin 6 ps; to GDS, final report at SS and FF
+     - +36.6
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 11,218
+     - uncommitted
+   * - area-9
+     - top
+     - area-8 with a wire rule of 150 um; to GDS, final report at SS and FF
+     - +42.1
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 11,227
+     - uncommitted
+   * - signoff-32
+     - top
+     - partial run of area-8 (slack, electrical, parasitics), SIGNOFF PARTIAL with 3 passed
+     - +42.3
+     - 0
+     - +6.9
+     - 
+     - 
+     - 11,218
+     - uncommitted
+   * - route-15
+     - top
+     - the committed flow of area-8 on eight threads, from synthesis to GDS and views; equal to area-8
+     - +36.6
+     - 0
+     - +7.0
+     - 
+     - 0
+     - 11,218
+     - 9bdf72c
 
 Records:
 
@@ -794,3 +924,6 @@ Records:
 * Release 1.2: route-11 to route-14, signoff-21 to signoff-31, rel-3 to rel-5, the layout with the
   larger feeder and the job slots, its worst paths, the hand-off's reference registers, the first
   build and the release run.
+* Area recovery of the top: area-1 to area-9, syn-3, correlation-3, signoff-32 and route-15, where the
+  top's area went in release 1.2, the extraction against sign-off, and the runs that took the top from
+  57.4% to 54.8%.
