@@ -400,6 +400,22 @@ simulator, on cases written outside the tree with the model's case writer.
        ``g_tile[5].dose_q[5]/SI`` (FF), and sign-off's hold is +13.7 ps at FF
        (signoff-29).
      - ``make correlation-top`` in ``make signoff`` (rel-5)
+   * - R33
+     - Release 1.2's top reads 57.4% by the plan's definition, routed, against
+       the target of 54%, and ``make check-layout-top`` passed it, since the
+       check failed a routed level only below its target. The README gave
+       the figure without calling it a miss, and ``signoff/pending`` did not
+       list it.
+     - major
+     - Fixed for release 1.3. The layout check fails a routed level more
+       than one point from its target either way, and fails release 1.2's
+       top. The top's area went mostly into hold cells (801.6 um2), which the
+       kit's delay cells, chains ordered on the clock tree's leaves, a hold
+       margin of 6 ps after the extraction's correction and no padding in
+       the ECO bring to 169.2 um2. The die widens to 385.344 um in the west
+       column. route-15 reads 54.8%.
+     - ``make check-layout-top``, ``make area-record`` (run record Area
+       recovery of the top)
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

@@ -290,7 +290,9 @@ Not checked
 
 * Runs area-2 to area-9 were judged by the layout's own figures. Only area-8
   had a partial sign-off run (signoff-32: slack, electrical and parasitics,
-  setup +42.3 ps, hold +6.9 ps).
+  setup +42.3 ps, hold +6.9 ps), and route-15, equal to it, a second one
+  (signoff-33: placement, structure, grid, macros, LVS, routing, IR and DRC,
+  all passed). The release run judges the rest.
 * The tile keeps the default extraction depth, because its databases must stay
   release 1.1's. Its correlation (3.63 ps in rel-5) is within its margin.
 * The setup difference at the top's ports grew with the shallower extraction,

@@ -899,6 +899,16 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 11,218
      - 9bdf72c
+   * - signoff-33
+     - top
+     - partial run of route-15 (placement, structure, grid, macros, lvs, routing, ir, drc), SIGNOFF PARTIAL with 8 passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 11,218
+     - 9bdf72c
 
 Records:
 
@@ -924,6 +934,6 @@ Records:
 * Release 1.2: route-11 to route-14, signoff-21 to signoff-31, rel-3 to rel-5, the layout with the
   larger feeder and the job slots, its worst paths, the hand-off's reference registers, the first
   build and the release run.
-* Area recovery of the top: area-1 to area-9, syn-3, correlation-3, signoff-32 and route-15, where the
+* Area recovery of the top: area-1 to area-9, syn-3, correlation-3, signoff-32, signoff-33 and route-15, where the
   top's area went in release 1.2, the extraction against sign-off, and the runs that took the top from
   57.4% to 54.8%.

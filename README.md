@@ -145,6 +145,7 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
     make row-rate-misses row-rate-record     # the three listed row-rate misses, and where their rows' cycles go and their bounds
     make handoff-arrivals               # clock arrivals of the port budgets' reference registers in the hand-off and at sign-off
+    make area-record feeder-synth       # the top's cells by unit, stage and class of hold path; the feeder's unit table from its own synthesis
     make cases       # generate tests/cases again from the model
 
 `build/` holds every result and may be a link to a cache folder. Each layout stage is redone when
