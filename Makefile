@@ -438,22 +438,23 @@ keepout_check = openroad -python -exit scripts/keepout_spacing.py --def $(1) --r
 check-keepout-grid:
 	$(call keepout_check,$(TOP)/pdn/pdn.def,$(TOP)/pdn/keepout_spacing.rpt)
 
-# The grid stage once more, from the top's scan database as it lies, in a folder of its own and with
-# the trim switched off. pdngen ends the M8 VDD straps 0.896 um from the keep-out, so the check must fail.
-KEEPOUT_BAD_DIR := $(TOP)/pdn_untrimmed
+# A copy of the grid stage's DEF with one more M8 VDD stripe, which ends 0.5 um from the keep-out, so
+# the check must fail. The grid as pdngen draws it served until release 1.2, when its M8 straps ended
+# 0.896 um from the keep-out. On release 1.3's wider outline they keep 1.104 um untrimmed, so the
+# untrimmed grid no longer fails.
+KEEPOUT_BAD_DIR := $(TOP)/pdn_bad
 
-check-keepout-bad: $(KEEPOUT_BAD_DIR)/pdn.def
-	$(call keepout_check,$<,$(KEEPOUT_BAD_DIR)/keepout_spacing.rpt) > $(KEEPOUT_BAD_DIR)/keepout.log 2>&1; \
+check-keepout-bad:
+	@mkdir -p $(KEEPOUT_BAD_DIR)
+	awk '/^DIEAREA/ { die_x = $$7 } /^SPECIALNETS/ { special = 1 } { print } \
+	  special && !done && /NEW M8 2000 \+ SHAPE STRIPE/ { \
+	    printf "       NEW M8 2000 + SHAPE STRIPE ( %d %d ) ( %d %d )\n", die_x - 60000, $$9, die_x - 45500, $$9; done = 1 } \
+	  END { exit !done }' $(TOP)/pdn/pdn.def > $(KEEPOUT_BAD_DIR)/pdn.def
+	$(call keepout_check,$(KEEPOUT_BAD_DIR)/pdn.def,$(KEEPOUT_BAD_DIR)/keepout_spacing.rpt) > $(KEEPOUT_BAD_DIR)/keepout.log 2>&1; \
 	  test $$? -eq 1
-	grep -q '^keep-out spacing: [0-9]* misses$$' $(KEEPOUT_BAD_DIR)/keepout.log
-	grep -m 1 -F 'MISS M8 VDD special wire at 0.896 um from the keep-out, under 1.000' $(KEEPOUT_BAD_DIR)/keepout.log
-	@echo "the keep-out spacing check fails on the untrimmed grid, as it must"
-
-$(KEEPOUT_BAD_DIR)/pdn.def: FORCE
-	@test -s $(TOP)/scan/scan.odb || { echo "keep-out bad case: no $(TOP)/scan/scan.odb"; exit 1; }
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@echo "pdn of dmod_top without the keep-out trim"
-	@KEEPOUT_TRIM=0 PDN_DIR=$(@D) $(PNR_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -n 30 $(@D)/pdn.log; exit 1; }
+	grep -q '^keep-out spacing: 1 misses$$' $(KEEPOUT_BAD_DIR)/keepout.log
+	grep -m 1 -F 'MISS M8 VDD special wire at 0.500 um from the keep-out, under 1.000' $(KEEPOUT_BAD_DIR)/keepout.log
+	@echo "the keep-out spacing check fails on a stripe 0.5 um from the keep-out, as it must"
 
 # TILE OF RELEASE 1.1
 # The tile's RTL and layout settings are release 1.1's, so its databases and views must come out bit for

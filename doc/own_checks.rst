@@ -597,11 +597,16 @@ misses too, and a DEF that does not read stops it with exit code 1.
    * - ``make check-keepout-grid``
      - ``build/dmod_top/pdn/pdn.def``, the grid stage's DEF
    * - ``make check-keepout-bad``
-     - the grid stage run again into ``build/dmod_top/pdn_untrimmed`` with
-       ``KEEPOUT_TRIM=0``, which must fail with the miss of the M8 VDD straps
+     - a copy of the grid stage's DEF with one more M8 VDD stripe, 0.5 um
+       from the keep-out, in ``build/dmod_top/pdn_bad``, which must fail
+       with that one miss
 
-The first two read their DEFs as they lie and never start a layout stage,
-and the third reads the top's scan database as it lies. The grid stage
+All three read their DEFs as they lie and never start a layout stage. Until
+release 1.2 the bad case ran the grid stage again with ``KEEPOUT_TRIM=0``,
+whose M8 VDD straps ended 0.896 um from the keep-out. On release 1.3's wider
+outline the untrimmed straps keep 1.104 um, so that grid no longer fails
+(rel-6), and the bad case draws its own stripe. ``KEEPOUT_TRIM=0`` still
+shows the grid as pdngen draws it. The grid stage
 measures its supply shapes itself and stops when one stays too close after
 the trim. The check on its DEF is a second reading of the same rules, from
 the LEF through another reader, with cells and pins included.

@@ -140,7 +140,7 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make flat-timing-top check-layout-tile check-layout-top   # own checks on the routed levels
     make correlation-tile correlation-top   # the layout's extraction against the last whole sign-off run's
     make signoff-tile signoff-top       # a whole sign-off run of the tile (about 30 minutes) or of the top (about 90)
-    make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and the grid without its trim, which must fail
+    make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and a copy with a stripe 0.5 um from it, which must fail
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
     make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
     make row-rate-misses row-rate-record     # the three listed row-rate misses, and where their rows' cycles go and their bounds
