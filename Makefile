@@ -709,11 +709,12 @@ handoff-bad:
 	status=$$?; grep '^slack\|^FAIL' $(HANDOFF_WORK)/bad/verify.swapped.log; test $$status -eq 1
 	@grep -q '^FAIL .* at FF: .* alone, more than' $(HANDOFF_WORK)/bad/verify.swapped.log
 	@grep -q "^FAIL .* at FF: .* against sign-off's" $(HANDOFF_WORK)/bad/verify.swapped.log
-	@sed 's/RECT  328.248 0 373.248 188.712 ;/RECT  328.248 0 373.248 190 ;/' $(HANDOFF)/lef/dmod_top.lef \
+	@sed 's/RECT  \([0-9.]*\) 0 \([0-9.]*\) 188.712 ;/RECT  \1 0 \2 190 ;/' $(HANDOFF)/lef/dmod_top.lef \
 	  > $(HANDOFF_WORK)/bad/dmod_top.lef
+	@! cmp -s $(HANDOFF)/lef/dmod_top.lef $(HANDOFF_WORK)/bad/dmod_top.lef || { echo "hand-off bad: no obstruction moved"; exit 1; }
 	@$(PYTHON_EXE) scripts/handoff.py lef-keepout --lef $(HANDOFF_WORK)/bad/dmod_top.lef --keepout 45 45 \
 	  > $(HANDOFF_WORK)/bad/lef.log 2>&1; test $$? -eq 1
-	@grep -m 1 '^FAIL .*M1 rectangle 328.248 0 373.248 190 reaches into the keep-out' $(HANDOFF_WORK)/bad/lef.log
+	@grep -m 1 '^FAIL .*M1 rectangle [0-9.]* 0 [0-9.]* 190 reaches into the keep-out' $(HANDOFF_WORK)/bad/lef.log
 	@echo "the hand-off check fails on a netlist without the tile, on an SDC naming a missing port, on the slow"
 	@echo "Liberty at the fast corner and on an abstract whose obstruction reaches into the keep-out, as it must"
 
