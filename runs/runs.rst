@@ -909,6 +909,56 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 11,218
      - 9bdf72c
+   * - rel-6
+     - both
+     - ``make signoff`` on a clean checkout of 0dc63c6 beside the lock: both whole runs SIGNOFF PASS, sign-off: 18 passed, 2 failed (the bad cases check-keepout-bad and handoff-bad, whose bad inputs named release 1.2's outline); the top equals route-15
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0dc63c6
+   * - signoff-34
+     - tile
+     - whole run of rel-6's tile (release 1.1's), SIGNOFF PASS, 27 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 0dc63c6
+   * - signoff-35
+     - top
+     - whole run of rel-6's top (route-15), SIGNOFF PASS, 29 checks, ``lock`` and the locked bench included
+     - +42.3
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 11,218
+     - 0dc63c6
+   * - signoff-36
+     - tile
+     - release bars on rel-6's tile, SIGNOFF PASS, 28 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 0dc63c6
+   * - signoff-37
+     - top
+     - release bars on rel-6's top, started at 17:26 (not ended when this row was written)
+     - +42.3
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 11,218
+     - 0dc63c6
 
 Records:
 
@@ -937,3 +987,5 @@ Records:
 * Area recovery of the top: area-1 to area-9, syn-3, correlation-3, signoff-32, signoff-33 and route-15, where the
   top's area went in release 1.2, the extraction against sign-off, and the runs that took the top from
   57.4% to 54.8%.
+* Release 1.3: rel-6 and signoff-34 to signoff-37, the release run of the recovered top, its two
+  failed bad cases and their mending.

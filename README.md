@@ -10,7 +10,7 @@ the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS co
 
 ![The routed top level, labelled](doc/top_layout.png)
 
-The routed top of release 1.2 (373.248 x 233.712 um, drawn from the GDS of run rel-5): the
+The routed top of release 1.3 (385.344 x 233.712 um, drawn from the GDS of run rel-6): the
 edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light blue) in two
 rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east, and the beam
 port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring faint. The picture
@@ -20,6 +20,7 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
+| 1.3 (candidate) | `0dc63c6`, bad cases mended after it | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; the later commit that mends both bad cases sees each fail as it must on rel-6's build, but no whole `make signoff` has run on it |
 | 1.2 | `35fa584` | rel-5: `make signoff` on a clean checkout, with signoff-28 (tile) and signoff-29 (top); release bars signoff-30 and signoff-31 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 20 own checks; release bars: tile 28 checks, top 30 checks |
 | 1.2, first build (withdrawn) | `de1858e` | rel-4, with signoff-22 to signoff-25 | both levels SIGNOFF PASS, 17 of 18 own checks (`correlation-top` failed) and `full_jobs` 5.33 cycles a row above its bound; superseded by `35fa584` |
 | 1.1 | `012b81f` | rel-2: `make signoff` on a clean checkout, with signoff-17 (tile) and signoff-18 (top after the keep-out ECO); release bars signoff-19 and signoff-20 | both levels SIGNOFF PASS (tile 27 checks, top 30 with `frozen`), 17 of 17 own checks; release bars: tile 28 checks, top 31 checks |
@@ -27,7 +28,26 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 The repository holds no release tag; each release is named by its commit and is rebuilt at it.
 
-Release 1.2 changes the top's RTL for the row rate and leaves the tile as it was:
+Release 1.3 brings the top back to its utilization target of 54% by area recovery and leaves the
+RTL and the tile as they were (run records Area recovery of the top and Release 1.3):
+
+* Hold cells were most of the top's growth after synthesis (10,014 cells, 801.6 um2 in release 1.2).
+  Hold repair now takes the kit's delay cells after setup repair without them, the ECO pads only the
+  ends that miss, and the chains are ordered again on the clock tree's leaves. The top keeps 2,139
+  hold cells (169.2 um2).
+* The layout's extractor read M2 26% heavier than sign-off's extraction of the same DEF, which made
+  hold on the spine's scan links look up to 8.2 ps better than sign-off. The routed top is extracted
+  one layer deep, where M2 agrees within 1%, and the hold margin falls from 13 to 6 ps. In rel-6 the
+  layout is at most 4.56 ps more optimistic than sign-off.
+* The die is 385.344 x 233.712 um, the widest on the macro grid within the aspect of 1.65, and the
+  12.096 um gained went to the west column. The top's routed cell area fell from 11,828 to 11,218 um2
+  and its plan utilization from 57.4% to 54.8%. The layout check now fails a routed level more than
+  one point from its target either way, and fails release 1.2's top.
+* 54.0% itself needs a smaller netlist: the top routed at 54.0% would hold only 67 um2 more than its
+  synthesized cells, and the clock tree, the slew buffers, the scan enable tree and the repairs add
+  804 um2 (floorplan notes, Release 1.3's top).
+
+Release 1.2 changed the top's RTL for the row rate and left the tile as it was:
 
 * The queue in front of the feeder's divider holds 36 divisions instead of 8, so the front end reads
   through the longest run of records without crossings that a row of 32 segments and 64 records
@@ -54,7 +74,17 @@ Release 1.2 changes the top's RTL for the row rate and leaves the tile as it was
   utilization 57.4% routed). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release
   1.1's by SHA-256 (`make check-tile-1.1`).
 
-Both levels of release 1.2 are signed off by their whole runs in rel-5: `dmod_tile` SIGNOFF PASS
+Both levels of release 1.3 pass their whole runs in rel-6: `dmod_tile` SIGNOFF PASS with 27 checks
+(signoff-34) and `dmod_top` SIGNOFF PASS with 29 (signoff-35), `lock` included at both, with the
+locked bench. `make signoff` at `0dc63c6` ended with `sign-off: 18 passed, 2 failed`. Two bad cases
+named release 1.2's outline and no longer made bad inputs: the keep-out bad case ran the grid stage
+without its trim, whose straps now keep 1.104 um from the keep-out, and the hand-off's bad abstract
+moved an obstruction found by release 1.2's coordinates. The commit after `0dc63c6` draws its own
+stripe 0.5 um from the keep-out and moves the obstruction whatever the die's width, and both cases
+fail as they must on rel-6's build. Their checks and every other input are unchanged, but no whole
+`make signoff` has run on that commit, so release 1.3 is not yet signed off by one run. Release bars: `dmod_tile` SIGNOFF PASS with 28 checks (signoff-36); the top's (signoff-37) had not ended when this was written.
+
+Release 1.2 was signed off by its whole runs in rel-5: `dmod_tile` SIGNOFF PASS
 with 27 checks passed (signoff-28) and `dmod_top` SIGNOFF PASS with 29 (signoff-29), `lock` included
 at both, with the locked bench. `make signoff` ends with `sign-off: 20 passed, 0 failed`: the
 correlation of both levels' extractions, flat timing across the hierarchy and its bad case, the
@@ -81,27 +111,27 @@ the sign-off benches are answered by proofs that they change no output (`make mu
 Runs are named as in `runs/runs.rst`; the closure of each class of check is recorded in
 `runs/closure.rst`, and the open items, each with its figure, are in `signoff/pending`.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Bit-exact doses against the model | every case | 12 of 12 bench runs pass in the simulator and Verilator; 16 of 16 bench items in sign-off | `make bench-test`, signoff-29 |
-| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; three listed misses, `slivers` 33.33 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 33.14 (stream bound 33.00) | `test=workload`, `test=directed`, `make row-rate-misses` |
-| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | `make stall-test`, `make stall-workload` (rel-5) |
-| Control outputs after reset | never unknown | known in both runs | `make reset-xcheck` (rel-5) |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`) | `make scan-shift-tile`, `make scan-shift-top` (rel-5) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +37.9 ps; flat with the routed tiles +21.4 ps | signoff-28, signoff-29, rel-5 flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +13.7 ps at FF, +32.6 ps at SS; flat +10.4 ps at FF, +29.7 ps at SS | signoff-28, signoff-29, rel-5 flat timing |
-| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner; at most 1.4 ps from sign-off (shift hold at TT), shift hold at SS 0.7 ps above it (8.0 below in release 1.1) | `make handoff` (rel-5) |
-| Skew across the top and the tiles | at most 100 ps | 66.3 ps at SS, 41.5 ps at FF (spread of every register's clock arrival, flat) | rel-5 flat timing |
-| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | signoff-28 |
-| Top cells of its own | about 50,000 (ceiling 100,000) | 59,323 synthesized, 74,566 routed | signoff-29 |
-| Utilization, tile | 58% | 58.7% routed | `make check-layout-tile` (rel-5) |
-| Utilization, top (plan's definition) | 54% | 57.4% routed | `make check-layout-top` (rel-5) |
-| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 87,232.5 um2 | signoff-28, signoff-29 |
-| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 373.248 x 233.712 um (1.60), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.000 um against 1.0), no shape of the LEF in it; tile 61.56 x 109.608 um | `make check-layout-top`, `make check-keepout-grid`, `make handoff` (rel-5) |
-| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | `make check-layout-top` (rel-5) |
-| SLVT share | at most 32% of cells | tile 2.3%, top 9.6% | `make check-layout-tile`, `make check-layout-top` (rel-5) |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.58% on VDD and 1.76% on VSS | signoff-28, signoff-29 |
-| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 188.3 mW with its tiles and SRAMs | signoff-28, signoff-29 |
+| Target | Specification | Measured | Met | Run |
+| --- | --- | --- | --- | --- |
+| Bit-exact doses against the model | every case | 12 of 12 bench runs pass in the simulator and Verilator; 16 of 16 bench items in sign-off | met | `make bench-test`, signoff-35 |
+| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; `slivers` 33.33 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 33.14 (stream bound 33.00) | met for the run list; missed by the three listed cases | `test=workload`, `test=directed`, `make row-rate-misses` |
+| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-6) |
+| Control outputs after reset | never unknown | known in both runs | met | `make reset-xcheck` (rel-6) |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-6) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +42.3 ps; flat with the routed tiles +36.3 ps | met | signoff-34, signoff-35, rel-6 flat timing |
+| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +6.9 ps at FF, +14.0 ps at TT, +25.4 ps at SS; flat +7.0 ps at FF, +24.8 ps at SS | met | signoff-34, signoff-35, rel-6 flat timing |
+| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner between the session of all corners and each alone; hold within 0.06 ps of sign-off at every corner; setup at FF 7.4 ps above sign-off, whose worst FF setup path lies inside the tile, and at TT 1.5 ps | met | `make handoff` (rel-6) |
+| Skew across the top and the tiles | at most 100 ps | 70.3 ps at SS, 42.0 ps at FF (spread of every register's clock arrival, flat) | met | rel-6 flat timing |
+| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-34 |
+| Top cells of its own | about 50,000 (ceiling 100,000) | 59,323 synthesized, 66,776 routed | within the ceiling; 19% over the estimate in synthesis | signoff-35 |
+| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-6) |
+| Utilization, top (plan's definition) | 54% | 54.8% routed (57.4% in release 1.2) | met within a point; 54.0% itself not reached | `make check-layout-top` (rel-6) |
+| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-34, signoff-35 |
+| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-6) |
+| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-6) |
+| SLVT share | at most 32% of cells | tile 2.3%, top 9.4% | met | `make check-layout-tile`, `make check-layout-top` (rel-6) |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.55% on VDD and 1.89% on VSS | met | signoff-34, signoff-35 |
+| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 187.7 mW with its tiles and SRAMs (188.3 mW in release 1.2) | reported | signoff-34, signoff-35 |
 
 ## Layout of the repository
 
