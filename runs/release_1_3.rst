@@ -73,9 +73,8 @@ The release bars followed, each in a folder of its own and one after the
 other, started once the top's whole run had ended while the own checks went
 on.
 
-``dmod_tile`` SIGNOFF PASS with 28 checks (signoff-36, 16:56 to 17:26). The
-top's run (signoff-37) started at 17:26 and had not ended when this was
-written.
+``dmod_tile`` SIGNOFF PASS with 28 checks (signoff-36, 16:56 to 17:26) and
+the top SIGNOFF PASS with 30 checks (signoff-37, 17:26 to 19:03).
 
 Figures
 -------

@@ -951,7 +951,7 @@ macros or blocks. Each record below the table names its runs.
      - 0dc63c6
    * - signoff-37
      - top
-     - release bars on rel-6's top, started at 17:26 (not ended when this row was written)
+     - release bars on rel-6's top, SIGNOFF PASS, 30 checks
      - +42.3
      - 0
      - +6.9

@@ -20,7 +20,7 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
-| 1.3 (candidate) | `0dc63c6`, bad cases mended after it | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; the later commit that mends both bad cases sees each fail as it must on rel-6's build, but no whole `make signoff` has run on it |
+| 1.3 (candidate) | `0dc63c6`; `ce895c4` mends two bad cases | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), release bars pass (tile 28, top 30), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; at `ce895c4` both bad cases fail as they must on rel-6's build, but no whole `make signoff` has run on it |
 | 1.2 | `35fa584` | rel-5: `make signoff` on a clean checkout, with signoff-28 (tile) and signoff-29 (top); release bars signoff-30 and signoff-31 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 20 own checks; release bars: tile 28 checks, top 30 checks |
 | 1.2, first build (withdrawn) | `de1858e` | rel-4, with signoff-22 to signoff-25 | both levels SIGNOFF PASS, 17 of 18 own checks (`correlation-top` failed) and `full_jobs` 5.33 cycles a row above its bound; superseded by `35fa584` |
 | 1.1 | `012b81f` | rel-2: `make signoff` on a clean checkout, with signoff-17 (tile) and signoff-18 (top after the keep-out ECO); release bars signoff-19 and signoff-20 | both levels SIGNOFF PASS (tile 27 checks, top 30 with `frozen`), 17 of 17 own checks; release bars: tile 28 checks, top 31 checks |
@@ -79,10 +79,11 @@ Both levels of release 1.3 pass their whole runs in rel-6: `dmod_tile` SIGNOFF P
 locked bench. `make signoff` at `0dc63c6` ended with `sign-off: 18 passed, 2 failed`. Two bad cases
 named release 1.2's outline and no longer made bad inputs: the keep-out bad case ran the grid stage
 without its trim, whose straps now keep 1.104 um from the keep-out, and the hand-off's bad abstract
-moved an obstruction found by release 1.2's coordinates. The commit after `0dc63c6` draws its own
-stripe 0.5 um from the keep-out and moves the obstruction whatever the die's width, and both cases
+moved an obstruction found by release 1.2's coordinates. Commits `1bb6f96` and `ce895c4` draw their own
+stripe 0.5 um from the keep-out and move the obstruction whatever the die's width, and both cases
 fail as they must on rel-6's build. Their checks and every other input are unchanged, but no whole
-`make signoff` has run on that commit, so release 1.3 is not yet signed off by one run. Release bars: `dmod_tile` SIGNOFF PASS with 28 checks (signoff-36); the top's (signoff-37) had not ended when this was written.
+`make signoff` has run on that commit, so release 1.3 is not yet signed off by one run. Release bars: `dmod_tile` SIGNOFF PASS with 28
+checks (signoff-36) and `dmod_top` SIGNOFF PASS with 30 (signoff-37).
 
 Release 1.2 was signed off by its whole runs in rel-5: `dmod_tile` SIGNOFF PASS
 with 27 checks passed (signoff-28) and `dmod_top` SIGNOFF PASS with 29 (signoff-29), `lock` included
