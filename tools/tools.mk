@@ -195,6 +195,49 @@ stall-test-verilator:
 	echo "stall test, Verilator: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# PORT CASES
+# Cases of dmod_top checked at its ports, each run printing one PORT CASE verdict: CAL writes while
+# the full buffer or CTRL.pause holds a job's last row, and the same writes with nothing held; a CTRL
+# read met by a core reset swept across its last pclk cycles; the row rate behind a run of 64 records
+# without crossings, as one job and as two. The bench's streamed variant of the row rate is left out,
+# because the specification's rate holds only for records written before the feeder reads them.
+PORT_RUNS := cal_stall/buffer cal_stall/pause cal_stall/none apb_reset_read/sweep row_rate_runs/loaded \
+  row_rate_runs/two_jobs
+PORT_DIR = $(BUILD)/tests/ports
+
+.PHONY: port-cases port-cases-sim port-cases-verilator
+
+port-cases: port-cases-sim port-cases-verilator
+
+port-cases-sim:
+	@mkdir -p $(PORT_DIR)
+	@pass=0; fail=0; \
+	for r in $(PORT_RUNS); do \
+	  c=$${r%/*}; v=$${r#*/}; log=$(PORT_DIR)/sim_$${c}_$$v.log; \
+	  if $(SIM_RUN) --threads 4 -f tests/ports/dmod_ports_tb.f --top dmod_ports_tb +case=$$c +variant=$$v > $$log 2>&1 \
+	     && grep -q "^PORT CASE $$c $$v PASS" $$log; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h '^PORT CASE' $$log || echo "PORT CASE $$c $$v FAIL: no verdict, see $$log"; \
+	done; \
+	echo "port cases, simulator: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+port-cases-verilator:
+	@mkdir -p $(PORT_DIR)
+	@$(VERILATOR_RUN) --binary --timing --assert -Wno-fatal -j 4 -f tests/ports/dmod_ports_tb.f \
+	  --top-module dmod_ports_tb -Mdir $(PORT_DIR)/verilator > $(PORT_DIR)/verilator_build.log 2>&1 \
+	  || { tail -n 20 $(PORT_DIR)/verilator_build.log; exit 1; }
+	@pass=0; fail=0; \
+	for r in $(PORT_RUNS); do \
+	  c=$${r%/*}; v=$${r#*/}; log=$(PORT_DIR)/verilator_$${c}_$$v.log; \
+	  if $(PORT_DIR)/verilator/Vdmod_ports_tb +case=$$c +variant=$$v > $$log 2>&1 \
+	     && grep -q "^PORT CASE $$c $$v PASS" $$log; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h '^PORT CASE' $$log || echo "PORT CASE $$c $$v FAIL: no verdict, see $$log"; \
+	done; \
+	echo "port cases, Verilator: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
 # TOP BENCH
 # Every run that the design description lists for dmod_top, in the simulator and in Verilator.
 # Each run prints its verdict line and its figures.
