@@ -567,7 +567,7 @@ mutant-answers:
 # CI
 # Every check runs, whatever failed before it, and the run fails if any did.
 CI_CHECKS := signoff-design-tile signoff-design-top model-test place-tile equivalence-tile early-tile early-top \
-  check-floorplan-tile check-floorplan-bad reset-xcheck mutant-answers
+  check-floorplan-tile check-floorplan-bad reset-xcheck mutant-answers port-cases
 
 ci:
 	@passed=0; failed=0; \
