@@ -331,6 +331,45 @@ $(TOP)/flat_timing/bad.log:
 	@mv $@.tmp $@
 	@echo "flat timing stops on a design whose tiles have no parasitics, as it must"
 
+# Both corners' figures against their limits: setup and hold WNS at least 0 and the spread of the clock
+# arrivals at most the specification's skew limit.
+FLAT_SKEW_LIMIT := 100
+flat_check = $(PYTHON_EXE) scripts/flat_check.py --skew-limit $(FLAT_SKEW_LIMIT) $(1)
+
+flat-timing-top: $(TOP)/flat_timing/flat_figures_slow.rpt $(TOP)/flat_timing/flat_figures_fast.rpt
+	@$(call flat_check,$(TOP)/flat_timing)
+
+# Copies of both reports with one figure changed, past its limit or left out, each of which must fail
+# the check with its own line. They read the reports as they lie and never start a layout stage.
+# FLAT_FIGURES names another folder of reports.
+FLAT_FIGURES := $(TOP)/flat_timing
+FLAT_LIMITS_BAD_DIR := $(TOP)/flat_limits_bad
+
+define flat_limits_case
+	@rm -rf $(FLAT_LIMITS_BAD_DIR)/$(1) && mkdir -p $(FLAT_LIMITS_BAD_DIR)/$(1)
+	@cp $(FLAT_FIGURES)/flat_figures_slow.rpt $(FLAT_FIGURES)/flat_figures_fast.rpt $(FLAT_LIMITS_BAD_DIR)/$(1)
+	@awk '$$1 == "$(3)" { $(if $(4),print "$(3) $(4)"; )edits++; next } { print } END { exit (edits != 1) }' \
+	  $(FLAT_FIGURES)/flat_figures_$(2).rpt > $(FLAT_LIMITS_BAD_DIR)/$(1)/flat_figures_$(2).rpt \
+	  || { echo "flat limits bad: no single $(3) line in $(FLAT_FIGURES)/flat_figures_$(2).rpt"; exit 1; }
+	@echo "$(1): $(3) at the $(2) corner $(if $(4),set to $(4),left out)"
+	@$(call flat_check,$(FLAT_LIMITS_BAD_DIR)/$(1)) > $(FLAT_LIMITS_BAD_DIR)/$(1)/check.log 2>&1; status=$$?; \
+	  sed 's/^/  /' $(FLAT_LIMITS_BAD_DIR)/$(1)/check.log; \
+	  test $$status -eq $(5) || { echo "flat limits bad: $(1) exited with $$status, not $(5)"; exit 1; }
+	@grep -qF '$(6)' $(FLAT_LIMITS_BAD_DIR)/$(1)/check.log \
+	  || { echo "flat limits bad: $(1) did not fail with '$(6)'"; exit 1; }
+endef
+
+.PHONY: flat-limits-bad
+flat-limits-bad:
+	@for corner in slow fast; do \
+	  test -s $(FLAT_FIGURES)/flat_figures_$$corner.rpt || { echo "flat limits bad: no $(FLAT_FIGURES)/flat_figures_$$corner.rpt"; exit 1; }; \
+	done
+	$(call flat_limits_case,hold_ff,fast,hold_wns_ps,-5.0,1,MISS hold_wns_ps -5.0 at FF is below 0)
+	$(call flat_limits_case,setup_ss,slow,setup_wns_ps,-2.0,1,MISS setup_wns_ps -2.0 at SS is below 0)
+	$(call flat_limits_case,skew_ss,slow,skew_ps,130.0,1,MISS skew_ps 130.0 at SS is above $(FLAT_SKEW_LIMIT))
+	$(call flat_limits_case,no_skew_ff,fast,skew_ps,,2,flat_figures_fast.rpt: no skew_ps)
+	@echo "the flat timing check fails on each figure past its limit and on a missing one, as it must"
+
 # EQUIVALENCE
 # The placed netlist of each level against its RTL, the tiles as boxes at the top.
 $(BUILD)/%/equivalence/pass: EQUIV_DIR = $(realpath $(BUILD))/$*/equivalence
@@ -364,9 +403,10 @@ signoff-tile signoff-top: signoff-%:
 # EVERY LEVEL
 # Both levels from a clean checkout to GDS, a whole sign-off run of each and the project's own checks
 # on the routed design. It runs outside CI. Every check runs, whatever failed before it.
-SIGNOFF_CHECKS := signoff-tile signoff-top correlation-tile correlation-top flat-timing-top flat-timing-bad scan-shift-tile \
-  scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile check-layout-top check-keepout-grid \
-  check-keepout-bad check-tile-1.1 check-tile-1.1-bad mutant-answers handoff handoff-bad
+SIGNOFF_CHECKS := signoff-tile signoff-top correlation-tile correlation-top flat-timing-top flat-timing-bad \
+  flat-limits-bad scan-shift-tile scan-shift-top reset-xcheck stall-test stall-workload check-layout-tile \
+  check-layout-top check-keepout-grid check-keepout-bad check-tile-1.1 check-tile-1.1-bad mutant-answers handoff \
+  handoff-bad
 
 .PHONY: signoff
 signoff: tile top
@@ -542,7 +582,6 @@ route-top: $(TOP)/final/dmod_top.odb
 gds-top: $(TOP)/final/dmod_top.gds
 views-top: $(TOP_VIEWS)/dmod_top.lef $(foreach corner,$(CORNERS),$(TOP_VIEWS)/dmod_top_$(corner).lib)
 global-route-top: $(TOP)/global_route/global_route.odb
-flat-timing-top: $(TOP)/flat_timing/flat_figures_slow.rpt $(TOP)/flat_timing/flat_figures_fast.rpt
 place-tile: $(BUILD)/dmod_tile/place/placed.odb
 route-tile: $(TILE)/final/dmod_tile.odb
 gds-tile: $(TILE)/final/dmod_tile.gds

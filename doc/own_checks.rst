@@ -622,3 +622,60 @@ The GDS is left out, because it records the time it was written.
 ``make check-tile-1.1-bad`` checks the same sums against the top's final
 files and passes only if that check fails. In rel-4 and in rel-5 all seven files were
 equal and the bad case failed on the top's DEF, as it must.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off counts only a level's own registers in its skew, so the skew over
+the top and the tiles together and setup and hold across the tiles' boundary
+rest on this check. ``make flat-timing-top`` times the routed top with every
+tile copy's netlist and extraction, one session at SS and one at FF, and
+writes ``flat_figures_slow.rpt`` and ``flat_figures_fast.rpt`` in
+``build/dmod_top/flat_timing``. A session stops when a driver with a load has
+no parasitics or when no tile register is found. ``scripts/flat_check.py``
+then reads both reports and compares these figures at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - ``setup_wns_ps``
+     - at least 0
+   * - ``hold_wns_ps``
+     - at least 0
+   * - ``skew_ps``, the spread of the clock arrival at every register of the
+       top and the tiles, without derates
+     - at most the specification's skew limit (100 ps)
+
+It prints ``MISS ...`` for each figure past its limit and one verdict line,
+``FLAT TIMING PASS`` or ``FLAT TIMING FAIL``, with setup, hold and skew at
+both corners, and exits with 1 on a miss. A missing report, a missing or
+repeated figure and a line that does not read stop it with
+``FLAT TIMING ERROR`` and exit code 2. The reports round to 0.1 ps, so a
+slack written as -0.0 is a miss.
+
+Two targets must fail. ``make flat-timing-bad`` runs the SS session without
+the tiles' extraction, which must stop on the drivers without parasitics.
+``make flat-limits-bad`` copies both reports into
+``build/dmod_top/flat_limits_bad`` once for each row below, changes one
+figure and passes only if the check fails with that row's line. It reads
+the reports as they lie, and ``FLAT_FIGURES`` names another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Expected line
+   * - ``hold_wns_ps`` -5.0 at FF
+     - ``MISS hold_wns_ps -5.0 at FF is below 0``
+   * - ``setup_wns_ps`` -2.0 at SS
+     - ``MISS setup_wns_ps -2.0 at SS is below 0``
+   * - ``skew_ps`` 130.0 at SS
+     - ``MISS skew_ps 130.0 at SS is above 100``
+   * - no ``skew_ps`` at FF
+     - ``FLAT TIMING ERROR: ...flat_figures_fast.rpt: no skew_ps``, exit 2
+
+The check and ``flat-limits-bad`` have run on hand-written reports in the
+session's format, with rel-6's setup at SS, hold and skew, and on edited
+copies of them. Neither has yet run on a routed build.

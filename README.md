@@ -169,6 +169,7 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make model-test  # the reference model's self-test
     make reset-xcheck scan-shift-tile scan-shift-top   # own checks: outputs known after reset, shift through every chain
     make flat-timing-top check-layout-tile check-layout-top   # own checks on the routed levels
+    make flat-timing-bad flat-limits-bad   # flat timing without the tiles' extraction, and its check on reports with a figure past its limit, which must fail
     make correlation-tile correlation-top   # the layout's extraction against the last whole sign-off run's
     make signoff-tile signoff-top       # a whole sign-off run of the tile (about 30 minutes) or of the top (about 90)
     make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and a copy with a stripe 0.5 um from it, which must fail
