@@ -513,9 +513,11 @@ Clocks
      - 2.4 fF
 
 Both clocks enter on the south edge and are asynchronous to each other. The
-clocks need no phase relation, because the APB bridge synchronizes every
-crossing. The top's tree balances its own registers against the tiles'
-insertion delay, so the chip sees one clock pin for each clock.
+block is specified at the rated periods. Any phase between the clocks is
+allowed, because the APB bridge synchronizes every crossing. ``pclk`` may also
+run slower, or stop between accesses, because the core never needs it. The
+top's tree balances its own registers against the tiles' insertion delay, so
+the chip sees one clock pin for each clock.
 
 The ``clk_core`` figures are the clock arrivals at every register of the top
 and of the eight tiles, 54,593 in all, timed flat with the routed tiles and
@@ -607,7 +609,9 @@ active low and may be asserted at any time. Each is released through
 two-stage synchronizers in the domains that it reaches, so the release needs no
 timing at the chip level and the two may be released in any order.
 ``clk_core`` must run while ``rst_core_n`` is low, for at least 8 cycles,
-because the flops behind the synchronizers reset synchronously. Our testbench
+because the flops behind the synchronizers reset synchronously. ``preset_n``
+has no minimum width, and ``pclk`` need not run while it is low. The front end
+resets at the first ``pclk`` edge after it asserts. Our testbench
 holds both resets low for 16 ``clk_core`` cycles with both clocks running.
 
 ``s_axis_tready`` and ``beam_valid`` fall in the cycle in which the core reset

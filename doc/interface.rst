@@ -225,7 +225,8 @@ does not change the job.
    * - record beat that reaches ``edge_count``
      - job closed with ``edge_count`` records
    * - ``s_axis_tlast`` before ``edge_count``
-     - ``framing_error`` set, job closed with the records written
+     - ``framing_error`` set, job closed with the records written, and a
+       header is due next
    * - header while records are due
      - ``framing_error`` set, job closed with the records written, and the
        beat is taken as the next job's header
@@ -273,7 +274,7 @@ never refused because of a read.
 Beam port
 ---------
 
-``beam_data`` and ``beam_last`` are held while ``beam_valid`` is high and
+``beam_valid`` stays high, and ``beam_data`` and ``beam_last`` are held, while
 ``beam_ready`` is low. Words leave in row order, 32 words a row, and only rows
 of jobs leave. ``beam_ready`` may be low for any time: the dose buffer then
 fills and the global stall holds the pipeline.
@@ -316,8 +317,9 @@ pclk cycles. ``apb_pslverr`` is valid with ``apb_pready``.
      - 0
      - [0] ``framing_error`` (W1C). [1] ``late_edge`` (W1C).
        [8] bank 0 in use (slot 0 or 2 holds a job). [9] bank 1 in use
-       (slot 1 or 3 holds a job). [10] feeder busy.
-       [24:16] dose buffer words
+       (slot 1 or 3 holds a job). [10] feeder busy: the feeder has started
+       a job (with ``run`` set) and not yet sent all of that job's rows, flush
+       rows included. [24:16] dose buffer words
    * - 0x100 + 16*i
      - ``DIE_TX[i]``
      - RW

@@ -110,9 +110,14 @@ pixel of beam 0), the first row ``r0`` and the row count ``n`` in the panel
 frame, the die index, and the last-job flag.
 
 An edge record holds two points ``(x0, y0)`` and ``(x1, y1)`` as signed 16-bit
-offsets from the job origin. The host orders the list by the first row of each
-edge after the transform, and splits any edge that leaves the +/-512 pixel
+offsets from the job origin. The host orders the list by the first row of every
+record, ``Rt = m_first >>> 4`` (for a horizontal edge, from its y), records
+without crossings included. It splits any edge that leaves the +/-512 pixel
 window of the offsets.
+
+The transformed y of every point of a job, and the rows ``r0`` to
+``r0 + n - 1``, stay inside their signed 26-bit and 20-bit ranges. A job that
+wraps either is not allowed.
 
 Transform
 ---------
