@@ -174,11 +174,10 @@ module dmod_apb_bridge (
     end
   end
 
+  // Not reset, so that a core reset cannot change them under the pclk edge that completes an
+  // access. They change only with reg_valid, which the reset holds low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else if (reg_valid) begin
+    if (reg_valid) begin
       ack_rdata <= reg_rdata;
       ack_error <= reg_error;
     end

@@ -24,7 +24,8 @@ module dmod_edge_setup
   output logic [INDEX_W-1:0] out_index,      // list place of an edge
   output setup_t out_setup,
   output logic [16:0] out_dividend,          // |dx|
-  output logic [16:0] out_divisor            // dy
+  output logic [16:0] out_divisor,           // dy
+  output logic filled                        // the queue is nearly full
 );
 
   localparam int SLOTS = 36;
@@ -238,6 +239,7 @@ module dmod_edge_setup
   end
 
   assign out_tag.valid = count != '0;
+  assign filled = count >= COUNT_W'(SLOTS - 2);
   assign out_tag.kind = slot[read_ptr].kind;
   assign out_tag.slot = slot[read_ptr].job;
   assign out_index = slot[read_ptr].index;

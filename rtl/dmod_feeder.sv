@@ -107,6 +107,7 @@ module dmod_feeder
   desc_t desc;
   logic [INDEX_W-1:0] desc_index;
   logic queue_full;
+  logic division_filled;
 
   // The held side asks for a re-read by toggling restart_toggle, and every
   // descriptor carries the toggle value that it was read under.
@@ -221,7 +222,8 @@ module dmod_feeder
     .out_index      (setup_index),
     .out_setup      (setup),
     .out_dividend   (dividend),
-    .out_divisor    (divisor)
+    .out_divisor    (divisor),
+    .filled         (division_filled)
   );
 
   dmod_divider #(
@@ -336,6 +338,7 @@ module dmod_feeder
   logic ticket_emit;
   logic ticket_cont;
   logic ticket_last;
+  logic ticket_first;
   logic [SLOT_W-1:0] ticket_slot;
   logic ticket_pass;
   logic ticket_take;
@@ -385,6 +388,7 @@ module dmod_feeder
     .ticket_emit    (ticket_emit),
     .ticket_cont    (ticket_cont),
     .ticket_last    (ticket_last),
+    .ticket_first   (ticket_first),
     .ticket_slot    (ticket_slot),
     .ticket_pass    (ticket_pass),
     .ticket_take    (ticket_take),
@@ -400,6 +404,40 @@ module dmod_feeder
     .keep_from      (keep_from)
   );
 
+  // LEAD AT THE FIRST ROW AFTER IDLE
+  // The first row of a job started from idle waits for its ticket LEAD_CYCLES, unless the division
+  // queue is nearly full or the fetch waits for the stream. The front end then runs that far ahead
+  // of the scan, and a run of records without crossings no longer leaves the scan without a ticket.
+  // Jobs that follow without a break keep the lead, so only the first row's delay grows.
+  localparam logic [5:0] LEAD_CYCLES = 6'd32;
+
+  logic lead_armed;
+  logic [5:0] lead_count;
+  logic lead_wait;
+
+  assign lead_wait = lead_armed && ticket_valid && ticket_first && !scan_active && lead_count != LEAD_CYCLES
+                     && !division_filled && !fetch_waiting;
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      lead_armed <= 1'b1;
+      lead_count <= '0;
+    end else begin
+      if (!busy) begin
+        lead_armed <= 1'b1;
+      end else if (ticket_take && ticket_first) begin
+        lead_armed <= 1'b0;
+      end
+      if (!(ticket_valid && ticket_first)) begin
+        lead_count <= '0;
+      end else if (division_filled || fetch_waiting) begin
+        lead_count <= LEAD_CYCLES;
+      end else if (lead_wait) begin
+        lead_count <= lead_count + 6'd1;
+      end
+    end
+  end
+
   dmod_feeder_scan u_scan (
     .clk          (held_clk),
     .rst_n        (rst_n),
@@ -409,7 +447,7 @@ module dmod_feeder
     .push_more2   (push_more2),
     .emit         (emit),
     .emit_entry   (emit_entry),
-    .ticket_valid (ticket_valid),
+    .ticket_valid (ticket_valid && !lead_wait),
     .ticket_emit  (ticket_emit),
     .ticket_cont  (ticket_cont),
     .ticket_last  (ticket_last),

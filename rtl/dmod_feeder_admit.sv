@@ -34,6 +34,7 @@ module dmod_feeder_admit
   output logic ticket_emit,
   output logic ticket_cont,
   output logic ticket_last,
+  output logic ticket_first,             // the job's first row
   output logic [SLOT_W-1:0] ticket_slot,
   output logic ticket_pass,
   input  logic ticket_take,
@@ -341,6 +342,7 @@ module dmod_feeder_admit
       ticket_emit <= 1'b0;
       ticket_cont <= 1'b0;
       ticket_last <= 1'b0;
+      ticket_first <= 1'b0;
       ticket_slot <= '0;
       ticket_pass <= 1'b0;
       row_tag <= 2'd1;
@@ -349,6 +351,7 @@ module dmod_feeder_admit
       ticket_emit <= 1'b1;
       ticket_cont <= row != '0 || first_cont;
       ticket_last <= last_row;
+      ticket_first <= row == '0;
       ticket_slot <= job_slot;
       ticket_pass <= spill_any;
       row_tag <= row_tag + 1'b1;
@@ -357,6 +360,7 @@ module dmod_feeder_admit
       ticket_emit <= 1'b0;
       ticket_cont <= 1'b0;
       ticket_last <= 1'b0;
+      ticket_first <= 1'b0;
       ticket_pass <= 1'b0;
       row_tag <= row_tag + 1'b1;
     end else if (ticket_take) begin

@@ -23,6 +23,7 @@ module dmod_regs (
   input  logic [1:0]         bank_busy,
   input  logic               feeder_busy,
   input  logic               feeder_row_end,   // seg_row_end at the feeder output
+  input  logic               stall_tap,        // edge 2, as the tiles get it
   input  logic [8:0]         buffer_words,
 
   // CONTROL
@@ -57,15 +58,26 @@ module dmod_regs (
   assign die_field = word[1:0];
 
   // IDLE RULE FOR CALIBRATION
+  // The count moves only on the edges that the tiles' clock gates pass, because a row held
+  // by the stall is still on its way through the dose map however long the hold lasts.
   logic [6:0] quiet_count;
+  logic       stall_q;
   logic       idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= stall_tap;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_count <= QUIET_CYCLES;
     end else if (feeder_row_end) begin
       quiet_count <= '0;
-    end else if (quiet_count != QUIET_CYCLES) begin
+    end else if (quiet_count != QUIET_CYCLES && !stall_q) begin
       quiet_count <= quiet_count + 7'd1;
     end
   end

@@ -286,6 +286,7 @@ module dmod_top
     .bank_busy(bank_busy),
     .feeder_busy(feeder_busy),
     .feeder_row_end(seg_row_end),
+    .stall_tap(stall_tap_top),
     .buffer_words(buffer_words),
     .run(run),
     .pause_q(pause_q),

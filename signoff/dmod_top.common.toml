@@ -62,7 +62,7 @@ reason = "acknowledge and core-ready levels of the handshake, synchronized back 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.ack_rdata", "u_apb_bridge.ack_error"]
-reason = "read data and error are held in clk_core while the acknowledge is high and taken after its synchronized edge"
+reason = "read data and error have no reset and change only with the core's access strobe, so they are held in clk_core from the acknowledge to the next request, through a core reset, and taken after the synchronized acknowledge"
 
 # SCAN
 [[inserted]]
