@@ -805,16 +805,32 @@ def case_overflow_jobs():
     return case
 
 
+def sliver_rows(rows):
+    shapes = one_row_rectangles(rows, 16)
+    for row in range(rows):
+        shapes.append(rectangle(250, row + 3 / 64, 252, row + 5 / 64))
+    return shapes
+
+
 def case_slivers():
     """16 one-row rectangles a row and a sliver between two sub-scanlines, 68 records a row."""
     case = Case("slivers")
     swath_x, first_row, rows = 512, 300, 7
-    shapes = one_row_rectangles(rows, 16)
-    for row in range(rows):
-        shapes.append(rectangle(250, row + 3 / 64, 252, row + 5 / 64))
-    shapes = [shifted(shape, swath_x, first_row) for shape in shapes]
+    shapes = [shifted(shape, swath_x, first_row) for shape in sliver_rows(rows)]
     origin = (px(swath_x + 128), px(first_row + rows // 2))
     case.job(shapes, 0, origin, swath_x, first_row, rows, last_job=True)
+    return case
+
+
+def case_slivers_jobs():
+    """Four jobs of the slivers' rows back to back, 28 rows, more than a job's first-row lead covers."""
+    case = Case("slivers_jobs")
+    swath_x, first_row, rows, jobs = 512, 300, 7, 4
+    for job in range(jobs):
+        job_row = first_row + job * rows
+        shapes = [shifted(shape, swath_x, job_row) for shape in sliver_rows(rows)]
+        origin = (px(swath_x + 128), px(job_row + rows // 2))
+        case.job(shapes, 0, origin, swath_x, job_row, rows, last_job=job == jobs - 1)
     return case
 
 
@@ -859,6 +875,7 @@ CASES = {
     "overlap": case_overlap,
     "late_horizontals": case_late_horizontals,
     "slivers": case_slivers,
+    "slivers_jobs": case_slivers_jobs,
     "rate_first": case_rate_first,
     "rate_alternate": case_rate_alternate,
     "rate_interleaved": case_rate_interleaved,
