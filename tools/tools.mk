@@ -199,10 +199,9 @@ stall-test-verilator:
 # Cases of dmod_top checked at its ports, each run printing one PORT CASE verdict: CAL writes while
 # the full buffer or CTRL.pause holds a job's last row, and the same writes with nothing held; a CTRL
 # read met by a core reset swept across its last pclk cycles; the row rate behind a run of 64 records
-# without crossings, as one job and as two. The bench's streamed variant of the row rate is left out,
-# because the specification's rate holds only for records written before the feeder reads them.
+# without crossings, as one job, as two, and streamed with run set.
 PORT_RUNS := cal_stall/buffer cal_stall/pause cal_stall/none apb_reset_read/sweep row_rate_runs/loaded \
-  row_rate_runs/two_jobs
+  row_rate_runs/two_jobs row_rate_runs/streamed
 PORT_DIR = $(BUILD)/tests/ports
 
 .PHONY: port-cases port-cases-sim port-cases-verilator
@@ -325,10 +324,11 @@ feeder-test-verilator:
 
 # ROW RATE MISSES
 # Cases whose rows hold at most 32 segments but that the feeder does not finish in 32 cycles, in the
-# top bench: slivers reads 68 records a row, and full_jobs and one_row_jobs take a header beat of the
-# stream for each job. They fail today and are listed open (signoff/pending), so neither CI nor make
-# signoff runs them. make row-rate-record shows where their rows' cycles go.
-ROW_RATE_MISS_CASES := slivers full_jobs one_row_jobs
+# top bench: the sliver rows read 68 records a row, and full_jobs and one_row_jobs take a header beat
+# of the stream for each job. One job of sliver rows (slivers) now passes within the lead of its first
+# row, four of them (slivers_jobs) do not. They are listed open (signoff/pending), so neither CI nor
+# make signoff runs them. make row-rate-record shows where their rows' cycles go.
+ROW_RATE_MISS_CASES := slivers slivers_jobs full_jobs one_row_jobs
 
 .PHONY: row-rate-misses row-rate-record
 
