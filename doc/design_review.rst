@@ -416,6 +416,51 @@ simulator, on cases written outside the tree with the model's case writer.
        column. route-15 reads 54.8%.
      - ``make check-layout-top``, ``make area-record`` (run record Area
        recovery of the top)
+   * - R34
+     - A ``CAL`` write accepted while the stall holds a job's last row
+       changes part of that row. The idle rule counted 64 free-running
+       cycles after the last row end, but the dose map moves only on the
+       gated clock. With ``beam_ready`` low, ``CAL[60]`` written 6,000 cycles
+       after the job's last beat gave beam 60 of row 33 dose 0 and beam 2
+       dose 255.
+     - major
+     - Fixed for release 1.4. The quiet count advances only on edges that
+       the tiles' clock gates pass, and both writes get pslverr with every
+       beam at 255, for the full buffer and for ``CTRL.pause``.
+     - ``make port-cases`` (``cal_stall`` ``buffer``, ``pause`` and
+       ``none``), in CI
+   * - R35
+     - A ``CTRL`` read met by a core reset 1.1 to 1.9 pclk cycles before
+       the edge that completes it returns 0 without pslverr. The bridge
+       cleared its read data and error with the core reset tap, two pclk
+       edges before the front end sees the reset.
+     - major
+     - Fixed for release 1.4. ``ack_rdata`` and ``ack_error`` have no
+       reset. Of 341 reads swept across three pclk cycles, 120 end with
+       pslverr and 221 return 1 (86 returned 0 before).
+     - ``make port-cases`` (``apb_reset_read``), in CI
+   * - R36
+     - Rows of 32 segments and 64 records lose 16 cycles behind a run of
+       records without crossings longer than any earlier run of the job.
+       The scan took each ticket as soon as it was issued, so the front end
+       never ran ahead. Eight rows whose fifth lists its records without
+       crossings first took 240 cycles instead of 224.
+     - major
+     - Fixed for release 1.4. The first row of a job started from idle
+       waits up to 32 cycles for the lead (feeder design notes, section
+       Admission and row tickets). The case takes 224 cycles as one job, as
+       two and streamed with ``run`` set.
+     - ``make port-cases`` (``row_rate_runs``), in CI
+   * - R37
+     - ``flat-timing-top`` could not fail. It wrote the flat WNS and
+       spread of both corners and passed once the reports existed.
+     - major
+     - Fixed for release 1.4. ``scripts/flat_check.py`` fails on a WNS
+       below 0 at either corner, on a spread above 100 ps and on a missing
+       or unreadable figure. ``make flat-limits-bad`` sees it fail on four
+       edited copies of the reports.
+     - ``make flat-timing-top`` and ``make flat-limits-bad`` in
+       ``make signoff``
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

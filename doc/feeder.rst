@@ -224,21 +224,20 @@ enables.
 
 The queue lets the fetch unit run ahead of the divider, and its depth is set
 by the longest run of records without crossings that a legal list can hold.
-A row of at most 32 segments and 64 records keeps the rate only if the
-fetch unit never waits on a full queue, since two records a cycle is then
-exactly what the rows need. While the fetch unit reads a run of ``2k``
-records without crossings, the divider takes ``k`` edges that must already
-wait in the queue. The longest run is 64 records (a row's 32 after its edges
-and the next row's 32 before its edges), so the queue needs 32 entries for
-the run. The divider stages and the descriptor queue behind it stay full
-during the run and cover its latency, while the four stages from the edge
-store's output to the queue (the record register, the two transform stages
-and the setup stage) hold records of the run and none of its edges. We add
-those four to the 32, and the queue has 36 entries. In the top bench the
-case ``rate_alternate``, which has such runs between all its rows, takes
-32.57 cycles a row with 32 entries and 32.00 with 33, 34, 35, 36, 40, 48
-and 64. The pointers wrap at 36, so the depth need not
-be a power of two.
+Rows of at most 32 segments and 64 records need two records and one
+division a cycle, exactly what the fetch unit and the divider give, so
+neither can make up a cycle that it loses. While the fetch unit reads a run
+of ``2k`` records without crossings, the divider takes ``k`` edges that must
+already wait in the queue. They wait there only if the front end is ahead of
+the rows, and the feeder builds that lead at the first row of a job started
+from idle (section Admission and row tickets). The longest run is 64 records
+(a row's 32 after its edges and the next row's 32 before its edges), so the
+queue needs 32 entries for the run. The divider stages and the descriptor
+queue behind it stay full during the run and cover its latency, while the
+four stages from the edge store's output to the queue (the record register,
+the two transform stages and the setup stage) hold records of the run and
+none of its edges. We add those four to the 32, and the queue has 36
+entries. The pointers wrap at 36, so the depth need not be a power of two.
 
 A job is taken when ``run`` is high and the next job slot in turn holds a
 prepared job that the fetch unit has not taken. The unit keeps a taken flag
@@ -345,6 +344,20 @@ is ignored. Because an edge past the job's last row has become the end
 item, an edge in the lookahead that is not due never closes the job's last
 row. A start or end item does, and the admission then takes that item in
 ``IDLE`` or ``FLUSH``.
+
+The first row of a job that starts while the feeder is idle waits for the
+lead. Its ticket is taken 32 held cycles after its issue, or earlier once the
+division queue holds 34 entries or the fetch unit waits for the stream. In
+that time the front end fills the queue, and a later run of records without
+crossings drains the queue instead of stopping the scan. Without the wait a
+run of 64 records without crossings that is longer than every run before it
+in the job would leave the scan without a ticket for 16 cycles. Jobs that
+follow without a break keep the lead, so the wait comes back only after the
+feeder has been idle (``busy`` low). A job that streams in slower than two
+records a cycle gets no lead, because the fetch unit then waits for the
+stream. In the port case ``row_rate_runs`` the longest run comes at the
+fifth row, and the eight rows take 224 cycles as one job, as two jobs and
+streamed with ``run`` set.
 
 Rows are tagged modulo 4. The scan counts the entries of each tag, and how
 many of them have one or two rows left, so the final size of a row is known
@@ -541,12 +554,12 @@ gives the runs with every record written, flush rows included, from
      - 32
    * - full_jobs
      - 18
-     - 32.18
+     - 32.12
      - 33
    * - one_row_jobs
      - 10
-     - 32.78
-     - 33
+     - 32.67
+     - 34
    * - overflow_jobs
      - 16
      - 68.47
@@ -579,31 +592,35 @@ All eight take 32.00 in the top bench and are in its run list. With the
 queue of eight, ``late_horizontals`` took 38.29, ``rate_first`` 37.14,
 ``rate_alternate`` 39.43 and ``rate_jobs`` 34.61.
 
-Three cases stay above 32 in the top bench and are run by
+Four cases of rows of 32 segments are run apart from the run list, by
 ``make row-rate-misses``. ``make row-rate-record`` shows where their rows'
 cycles go, from ``tests/row_rate/row_monitor.sv`` and
 ``scripts/row_cycles.py``, and gives each case's bounds.
 
 * ``slivers`` has 68 records in each of its seven rows, 16 one-row
-  rectangles and a sliver without crossings. The read bound is
-  476 / (2 x 7) = 34.00 cycles a row, and each of rows 1 to 5 takes 34 in the
-  record. The bench's mean of 33.33 is lower than the bound because it runs
-  from the first row's end and counts the flush rows.
+  rectangles and a sliver without crossings. Its read bound is
+  476 / (2 x 7) = 34.00 cycles a row, but the lead of its first row covers
+  its seven rows, and it takes 32.00 in the top bench and 32 a row in the
+  record.
+* ``slivers_jobs`` has four such jobs back to back, 28 rows. The lead is
+  spent after the 13th row, each later row takes 34 to 36 in the record, and
+  the case takes 33.19 in the top bench. It misses the rate.
 * ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows)
   streamed back to back. Its read bound is 32.00, and the stream brings them
   in 512 record beats and 4 header beats, so its stream bound is
-  516 / 16 = 32.25. It takes 32.27. Each job's first row waits 2 cycles in the
-  record: one for the header beat and one for the cycle in which the ingest
-  opens the slot with the die entry. Before the job slots, with one job a
-  bank, the third job's writes waited for the first job's last row and the
-  case took 37.33.
+  516 / 16 = 32.25. It takes 32.27, and two of its rows take 33 in the record,
+  waiting for the admission.
 * ``one_row_jobs`` has eight jobs of one full row each (512 records, 8 rows).
   Its read bound is 32.00 and its stream bound 264 / 8 = 33.00. It takes
-  33.14, and each row 34 in the record, for the same two cycles a job.
+  32.57, and its rows 3 to 7 take 33 or 34 in the record.
 
-The second and third cases equal their stream bound within a cycle a row and
-miss their read bound only by the stream's header beats and the ingest's
-opening cycle, which no row of a single job pays.
+The last three miss 32 cycles a row. The jobs of ``full_jobs`` and
+``one_row_jobs`` stream in as the feeder reads them, so the rate of the
+specification does not apply to them, and they miss their read bound only by
+the stream's header beats and the ingest's opening cycle, which no row of a
+single job pays. The rows of the sliver cases start more than 64 records.
+The top bench's mean runs from the first row's end, so the lead of the first
+row brings it below a case's bounds.
 
 Open points
 -----------

@@ -295,8 +295,11 @@ APB
 
 The APB slave follows the AMBA APB protocol with wait states. The registers
 live in ``clk_core``. The bridge in ``pclk`` passes each access to the core
-through a four-phase request and acknowledge, so an access takes about ten
-pclk cycles. ``apb_pslverr`` is valid with ``apb_pready``.
+through a four-phase request and acknowledge. An access takes five or six
+pclk cycles from its setup edge (the first edge at which ``apb_psel`` is high)
+to the edge that completes it: five after an idle cycle, and six when its
+setup phase follows the completion of the access before it.
+``apb_pslverr`` is valid with ``apb_pready``.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -357,9 +360,12 @@ Calibration
 ~~~~~~~~~~~
 
 ``CAL`` writes are accepted only while the block is idle: every job slot free, the
-feeder idle and no row-end flag sent in the last 64 ``clk_core`` cycles.
-Otherwise the write gets ``apb_pslverr`` and changes nothing. ``CAL`` reads
-return 0 without an error.
+feeder idle and no row-end flag sent in the last 64 ``clk_core`` cycles in
+which the pipeline moved. Cycles in which the stall holds the pipeline do not
+count, because a held row is still on its way through the dose map.
+Otherwise the write gets ``apb_pslverr`` and changes nothing. Every row of a
+job is therefore mapped with the calibration in force when the feeder started
+the job. ``CAL`` reads return 0 without an error.
 
 Errors
 ~~~~~~
@@ -380,7 +386,10 @@ Resets at the APB port
    * - core reset while an access waits
      - the access completes with ``apb_pslverr``; the core side ignores the
        request until it has seen the synchronized request low after the
-       reset, so the access is never performed later
+       reset, so the access is never performed later. A core reset that
+       asserts less than two pclk cycles before the edge that completes an
+       access can find it already performed. The access then completes
+       normally, and a read returns the value from before the reset.
    * - pclk reset while an access waits
      - the access is abandoned; the core keeps running, and the bridge starts
        no new request until the core's acknowledge is low

@@ -203,16 +203,20 @@ cycles.
 
 The feeder sends one row every 32 cycles while each row has at most 32
 active edges and at most 64 records of the list take it as their first row,
-those without crossings included, and while the job's records are written
-before the feeder reads them. The edge store gives two records a cycle, so a
-job of ``E`` records and ``R`` rows cannot average fewer than ``E / (2 R)``
-cycles a row, and a row that starts more than 64 records takes more than 32.
-Jobs that follow each other on the stream come at two records a beat and
-one header beat a job, so ``J`` jobs of ``E`` records in all and ``R`` rows
-in all cannot average fewer than ``(E / 2 + J) / R`` cycles a row. Four jobs
-are held at once, and the ingest writes a job into the edge store while the
-rows of the two jobs before it run (section Edge store and job slots of the
-interface specification).
+those without crossings included, and while every record of a job is taken
+from the stream before the feeder starts the job, as for a job loaded while
+``CTRL.run`` is 0. The rate is the mean interval between the ``beam_last``
+words of a job's first and last rows, with ``beam_ready`` high. The first row
+of a job that the feeder starts from idle waits up to 32 cycles more, so that
+the feeder runs ahead of the rows that follow. The edge store gives two
+records a cycle, so a job of ``E`` records reaches its last row no sooner
+than ``E / 2`` cycles after the feeder starts it, and rows that start more
+than 64 records fall behind 32 cycles a row once that lead is spent. Jobs
+that follow each other on the stream come at two records a beat and one
+header beat a job, so ``J`` jobs of ``E`` records in all take at least
+``E / 2 + J`` cycles of the stream. Four jobs are held at once, and the
+ingest writes a job into the edge store while the rows of the two jobs before
+it run (section Edge store and job slots of the interface specification).
 
 Every row ends with the row-end flag, on its last segment or on a flag-only
 beat for a row without segments. Each row carries two more flags:

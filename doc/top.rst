@@ -159,8 +159,7 @@ four-phase handshake:
 4. The core drops ``ack`` when it sees ``req`` low, and the front end starts
    no new access until it sees ``ack`` low.
 
-An access takes six pclk cycles from its setup phase to ``apb_pready``. The
-front end has two state flops, ``req`` and ``done``, and only ``req`` is set
+The front end has two state flops, ``req`` and ``done``, and only ``req`` is set
 from idle.
 
 The reset rules are kept as follows:
@@ -179,6 +178,12 @@ The reset rules are kept as follows:
   ``done`` cycle lets a core reset that comes after ``ack`` is seen still end
   the access with pslverr. ``apb_pready`` and ``apb_pslverr`` never depend on
   the asynchronous assertion itself.
+* The core registers of read data and error (``ack_rdata``, ``ack_error``)
+  have no reset and change only with the core's access strobe, which the
+  reset holds low. A core reset that asserts within the two pclk edges
+  before ``core_down`` reaches the front end therefore leaves them as the
+  completing edge copies them, and the access ends with the value that was
+  read.
 * A pclk reset clears the front end only. The ``ack`` and ``armed``
   synchronizers are never reset, so after a pclk reset they show the core's
   real state and no request is raised while the core still holds ``ack``
@@ -200,9 +205,10 @@ on the registered die index of the captured header.
 A ``CAL`` write is forwarded to the tiles as registered ``cal_we``,
 ``cal_beam``, ``cal_gain`` and ``cal_offset``, and only while the block is
 idle: every job slot free, the feeder not busy, and no ``seg_row_end`` at the
-feeder output for 64 cycles. The last condition is a counter that restarts on
-every cycle with ``seg_row_end`` high and saturates at 64. It starts saturated
-after reset. A refused ``CAL`` write gets pslverr.
+feeder output for 64 cycles in which the pipeline moved. The last condition
+is a counter that restarts on every cycle with ``seg_row_end`` high, advances
+only on edges that the tiles' clock gates pass (its own copy of the stall at
+edge 3), and saturates at 64. It starts saturated after reset. A refused ``CAL`` write gets pslverr.
 
 Dose path
 ---------
@@ -308,7 +314,8 @@ Clock-domain crossings
      - synchronizer, two flops in ``pclk``
    * - ``u_apb_bridge.apb_prdata``, ``apb_pslverr``
      - ``u_apb_bridge.ack_rdata``, ``ack_error`` (clk_core)
-     - qualified by the synchronized ``ack``, held while ``ack`` is high
+     - qualified by the synchronized ``ack``, and held from ``ack`` to the
+       next request, a core reset included, because they have no reset
    * - ``u_core_reset_sync.stage``, ``u_stream_reset_sync.stage``,
        ``u_beam_reset_sync.stage``
      - ``rst_core_n``

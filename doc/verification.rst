@@ -263,11 +263,11 @@ by first row allows:
      - 32.00
      - 32.00
 
-Three cases outside the run list are listed misses, run by
-``make row-rate-misses``, which fails on all three today. ``make row-rate-record``
-prints where each row's cycles go and each case's bounds. Jobs streamed back
-to back also have a stream bound: one header beat a job and two records a
-beat, ``(E / 2 + J) / R`` for ``J`` jobs.
+Four cases outside the run list are run by ``make row-rate-misses``, and
+three of them are listed misses. ``make row-rate-record`` prints where each
+row's cycles go and each case's bounds. Jobs streamed back to back also have
+a stream bound: one header beat a job and two records a beat,
+``(E / 2 + J) / R`` for ``J`` jobs.
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +280,14 @@ beat, ``(E / 2 + J) / R`` for ``J`` jobs.
    * - ``slivers``: the rectangles of ``late_horizontals`` and one sliver
        between two sub-scanlines a row
      - 7 rows of 32 segments and 68 records
-     - 33.33 cycles a row on average, 36 at most
-     - 476 / (2 x 7) = 34.00, and rows 1 to 5 take 34 each
+     - 32.00 cycles a row on average, 32 at most
+     - 476 / (2 x 7) = 34.00
      - one job
+   * - ``slivers_jobs``: four jobs of the rows of ``slivers``
+     - 28 rows of 32 segments and 68 records
+     - 33.19 on average, 36 at most
+     - 1,904 / (2 x 28) = 34.00, and rows 14 to 27 take 33 to 36
+     - 956 / 28 = 34.14
    * - ``full_jobs``: four jobs of four rows of ``late_horizontals``'s kind
      - 16 rows of 32 segments and 64 records
      - 32.27 on average, 36 at most
@@ -290,16 +295,54 @@ beat, ``(E / 2 + J) / R`` for ``J`` jobs.
      - 516 / 16 = 32.25
    * - ``one_row_jobs``: eight jobs of one such row each
      - 8 rows of 32 segments and 64 records
-     - 33.14 on average, 36 at most
+     - 32.57 on average, 36 at most
      - 512 / (2 x 8) = 32.00
      - 264 / 8 = 33.00
 
-``slivers`` is held by the edge store's two reads a cycle. ``full_jobs`` and
-``one_row_jobs`` are held by the stream's header beats and by the cycle in
-which the ingest opens each job's slot; the record shows 2 cycles at each
-job's first row. Before the job slots, ``full_jobs`` took 37.33, because the
-ingest wrote the third job only once the first had ended its last row
-(design review, R31). The three items are open in ``signoff/pending``.
+The sliver rows are held by the edge store's two reads a cycle. One job of
+them ends within the lead that the feeder builds at its first row, four do
+not. ``full_jobs`` and ``one_row_jobs`` are held by the stream's header beats
+and by the cycle in which the ingest opens each job's slot. Before the job
+slots, ``full_jobs`` took 37.33, because the ingest wrote the third job only
+once the first had ended its last row (design review, R31). The items are
+open in ``signoff/pending``.
+
+Port cases
+----------
+
+``make port-cases`` runs a unit bench of ``dmod_top`` (``tests/ports``) in
+the simulator and in Verilator, in CI. It builds its own streams and checks
+each result at the ports, one verdict line a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Pass when
+     - Finding
+   * - ``cal_stall`` ``buffer``, ``pause``
+     - One job of 34 full rows with ``beam_ready`` low, then ``CAL[2]`` and
+       ``CAL[60]`` written with gain 0, 6,000 cycles after the last beat,
+       while the full buffer (or ``CTRL.pause``) holds row 33
+     - both writes get pslverr and every beam of the 34 rows is 255
+     - R34
+   * - ``cal_stall`` ``none``
+     - the same writes with nothing held
+     - both writes accepted, every beam 255
+     - R34
+   * - ``apb_reset_read`` ``sweep``
+     - 341 ``CTRL`` reads, each met by a core reset 0.1 ns later than the
+       one before, from 3.2 pclk cycles before the completing edge to 0.2
+       after it
+     - every read ends with pslverr or returns 1
+     - R35
+   * - ``row_rate_runs`` ``loaded``, ``two_jobs``, ``streamed``
+     - eight rows of 16 rectangles, the fifth listing its records without
+       crossings first, as one job loaded with ``run`` low, as two jobs, and
+       streamed with ``run`` set
+     - every ``beam_last`` 32 cycles after the one before, 224 in all
+     - R36
 
 The case ``overflow_jobs`` in the run of ``origin`` and ``overflow`` has a
 first job whose every row ends with an overflow pass while the third job is
