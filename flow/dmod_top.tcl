@@ -98,6 +98,7 @@ set clock_layers M4-M7
 set scan_clock_chains {{clk_core 0 16} {pclk 16 1}}
 set scan_chain_end_barred {*_sync/stage\[0\]*}
 set scan_bands_across 1   ;# the spine's strips, so that their links cross the spine
+set keep_port_buffers 1
 set scan_enable_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}   ;# root, branch, leaf
 set scan_enable_fanout {16 40}   ;# branch, leaf
 # Once the tree stands, each chain is ordered again leaf by leaf. On release 1.2's top, 5,333 links

@@ -361,6 +361,25 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# The setup repair of the later stages removes buffers that carry no slack, and took the one of
+# s_axis_tlast (release run rel-7), while sign-off wants a buffer between every port and the logic.
+# A level with keep_port_buffers set keeps each port's single buffer from later repair.
+if {[info exists ::keep_port_buffers] && $::keep_port_buffers} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers kept from repair: $kept of [llength [$block getBTerms]] ports"
+}
+
 # LEGALIZATION
 detailed_placement
 check_placement
