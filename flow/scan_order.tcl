@@ -102,8 +102,12 @@ dict for {chain labels} $chains {
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  # The input after the chain may be a port buffer that the stitch stage keeps from repair.
+  set kept [[$next_input getInst] isDoNotTouch]
+  [$next_input getInst] setDoNotTouch 0
   $next_input disconnect
   $next_input connect $previous
+  [$next_input getInst] setDoNotTouch $kept
 
   set position 0
   foreach label [concat [lmap inst $ordered { name_of $inst }] $block_labels] {
