@@ -388,12 +388,14 @@ Layout stages
 ~~~~~~~~~~~~~
 
 Both levels run the same stages. After global placement the level is
-stitched, its port buffers are inserted and it is legalized. The clock tree,
-global route, ECO and final stages each time the slow and the fast corner in
-one session, and read the port budgets again once their parasitics are in.
-Setup is repaired at SS with a margin of 10 ps and hold at FF with the level's
-hold margin (10 ps at both levels), after the tree and again on the global
-routes. The ECO stage extracts the routed database and repairs what is still
+stitched, its port buffers are inserted and it is legalized. At the top each
+port's buffer is then kept from later repair, because the setup repair removes
+buffers that carry no slack and sign-off wants a buffer between every port and
+the logic. The clock tree, global route, ECO and final stages each time the
+slow and the fast corner in one session, and read the port budgets again once
+their parasitics are in. Setup is repaired at SS with a margin of 10 ps and
+hold at FF with the level's hold margin (10 ps at the tile, 6 ps at the top),
+after the tree and again on the global routes. The ECO stage extracts the routed database and repairs what is still
 below either margin, with every other cell locked. The final stage fills every
 row, writes the database and the DEF, and extracts the parasitics for its
 reports and for the views, which are written one corner a session.
