@@ -959,6 +959,106 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 11,218
      - 0dc63c6
+   * - signoff-38
+     - top
+     - partial run of 7d29267 in the working tree (lock, design, bench, mutants, coverage), SIGNOFF PARTIAL with 5 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7d29267
+   * - rel-7
+     - both
+     - ``make signoff`` on a clean checkout of 25d12c6: the tile's whole run SIGNOFF PASS, the top's failed ``electrical`` (no buffer at ``s_axis_tlast``) and was stopped during ``drc``; flat timing and its bad cases run on its build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25d12c6
+   * - signoff-39
+     - tile
+     - whole run of rel-7's tile (release 1.1's), SIGNOFF PASS, 27 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 25d12c6
+   * - signoff-40
+     - top
+     - whole run of rel-7's top, ``electrical`` failed (port_buffers at ``s_axis_tlast``), stopped during ``drc``
+     - +63.4
+     - 0
+     - +7.1
+     - 
+     - 
+     - 11,271
+     - 25d12c6
+   * - rel-8
+     - both
+     - ``make signoff`` on a clean checkout of 09d708a, stopped at the top's clock tree stage (ODB-0370 on the do-not-touch ``scan_out`` buffer)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 09d708a
+   * - rel-9
+     - both
+     - ``make signoff`` on a clean checkout of ea320b8 beside the lock: both whole runs SIGNOFF PASS, sign-off: 21 passed, 0 failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ea320b8
+   * - signoff-41
+     - tile
+     - whole run of rel-9's tile (release 1.1's), SIGNOFF PASS, 27 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - ea320b8
+   * - signoff-42
+     - top
+     - whole run of rel-9's top, SIGNOFF PASS, 29 checks, ``lock`` and the locked bench included
+     - +30.8
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 11,281
+     - ea320b8
+   * - signoff-43
+     - tile
+     - release bars on rel-9's tile, SIGNOFF PASS, 28 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - ea320b8
+   * - signoff-44
+     - top
+     - release bars on rel-9's top, not ended when this table was written
+     - +30.8
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 11,281
+     - ea320b8
 
 Records:
 
@@ -989,3 +1089,5 @@ Records:
   57.4% to 54.8%.
 * Release 1.3: rel-6 and signoff-34 to signoff-37, the release run of the recovered top, its two
   failed bad cases and their mending.
+* Release 1.4: signoff-38 to signoff-44 and rel-7 to rel-9, the port cases of the mended RTL, the two first
+  release runs and what stopped them, and the release run.

@@ -7,25 +7,25 @@ dmod_tile,excepted_endpoints,0
 dmod_tile,exceptions,2
 dmod_tile,hold_slack_ns,0.011551
 dmod_tile,period_ns,0.941
-dmod_tile,power_mw,10.9073
+dmod_tile,power_mw,10.8883
 dmod_tile,setup_slack_ns,0.040728
 dmod_tile,synth_cells,21118
 dmod_tile,timed_endpoints,19298
 dmod_tile,wire_length_um,110002
 dmod_top,bench_row_cycles,32
-dmod_top,cell_area_um2,11217.6
+dmod_top,cell_area_um2,11281.1
 dmod_top,core_area_um2,88664.9
 dmod_top,die_area_um2,90059.5
 dmod_top,excepted_endpoints,362
 dmod_top,exceptions,15
-dmod_top,hold_slack_ns,0.006904
+dmod_top,hold_slack_ns,0.00821
 dmod_top,max_delays_ns,0.941
 dmod_top,period_ns,0.941
-dmod_top,power_mw,187.677
-dmod_top,setup_slack_ns,0.042324
-dmod_top,synth_cells,59323
-dmod_top,timed_endpoints,71404
-dmod_top,wire_length_um,540140
+dmod_top,power_mw,187.54
+dmod_top,setup_slack_ns,0.030805
+dmod_top,synth_cells,59226
+dmod_top,timed_endpoints,71440
+dmod_top,wire_length_um,533476
 dmod_top_eco,bench_row_cycles,32
 dmod_top_eco,cell_area_um2,9368.39
 dmod_top_eco,core_area_um2,85866.1

@@ -10,7 +10,7 @@ the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS co
 
 ![The routed top level, labelled](doc/top_layout.png)
 
-The routed top of release 1.3 (385.344 x 233.712 um, drawn from the GDS of run rel-6): the
+The routed top of release 1.4 (385.344 x 233.712 um, drawn from the GDS of run rel-9): the
 edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light blue) in two
 rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east, and the beam
 port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring faint. The picture
@@ -20,13 +20,32 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
-| 1.3 (candidate) | `0dc63c6`; `ce895c4` mends two bad cases | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), release bars pass (tile 28, top 30), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; at `ce895c4` both bad cases fail as they must on rel-6's build, but no whole `make signoff` has run on it |
+| 1.4 | `ea320b8` | rel-9: `make signoff` on a clean checkout, with signoff-41 (tile) and signoff-42 (top); release bars signoff-43 and signoff-44 | both levels SIGNOFF PASS (tile 27 checks, top 29), 21 of 21 own checks; release bars: tile 28 checks; the top's run (signoff-44) had not ended when this was written |
+| 1.4, first builds (withdrawn) | `25d12c6`, `09d708a` | rel-7, with signoff-39 (tile) and signoff-40 (top); rel-8 | rel-7: tile SIGNOFF PASS, top failed `electrical` (no buffer at `s_axis_tlast`); rel-8 stopped at the clock tree stage; superseded by `ea320b8` |
+| 1.3 (candidate, superseded) | `0dc63c6`; `ce895c4` mends two bad cases | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), release bars pass (tile 28, top 30), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; at `ce895c4` both bad cases fail as they must on rel-6's build, but no whole `make signoff` has run on it |
 | 1.2 | `35fa584` | rel-5: `make signoff` on a clean checkout, with signoff-28 (tile) and signoff-29 (top); release bars signoff-30 and signoff-31 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 20 own checks; release bars: tile 28 checks, top 30 checks |
 | 1.2, first build (withdrawn) | `de1858e` | rel-4, with signoff-22 to signoff-25 | both levels SIGNOFF PASS, 17 of 18 own checks (`correlation-top` failed) and `full_jobs` 5.33 cycles a row above its bound; superseded by `35fa584` |
 | 1.1 | `012b81f` | rel-2: `make signoff` on a clean checkout, with signoff-17 (tile) and signoff-18 (top after the keep-out ECO); release bars signoff-19 and signoff-20 | both levels SIGNOFF PASS (tile 27 checks, top 30 with `frozen`), 17 of 17 own checks; release bars: tile 28 checks, top 31 checks |
 | 1.0 | `dea07b0` | rel-1: `make signoff` on a clean checkout, with signoff-11 (tile) and signoff-12 (top); release bars signoff-13 and signoff-14 | both levels SIGNOFF PASS, 13 of 13 own checks |
 
 The repository holds no release tag; each release is named by its commit and is rebuilt at it.
+
+Release 1.4 mends three defects at the top's ports and a flat timing check that could not fail,
+and leaves the tile as it was (run record Release 1.4; design review, R34 to R37):
+
+* A `CAL` write is accepted only after 64 cycles without a row end in which the pipeline moved, so
+  a row held in the dose map by the stall keeps its calibration. Before, a write 6,000 cycles after
+  a job's last beat, with the full buffer holding its last row, changed one beam of that row.
+* The bridge's read data and error have no reset. A read met by a core reset in its last pclk
+  cycles now returns the register's value or pslverr (86 of 341 swept reads returned 0 before).
+* The first row of a job started from idle waits up to 32 cycles, so the feeder runs ahead of the
+  rows. Eight rows of 32 segments and 64 records whose fifth row lists its records without
+  crossings first take 224 cycles, as one job, as two and streamed (240 before).
+* `flat-timing-top` fails on a WNS below 0 at either corner and on a spread above 100 ps, and
+  `make flat-limits-bad` sees it fail on edited reports.
+* The top's layout keeps each port's buffer from the later setup repair, which had removed the
+  buffer of `s_axis_tlast` in the first release run.
+* `make port-cases` checks the three defects at the ports, in CI.
 
 Release 1.3 brings the top back to its utilization target of 54% by area recovery and leaves the
 RTL and the tile as they were (run records Area recovery of the top and Release 1.3):
@@ -74,6 +93,14 @@ Release 1.2 changed the top's RTL for the row rate and left the tile as it was:
   utilization 57.4% routed). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release
   1.1's by SHA-256 (`make check-tile-1.1`).
 
+Both levels of release 1.4 pass their whole runs in rel-9: `dmod_tile` SIGNOFF PASS with 27 checks
+(signoff-41) and `dmod_top` SIGNOFF PASS with 29 (signoff-42), `lock` included at both, with the
+locked bench. `make signoff` at `ea320b8` ends with `sign-off: 21 passed, 0 failed`, with the flat
+timing check against its limits and its bad cases among them. Under the release bars
+(`signoff run --release`) `dmod_tile` passes with 28 checks (signoff-43); the top's bars (signoff-44) had not ended when
+this was written. Run record: `runs/release_1_4.rst`. The port cases fail on release 1.3's RTL
+(`f73c825`) and pass at `ea320b8`.
+
 Both levels of release 1.3 pass their whole runs in rel-6: `dmod_tile` SIGNOFF PASS with 27 checks
 (signoff-34) and `dmod_top` SIGNOFF PASS with 29 (signoff-35), `lock` included at both, with the
 locked bench. `make signoff` at `0dc63c6` ended with `sign-off: 18 passed, 2 failed`. Two bad cases
@@ -98,11 +125,14 @@ cases. Under the release bars (`signoff run --release`) `dmod_tile` passes with 
 What stays open (`signoff/pending`):
 
 * `row_rate_slivers`: a row that starts 68 records cannot be read in 32 cycles at two records a
-  cycle. `slivers` takes 33.33 cycles a row against its read bound of 34.00 (`make row-rate-misses`).
+  cycle. One job of seven such rows (`slivers`) ends within its first row's lead at 32.00 cycles a
+  row, and four jobs (`slivers_jobs`) take 33.19 against a read bound of 34.00
+  (`make row-rate-misses`).
 * `row_rate_job_headers`: jobs streamed back to back bring a header beat each, and the ingest takes
   one more cycle to open each job's slot. `full_jobs` takes 32.27 cycles a row against its stream
-  bound of 32.25, and eight jobs of one full row (`one_row_jobs`) 33.14 against 33.00, both against
-  a read bound of 32.00 (design review, R31).
+  bound of 32.25, and eight jobs of one full row (`one_row_jobs`) 32.57 against 33.00, both against
+  a read bound of 32.00 (design review, R31). Their jobs stream in as the feeder reads them, which
+  the specification's rate leaves out.
 
 Beside them, the SRAMs have a typical Liberty view only, derated by 10%, and no layout; the IR drop
 rests on the assumed bump map; and in the shift mode an open timer leaves the registers behind the
@@ -114,25 +144,25 @@ Runs are named as in `runs/runs.rst`; the closure of each class of check is reco
 
 | Target | Specification | Measured | Met | Run |
 | --- | --- | --- | --- | --- |
-| Bit-exact doses against the model | every case | 12 of 12 bench runs pass in the simulator and Verilator; 16 of 16 bench items in sign-off | met | `make bench-test`, signoff-35 |
-| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; `slivers` 33.33 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 33.14 (stream bound 33.00) | met for the run list; missed by the three listed cases | `test=workload`, `test=directed`, `make row-rate-misses` |
-| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-6) |
-| Control outputs after reset | never unknown | known in both runs | met | `make reset-xcheck` (rel-6) |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-6) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +42.3 ps; flat with the routed tiles +36.3 ps | met | signoff-34, signoff-35, rel-6 flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +6.9 ps at FF, +14.0 ps at TT, +25.4 ps at SS; flat +7.0 ps at FF, +24.8 ps at SS | met | signoff-34, signoff-35, rel-6 flat timing |
+| Bit-exact doses against the model | every case, whatever the stall pattern | 12 of 12 bench runs in the simulator; 16 of 16 bench items in sign-off; `cal_stall` in the port cases: a row held by the stall keeps its calibration, 0 of 8,704 beams off | met | `make bench-test-sim` (7d29267), signoff-42, `make port-cases` |
+| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; `row_rate_runs` 224 cycles for 8 rows as one job, two jobs and streamed (240 in release 1.3); `slivers` 32.00; `slivers_jobs` 33.19 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 32.57 (stream bound 33.00) | met for the run list and the port cases; missed by the three listed cases | `test=workload`, `test=directed`, `make port-cases`, `make row-rate-misses` |
+| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-9) |
+| Control outputs after reset | never unknown; a read met by a core reset ends with pslverr or the register's value | known in both runs; 0 of 341 swept reads wrong | met | `make reset-xcheck` (rel-9), `make port-cases` |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-9) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +30.8 ps; flat with the routed tiles +18.1 ps (`s_axis_tdata[93]` to `u_ingest/header[0]`), checked against 0 | met | signoff-41, signoff-42, `make flat-timing-top` (rel-9) |
+| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +8.2 ps at FF, +14.4 ps at TT, +24.7 ps at SS; flat +8.2 ps at FF, +22.7 ps at SS, checked against 0 | met | signoff-41, signoff-42, `make flat-timing-top` (rel-9) |
 | Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner between the session of all corners and each alone; hold within 0.06 ps of sign-off at every corner; setup at FF 7.4 ps above sign-off, whose worst FF setup path lies inside the tile, and at TT 1.5 ps | met | `make handoff` (rel-6) |
-| Skew across the top and the tiles | at most 100 ps | 70.3 ps at SS, 42.0 ps at FF (spread of every register's clock arrival, flat) | met | rel-6 flat timing |
-| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-34 |
-| Top cells of its own | about 50,000 (ceiling 100,000) | 59,323 synthesized, 66,776 routed | within the ceiling; 19% over the estimate in synthesis | signoff-35 |
-| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-6) |
-| Utilization, top (plan's definition) | 54% | 54.8% routed (57.4% in release 1.2) | met within a point; 54.0% itself not reached | `make check-layout-top` (rel-6) |
-| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-34, signoff-35 |
-| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-6) |
-| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-6) |
-| SLVT share | at most 32% of cells | tile 2.3%, top 9.4% | met | `make check-layout-tile`, `make check-layout-top` (rel-6) |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.55% on VDD and 1.89% on VSS | met | signoff-34, signoff-35 |
-| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 187.7 mW with its tiles and SRAMs (188.3 mW in release 1.2) | reported | signoff-34, signoff-35 |
+| Skew across the top and the tiles | at most 100 ps | 69.9 ps at SS, 45.1 ps at FF (spread of every register's clock arrival, flat), checked against 100 ps; the check fails on four edited reports | met | `make flat-timing-top`, `make flat-limits-bad` (rel-9) |
+| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-41 |
+| Top cells of its own | about 50,000 (ceiling 100,000) | 59,226 synthesized, 66,977 routed | within the ceiling; 18% over the estimate in synthesis | signoff-42 |
+| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-9) |
+| Utilization, top (plan's definition) | 54% | 54.9% routed (54.8% in release 1.3, 57.4% in release 1.2) | met within a point; 54.0% itself not reached | `make check-layout-top` (rel-9) |
+| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-41, signoff-42 |
+| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-9) |
+| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-9) |
+| SLVT share | at most 32% of cells | tile 2.3%, top 7.9% | met | `make check-layout-tile`, `make check-layout-top` (rel-9) |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.58% on VDD and 1.90% on VSS | met | signoff-41, signoff-42 |
+| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 187.5 mW with its tiles and SRAMs (187.7 mW in release 1.3) | reported | signoff-41, signoff-42 |
 
 ## Layout of the repository
 
@@ -141,7 +171,7 @@ Runs are named as in `runs/runs.rst`; the closure of each class of check is reco
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench and the project's own SRAM and clock-gate models |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated cases, and the unit benches of the tile, the feeder, the stall path and the stall workload |
+| `tests/` | generated cases, and the unit benches of the tile, the feeder, the stall path, the stall workload and the top's port cases |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | one Tcl script per layout stage, and the settings of each level |
 | `tools/` | everything that names the tools of the flow, with their versions (`tools/README.rst`) |
@@ -175,7 +205,8 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and a copy with a stripe 0.5 um from it, which must fail
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
     make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
-    make row-rate-misses row-rate-record     # the three listed row-rate misses, and where their rows' cycles go and their bounds
+    make row-rate-misses row-rate-record     # the row-rate cases outside the run list, three of them listed misses, and where their rows' cycles go
+    make port-cases  # the top's port cases: CAL writes while a row is held, a read met by a core reset, the row rate behind long runs
     make handoff-arrivals               # clock arrivals of the port budgets' reference registers in the hand-off and at sign-off
     make area-record feeder-synth       # the top's cells by unit, stage and class of hold path; the feeder's unit table from its own synthesis
     make cases       # generate tests/cases again from the model
