@@ -56,7 +56,8 @@ open. Partial run signoff-38 on ``7d29267`` (``lock``, ``design``, ``bench``,
 ``mutants``, ``coverage``) passed all five, with one surviving mutant noted,
 the tile's ``strip[1]`` stuck at 1, which ``make mutant-answers`` answers. CI
 (``.ci/run`` on a clean checkout of ``25d12c6``, with an empty ``HOME``) gave
-12 passed in 1,636 s.
+12 passed in 1,636 s, and on a clean checkout of ``db721be``, the commit of
+rel-9's records, 12 passed in 1,443 s.
 
 First release runs
 ------------------
@@ -133,8 +134,7 @@ rel-9's whole runs recorded.
 The release bars followed in folders of their own, one after the other,
 started once the top's whole run had ended while the own checks went on.
 ``dmod_tile`` SIGNOFF PASS with 28 checks (signoff-43, 06:34 to 07:07). The
-top's bars (signoff-44) started at 07:07 and had not ended when this record
-was written.
+top SIGNOFF PASS with 30 checks (signoff-44, 07:07 to 08:41).
 
 Figures
 -------

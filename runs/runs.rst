@@ -1051,7 +1051,7 @@ macros or blocks. Each record below the table names its runs.
      - ea320b8
    * - signoff-44
      - top
-     - release bars on rel-9's top, not ended when this table was written
+     - release bars on rel-9's top, SIGNOFF PASS, 30 checks
      - +30.8
      - 0
      - +8.2

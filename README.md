@@ -20,7 +20,7 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
-| 1.4 | `ea320b8` | rel-9: `make signoff` on a clean checkout, with signoff-41 (tile) and signoff-42 (top); release bars signoff-43 and signoff-44 | both levels SIGNOFF PASS (tile 27 checks, top 29), 21 of 21 own checks; release bars: tile 28 checks; the top's run (signoff-44) had not ended when this was written |
+| 1.4 | `ea320b8` | rel-9: `make signoff` on a clean checkout, with signoff-41 (tile) and signoff-42 (top); release bars signoff-43 and signoff-44 | both levels SIGNOFF PASS (tile 27 checks, top 29), 21 of 21 own checks; release bars: tile 28 checks, top 30 checks |
 | 1.4, first builds (withdrawn) | `25d12c6`, `09d708a` | rel-7, with signoff-39 (tile) and signoff-40 (top); rel-8 | rel-7: tile SIGNOFF PASS, top failed `electrical` (no buffer at `s_axis_tlast`); rel-8 stopped at the clock tree stage; superseded by `ea320b8` |
 | 1.3 (candidate, superseded) | `0dc63c6`; `ce895c4` mends two bad cases | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), release bars pass (tile 28, top 30), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; at `ce895c4` both bad cases fail as they must on rel-6's build, but no whole `make signoff` has run on it |
 | 1.2 | `35fa584` | rel-5: `make signoff` on a clean checkout, with signoff-28 (tile) and signoff-29 (top); release bars signoff-30 and signoff-31 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 20 own checks; release bars: tile 28 checks, top 30 checks |
@@ -97,8 +97,7 @@ Both levels of release 1.4 pass their whole runs in rel-9: `dmod_tile` SIGNOFF P
 (signoff-41) and `dmod_top` SIGNOFF PASS with 29 (signoff-42), `lock` included at both, with the
 locked bench. `make signoff` at `ea320b8` ends with `sign-off: 21 passed, 0 failed`, with the flat
 timing check against its limits and its bad cases among them. Under the release bars
-(`signoff run --release`) `dmod_tile` passes with 28 checks (signoff-43); the top's bars (signoff-44) had not ended when
-this was written. Run record: `runs/release_1_4.rst`. The port cases fail on release 1.3's RTL
+(`signoff run --release`) `dmod_tile` passes with 28 checks (signoff-43) and the top with 30 (signoff-44). Run record: `runs/release_1_4.rst`. The port cases fail on release 1.3's RTL
 (`f73c825`) and pass at `ea320b8`.
 
 Both levels of release 1.3 pass their whole runs in rel-6: `dmod_tile` SIGNOFF PASS with 27 checks
