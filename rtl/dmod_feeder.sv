@@ -79,6 +79,7 @@ module dmod_feeder
   logic fetch_waiting;
   logic [SLOT_W-1:0] fetch_slot;
   logic fetch_reading;
+  logic [INDEX_W-1:0] fetch_index;
   logic [JOB_SLOTS-1:0] taken;
   tag_t fetch_tag;
   logic [1:0] fetch_lanes;
@@ -174,6 +175,7 @@ module dmod_feeder
     .waiting       (fetch_waiting),
     .fetch_slot    (fetch_slot),
     .reading       (fetch_reading),
+    .read_index    (fetch_index),
     .taken         (taken)
   );
 
@@ -404,35 +406,42 @@ module dmod_feeder
     .keep_from      (keep_from)
   );
 
-  // LEAD AT THE FIRST ROW AFTER IDLE
-  // The first row of a job started from idle waits for its ticket LEAD_CYCLES, unless the division
-  // queue is nearly full or the fetch waits for the stream. The front end then runs that far ahead
-  // of the scan, and a run of records without crossings no longer leaves the scan without a ticket.
-  // Jobs that follow without a break keep the lead, so only the first row's delay grows.
+  // LEAD AT A JOB'S FIRST ROW
+  // The first row of a job waits for its ticket until the front end runs far enough ahead of the
+  // rows, so that a later run of records without crossings drains the division queue instead of
+  // stopping the scan. After idle the row waits LEAD_CYCLES held cycles from its issue. Behind
+  // another job it waits only while the fetch unit has read fewer than LEAD_RECORDS records of the
+  // job, which is a row of 64, the 32 of a run that fall in the next row and the 48 read in the
+  // 24 cycles from the edge store to the admission. Either wait ends once the division queue
+  // holds 34 entries, the fetch unit waits for the stream or LEAD_CYCLES held cycles have passed.
   localparam logic [5:0] LEAD_CYCLES = 6'd32;
+  localparam logic [INDEX_W-1:0] LEAD_RECORDS = INDEX_W'(144);
 
-  logic lead_armed;
+  logic lead_idle;                       // the first row after idle is still to be taken
+  logic lead_ahead;                      // the fetch unit has read far enough into the job
   logic [5:0] lead_count;
   logic lead_wait;
 
-  assign lead_wait = lead_armed && ticket_valid && ticket_first && !scan_active && lead_count != LEAD_CYCLES
-                     && !division_filled && !fetch_waiting;
+  assign lead_wait = ticket_valid && ticket_first && lead_count != LEAD_CYCLES && !division_filled && !fetch_waiting
+                     && (lead_idle ? !scan_active : !lead_ahead);
 
   always_ff @(posedge held_clk) begin
     if (!rst_n) begin
-      lead_armed <= 1'b1;
+      lead_idle <= 1'b1;
+      lead_ahead <= 1'b0;
       lead_count <= '0;
     end else begin
       if (!busy) begin
-        lead_armed <= 1'b1;
+        lead_idle <= 1'b1;
       end else if (ticket_take && ticket_first) begin
-        lead_armed <= 1'b0;
+        lead_idle <= 1'b0;
       end
+      lead_ahead <= !(fetch_reading && fetch_slot == job_slot) || fetch_index >= LEAD_RECORDS;
       if (!(ticket_valid && ticket_first)) begin
         lead_count <= '0;
       end else if (division_filled || fetch_waiting) begin
         lead_count <= LEAD_CYCLES;
-      end else if (lead_wait) begin
+      end else if (lead_wait && !scan_active) begin
         lead_count <= lead_count + 6'd1;
       end
     end

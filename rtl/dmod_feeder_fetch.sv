@@ -32,6 +32,7 @@ module dmod_feeder_fetch
   output logic waiting,                  // the next record of a loading job is not written yet
   output logic [SLOT_W-1:0] fetch_slot,
   output logic reading,                  // first reads of fetch_slot's list
+  output logic [INDEX_W-1:0] read_index, // next record of fetch_slot to request
   output logic [JOB_SLOTS-1:0] taken
 );
 
@@ -61,6 +62,7 @@ module dmod_feeder_fetch
   assign waiting = seq_run && !have_record && !job_closed[seq_slot];
   assign fetch_slot = seq_slot;
   assign reading = seq_run;
+  assign read_index = seq_index;
   assign flush = restart || cut;
 
   logic [SLOT_W-1:0] back_slot;           // slot that a restart or cut returns to

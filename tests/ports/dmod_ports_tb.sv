@@ -575,6 +575,129 @@ module dmod_ports_tb;
                                   spacing, total, RATE_ROW_CYCLES * (RATE_ROWS - 1))};
   endtask
 
+  // ROW RATE AFTER A JOB THAT SPENT THE LEAD
+  // Row R of a first job: the rectangles of rate_row at the given pitch, verticals first, then
+  // horizontal records without crossings that also take R as their first row.
+  function automatic record_list lead_row(input int row, input int rectangles, input int pitch,
+                                          input int slivers);
+    record_list verticals;
+    record_list horizontals;
+    record_list records;
+    int x0, x1, y0, y1;
+    for (int k = 0; k < rectangles; k++) begin
+      x0 = pitch * k + 64;
+      x1 = pitch * k + 320;
+      y0 = 64 * row + 16;
+      y1 = 64 * row + 48;
+      verticals.push_back(record_word(x0, y0, x0, y1));
+      verticals.push_back(record_word(x1, y1, x1, y0));
+      horizontals.push_back(record_word(x0, y1, x1, y1));
+      horizontals.push_back(record_word(x1, y0, x0, y0));
+    end
+    foreach (verticals[i]) begin
+      records.push_back(verticals[i]);
+    end
+    foreach (horizontals[i]) begin
+      records.push_back(horizontals[i]);
+    end
+    for (int m = 0; m < slivers; m++) begin
+      y0 = 64 * row + 16 + 2 * m;
+      records.push_back(record_word(1000 * m + 100, y0, 1000 * m + 900, y0));
+    end
+    return records;
+  endfunction
+
+  // lead names the first job, which the rate job of case_row_rate (8 rows, row 4 listing its
+  // horizontal edges first) follows on the stream: wide_rows (6 rows of 80 records), pass (a row of
+  // 64 records, then a row of 40 active edges that needs an overflow pass), slivers (7 rows of 68
+  // records) or kept (the rate job's own 8 rows). Both jobs are streamed before CTRL.run, and only
+  // the second job's rows are timed.
+  task automatic case_row_rate_after_lead(input string lead, output bit pass, output string figures);
+    record_list  records;
+    record_list  row_records;
+    logic [31:0] status;
+    logic        error;
+    bit          done;
+    int          lead_rows;
+    int          first_last;
+    int          total;
+    string       spacing;
+
+    pass = 1'b1;
+    figures = "";
+    beam_ready = 1'b1;
+    reset_all();
+
+    // FIRST JOB
+    case (lead)
+      "wide_rows": lead_rows = 6;
+      "pass": lead_rows = 2;
+      "slivers": lead_rows = 7;
+      default: lead_rows = RATE_ROWS;
+    endcase
+    records = {};
+    for (int row = 0; row < lead_rows; row++) begin
+      case (lead)
+        "wide_rows": row_records = lead_row(row, RATE_RECTANGLES, 1024, 16);
+        "pass": row_records = lead_row(row, row == 0 ? RATE_RECTANGLES : 20, row == 0 ? 1024 : 819, 0);
+        "slivers": row_records = lead_row(row, RATE_RECTANGLES, 1024, 4);
+        default: row_records = rate_row(row, row == 4);
+      endcase
+      foreach (row_records[i]) records.push_back(row_records[i]);
+    end
+    push_job(header_word(0, 0, 0, 0, lead_rows, records.size(), 0, 1'b0), records);
+
+    // RATE JOB
+    records = {};
+    for (int row = lead_rows; row < lead_rows + RATE_ROWS; row++) begin
+      row_records = rate_row(row, row == lead_rows + 4);
+      foreach (row_records[i]) records.push_back(row_records[i]);
+    end
+    push_job(header_word(0, 0, 0, lead_rows, RATE_ROWS, records.size(), 0, 1'b1), records);
+
+    wait_stream(4000, done);
+    if (!done) begin
+      figures = {figures, $sformatf("%0d of %0d beats taken; ", next_beat, beats.size())};
+      pass = 1'b0;
+    end
+    apb_read(STATUS, status, error);
+    if (error || status[9:8] != 2'b11) begin
+      figures = {figures, $sformatf("STATUS %08h before run, both banks should be in use; ", status)};
+      pass = 1'b0;
+    end
+    apb_write_retry(CTRL, CTRL_RUN, done);
+    if (!done) begin
+      figures = {figures, "CTRL write refused; "};
+      pass = 1'b0;
+    end
+
+    wait_words(ROW_WORDS * (lead_rows + RATE_ROWS), 4000, done);
+    if (!done || last_word_cycles.size() != lead_rows + RATE_ROWS) begin
+      figures = {figures, $sformatf("%0d beam words and %0d with beam_last of %0d rows; ",
+                                    beam_words.size(), last_word_cycles.size(), lead_rows + RATE_ROWS)};
+      pass = 1'b0;
+    end
+    apb_read(STATUS, status, error);
+    if (error || status[1:0] != 2'b00) begin
+      figures = {figures, $sformatf("STATUS %08h after the rows, framing_error or late_edge set; ", status)};
+      pass = 1'b0;
+    end
+
+    // The rate job's rows are the last 8 with beam_last.
+    first_last = last_word_cycles.size() > RATE_ROWS ? last_word_cycles.size() - RATE_ROWS : 0;
+    spacing = "";
+    for (int i = first_last + 1; i < last_word_cycles.size(); i++) begin
+      spacing = {spacing, $sformatf(" %0d", last_word_cycles[i] - last_word_cycles[i - 1])};
+      if (last_word_cycles[i] - last_word_cycles[i - 1] != RATE_ROW_CYCLES) begin
+        pass = 1'b0;
+      end
+    end
+    total = last_word_cycles.size() > first_last + 1 ?
+            last_word_cycles[last_word_cycles.size() - 1] - last_word_cycles[first_last] : 0;
+    figures = {figures, $sformatf("second job's beam_last spacing%s, %0d cycles from its first row to its last (expected %0d)",
+                                  spacing, total, RATE_ROW_CYCLES * (RATE_ROWS - 1))};
+  endtask
+
   // SEQUENCE
   initial begin
     string name;
@@ -607,6 +730,15 @@ module dmod_ports_tb;
         if (variant == "") variant = "loaded";
         if (variant == "loaded" || variant == "streamed" || variant == "two_jobs") begin
           case_row_rate(variant, pass, figures);
+        end else begin
+          pass = 1'b0;
+          figures = "unknown variant";
+        end
+      end
+      "row_rate_after_lead": begin
+        if (variant == "") variant = "wide_rows";
+        if (variant == "wide_rows" || variant == "pass" || variant == "slivers" || variant == "kept") begin
+          case_row_rate_after_lead(variant, pass, figures);
         end else begin
           pass = 1'b0;
           figures = "unknown variant";
