@@ -199,9 +199,11 @@ stall-test-verilator:
 # Cases of dmod_top checked at its ports, each run printing one PORT CASE verdict: CAL writes while
 # the full buffer or CTRL.pause holds a job's last row, and the same writes with nothing held; a CTRL
 # read met by a core reset swept across its last pclk cycles; the row rate behind a run of 64 records
-# without crossings, as one job, as two, and streamed with run set.
+# without crossings, as one job, as two, and streamed with run set; the row rate of a job behind one
+# that spent the feeder's lead.
 PORT_RUNS := cal_stall/buffer cal_stall/pause cal_stall/none apb_reset_read/sweep row_rate_runs/loaded \
-  row_rate_runs/two_jobs row_rate_runs/streamed
+  row_rate_runs/two_jobs row_rate_runs/streamed row_rate_after_lead/wide_rows row_rate_after_lead/pass \
+  row_rate_after_lead/slivers row_rate_after_lead/kept
 PORT_DIR = $(BUILD)/tests/ports
 
 .PHONY: port-cases port-cases-sim port-cases-verilator
