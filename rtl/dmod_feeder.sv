@@ -410,25 +410,27 @@ module dmod_feeder
   // The first row of a job waits for its ticket until the front end runs far enough ahead of the
   // rows, so that a later run of records without crossings drains the division queue instead of
   // stopping the scan. After idle the row waits LEAD_CYCLES held cycles from its issue. Behind
-  // another job it waits only while the fetch unit has read fewer than LEAD_RECORDS records of the
-  // job, which is a row of 64, the 32 of a run that fall in the next row and the 48 read in the
-  // 24 cycles from the edge store to the admission. Either wait ends once the division queue
-  // holds 34 entries, the fetch unit waits for the stream or LEAD_CYCLES held cycles have passed.
+  // another job it waits only while the fetch unit has asked for fewer than LEAD_RECORDS records
+  // of the job, which is a row of 64, the 32 of a run that fall in the next row and the 50 asked
+  // for in the 25 cycles from a request to the admission. Either wait ends once the division
+  // queue holds 34 entries, the fetch unit waits for the stream or LEAD_CYCLES held cycles pass.
   localparam logic [5:0] LEAD_CYCLES = 6'd32;
-  localparam logic [INDEX_W-1:0] LEAD_RECORDS = INDEX_W'(144);
+  localparam logic [INDEX_W-1:0] LEAD_RECORDS = INDEX_W'(146);
 
   logic lead_idle;                       // the first row after idle is still to be taken
-  logic lead_ahead;                      // the fetch unit has read far enough into the job
+  logic lead_ahead;                      // the fetch unit has read far enough into the ticket's job
   logic [5:0] lead_count;
   logic lead_wait;
 
+  // The ticket's own slot is compared, since the admission may already work on the next job
+  // when the ticket's job has one row.
+  assign lead_ahead = !(fetch_reading && fetch_slot == ticket_slot) || fetch_index >= LEAD_RECORDS;
   assign lead_wait = ticket_valid && ticket_first && lead_count != LEAD_CYCLES && !division_filled && !fetch_waiting
                      && (lead_idle ? !scan_active : !lead_ahead);
 
   always_ff @(posedge held_clk) begin
     if (!rst_n) begin
       lead_idle <= 1'b1;
-      lead_ahead <= 1'b0;
       lead_count <= '0;
     end else begin
       if (!busy) begin
@@ -436,7 +438,6 @@ module dmod_feeder
       end else if (ticket_take && ticket_first) begin
         lead_idle <= 1'b0;
       end
-      lead_ahead <= !(fetch_reading && fetch_slot == job_slot) || fetch_index >= LEAD_RECORDS;
       if (!(ticket_valid && ticket_first)) begin
         lead_count <= '0;
       end else if (division_filled || fetch_waiting) begin
