@@ -757,7 +757,7 @@ handoff-bad:
 	@echo "the hand-off check fails on a netlist without the tile, on an SDC naming a missing port, on the slow"
 	@echo "Liberty at the fast corner and on an abstract whose obstruction reaches into the keep-out, as it must"
 
-# The three readings of the hand-off's parasitics that the integration notes compare, each in one
+# The three readings of the hand-off's parasitics that the run record Release 1.1 compares, each in one
 # session of all three corners in the functional mode (tests/handoff/reading.tcl). A study for the
 # record of the hand-off's timing, outside make signoff.
 # Clock arrivals at SS of the reference registers that the hand-off SDCs and the top's sign-off run name,

@@ -448,8 +448,9 @@ simulator, on cases written outside the tree with the model's case writer.
      - major
      - Fixed for release 1.4. The first row of a job started from idle
        waits up to 32 cycles for the lead (feeder design notes, section
-       Admission and row tickets). The case takes 224 cycles as one job, as
-       two and streamed with ``run`` set.
+       Admission and row tickets), and from release 1.5 the first row of a
+       job behind another job waits as well (R38). The case takes 224
+       cycles as one job, as two and streamed with ``run`` set.
      - ``make port-cases`` (``row_rate_runs``), in CI
    * - R37
      - ``flat-timing-top`` could not fail. It wrote the flat WNS and
@@ -461,6 +462,19 @@ simulator, on cases written outside the tree with the model's case writer.
        edited copies of the reports.
      - ``make flat-timing-top`` and ``make flat-limits-bad`` in
        ``make signoff``
+   * - R38
+     - A job that meets the rate's conditions misses it behind a job that
+       spent the lead. The feeder built the lead only at the first row after
+       idle, and rows of more than 64 records or an overflow pass spend it
+       without the feeder going idle. The eight rows of R36 took 240, 232
+       and 228 cycles behind six rows of 80 records, a row that needs a
+       pass and seven rows of 68 records.
+     - major
+     - Fixed for release 1.5. Behind another job the first row waits until
+       the fetch unit has asked for 146 records of its job (feeder design notes,
+       section Admission and row tickets). The eight rows take 224 cycles
+       behind each of the three, and behind their own eight rows.
+     - ``make port-cases`` (``row_rate_after_lead``), in CI
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

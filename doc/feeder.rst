@@ -229,8 +229,8 @@ division a cycle, exactly what the fetch unit and the divider give, so
 neither can make up a cycle that it loses. While the fetch unit reads a run
 of ``2k`` records without crossings, the divider takes ``k`` edges that must
 already wait in the queue. They wait there only if the front end is ahead of
-the rows, and the feeder builds that lead at the first row of a job started
-from idle (section Admission and row tickets). The longest run is 64 records
+the rows, and the feeder builds that lead at the first row of each job
+(section Admission and row tickets). The longest run is 64 records
 (a row's 32 after its edges and the next row's 32 before its edges), so the
 queue needs 32 entries for the run. The divider stages and the descriptor
 queue behind it stay full during the run and cover its latency, while the
@@ -345,19 +345,38 @@ item, an edge in the lookahead that is not due never closes the job's last
 row. A start or end item does, and the admission then takes that item in
 ``IDLE`` or ``FLUSH``.
 
-The first row of a job that starts while the feeder is idle waits for the
-lead. Its ticket is taken 32 held cycles after its issue, or earlier once the
-division queue holds 34 entries or the fetch unit waits for the stream. In
-that time the front end fills the queue, and a later run of records without
-crossings drains the queue instead of stopping the scan. Without the wait a
-run of 64 records without crossings that is longer than every run before it
-in the job would leave the scan without a ticket for 16 cycles. Jobs that
-follow without a break keep the lead, so the wait comes back only after the
-feeder has been idle (``busy`` low). A job that streams in slower than two
-records a cycle gets no lead, because the fetch unit then waits for the
-stream. In the port case ``row_rate_runs`` the longest run comes at the
-fifth row, and the eight rows take 224 cycles as one job, as two jobs and
-streamed with ``run`` set.
+The first row of every job waits for the lead. After idle its ticket is
+taken 32 held cycles after its issue. Behind another job the ticket waits
+only while the fetch unit is still in the job and has asked for fewer than
+146 of its records. Either wait ends early once the division queue holds 34
+entries or the fetch unit waits for the stream. In that time the front end
+fills the queue, and a later run of records without crossings drains the
+queue instead of stopping the scan. Without the wait a run of 64 records
+without crossings that is longer than every run before it in the job leaves
+the scan without a ticket for up to 16 cycles.
+
+The 146 records are the first row's 64, the 32 of a run that fall in the
+next row, and the 50 that the fetch unit asks for in the 25 cycles from a
+request to the admission (in the port bench 23 cycles pass from the read
+grant to the head of the descriptor queue, and the request and the
+admission take one each). Rows of at most 64 records keep that distance
+through a job. In the port case ``row_rate_after_lead`` on release 1.4's
+feeder, the rate job's first row was taken with 152 records asked for
+behind its own eight rows, and with 114, 130 and 132 behind the rows of 80
+records, the pass and the rows of 68 records. The margin is small on both
+sides, since 144 leaves the rate job behind the rows of 80 records at 228
+cycles. The wait delays the last rows of the job before it, which leave
+when the new job's rows push them out.
+
+A job that streams in slower than two records a cycle gets no lead, because
+the fetch unit then waits for the stream. The port cases time the lead:
+
+* ``row_rate_runs``: the longest run comes at the fifth row, and the eight
+  rows take 224 cycles as one job, as two jobs and streamed with ``run`` set.
+* ``row_rate_after_lead``: the same eight rows, listed as a job behind a job
+  of six rows of 80 records, behind a row of 40 active edges that needs a
+  pass, behind seven rows of 68 records, and behind their own eight rows. The
+  rate job takes 224 cycles behind each.
 
 Rows are tagged modulo 4. The scan counts the entries of each tag, and how
 many of them have one or two rows left, so the final size of a row is known
@@ -602,9 +621,11 @@ cycles go, from ``tests/row_rate/row_monitor.sv`` and
   476 / (2 x 7) = 34.00 cycles a row, but the lead of its first row covers
   its seven rows, and it takes 32.00 in the top bench and 32 a row in the
   record.
-* ``slivers_jobs`` has four such jobs back to back, 28 rows. The lead is
-  spent after the 13th row, each later row takes 34 to 36 in the record, and
-  the case takes 33.19 in the top bench. It misses the rate.
+* ``slivers_jobs`` has four such jobs back to back, 28 rows. The first
+  job's lead lasts into the second job, and the first rows of the third and
+  fourth jobs wait 15 and 17 cycles for a new one. Every other row takes 32
+  in the record, and the case takes 33.19 in the top bench. It misses the
+  rate at its read bound.
 * ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows)
   streamed back to back. Its read bound is 32.00, and the stream brings them
   in 512 record beats and 4 header beats, so its stream bound is

@@ -285,8 +285,9 @@ a stream bound: one header beat a job and two records a beat,
      - one job
    * - ``slivers_jobs``: four jobs of the rows of ``slivers``
      - 28 rows of 32 segments and 68 records
-     - 33.19 on average, 36 at most
-     - 1,904 / (2 x 28) = 34.00, and rows 14 to 27 take 33 to 36
+     - 33.19 on average, 48 at most (the first rows of the third and
+       fourth jobs wait for the lead)
+     - 1,904 / (2 x 28) = 34.00
      - 956 / 28 = 34.14
    * - ``full_jobs``: four jobs of four rows of ``late_horizontals``'s kind
      - 16 rows of 32 segments and 64 records
@@ -300,8 +301,8 @@ a stream bound: one header beat a job and two records a beat,
      - 264 / 8 = 33.00
 
 The sliver rows are held by the edge store's two reads a cycle. One job of
-them ends within the lead that the feeder builds at its first row, four do
-not. ``full_jobs`` and ``one_row_jobs`` are held by the stream's header beats
+them ends within the lead that the feeder builds at its first row. Four
+spend it, and the first rows of the later jobs wait to build it again. ``full_jobs`` and ``one_row_jobs`` are held by the stream's header beats
 and by the cycle in which the ingest opens each job's slot. Before the job
 slots, ``full_jobs`` took 37.33, because the ingest wrote the third job only
 once the first had ended its last row (design review, R31). The items are
@@ -343,6 +344,17 @@ each result at the ports, one verdict line a run.
        streamed with ``run`` set
      - every ``beam_last`` 32 cycles after the one before, 224 in all
      - R36
+   * - ``row_rate_after_lead`` ``wide_rows``, ``pass``, ``slivers``,
+       ``kept``
+     - the same eight rows as a second job, loaded with ``run`` low behind
+       six rows of 80 records, behind a row of 64 records and a row of 40
+       active edges that needs a pass, behind seven rows of 68 records, and
+       behind the same eight rows; the bench also checks that both banks
+       hold a job before ``run`` and that no framing or late-edge error is
+       flagged
+     - every ``beam_last`` of the second job 32 cycles after the one before,
+       224 in all
+     - R38
 
 The case ``overflow_jobs`` in the run of ``origin`` and ``overflow`` has a
 first job whose every row ends with an overflow pass while the third job is

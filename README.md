@@ -86,7 +86,7 @@ Release 1.2 changed the top's RTL for the row rate and left the tile as it was:
   top needs no keep-out ECO, and `make check-keepout-bad` sees the check fail on the untrimmed grid.
 * The hand-off's SDC counts its port budgets from the register that sign-off counts from. Release
   1.1's copy left the registers behind the clock gates out of the mean in the shift mode, which put
-  its shift hold 8.0 ps below sign-off's (integration notes, Port budgets in the shift mode).
+  its shift hold 8.0 ps below sign-off's (run record Release 1.2).
 * The top's hold margin is 13 ps, the margin that `make correlation-top` derived on the first build
   of 1.2; in rel-5 the layout's extraction is at most 8.23 ps more optimistic than sign-off's.
 * The top's own logic grew from 47,347 to 59,323 cells in synthesis, on the same outline (plan
