@@ -206,9 +206,12 @@ active edges and at most 64 records of the list take it as their first row,
 those without crossings included, and while every record of a job is taken
 from the stream before the feeder starts the job, as for a job loaded while
 ``CTRL.run`` is 0. The rate is the mean interval between the ``beam_last``
-words of a job's first and last rows, with ``beam_ready`` high. The first row
-of a job that the feeder starts from idle waits up to 32 cycles more, so that
-the feeder runs ahead of the rows that follow. The edge store gives two
+words of a job's first and last rows, with ``beam_ready`` high. For a job of
+``n`` rows these two words may lie up to 4 cycles further apart than
+``32 (n - 1)``, because the time from a row's last segment to its
+``beam_last`` word varies. The first row of every job waits up to 32 cycles
+more, so that the feeder runs ahead of the rows that follow whatever the
+jobs before it did. The edge store gives two
 records a cycle, so a job of ``E`` records reaches its last row no sooner
 than ``E / 2`` cycles after the feeder starts it, and rows that start more
 than 64 records fall behind 32 cycles a row once that lead is spent. Jobs

@@ -233,6 +233,21 @@ it is loaded. The out register shifts one beam word per cycle into the beam
 port's skid buffer, which keeps ``beam_data`` and ``beam_last`` stable while
 ``beam_ready`` is low. ``beam_last`` is set on every 32nd word.
 
+A row's words therefore leave on the slot counter's four-cycle grid. In the
+port bench the tiles return a row 58 cycles after the feeder has ended the row
+after next, since each of the two proximity iterations needs the row after its
+own. With ``beam_ready`` high the row's ``beam_last`` word follows 66 cycles
+after that row end plus one to four cycles of waiting for the write slot, so a
+row end one cycle later can move ``beam_last`` by four cycles. A job's last
+two rows leave with the next job's first two rows, and the one cycle that the
+fetch unit spends on the next job's start item can delay those, so a job's
+first and last ``beam_last`` words lie up to 4 cycles further apart than 32 a
+row (specification, section Segments and rows). In a sweep of 1,100 runs of a
+scratch copy of the port bench, with two to four jobs of 2 to 8 rows of
+full-height rectangles shuffled within each row, every job took 0 or 4 cycles
+more than 32 a row. The one-cycle bound at a job boundary is seen in those
+runs, not proved.
+
 The high-water condition ``hw_q`` is registered from the words taken::
 
     taken = words in the buffer + write register valid + (assembly register not empty)
