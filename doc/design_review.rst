@@ -475,6 +475,17 @@ simulator, on cases written outside the tree with the model's case writer.
        section Admission and row tickets). The eight rows take 224 cycles
        behind each of the three, and behind their own eight rows.
      - ``make port-cases`` (``row_rate_after_lead``), in CI
+   * - R39
+     - One job that meets the rate's conditions, four sparse rows (8
+       active edges and 56 records without crossings each) and then four
+       full rows, each row shuffled, takes 228 cycles against 224. The
+       admission has no ticket for 5 cycles before the fifth row. Release
+       1.4's feeder loses the same 5 cycles. The cause is not confirmed; the
+       lead built over sparse rows leaves few edges in the division queue
+       when the full rows start, and the divider takes one edge a cycle.
+     - major
+     - Open (``signoff/pending``, ``row_rate_sparse_rows``).
+     - ``make port-misses`` (``row_rate_sparse_rows``), outside CI
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

@@ -643,6 +643,15 @@ single job pays. The rows of the sliver cases start more than 64 records.
 The top bench's mean runs from the first row's end, so the lead of the first
 row brings it below a case's bounds.
 
+One job in the port bench misses the rate although it meets the conditions
+(``make port-misses``, ``row_rate_sparse_rows``). Its four sparse rows hold 8
+active edges and 56 records without crossings each, and its four full rows
+16 rectangles, every row shuffled. The admission has no ticket for 5 cycles
+before the fifth row, and the job takes 228 cycles against 224, on release
+1.4's feeder as well. The lead built over sparse rows likely leaves too few
+edges in the division queue for the full rows, whose 32 edges a row keep the
+divider busy every cycle. This cause has not been confirmed in a trace.
+
 Open points
 -----------
 

@@ -308,6 +308,17 @@ slots, ``full_jobs`` took 37.33, because the ingest wrote the third job only
 once the first had ended its last row (design review, R31). The items are
 open in ``signoff/pending``.
 
+``make port-misses`` runs the listed misses of the port bench, outside CI and
+``make signoff``. ``row_rate_sparse_rows`` ``shuffled`` is one job of eight
+rows of 64 records, loaded with ``run`` low: four sparse rows (8 vertical
+edges over the full row height and 56 records without crossings), then four
+full rows (16 rectangles), every row shuffled. It meets the rate's
+conditions and takes 228 cycles against 224 on release 1.4's feeder and on
+the mended one. The admission has no ticket for 5 cycles before the fifth
+row, which ends two rows later as the one interval of 36. The case is open
+in ``signoff/pending`` (``row_rate_sparse_rows``) and in the design review
+(R39).
+
 Port cases
 ----------
 

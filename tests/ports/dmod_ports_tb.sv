@@ -34,6 +34,10 @@ module dmod_ports_tb;
   localparam int RATE_ROWS = 8;
   localparam int RATE_RECTANGLES = 16;
   localparam int RATE_ROW_CYCLES = 32;
+  localparam int SPARSE_ROWS = 4;
+  localparam int SPARSE_RECTANGLES = 4;
+  localparam int SPARSE_RUN_RECORDS = 56;
+  localparam int unsigned SHUFFLE_SEED = 32'h9e3779b8;
 
   // CLOCKS AND PORTS
   logic         clk_core = 1'b0;
@@ -698,6 +702,115 @@ module dmod_ports_tb;
                                   spacing, total, RATE_ROW_CYCLES * (RATE_ROWS - 1))};
   endtask
 
+  // ROW RATE OVER SPARSE ROWS, THEN FULL ROWS
+  // Rows 0 to 3 are sparse (8 vertical edges over the full row height and 56 horizontal records
+  // without crossings), rows 4 to 7 full (16 rectangles at the pitch of rate_row, their vertical
+  // edges over the full row height). Every row holds 64 records, shuffled with an xorshift generator
+  // seeded by SHUFFLE_SEED.
+  int unsigned shuffle_state;
+
+  function automatic int unsigned shuffle_next();
+    shuffle_state ^= shuffle_state << 13;
+    shuffle_state ^= shuffle_state >> 17;
+    shuffle_state ^= shuffle_state << 5;
+    return shuffle_state;
+  endfunction
+
+  function automatic record_list shuffled_row(input int row, input bit sparse);
+    record_list  verticals;
+    record_list  horizontals;
+    record_list  records;
+    logic [63:0] swap;
+    int x0, x1, pick;
+    for (int k = 0; k < (sparse ? SPARSE_RECTANGLES : RATE_RECTANGLES); k++) begin
+      x0 = 1024 * k + 64;
+      x1 = 1024 * k + 320;
+      verticals.push_back(record_word(x0, 64 * row, x0, 64 * row + 64));
+      verticals.push_back(record_word(x1, 64 * row + 64, x1, 64 * row));
+      if (!sparse) begin
+        horizontals.push_back(record_word(x0, 64 * row + 62, x1, 64 * row + 62));
+        horizontals.push_back(record_word(x1, 64 * row, x0, 64 * row));
+      end
+    end
+    if (sparse) begin
+      for (int m = 0; m < SPARSE_RUN_RECORDS; m++) begin
+        horizontals.push_back(record_word(200 * m + 10, 64 * row + m, 200 * m + 150, 64 * row + m));
+      end
+    end
+    foreach (verticals[i]) begin
+      records.push_back(verticals[i]);
+    end
+    foreach (horizontals[i]) begin
+      records.push_back(horizontals[i]);
+    end
+
+    // shuffle
+    for (int i = records.size() - 1; i > 0; i--) begin
+      pick = shuffle_next() % (i + 1);
+      swap = records[i];
+      records[i] = records[pick];
+      records[pick] = swap;
+    end
+    return records;
+  endfunction
+
+  // One job of 8 rows, streamed before CTRL.run.
+  task automatic case_row_rate_sparse_rows(output bit pass, output string figures);
+    record_list  records;
+    record_list  row_records;
+    logic [31:0] status;
+    logic        error;
+    bit          done;
+    int          total;
+    string       spacing;
+
+    pass = 1'b1;
+    figures = "";
+    beam_ready = 1'b1;
+    reset_all();
+
+    shuffle_state = SHUFFLE_SEED;
+    records = {};
+    for (int row = 0; row < RATE_ROWS; row++) begin
+      row_records = shuffled_row(row, row < SPARSE_ROWS);
+      foreach (row_records[i]) records.push_back(row_records[i]);
+    end
+    push_job(header_word(0, 0, 0, 0, RATE_ROWS, records.size(), 0, 1'b1), records);
+    wait_stream(4000, done);
+    if (!done) begin
+      figures = {figures, $sformatf("%0d of %0d beats taken; ", next_beat, beats.size())};
+      pass = 1'b0;
+    end
+    apb_write_retry(CTRL, CTRL_RUN, done);
+    if (!done) begin
+      figures = {figures, "CTRL write refused; "};
+      pass = 1'b0;
+    end
+
+    wait_words(ROW_WORDS * RATE_ROWS, 4000, done);
+    if (!done || last_word_cycles.size() != RATE_ROWS) begin
+      figures = {figures, $sformatf("%0d beam words and %0d with beam_last of %0d rows; ",
+                                    beam_words.size(), last_word_cycles.size(), RATE_ROWS)};
+      pass = 1'b0;
+    end
+    apb_read(STATUS, status, error);
+    if (error || status[1:0] != 2'b00) begin
+      figures = {figures, $sformatf("STATUS %08h after the rows, framing_error or late_edge set; ", status)};
+      pass = 1'b0;
+    end
+
+    spacing = "";
+    for (int i = 1; i < last_word_cycles.size(); i++) begin
+      spacing = {spacing, $sformatf(" %0d", last_word_cycles[i] - last_word_cycles[i - 1])};
+      if (last_word_cycles[i] - last_word_cycles[i - 1] != RATE_ROW_CYCLES) begin
+        pass = 1'b0;
+      end
+    end
+    total = last_word_cycles.size() > 1 ? last_word_cycles[last_word_cycles.size() - 1] - last_word_cycles[0] : 0;
+    figures = {figures, $sformatf("beam_last spacing%s, %0d cycles from the first row to the last (expected %0d)",
+                                  spacing, total, RATE_ROW_CYCLES * (RATE_ROWS - 1))};
+  endtask
+
   // SEQUENCE
   initial begin
     string name;
@@ -739,6 +852,15 @@ module dmod_ports_tb;
         if (variant == "") variant = "wide_rows";
         if (variant == "wide_rows" || variant == "pass" || variant == "slivers" || variant == "kept") begin
           case_row_rate_after_lead(variant, pass, figures);
+        end else begin
+          pass = 1'b0;
+          figures = "unknown variant";
+        end
+      end
+      "row_rate_sparse_rows": begin
+        if (variant == "") variant = "shuffled";
+        if (variant == "shuffled") begin
+          case_row_rate_sparse_rows(pass, figures);
         end else begin
           pass = 1'b0;
           figures = "unknown variant";
