@@ -239,6 +239,44 @@ port-cases-verilator:
 	echo "port cases, Verilator: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# PORT MISSES
+# Rate misses of the port bench, listed open, so neither CI nor make signoff runs them: one job of
+# four sparse rows of 64 records, then four full rows, each row shuffled.
+PORT_MISS_RUNS := row_rate_sparse_rows/shuffled
+
+.PHONY: port-misses port-misses-sim port-misses-verilator
+
+port-misses: port-misses-sim port-misses-verilator
+
+port-misses-sim:
+	@mkdir -p $(PORT_DIR)
+	@pass=0; fail=0; \
+	for r in $(PORT_MISS_RUNS); do \
+	  c=$${r%/*}; v=$${r#*/}; log=$(PORT_DIR)/miss_sim_$${c}_$$v.log; \
+	  if $(SIM_RUN) --threads 4 -f tests/ports/dmod_ports_tb.f --top dmod_ports_tb +case=$$c +variant=$$v > $$log 2>&1 \
+	     && grep -q "^PORT CASE $$c $$v PASS" $$log; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h '^PORT CASE' $$log || echo "PORT CASE $$c $$v FAIL: no verdict, see $$log"; \
+	done; \
+	echo "port misses, simulator: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+port-misses-verilator:
+	@mkdir -p $(PORT_DIR)
+	@$(VERILATOR_RUN) --binary --timing --assert -Wno-fatal -j 4 -f tests/ports/dmod_ports_tb.f \
+	  --top-module dmod_ports_tb -Mdir $(PORT_DIR)/verilator > $(PORT_DIR)/verilator_build.log 2>&1 \
+	  || { tail -n 20 $(PORT_DIR)/verilator_build.log; exit 1; }
+	@pass=0; fail=0; \
+	for r in $(PORT_MISS_RUNS); do \
+	  c=$${r%/*}; v=$${r#*/}; log=$(PORT_DIR)/miss_verilator_$${c}_$$v.log; \
+	  if $(PORT_DIR)/verilator/Vdmod_ports_tb +case=$$c +variant=$$v > $$log 2>&1 \
+	     && grep -q "^PORT CASE $$c $$v PASS" $$log; \
+	  then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	  grep -h '^PORT CASE' $$log || echo "PORT CASE $$c $$v FAIL: no verdict, see $$log"; \
+	done; \
+	echo "port misses, Verilator: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
 # TOP BENCH
 # Every run that the design description lists for dmod_top, in the simulator and in Verilator.
 # Each run prints its verdict line and its figures.
