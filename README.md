@@ -205,7 +205,8 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
     make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
     make row-rate-misses row-rate-record     # the row-rate cases outside the run list, three of them listed misses, and where their rows' cycles go
-    make port-cases  # the top's port cases: CAL writes while a row is held, a read met by a core reset, the row rate behind long runs
+    make port-cases  # the top's port cases: CAL writes while a row is held, a read met by a core reset, the row rate behind long runs and behind a job that spent the lead
+    make port-misses # the port bench's listed misses (row_rate_sparse_rows), outside CI
     make handoff-arrivals               # clock arrivals of the port budgets' reference registers in the hand-off and at sign-off
     make area-record feeder-synth       # the top's cells by unit, stage and class of hold path; the feeder's unit table from its own synthesis
     make cases       # generate tests/cases again from the model
