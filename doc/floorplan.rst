@@ -218,7 +218,7 @@ whole number of sites and of M4 and M5 tracks:
   against the west edge of the core, centred on the spine, in MY so that their
   pins face the logic to the east.
 * The dose buffer's four SRAMs stand in two columns right under the keep-out,
-  1.08 um below it. ``u_ram_0`` and ``u_ram_1`` are in MY and ``u_ram_2`` and
+  1.128 um below it. ``u_ram_0`` and ``u_ram_1`` are in MY and ``u_ram_2`` and
   ``u_ram_3`` in R0, so the two columns turn their pins to each other across a
   gap of 11.4 um for the packer and the buffer control. In the first outline
   they stood at the south-east corner, 50 um from the nearest VDD bump, and
