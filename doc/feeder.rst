@@ -623,7 +623,7 @@ cycles go, from ``tests/row_rate/row_monitor.sv`` and
   record.
 * ``slivers_jobs`` has four such jobs back to back, 28 rows. The first
   job's lead lasts into the second job, and the first rows of the third and
-  fourth jobs wait 15 and 17 cycles for a new one. Every other row takes 32
+  fourth jobs wait 15 and 17 cycles, 14 of each held for a new lead. Every other row takes 32
   in the record, and the case takes 33.19 in the top bench. It misses the
   rate at its read bound.
 * ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows)
