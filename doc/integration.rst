@@ -1,25 +1,18 @@
 Integration notes
 =================
 
-``dmod_top`` is a hard partition of 373.248 x 233.712 um on ASAP7, timed for
-1.0625 GHz (941 ps) at the SS corner. It holds its own logic, eight instances
-of the hardened ``dmod_tile`` (61.56 x 109.608 um each) and eight
-``fakeram_256x64`` macros. Signals route on M1 to M7, and an M7/M8/M9 mesh
-carries the supply. The partition is fed from flip-chip bumps on M9 and leaves
-a 45 x 45 um corner free for the chip's PLL.
+``dmod_top`` is a hard partition of 385.344 x 233.712 um on ASAP7, timed for
+1.0625 GHz (941 ps) at the SS corner. These notes describe release 1.5, commit
+``f8c16be``, as built from a clean checkout by ``make signoff`` in run rel-11.
 
-Release 1.2 is commit ``35fa584``. Both levels were built from a clean
-checkout of it by ``make signoff`` (run rel-5): the tile is release 1.1's,
-rebuilt bit for bit (its DEF, netlist, SPEF, LEF and Liberty views equal
-release 1.1's by SHA-256), and the top, with the feeder's larger queue and
-the ingest's four job slots, is run route-14, whose grid stage keeps the
-supply out of the keep-out's spacing. The figures below are read from the
-final DEF, reports and constraints of rel-5 and from its whole sign-off runs
-signoff-28 (tile) and signoff-29 (top), and each one names its run. The
-outline and the pins are those of release 1.1 (the DEFs' die areas and pin
-sections are equal), so the tables of those sections stand for route-14
-too. The first build of 1.2 (commit ``de1858e``, run rel-4) is superseded;
-figures of it below name rel-4.
+The partition holds its own logic, eight instances of the hardened
+``dmod_tile`` (61.56 x 109.608 um each) and eight ``fakeram_256x64`` macros.
+Signals route on M1 to M7, and an M7/M8/M9 mesh carries the supply. The
+partition is fed from flip-chip bumps on M9 and leaves a 45 x 45 um corner free
+for the chip's PLL. Unless a figure names another source, it is read from
+rel-11's build: the final DEF, reports and views of both levels, the hand-off
+views and their check, and the whole sign-off runs signoff-45 (tile) and
+signoff-46 (top).
 
 Hand-off views
 --------------
@@ -27,7 +20,8 @@ Hand-off views
 ``make handoff`` writes the views that chip integration receives into
 ``build/handoff``, with ``manifest.csv`` giving the size, SHA-256 and origin of
 every file. It reads the routed levels and the whole sign-off run of each
-level as they lie, and starts no layout stage and no sign-off run.
+level as they lie, and starts no layout stage and no sign-off run. In rel-11
+the hand-off holds 111 files.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +30,7 @@ level as they lie, and starts no layout stage and no sign-off run.
      - Content
      - Made by
    * - ``gds/dmod_top.gds``
-     - the top with the tile's layout merged in; the SRAMs are black boxes
+     - the top with the tile's layout merged in, the SRAMs as black boxes
      - the top's GDS step
    * - ``lef/dmod_top.lef``
      - abstract of the top: outline, pins, obstructions up to M9
@@ -68,30 +62,37 @@ parasitics that were signed off. The run extracts them itself from the final
 DEF, with via resistances that the layout flow's extraction leaves out. The
 kit has one set of RC rules, so the three corners' files are equal. The
 hand-off joins the top's file and the tile's into one file of the whole
-design for each corner: where a top net reaches a tile's pin, the tile's net
+design for each corner. Where a top net reaches a tile's pin, the tile's net
 on that port becomes part of the top net, its nodes renumbered under the top
 net's name and the pin made a node of the net, and a coupling capacitor that
-ends on such a pin ends on that node.
+ends on such a pin ends on that node. Each file holds the top's 70,476 nets
+and the nets of the eight tile copies, 2,954 of which are joined into top
+nets.
 
 Read the parasitics with one ``read_spef -corner C spef/dmod_top_C.spef``
 for each corner, after ``define_corners`` and the Liberty of each corner, and
 read nothing else into a corner. The timer keeps one set of parasitics for
-each corner, the one that the last ``read_spef -corner`` gave it, so a file
-read for one tile copy with ``-path`` takes the place of the top's instead of
-adding to it; and a set read with ``-name`` is kept apart from the corner's
-and not timed (see Check, below). Figures
-of paths through the SRAMs rest on the macro's typical-only view and are
-estimates.
+each corner, the one that the last ``read_spef -corner`` gave it. A file read
+for one tile copy with ``-path`` therefore takes the place of the top's
+instead of adding to it, and a set read with ``-name`` is kept apart from the
+corner's and not timed. Either way loaded drivers are timed without
+parasitics, and hold no longer agrees with sign-off (run record Release 1.1,
+section Hand-off timing). Figures of paths through the SRAMs rest on the
+macro's typical-only view and are estimates.
 
 The SDC of each mode stands alone. It reads no other file and holds no
 variable, and each port budget names the register its clock counts from
-(``-reference_pin``). The project's SDC picks that register through a helper
-as the one nearest the mean clock arrival over the top's registers. The copy
-is made with the routed top, its sign-off parasitics and the tile's timing
-views at SS, TT and FF together, so one register serves every corner, and
-its header names that register. The sign-off run picks a register for each
-corner on its own, so its reports may name another one. The copy also
-propagates the clocks, as the helper does.
+(``-reference_pin``). The project's SDC picks that register with
+``at_mean_arrival`` from the sign-off command's ``sdc.tcl``, as the one
+nearest the mean clock arrival over the top's registers. The copy is made
+with the routed top, its sign-off parasitics and the tile's timing views at
+SS, TT and FF together, so one register serves every corner, and its header
+names that register. In rel-11 both modes count ``clk_core`` from
+``u_feeder/u_fetch/item_word[0][34]`` and ``pclk`` from
+``u_apb_bridge/hold_wdata[17]``. The sign-off run picks a register for each
+corner on its own, so its reports may name another one (at SS in signoff-46,
+``u_dose_buffer/out_word[205]``). The copy also
+propagates the clocks, as ``at_mean_arrival`` does.
 
 Check
 ~~~~~
@@ -105,116 +106,105 @@ parasitics of the whole design for each corner (``read_spef -corner``) and
 the mode's SDC, and prints the worst setup and hold slack of each corner. The
 check fails when:
 
-* a file is missing, or a session stops early;
+* a file is missing, or a session stops early
 * a session prints any warning or error other than two known messages of
   the kit's Liberty files, which covers unresolved references and
-  constraints that match nothing;
-* a line of a log is not understood, or a section is absent;
+  constraints that match nothing
+* a line of a log is not understood, or a section is absent
 * fewer than eight tiles or eight SRAMs are linked, or a corner's parasitic
-  file was not read;
+  file was not read
 * in a session of one corner, a driver with a load has no parasitics, or
-  has them only in part;
+  has them only in part
 * the constraints that the copy gives differ from those of the project's
-  SDC (both as written back by the timer);
+  SDC (both as written back by the timer)
 * at any corner, the setup or hold slack of the session of all corners is
   more than 2 ps from that of the corner's own session, or more than 10 ps
-  (the correlation margin) from sign-off's, the lower of the two levels'
-  whole runs;
+  from sign-off's, the lower of the two levels' whole runs
 * a sign-off run read a file that has changed since, so that its
-  parasitics and reports no longer belong to these views;
+  parasitics and reports no longer belong to these views
 * a pin or an obstruction of the top's LEF reaches into the keep-out.
 
-Release 1.0's check read each level's SPEF under the corner's name
-(``read_spef -name C -corner C``) and the tile's once for each copy
-(``-path``). On route-9 such a session of three corners read hold -63.6 ps
-at SS, where a session of SS alone read +29.1 ps. The cause, found by
-``make handoff-reading`` (run record Release 1.1, section Hand-off timing):
-a set read under a name is kept apart and not timed, so the session timed
-with no parasitics at all (279,344 drivers without), and a scan path from
-``scan_in`` read -60.5 ps of hold at SS. Read with ``-corner`` alone, each
-file took the place of the one before, so only the last tile copy kept its
-parasitics (251,883 drivers without). One SPEF of the whole design for each
-corner, read once with ``-corner``, leaves no loaded driver without
-parasitics, and the sessions of all corners and of one corner then agree.
 ``make handoff-bad`` runs the check on a netlist without the tile's module,
-on an SDC that names a missing port, on the views read with the slow
-Liberty at the fast corner and on a LEF with one obstruction grown into the
-keep-out, and passes only if the check fails on each, the third on the slack
-of the fast corner against its own session and against sign-off.
+on an SDC that names a missing port, on the views read with the slow Liberty
+at the fast corner and on a LEF with one obstruction grown into the keep-out,
+and passes only if the check fails on each, the third on the slack of the
+fast corner against its own session and against sign-off.
+
+On rel-11's views the check passes in both modes. The sessions of one corner
+read the slack of the session of all three (largest difference 0.00 ps), and
+in each of them 311 drivers have no parasitics, none of them with a load.
+
+.. list-table:: Slack of the hand-off views against sign-off (rel-11, ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - ``func``, SS
+     - +25.20
+     - +25.20 (top)
+     - +15.83
+     - +16.70 (top)
+   * - ``func``, TT
+     - +171.43
+     - +171.39 (top)
+     - +13.62
+     - +13.62 (top)
+   * - ``func``, FF
+     - +247.24
+     - +246.11 (tile)
+     - +6.96
+     - +6.86 (top)
+   * - ``shift``, SS
+     - +731.20
+     - +731.20 (top)
+     - +21.97
+     - +16.70 (top)
+   * - ``shift``, TT
+     - +798.65
+     - +798.65 (top)
+     - +13.62
+     - +13.62 (top)
+   * - ``shift``, FF
+     - +835.15
+     - +835.15 (top)
+     - +6.96
+     - +6.86 (top)
+
+Hold reads within 0.87 ps of sign-off at every corner of the functional mode
+and at TT and FF in the shift mode. The worst hold at SS, in sign-off's runs of
+both modes, is the port path from ``scan_in[8]`` to ``g_tile[6].x_q[81]``. The
+hand-off's functional session reads it 0.87 ps lower, since it counts the port
+budget from another reference register than sign-off's run at SS. In the shift
+mode an open timer leaves that register untimed behind its clock gate (section
+Port budgets in the shift mode), so the hand-off's worst hold there is
+``apb_paddr[8]`` to ``u_apb_bridge/hold_addr[8]``, 5.27 ps above sign-off's
+figure. Functional setup at FF reads 1.13 ps above sign-off, because sign-off's lower figure there comes
+from the tile's own run, on its input ``e_dose_i[6]`` against the tile's port
+budget. The hand-off times the tiles in place, where that input is driven by
+the neighbouring tile.
 
 Port budgets in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 the check read shift hold at SS 8.0 ps below sign-off's
-(+15.00 against +23.04 ps), on ``s_axis_tdata[113]`` to
-``u_ingest/wr_data[113]``, whose budget is a minimum input delay of 0 from
-the reference register. ``make handoff-arrivals`` reads the clock arrivals
-at SS, midway between early and late, in the hand-off's flat session and in
-a session of the top alone with the tile's views, as the top's sign-off run
-times it. On rel-2's files:
+The port budgets count from a register near the mean clock arrival (section
+Port budgets). In the shift mode ``scan_en`` holds the SE pin of every clock
+gate at 1, and an open timer passes no clock edge through a gate held so. Of
+the top's 16,194 registers, 10,095 keep a clock arrival in an open-timer
+session of the shift mode. Sign-off times the registers behind the gates too
+and takes the mean over all of them. ``scripts/handoff_sdc.tcl`` therefore
+finds the ports that drive the gates' SE pins (``scan_en``), lifts their case
+analysis while ``at_mean_arrival`` measures, and picks the register nearest
+that mean among those that keep their clock with the case analysis in place.
+Chip integration's sessions then have an arrival at the reference register,
+and the budgets count from the same mean as sign-off's. In the functional
+mode no gate is held open and every register has an arrival.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Session, mode
-     - Registers with an arrival
-     - Mean arrival (ps)
-     - Hand-off SDC's register (ps)
-     - Sign-off's register (ps)
-   * - top alone, func
-     - 12,944 of 13,026
-     - 390.90
-     - ``slot[0][58]`` 382.05 (shift SDC), ``ya[1][25]`` 390.51 (func SDC)
-     - 
-   * - top alone, shift
-     - 6,860 of 13,026
-     - 380.92
-     - ``slot[0][58]`` 382.05
-     - ``slot[1][73]`` 390.98
-   * - top alone, shift, ``scan_en`` left free
-     - 12,944
-     - 390.90
-     - 
-     - 
-   * - flat, shift
-     - 12,292
-     - 388.33
-     - ``slot[0][58]`` 382.05
-     - ``slot[1][73]`` 390.98
-
-The registers are ``u_feeder/u_setup/...``. In the shift mode ``scan_en``
-holds the SE pin of every clock gate at 1, and a gate held so passes no
-clock edge in the open timer, so 6,084 of the top's registers have no
-arrival in its sessions. The hand-off SDC is written in such a session
-(``scripts/handoff_sdc.tcl``) and names the register nearest the mean of the
-other 6,860, ``slot[0][58]``. Sign-off times the registers behind the gates
-too, takes the mean over all 12,944 and counts the shift budgets from
-``slot[1][73]``, 8.9 ps later at SS. The port's data is therefore launched
-8.9 ps earlier in the hand-off's sessions than in sign-off's, and the hold
-slack of that path is 8.0 ps lower. The hand-off is pessimistic for hold and
-optimistic for setup by that much, and shift setup keeps more than 700 ps.
-The gap stayed within the check's 10 ps. In the functional mode no gate is
-held open, the means agree within 4 ps, and the gaps stay under 1 ps.
-
-From release 1.2 the copy takes the helper's mean as sign-off does.
-``scripts/handoff_sdc.tcl`` finds the ports that drive the clock gates' SE
-pins (``scan_en``), lifts their case analysis while the helper measures, and
-picks the register nearest that mean among those that keep their clock with
-the case analysis in place, so that chip integration's open-timer sessions
-have an arrival at it. The feeder's larger queue and the job slots have more
-registers outside the gates, and in rel-5 the two means of the shift mode at
-SS stand 12.80 ps apart (364.35 ps over 10,094 registers, 377.15 ps over
-16,185), against 9.98 ps in release 1.1 (``make handoff-arrivals``). The
-copy of release 1.2 names ``u_feeder/u_prep/low_x[55]`` (377.15 ps) in both
-modes, and sign-off counts from ``u_feeder/u_fetch/req_index[5]``
-(377.20 ps), so the check reads shift hold at SS 0.72 ps above sign-off's
-(+33.34 against +32.62 ps). Every figure of the check lies within 1.4 ps of
-sign-off's (run record Release 1.2). In the first build (rel-4) the gap was
-1.11 ps and every figure within 4.3 ps.
-
-The same gates leave the registers behind them untimed in the shift mode of
-any open-timer session of these views. Their shift paths are timed only by
-sign-off (both levels' ``slack`` checks in the shift mode).
+The other 6,099 registers stay untimed in the shift mode of any open-timer
+session of these views. Their shift paths are timed only by sign-off, in
+both levels' ``slack`` checks in the shift mode.
 
 Runs behind the views
 ---------------------
@@ -225,66 +215,66 @@ Runs behind the views
    * - Views
      - Run
    * - GDS, LEF and Liberty of the top
-     - route-14 as rebuilt in rel-5, with the tile's GDS merged in
+     - the routed top of rel-11, with the tile's GDS merged in
    * - netlist
-     - the tile and the top of rel-5
+     - the tile and the top of rel-11
    * - parasitics and sign-off results of the tile
-     - signoff-28
+     - signoff-45
    * - parasitics and sign-off results of the top, and the flattened SDC
-     - signoff-29
+     - signoff-46
 
-signoff-28 and signoff-29 are the whole sign-off runs of rel-5, one for each
-level.
-The views are collected once both runs have ended, because the check of the
-hand-off compares every file that a run read with the file as it lies.
+signoff-45 and signoff-46 are the whole sign-off runs of rel-11, one for each
+level. The views are collected once both runs have ended, because the check
+of the hand-off compares every file that a run read with the file as it lies.
 
 .. list-table:: Sign-off results
    :header-rows: 1
 
    * - Figure
-     - ``dmod_tile`` (signoff-28)
-     - ``dmod_top`` (signoff-29)
+     - ``dmod_tile`` (signoff-45)
+     - ``dmod_top`` (signoff-46)
    * - verdict
      - pass, 27 checks passed, ``lock`` included
      - pass, 29 checks passed, ``lock`` included
    * - setup slack at SS
      - +40.7 ps
-     - +37.9 ps
+     - +25.2 ps
    * - hold slack, worst corner
      - +11.6 ps (FF)
-     - +13.7 ps (FF)
-   * - power
-     - 10.9 mW (TT, workload run)
-     - 188.3 mW, the tiles and SRAMs included
+     - +6.9 ps (FF)
+   * - power at TT, sustained workload
+     - 10.9 mW
+     - 187.5 mW, the tiles and SRAMs included
 
-The layout's own figures for route-14 are +34.1 ps of setup at SS and +13.8 ps
-of hold at FF, the latter after the hold ECO stage, which started from
-+2.9 ps. Timed flat with the eight routed tiles, each with its extraction,
-route-14 reads +21.4 ps of setup at SS and +10.4 ps of hold at FF (rel-5,
-flat timing).
+The layout's own figures for the routed top are +20.5 ps of setup at SS and
++6.4 ps of hold at FF, the latter after the ECO stage, which started from
++5.1 ps. Timed flat with the eight routed tiles, each with its extraction,
+the top reads +20.5 ps of setup at SS and +242.8 ps at FF, and +10.1 ps of
+hold at SS and +6.3 ps at FF (rel-11, flat timing).
 
 Outline and keep-out
 --------------------
 
-The die is 373.248 x 233.712 um (87,233 um2, 1.60:1) with its origin at the
-south-west corner. The tiles stand in two rows of four about a horizontal
-spine, the north row in R0 and the south row in R180. The edge-list SRAMs fill
-a column along the west edge, and the dose buffer's SRAMs stand in two columns
-right under the keep-out. The physical plan derives these sizes.
+The die has its origin at the south-west corner and covers 90,059.5 um2 at
+an aspect of 1.65:1. The tiles stand in two rows of four about a horizontal
+spine, the north row (``u_tile_0`` to ``u_tile_3``) in R0 and the south row in
+R180. The edge-list SRAMs fill a column along the west edge, and the dose
+buffer's SRAMs stand in two columns right under the keep-out. The physical
+plan derives these sizes (sections Top, Outline and Release 1.3's top).
 
-.. list-table:: Outline (route-10)
+.. list-table:: Outline (final DEF of rel-11)
    :header-rows: 1
 
    * - Item
      - Figure (um)
    * - die
-     - 373.248 x 233.712
+     - 385.344 x 233.712
    * - core margin (rows start at x = 1.08)
      - 1.08
    * - west column, from the core edge to ``u_tile_0`` and ``u_tile_7``
-     - 67.608
+     - 79.704
    * - tile columns, west edges
-     - x = 68.688, 133.056, 196.992, 261.36
+     - x = 80.784, 145.152, 209.088, 273.456
    * - channels between tiles, west to east
      - 2.808, 2.376, 2.808
    * - south row, north row
@@ -296,23 +286,26 @@ right under the keep-out. The physical plan derives these sizes.
    * - edge-list SRAMs (four, in MY)
      - x = 1.296 to 18.016, y = 31.968 to 200.976
    * - dose-buffer SRAMs (two columns of two)
-     - x = 327.024 to 343.744 and 355.104 to 371.824, y = 103.248 to 187.584
+     - x = 339.120 to 355.840 and 367.200 to 383.920, y = 103.248 to 187.584
    * - PLL keep-out
-     - x = 328.248 to 373.248, y = 188.712 to 233.712
+     - x = 340.344 to 385.344, y = 188.712 to 233.712
 
-The keep-out is the north-east corner of 45 x 45 um. The DEF gives it a
-placement blockage and an obstruction on every layer from V0 to the pad layer,
-and the partition places no cell, pin, wire or via there. The M9 supply straps
-that pass below it stop at y = 187.712 um, and the bump of the assumed grid
-that would land in it is left out. The floorplan check fails on any shape in
-the corner. The top's LEF obstructs the die on every layer it uses but
-leaves the keep-out free, and ``make handoff`` fails when a pin or an
-obstruction of the abstract reaches into it. Since release 1.1 every shape of
-the top also keeps its layer's spacing against a wide shape from the
-keep-out (1.0 um on M8 and M9, 0.072 um on M4 to M7), so the chip's own metal
-may come up to the keep-out's edge. The grid stage now trims the supply to
-these distances (physical plan, Power grid), and ``make check-layout-top``
-measures every shape of the final DEF against them.
+The keep-out is the north-east corner of 45 x 45 um. The DEF gives it an
+obstruction on every layer from V0 to Pad, and a placement blockage, and the
+partition places no cell, pin, wire or via there. The seven VDD and eight VSS
+straps on M9 that pass below it stop short of it, and the bump of the assumed
+grid that would land in it is left out. The floorplan check fails on
+any shape in the corner. The top's LEF obstructs the die on every layer it
+uses but leaves the keep-out free, and ``make handoff`` fails when a pin or an
+obstruction of the abstract reaches into it.
+
+Every shape of the top also keeps its layer's spacing against a wide shape
+from the keep-out (1.0 um on M8 and M9, 0.072 um on M4 to M7), so the chip's
+own metal may come up to the keep-out's edge. The grid stage trims the
+supply to these distances (physical plan, section Top, Power grid), and
+``make check-layout-top`` measures every shape of the final DEF against them.
+In rel-11 the nearest shapes lie 1.104 um from the keep-out on M8 and
+1.000 um on M9, and no shape is closer than its layer's spacing.
 
 Pins
 ----
@@ -320,22 +313,25 @@ Pins
 The partition has 320 signal pins and its two supply nets. No pin lies on the
 north edge.
 
-.. list-table:: Pins (final DEF of route-10)
+.. list-table:: Pins (final DEF of rel-11)
    :header-rows: 1
 
    * - Ports
+     - Pins
      - Edge
      - Layer
      - Stretch (um)
      - Pitch (um)
    * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tuser``,
        ``s_axis_tlast`` (south end), ``s_axis_tdata[127:0]``
+     - 132
      - west
      - M6
      - y = 1.936 to 231.568
      - 1.728 to 1.792
    * - ``beam_ready``, ``beam_valid``, ``beam_last`` (south end),
        ``beam_data[63:0]``
+     - 67
      - east
      - M4
      - y = 43.692 to 102.780, below the dose buffer
@@ -343,42 +339,46 @@ north edge.
    * - ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
        ``apb_pslverr``
+     - 82
      - south
      - M5
-     - x = 1.500 to 68.268, under the west column
-     - 0.816 for most
+     - x = 1.548 to 80.316, under the west column
+     - 0.960 to 1.008
    * - ``rst_core_n``, ``preset_n``, ``clk_core``, ``scan_mode``,
        ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 39
      - south
      - M5
-     - x = 194.652 to 196.956, in the channel between ``u_tile_6`` and
-       ``u_tile_5`` (x = 194.616 to 196.992)
-     - 0.048 to 0.060
+     - x = 206.748 to 209.052, in the channel between ``u_tile_6`` and
+       ``u_tile_5`` (x = 206.712 to 209.088)
+     - 0.048 to 0.096
    * - ``VDD``, ``VSS``
+     -
      - top face
      - M9
-     - 58 straps of each net, 2 um wide
+     - 60 straps of each net, 2 um wide
      - 6.25 per net
 
 The AXI pins are on M6 because the edge-list SRAMs block M1 to M4 along the
-west edge. The 40 pins of the south cluster lie within 2.3 um on adjacent M5
-tracks. The interface specification (Top ports) gives the side of each port,
-and the floorplan check holds the layout to it.
+west edge. The 39 pins of the south cluster lie within 2.3 um. The interface
+specification (section Top ports) gives the side of each port, and the
+floorplan check holds the layout to it.
 
 Supply and bumps
 ----------------
 
 The supply pins are the top's M9 straps, which run north to south over the
 whole die. The VDD straps lie at x = 10.5 + 6.25 k um and the VSS straps at
-x = 13.625 + 6.25 k um (k = 0 to 57), each from y = 1.071 um to 232.479 um,
-or to 187.712 um below the keep-out.
+x = 13.625 + 6.25 k um (k = 0 to 59), each from y = 1.071 to 232.479 um, or to
+187.712 um below the keep-out.
 
 We assume a flip-chip bump array at a pitch of 50 um on M9, with each bump a
 pad of 16 x 16 um. Its first column lies 12.5 um from the west edge, over the
 edge-list SRAMs, and its first row 25 um from the south edge. Every pad lies
 wholly inside the die, which gives 8 columns and 5 rows. VDD and VSS alternate
-in a checkerboard with VDD at the south-west corner. The bump at (362.5, 225)
-lies in the keep-out and is left out, which leaves 20 VDD and 19 VSS bumps.
+in a checkerboard with VDD at the south-west corner. The VSS bump at
+(362.5, 225) lies in the keep-out and is left out, which leaves 20 VDD and
+19 VSS bumps.
 
 .. list-table:: Bump map (net at each bump centre, um)
    :header-rows: 1
@@ -442,13 +442,13 @@ lies in the keep-out and is left out, which leaves 20 VDD and 19 VSS bumps.
 The sign-off's static analysis takes the bumps as ideal sources, so any drop
 above the bumps belongs to the chip. Thin M9 makes the size of a pad matter,
 so a pad feeds every M9 strap of its net that passes under it, at its centre
-and 6 um to either side along the strap. That is three straps under every pad
-except those of the west column, which have two. The source list under
-``[power]`` in the top's sign-off configuration is written by
-``scripts/bump_sources.tcl`` (``make bump-sources``) from the placed top. The
-script stops on a bump without a strap of its net. It must be run again, and
-the IR drop checked again, whenever the grid, the outline or the chip's bump
-map changes.
+and 6 um to either side along the strap. That is three straps under every
+pad except those of the west column, which have two, and 171 VDD and 165 VSS
+points in rel-11. The source list under ``[power]`` in the top's sign-off
+configuration is written by ``scripts/bump_sources.tcl``
+(``make bump-sources``) from the placed top. The script stops on a bump
+without a strap of its net. It must be run again, and the IR drop checked
+again, whenever the grid, the outline or the chip's bump map changes.
 
 The tile is fed over its M6 straps, which are its supply pins, from the top's
 M7 mesh. Each SRAM macro is taken to draw 5 mW, the specification's
@@ -471,21 +471,21 @@ bumps down to those pins, so the limit is shared out between the levels.
    * - ``dmod_tile``
      - 0.5%
      - M6 pins to the tile's cells
-     - 0.28% of VDD, 0.26% of VSS (signoff-28)
+     - 0.28% of VDD, 0.26% of VSS (signoff-45)
    * - ``dmod_top``
      - 2.5%
      - bumps to the top's cells, SRAMs and the tiles' M6 pins
-     - 1.58% of VDD, 1.76% of VSS (signoff-29)
+     - 1.59% of VDD, 1.89% of VSS (signoff-46)
    * - both
      - 3%
      - bumps to any cell
-     - 1.86% of VDD, 2.02% of VSS, the two levels' worst drops added
+     - 1.87% of VDD, 2.15% of VSS, the two levels' worst drops added
 
-The dose buffer's SRAMs stand under the keep-out (physical plan, section
-Macros). The worst drops of release 1.2 lie at the edge store's SRAMs on the
-west edge: 11.0 mV of VDD at ``u_ram_0`` and 12.3 mV of VSS at ``u_ram_1``,
-against 10.7 and 11.9 mV in release 1.0 (signoff-12), since the larger feeder
-draws more current in the west column.
+Both worst drops of the top lie in the east column, between the two columns
+of the dose buffer's SRAMs: 11.1 mV of VDD at ``clkbuf_leaf_14_clk_core``
+(359.4, 130.4 um) and 13.2 mV of VSS at ``macro_clock31062``
+(359.2, 187.4 um). The second lies right under the keep-out, where the VSS
+bump of the grid is left out.
 
 Clocks
 ------
@@ -502,15 +502,15 @@ Clocks
    * - ``clk_core``
      - 941 ps
      - 5.0 ns
-     - 343.3 to 409.6 ps
-     - 194.9 to 236.4 ps
+     - 346.3 to 412.5 ps
+     - 197.3 to 239.0 ps
      - 15.7 fF
    * - ``pclk``
      - 10.0 ns
      - 5.0 ns
-     - 79.3 to 95.9 ps
-     - 48.9 to 59.1 ps
-     - 2.4 fF
+     - 82.6 to 99.5 ps
+     - 50.6 to 61.1 ps
+     - 2.7 fF
 
 Both clocks enter on the south edge and are asynchronous to each other. The
 block is specified at the rated periods. Any phase between the clocks is
@@ -520,34 +520,33 @@ top's tree balances its own registers against the tiles' insertion delay, so
 the chip sees one clock pin for each clock.
 
 The ``clk_core`` figures are the clock arrivals at every register of the top
-and of the eight tiles, 54,593 in all, timed flat with the routed tiles and
-without derates (run rel-5, ``flat_figures_slow.rpt`` and
-``flat_figures_fast.rpt``). The ``pclk`` figures come from the top's own
-latency reports with the 5% derates (run route-14). The pin loads are those of
-the top's SS Liberty view (run route-14), which also carries the insertion delay
-of each clock as its minimum and maximum clock tree paths.
+and of the eight tiles, 54,602 in all, timed flat with the routed tiles and
+without derates (rel-11, flat timing). The ``pclk`` figures come from the top's
+own latency reports at the final stage, with the 5% derates. The pin loads
+are those of the top's SS Liberty view, which also carries the insertion
+delay of each clock as its minimum and maximum clock tree paths.
 
-.. list-table:: ``clk_core`` arrivals, flat (run rel-5)
+.. list-table:: ``clk_core`` arrivals, flat (rel-11)
    :header-rows: 1
 
    * - Registers
      - SS (ps)
      - FF (ps)
    * - the tiles' own
-     - 379.2 to 394.4
-     - 222.1 to 234.5
+     - 378.5 to 401.1
+     - 223.6 to 238.7
    * - the spine taps
-     - 345.4 to 406.0
-     - 194.9 to 235.2
+     - 346.8 to 412.5
+     - 197.3 to 239.0
    * - the rest of the top
-     - 343.3 to 409.6
-     - 197.3 to 236.4
+     - 346.3 to 410.2
+     - 197.4 to 238.7
    * - spread over all of them
-     - 66.3
-     - 41.5
+     - 66.2
+     - 41.8
 
 The specification allows a skew of 100 ps across the registers of the top and
-the tiles. The spread above leaves 33.7 ps of it at SS. Clock gates and the
+the tiles. The spread above leaves 33.8 ps of it at SS. Clock gates and the
 SRAMs' clock pins are not counted. The SRAMs join the tree through buffers of
 their own and are timed as any other endpoint.
 
@@ -586,7 +585,7 @@ configuration sets (``constraints/dmod_top.func.sdc`` and
      - 2000 ps
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
-     - 376 ps
+     - 376.4 ps
      - 2000 ps
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``pclk``
@@ -611,8 +610,9 @@ timing at the chip level and the two may be released in any order.
 ``clk_core`` must run while ``rst_core_n`` is low, for at least 8 cycles,
 because the flops behind the synchronizers reset synchronously. ``preset_n``
 has no minimum width, and ``pclk`` need not run while it is low. The front end
-resets at the first ``pclk`` edge after it asserts. Our testbench
-holds both resets low for 16 ``clk_core`` cycles with both clocks running.
+resets at the first ``pclk`` edge after it asserts. The testbench holds both
+resets low for 16 ``clk_core`` cycles and then three ``pclk`` cycles, with both
+clocks running.
 
 ``s_axis_tready`` and ``beam_valid`` fall in the cycle in which the core reset
 asserts, without waiting for a handshake. After the release the block comes up
@@ -622,8 +622,17 @@ A normal start-up is therefore:
 #. Assert both resets with both clocks running, and hold ``rst_core_n`` low
    for at least 8 ``clk_core`` cycles.
 #. Release both resets.
+#. Wait until the front end sees the core ready, at the fourth ``pclk`` edge
+   after ``rst_core_n`` rises with a 10 ns ``pclk``. An access that starts
+   earlier completes with ``apb_pslverr`` (top partition notes, section APB
+   bridge).
 #. Write the die table and the calibration over APB, then set ``CTRL.run``.
 #. Start the edge stream with a header beat.
+
+A ``CAL`` write is accepted only while the block is idle: every job slot
+free, the feeder idle and no row end in the last 64 ``clk_core`` cycles in
+which the pipeline moved. Otherwise it completes with ``apb_pslverr`` and
+changes nothing (interface specification, section Calibration).
 
 A reset of one domain alone behaves as follows (specification, section Resets,
 and interface specification, section Resets at the APB port).
@@ -639,7 +648,10 @@ and interface specification, section Resets at the APB port).
        and its calibration, the dose buffer and the registers. Jobs in
        progress and the words not yet sent are lost.
      - An access during the reset, or one that waits when it asserts,
-       completes with ``apb_pslverr`` and is never performed later.
+       completes with ``apb_pslverr`` and is never performed later. A reset
+       that asserts less than two ``pclk`` cycles before the edge that
+       completes an access can find it already performed. The access then
+       completes normally, and a read returns the value from before the reset.
    * - ``preset_n`` alone
      - Keeps running with its registers and jobs.
      - A waiting access is abandoned. The bridge starts no new request until
@@ -666,17 +678,17 @@ Scan and test modes
      - 0
      - 0
      - from the synchronizers
-     - ``clk_core`` 941 ps, ``pclk`` 10 ns
+     - ``clk_core`` 941 ps, ``pclk`` 10.0 ns
    * - ``shift``
      - 1
      - 1
      - from the pins, held high by the tester
-     - both 5 ns (200 MHz)
+     - both 5.0 ns (200 MHz)
 
 In shift mode ``scan_en`` opens every clock gate and selects the scan inputs,
 and ``scan_mode`` passes each reset pin straight to its flops. The tester must
 hold both resets high while it shifts, or the chains would be cleared, and the
-shift constraints take them as constants. No capture mode is constrained: the
+shift constraints take them as constants. No capture mode is constrained. The
 functional SDC holds ``scan_en`` and ``scan_mode`` low and the shift SDC holds
 both high. No test patterns have been generated.
 
@@ -686,7 +698,7 @@ chains 2i and 2i + 1 cover ``u_tile_i``. Chain 16 holds the APB bridge's flops
 on ``pclk``. ASAP7's scan flop has only a ``QN`` output, so every link inverts,
 and a chain of odd length returns its pattern inverted.
 
-.. list-table:: Chains (stitch order of route-14 and the tile)
+.. list-table:: Chains (rel-11)
    :header-rows: 1
 
    * - Chains
@@ -705,33 +717,52 @@ and a chain of odd length returns its pattern inverted.
      - none
      - 78
 
-The lengths are counted from the chain lists that stitching writes for both
-levels (``build/dmod_top/scan_stitch/chains.txt`` and the tile's). The
-queue's flops and the job slots lengthen each ``clk_core`` chain by 203 flops
-against release 1.1. The shift simulation through every chain of the routed
-top (``make scan-shift-top``) passes in rel-5, 17 of 17 chains, with 3,411 to
-3,413 flops on each ``clk_core`` chain and 78 on ``pclk``; the tile's four
-chains pass in the simulator and in Verilator.
+The top's chains are ordered again on the clock tree's leaves, so the top's
+lengths are counted from the chain list of its clock tree stage
+(``build/dmod_top/cts/chains.txt``) and the tile's from its stitching list.
+The shift simulation through every chain of the routed top
+(``make scan-shift-top``) passes 17 of 17 chains in rel-11, and the tile's
+chains pass 4 of 4 in the simulator and in Verilator
+(``make scan-shift-tile``).
 
 What is not signed off
 ----------------------
 
-Both levels of release 1.2 pass their whole sign-off runs (signoff-28 and
-signoff-29), and under the release bars the tile passes (signoff-30) and the
-top passes as well (signoff-31). All 20 own checks of ``make signoff`` in rel-5
-pass. What stays open:
+Both levels of release 1.5 pass their whole sign-off runs in rel-11 (section
+Runs behind the views), and under the release bars (signoff-47 and signoff-48). Of the 21 own
+checks of ``make signoff``, 20 pass and ``correlation-top`` fails, as the run
+record Release 1.5 shows in its section Release run (rel-11). What stays open,
+as the open items of the sign-off configuration list it:
 
-* ``row_rate_slivers``. A row that starts 68 records takes 34 cycles at two
-  records a cycle, its read bound (``slivers``, 33.33 on the bench's mean).
-* ``row_rate_job_headers``. Jobs streamed back to back pay the stream's
-  header beat and the ingest's opening cycle: ``full_jobs`` takes 32.27
-  cycles a row against a stream bound of 32.25 and ``one_row_jobs`` 33.14
-  against 33.00, both against a read bound of 32.00 (design review, R31).
-  The host keeps the rate only with jobs of several rows each.
+* ``correlation_top_hold_margin``. The layout's extraction reads hold at
+  ``g_tile[0].x_q[188]`` at SS 6.12 ps more optimistic than sign-off's
+  (+46.20 against +40.08 ps), beyond the top's hold margin of 6 ps. Sign-off's
+  own hold is met at every corner (+6.9 ps at FF). The miss concerns the
+  margin that the layout's repair works to, 1 ps short of what the check
+  derives.
+
+* ``row_rate_slivers``. A row that starts 68 records cannot be read in 32
+  cycles at the edge store's two reads a cycle, and such rows lie outside
+  the condition of the specification's rate. One job of seven such rows
+  (``slivers``) ends within the lead of its first row at 32.00 cycles a row,
+  but four such jobs back to back (``slivers_jobs``, 28 rows) take 33.19
+  against a read bound of 34.00.
+* ``row_rate_job_headers``. Jobs streamed back to back bring a header beat
+  each, and the ingest takes one more cycle to open each job's slot.
+  ``full_jobs`` takes 32.27 cycles a row against a stream bound of 32.25,
+  and ``one_row_jobs`` 32.57 against a stream bound of 33.00, both against a
+  read bound of 32.00 (design review, R31). Their jobs stream in as the
+  feeder reads them. The specification's rate holds while every record of a
+  job is taken before the feeder starts it (specification, section Segments
+  and rows).
+* ``row_rate_sparse_rows``. One job of four sparse rows (8 active edges and
+  56 records without crossings each) and four full rows, every row shuffled,
+  takes 228 cycles against 224 although it meets the rate's conditions
+  (design review, R39).
 * In the shift mode an open timer passes no clock edge through a clock gate
   whose SE pin ``scan_en`` holds at 1, so the registers behind the gates are
-  untimed in chip integration's sessions of these views. Sign-off times
-  them.
+  untimed in chip integration's sessions of these views (section Port budgets
+  in the shift mode). Sign-off times them.
 
 Two limits of the views remain whatever the runs find:
 
@@ -740,3 +771,14 @@ Two limits of the views remain whatever the runs find:
   estimates and the SRAMs are black boxes in the GDS.
 * The bump map. The IR drop is signed off against the assumed grid above, and
   a different map of the chip needs new sources and a new IR check.
+
+The sign-off runs also state what their own checks leave out:
+
+* DRC ran on 188 of 936 windows of the top and on 36 of 77 windows of the
+  tile.
+* The kit has no LVS deck or antenna rules. LVS traces the GDS's metal and
+  vias to the cells' pins without extracting devices, and at the top it
+  traces each tile to its pins only.
+* Equivalence with the RTL is compared with ``scan_en`` at 0, and it is not a
+  full proof. 173 of 52,014 compare points of the top and 335 of 14,459 of
+  the tile rest on 20,000 random cycles.

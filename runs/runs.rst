@@ -1059,6 +1059,66 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 11,281
      - ea320b8
+   * - rel-10
+     - both
+     - ``make signoff`` on a clean checkout of a411566, stopped during the tile's whole run once a scratch sweep found the lead judged on the admission's job
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a411566
+   * - rel-11
+     - both
+     - ``make signoff`` on a clean checkout of f8c16be beside the lock: both whole runs SIGNOFF PASS, sign-off: 20 passed, 1 failed (``correlation-top``, 6.12 ps against the margin of 6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - f8c16be
+   * - signoff-45
+     - tile
+     - whole run of rel-11's tile (release 1.1's), SIGNOFF PASS, 27 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - f8c16be
+   * - signoff-46
+     - top
+     - whole run of rel-11's top, SIGNOFF PASS, 29 checks, ``lock`` and the locked bench included
+     - +25.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 11,283
+     - f8c16be
+   * - signoff-47
+     - tile
+     - release bars on rel-11's tile, SIGNOFF PASS, 28 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - f8c16be
+   * - signoff-48
+     - top
+     - release bars on rel-11's top, SIGNOFF PASS, 30 checks
+     - +25.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 11,283
+     - f8c16be
 
 Records:
 
@@ -1091,3 +1151,5 @@ Records:
   failed bad cases and their mending.
 * Release 1.4: signoff-38 to signoff-44 and rel-7 to rel-9, the port cases of the mended RTL, the two first
   release runs and what stopped them, and the release run.
+* Release 1.5: rel-10, rel-11 and signoff-45 to signoff-48, the lead at every job's first row, the
+  threshold of 146 records, the port cases, the spread of ``beam_last`` words and the release run.

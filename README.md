@@ -10,7 +10,7 @@ the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS co
 
 ![The routed top level, labelled](doc/top_layout.png)
 
-The routed top of release 1.4 (385.344 x 233.712 um, drawn from the GDS of run rel-9): the
+The routed top of release 1.5 (385.344 x 233.712 um, drawn from the GDS of run rel-11): the
 edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light blue) in two
 rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east, and the beam
 port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring faint. The picture
@@ -20,6 +20,8 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
+| 1.5 | `f8c16be` | rel-11: `make signoff` on a clean checkout, with signoff-45 (tile) and signoff-46 (top); release bars signoff-47 and signoff-48 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 21 own checks (`correlation-top` failed: the layout's hold 6.12 ps more optimistic than sign-off's at one endpoint, against a margin of 6); release bars: tile 28 checks, top 30 checks |
+| 1.5, first build (stopped) | `a411566` | rel-10, stopped during the tile's whole run | the lead compared the admission's job, not the ticket's, so a one-row job held the rows before it; mended in `e9ca107` |
 | 1.4 | `ea320b8` | rel-9: `make signoff` on a clean checkout, with signoff-41 (tile) and signoff-42 (top); release bars signoff-43 and signoff-44 | both levels SIGNOFF PASS (tile 27 checks, top 29), 21 of 21 own checks; release bars: tile 28 checks, top 30 checks |
 | 1.4, first builds (withdrawn) | `25d12c6`, `09d708a` | rel-7, with signoff-39 (tile) and signoff-40 (top); rel-8 | rel-7: tile SIGNOFF PASS, top failed `electrical` (no buffer at `s_axis_tlast`); rel-8 stopped at the clock tree stage; superseded by `ea320b8` |
 | 1.3 (candidate, superseded) | `0dc63c6`; `ce895c4` mends two bad cases | rel-6: `make signoff` on a clean checkout of `0dc63c6`, with signoff-34 (tile) and signoff-35 (top); release bars signoff-36 and signoff-37 | both levels SIGNOFF PASS (tile 27 checks, top 29), release bars pass (tile 28, top 30), 18 of 20 own checks: `check-keepout-bad` and `handoff-bad` failed, because the wider outline left their bad inputs clean; at `ce895c4` both bad cases fail as they must on rel-6's build, but no whole `make signoff` has run on it |
@@ -29,6 +31,22 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 | 1.0 | `dea07b0` | rel-1: `make signoff` on a clean checkout, with signoff-11 (tile) and signoff-12 (top); release bars signoff-13 and signoff-14 | both levels SIGNOFF PASS, 13 of 13 own checks |
 
 The repository holds no release tag; each release is named by its commit and is rebuilt at it.
+
+Release 1.5 mends a row-rate defect at the top's ports and leaves the tile as it was (run record
+Release 1.5; design review, R38):
+
+* A job that met every condition of the rate lost 8 to 16 cycles when the job before it had spent
+  the feeder's lead, on rows of more than 64 records or on an overflow pass, because the feeder
+  built the lead only after idle. The first row of a job behind another job now waits until the
+  fetch unit has asked for 146 of the job's records. The eight rows of `row_rate_runs` take 224
+  cycles behind six rows of 80 records, behind a pass and behind seven rows of 68 records (240,
+  232 and 228 in release 1.4), and behind their own rows as before (`make port-cases`,
+  `row_rate_after_lead`).
+* The specification allows a job's first and last `beam_last` words to lie up to 4 cycles further
+  apart than 32 a row, because a row leaves on the dose buffer's four-cycle write slots.
+* The integration notes describe this release and its runs.
+* One job of four sparse rows and then four full rows, each shuffled, takes 228 cycles against
+  224, on release 1.4's feeder as well. It is a listed miss (`make port-misses`, R39).
 
 Release 1.4 mends three defects at the top's ports and a flat timing check that could not fail,
 and leaves the tile as it was (run record Release 1.4; design review, R34 to R37):
@@ -93,6 +111,16 @@ Release 1.2 changed the top's RTL for the row rate and left the tile as it was:
   utilization 57.4% routed). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release
   1.1's by SHA-256 (`make check-tile-1.1`).
 
+Both levels of release 1.5 pass their whole runs in rel-11: `dmod_tile` SIGNOFF PASS with 27 checks
+(signoff-45) and `dmod_top` SIGNOFF PASS with 29 (signoff-46), `lock` included at both, with the
+locked bench. `make signoff` at `f8c16be` ends with `sign-off: 20 passed, 1 failed`: `correlation-top`
+reads the layout's hold at SS 6.12 ps more optimistic than sign-off's at `g_tile[0].x_q[188]`
+(+46.20 against +40.08 ps), beyond the top's hold margin of 6 ps, and derives a margin of 7 ps.
+Sign-off's own hold keeps +6.9 ps at FF and +16.7 ps at SS. The margin was not raised, since that
+needs a new layout and a new whole run (`signoff/pending`, `correlation_top_hold_margin`). Under the
+release bars `dmod_tile` passes with 28 checks (signoff-47) and the top with 30 (signoff-48). Run record:
+`runs/release_1_5.rst`. The port cases fail on release 1.4's RTL (`254cf20`) and pass at `f8c16be`.
+
 Both levels of release 1.4 pass their whole runs in rel-9: `dmod_tile` SIGNOFF PASS with 27 checks
 (signoff-41) and `dmod_top` SIGNOFF PASS with 29 (signoff-42), `lock` included at both, with the
 locked bench. `make signoff` at `ea320b8` ends with `sign-off: 21 passed, 0 failed`, with the flat
@@ -132,6 +160,12 @@ What stays open (`signoff/pending`):
   bound of 32.25, and eight jobs of one full row (`one_row_jobs`) 32.57 against 33.00, both against
   a read bound of 32.00 (design review, R31). Their jobs stream in as the feeder reads them, which
   the specification's rate leaves out.
+* `row_rate_sparse_rows`: one job of four sparse rows (8 active edges and 56 records without
+  crossings each) and four full rows, every row shuffled, takes 228 cycles against 224, with 5
+  cycles without a ticket before the fifth row (`make port-misses`, design review R39). The cause is
+  not confirmed.
+* `correlation_top_hold_margin`: in rel-11 the top's layout reads hold 6.12 ps more optimistic than
+  sign-off at one endpoint, beyond its margin of 6 ps (above).
 
 Beside them, the SRAMs have a typical Liberty view only, derated by 10%, and no layout; the IR drop
 rests on the assumed bump map; and in the shift mode an open timer leaves the registers behind the
@@ -143,25 +177,25 @@ Runs are named as in `runs/runs.rst`; the closure of each class of check is reco
 
 | Target | Specification | Measured | Met | Run |
 | --- | --- | --- | --- | --- |
-| Bit-exact doses against the model | every case, whatever the stall pattern | 12 of 12 bench runs in the simulator; 16 of 16 bench items in sign-off; `cal_stall` in the port cases: a row held by the stall keeps its calibration, 0 of 8,704 beams off | met | `make bench-test-sim` (7d29267), signoff-42, `make port-cases` |
-| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; `row_rate_runs` 224 cycles for 8 rows as one job, two jobs and streamed (240 in release 1.3); `slivers` 32.00; `slivers_jobs` 33.19 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 32.57 (stream bound 33.00) | met for the run list and the port cases; missed by the three listed cases | `test=workload`, `test=directed`, `make port-cases`, `make row-rate-misses` |
-| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-9) |
-| Control outputs after reset | never unknown; a read met by a core reset ends with pslverr or the register's value | known in both runs; 0 of 341 swept reads wrong | met | `make reset-xcheck` (rel-9), `make port-cases` |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-9) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +30.8 ps; flat with the routed tiles +18.1 ps (`s_axis_tdata[93]` to `u_ingest/header[0]`), checked against 0 | met | signoff-41, signoff-42, `make flat-timing-top` (rel-9) |
-| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +8.2 ps at FF, +14.4 ps at TT, +24.7 ps at SS; flat +8.2 ps at FF, +22.7 ps at SS, checked against 0 | met | signoff-41, signoff-42, `make flat-timing-top` (rel-9) |
-| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner between the session of all corners and each alone; hold within 0.06 ps of sign-off at every corner; setup at FF 7.4 ps above sign-off, whose worst FF setup path lies inside the tile, and at TT 1.5 ps | met | `make handoff` (rel-6) |
-| Skew across the top and the tiles | at most 100 ps | 69.9 ps at SS, 45.1 ps at FF (spread of every register's clock arrival, flat), checked against 100 ps; the check fails on four edited reports | met | `make flat-timing-top`, `make flat-limits-bad` (rel-9) |
-| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-41 |
-| Top cells of its own | about 50,000 (ceiling 100,000) | 59,226 synthesized, 66,977 routed | within the ceiling; 18% over the estimate in synthesis | signoff-42 |
-| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-9) |
-| Utilization, top (plan's definition) | 54% | 54.9% routed (54.8% in release 1.3, 57.4% in release 1.2) | met within a point; 54.0% itself not reached | `make check-layout-top` (rel-9) |
-| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-41, signoff-42 |
-| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-9) |
-| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-9) |
-| SLVT share | at most 32% of cells | tile 2.3%, top 7.9% | met | `make check-layout-tile`, `make check-layout-top` (rel-9) |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.58% on VDD and 1.90% on VSS | met | signoff-41, signoff-42 |
-| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 187.5 mW with its tiles and SRAMs (187.7 mW in release 1.3) | reported | signoff-41, signoff-42 |
+| Bit-exact doses against the model | every case, whatever the stall pattern | 12 of 12 bench runs in the simulator and in Verilator; 16 of 16 bench items in sign-off; `cal_stall` in the port cases: a row held by the stall keeps its calibration, 0 of 8,704 beams off | met | `make bench-test` (e9ca107), signoff-46, `make port-cases` |
+| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; `row_rate_runs` 224 cycles for 8 rows as one job, two jobs and streamed; `row_rate_after_lead` 224 behind rows of 80 records, a pass, rows of 68 records and the same rows (240, 232, 228 and 224 in release 1.4); `slivers` 32.00; `slivers_jobs` 33.19 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 32.57 (stream bound 33.00); `row_rate_sparse_rows` 228 cycles against 224 | met for the run list and the port cases; missed by the four listed cases | `test=workload`, `test=directed`, signoff-46 (bench 32.0), `make port-cases`, `make row-rate-misses`, `make port-misses` (e9ca107 and later) |
+| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-11) |
+| Control outputs after reset | never unknown; a read met by a core reset ends with pslverr or the register's value | known in both runs; 0 of 341 swept reads wrong | met | `make reset-xcheck` (rel-11), `make port-cases` |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-11) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +25.2 ps (`u_feeder/u_start/steps_1[8]` to `product_1[25]`); flat with the routed tiles +20.5 ps (the divider's `g_stage[10]` to `g_stage[11]`), checked against 0 | met | signoff-45, signoff-46, `make flat-timing-top` (rel-11) |
+| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +6.9 ps at FF, +13.6 ps at TT, +16.7 ps at SS; flat +6.3 ps at FF, +10.1 ps at SS, checked against 0 | met | signoff-45, signoff-46, `make flat-timing-top` (rel-11) |
+| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner between the session of all corners and each alone; hold within 0.87 ps of sign-off, except 5.27 ps above it in the shift mode at SS, where an open timer leaves sign-off's worst endpoint untimed behind its clock gate; setup at FF 1.13 ps above sign-off, whose worst FF setup path lies inside the tile | met | `make handoff` (rel-11) |
+| Skew across the top and the tiles | at most 100 ps | 66.2 ps at SS, 41.8 ps at FF (spread of every register's clock arrival, flat), checked against 100 ps; the check fails on four edited reports | met | `make flat-timing-top`, `make flat-limits-bad` (rel-11) |
+| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-45 |
+| Top cells of its own | about 50,000 (ceiling 100,000) | 59,863 synthesized, 67,317 routed | within the ceiling; 20% over the estimate in synthesis | signoff-46 |
+| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-11) |
+| Utilization, top (plan's definition) | 54% | 54.9% routed (54.8% in release 1.3, 57.4% in release 1.2) | met within a point; 54.0% itself not reached | `make check-layout-top` (rel-11) |
+| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-45, signoff-46 |
+| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-11) |
+| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-11) |
+| SLVT share | at most 32% of cells | tile 2.3%, top 7.3% | met | `make check-layout-tile`, `make check-layout-top` (rel-11) |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.59% on VDD and 1.89% on VSS | met | signoff-45, signoff-46 |
+| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 187.5 mW with its tiles and SRAMs | reported | signoff-45, signoff-46 |
 
 ## Layout of the repository
 
