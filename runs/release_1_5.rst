@@ -10,7 +10,7 @@ RTL, layout settings and views are release 1.1's.
 * The feeder held the first row of a job for the lead only after idle. Rows
   of more than 64 records and overflow passes spend the lead without the
   feeder going idle, so a job behind them that met every condition of the
-  rate lost 8 to 16 cycles at its first long run of records without
+  rate lost 4 to 16 cycles at its first long run of records without
   crossings. The first row of a job behind another job now waits while the
   fetch unit has asked for fewer than 146 of the job's records.
 * The specification allows a job's first and last ``beam_last`` words to lie

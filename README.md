@@ -35,7 +35,7 @@ The repository holds no release tag; each release is named by its commit and is 
 Release 1.5 mends a row-rate defect at the top's ports and leaves the tile as it was (run record
 Release 1.5; design review, R38):
 
-* A job that met every condition of the rate lost 8 to 16 cycles when the job before it had spent
+* A job that met every condition of the rate lost 4 to 16 cycles when the job before it had spent
   the feeder's lead, on rows of more than 64 records or on an overflow pass, because the feeder
   built the lead only after idle. The first row of a job behind another job now waits until the
   fetch unit has asked for 146 of the job's records. The eight rows of `row_rate_runs` take 224
