@@ -4,7 +4,7 @@ module dmod_divider #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic advance,
+  input  logic out_ready,                // the item of the last stage is taken
   input  logic flush,
   input  logic in_valid,
   input  logic [16:0] in_dividend,       // n, taken as n * 2^14
@@ -13,7 +13,8 @@ module dmod_divider #(
   output logic out_valid,
   output logic [31:0] out_quotient,
   output logic [16:0] out_divisor,
-  output logic [SIDE_W-1:0] out_side
+  output logic [SIDE_W-1:0] out_side,
+  output logic in_ready                  // the first stage loads
 );
 
   // The quotient has 31 bits. The first stage divides the top three bits of
@@ -75,6 +76,26 @@ module dmod_divider #(
   assign digit[0] = '0;
   assign remainder_next[0] = {14'b0, top_remainder};
 
+  // STAGE LOADS
+  // A stage loads when it or any stage after it is empty, or when the last
+  // stage's item is taken, so no empty stage is held through a stall while
+  // the queue in front holds divisions. Each load is the AND of the valid
+  // bits from its stage on, not a chain through the stages after it.
+  logic load [STAGES];
+
+  always_comb begin
+    for (int i = 0; i < STAGES; i++) begin
+      logic full_after;
+      full_after = 1'b1;
+      for (int j = i; j < STAGES; j++) begin
+        full_after &= valid[j];
+      end
+      load[i] = out_ready || !full_after;
+    end
+  end
+
+  assign in_ready = load[0];
+
   // STAGE REGISTERS
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
     localparam int REST_W = i < 7 ? 14 - 2 * i : 0;
@@ -112,13 +133,13 @@ module dmod_divider #(
         valid_q <= 1'b0;
       end else if (flush) begin
         valid_q <= 1'b0;
-      end else if (advance) begin
+      end else if (load[i]) begin
         valid_q <= valid_in;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (advance) begin
+      if (load[i]) begin
         quotient_q <= quotient_in;
         divisor_q <= divisor_in;
         side_q <= side_in;
@@ -134,7 +155,7 @@ module dmod_divider #(
       logic [REMAINDER_W-1:0] remainder_q;
 
       always_ff @(posedge clk) begin
-        if (advance) begin
+        if (load[i]) begin
           remainder_q <= remainder_next[i][REMAINDER_W-1:0];
         end
       end
@@ -148,7 +169,7 @@ module dmod_divider #(
       logic [REST_W-1:0] rest_q;
 
       always_ff @(posedge clk) begin
-        if (advance) begin
+        if (load[i]) begin
           rest_q <= rest_in[13:14-REST_W];
         end
       end

@@ -20,6 +20,7 @@ module dmod_edge_setup
   output logic cut,                          // list end found, every younger item is void
   output logic [SLOT_W-1:0] cut_slot,
   input  logic read,                         // the divider takes the head
+  input  logic read_early,                   // a take known early, counted in the room
   output tag_t out_tag,
   output logic [INDEX_W-1:0] out_index,      // list place of an edge
   output setup_t out_setup,
@@ -28,7 +29,7 @@ module dmod_edge_setup
   output logic filled                        // the queue is nearly full
 );
 
-  localparam int SLOTS = 36;
+  localparam int SLOTS = 60;
 
   typedef struct packed {
     kind_t kind;
@@ -200,6 +201,7 @@ module dmod_edge_setup
   logic [PTR_W-1:0] read_ptr;
   logic [COUNT_W-1:0] count;
   logic take;
+  logic take_early;
   logic [COUNT_W-1:0] room;
   logic [1:0] written;
 
@@ -207,8 +209,13 @@ module dmod_edge_setup
     return PTR_W'(place >= (PTR_W + 1)'(SLOTS) ? place - (PTR_W + 1)'(SLOTS) : place);
   endfunction
 
+  // The room counts only the takes that the stages behind the divider allow,
+  // not those into an empty divider stage, which keeps the divider's loads
+  // off the enable of the stages before. A take left out frees its entry a
+  // cycle later.
   assign take = read && count != '0;
-  assign room = COUNT_W'(SLOTS) - count + COUNT_W'(take);
+  assign take_early = read_early && count != '0;
+  assign room = COUNT_W'(SLOTS) - count + COUNT_W'(take_early);
   assign accept = room >= COUNT_W'(need);
   assign written = accept ? 2'(first_in) + 2'(second_in) : 2'd0;
   assign write_next = wrap(write_ptr + 1'b1);

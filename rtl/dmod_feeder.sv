@@ -109,6 +109,8 @@ module dmod_feeder
   logic [INDEX_W-1:0] desc_index;
   logic queue_full;
   logic division_filled;
+  logic division_take;
+  logic start_take;
 
   // The held side asks for a re-read by toggling restart_toggle, and every
   // descriptor carries the toggle value that it was read under.
@@ -219,7 +221,8 @@ module dmod_feeder
     .in_y1          (y1),
     .cut            (cut),
     .cut_slot       (cut_slot),
-    .read           (advance),
+    .read           (division_take),
+    .read_early     (advance),
     .out_tag        (setup_tag),
     .out_index      (setup_index),
     .out_setup      (setup),
@@ -233,7 +236,7 @@ module dmod_feeder
   ) u_divider (
     .clk          (clk),
     .rst_n        (rst_n),
-    .advance      (advance),
+    .out_ready    (start_take),
     .flush        (restart),
     .in_valid     (setup_tag.valid),
     .in_dividend  (dividend),
@@ -242,7 +245,8 @@ module dmod_feeder
     .out_valid    (quotient_valid),
     .out_quotient (quotient),
     .out_divisor  (quotient_divisor),
-    .out_side     (quotient_side)
+    .out_side     (quotient_side),
+    .in_ready     (division_take)
   );
 
   assign quotient_tag.valid = quotient_valid;
@@ -263,7 +267,8 @@ module dmod_feeder
     .out_desc       (desc),
     .out_index      (desc_index),
     .mid_tag        (mid_tag),
-    .mid_row_first  (mid_row_first)
+    .mid_row_first  (mid_row_first),
+    .take           (start_take)
   );
 
   // QUEUE, WRITTEN ON THE FREE CLOCK AND READ ON THE HELD CLOCK
@@ -409,24 +414,35 @@ module dmod_feeder
   // LEAD AT A JOB'S FIRST ROW
   // The first row of a job waits for its ticket until the front end runs far enough ahead of the
   // rows, so that a later run of records without crossings drains the division queue instead of
-  // stopping the scan. After idle the row waits LEAD_CYCLES held cycles from its issue. Behind
-  // another job it waits only while the fetch unit has asked for fewer than LEAD_RECORDS records
-  // of the job, which is a row of 64, the 32 of a run that fall in the next row and the 50 asked
-  // for in the 25 cycles from a request to the admission. Either wait ends once the division
-  // queue holds 34 entries, the fetch unit waits for the stream or LEAD_CYCLES held cycles pass.
-  localparam logic [5:0] LEAD_CYCLES = 6'd32;
-  localparam logic [INDEX_W-1:0] LEAD_RECORDS = INDEX_W'(146);
+  // stopping the scan. The row waits while the fetch unit reads the ticket's job and has asked for
+  // fewer than LEAD_RECORDS of its records. That is the first row's 64, the 63 that may stand before
+  // the next row's first edge and the 50 asked for in the 25 cycles from a request to the
+  // admission, 177 in all, with 15 to spare. After idle the row also waits LEAD_IDLE_CYCLES held
+  // cycles from its issue, and LEAD_CYCLES at most. A job of more than 64 records a row cannot keep
+  // the rate, so behind another job it does not wait. Every wait ends once the division queue is
+  // nearly full or the fetch unit waits for the stream.
+  localparam logic [6:0] LEAD_CYCLES = 7'd64;
+  localparam logic [6:0] LEAD_IDLE_CYCLES = 7'd32;
+  localparam logic [INDEX_W-1:0] LEAD_RECORDS = INDEX_W'(192);
 
   logic lead_idle;                       // the first row after idle is still to be taken
   logic lead_ahead;                      // the fetch unit has read far enough into the ticket's job
-  logic [5:0] lead_count;
+  logic [6:0] lead_count;
   logic lead_wait;
+  logic [JOB_SLOTS-1:0] slot_wide;       // more than 64 records a row on average
+
+  always_comb begin
+    for (int b = 0; b < JOB_SLOTS; b++) begin
+      slot_wide[b] = {8'b0, job_info[b].edge_count} > {job_info[b].row_count, 6'b0};
+    end
+  end
 
   // The ticket's own slot is compared, since the admission may already work on the next job
   // when the ticket's job has one row.
-  assign lead_ahead = !(fetch_reading && fetch_slot == ticket_slot) || fetch_index >= LEAD_RECORDS;
+  assign lead_ahead = slot_wide[ticket_slot] || !(fetch_reading && fetch_slot == ticket_slot)
+                      || fetch_index >= LEAD_RECORDS;
   assign lead_wait = ticket_valid && ticket_first && lead_count != LEAD_CYCLES && !division_filled && !fetch_waiting
-                     && (lead_idle ? !scan_active : !lead_ahead);
+                     && (lead_idle ? !scan_active && (lead_count < LEAD_IDLE_CYCLES || !lead_ahead) : !lead_ahead);
 
   always_ff @(posedge held_clk) begin
     if (!rst_n) begin
@@ -443,7 +459,7 @@ module dmod_feeder
       end else if (division_filled || fetch_waiting) begin
         lead_count <= LEAD_CYCLES;
       end else if (lead_wait && !scan_active) begin
-        lead_count <= lead_count + 6'd1;
+        lead_count <= lead_count + 7'd1;
       end
     end
   end

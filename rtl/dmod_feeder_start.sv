@@ -5,7 +5,7 @@ module dmod_feeder_start
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic advance,
+  input  logic advance,                  // the second stage loads
   input  logic flush,
   input  logic [JOB_SLOTS-1:0][11:0] slot_row_count,
   input  tag_t in_tag,
@@ -16,7 +16,8 @@ module dmod_feeder_start
   output desc_t out_desc,
   output logic [INDEX_W-1:0] out_index,
   output tag_t mid_tag,                  // item in the first stage
-  output logic [ROW_W-1:0] mid_row_first
+  output logic [ROW_W-1:0] mid_row_first,
+  output logic take                      // the first stage loads
 );
 
   localparam int XF_W = X_W + 2;        // x in 2^-20 pixel
@@ -39,6 +40,10 @@ module dmod_feeder_start
   logic signed [18:0] ya_plus;
   logic above;
 
+  logic load_1;
+
+  assign load_1 = advance || !tag_1.valid;
+  assign take = load_1;
   assign ya = in_setup.ya;
   assign ya_plus = ya + 19'sd1;
   assign above = ya_plus[18];
@@ -48,13 +53,13 @@ module dmod_feeder_start
       tag_1.valid <= 1'b0;
     end else if (flush) begin
       tag_1.valid <= 1'b0;
-    end else if (advance) begin
+    end else if (load_1) begin
       tag_1.valid <= in_tag.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (load_1) begin
       tag_1.kind <= in_tag.kind;
       tag_1.slot <= in_tag.slot;
       index_1 <= in_index;

@@ -37,6 +37,7 @@ module dmod_ports_tb;
   localparam int SPARSE_ROWS = 4;
   localparam int SPARSE_RECTANGLES = 4;
   localparam int SPARSE_RUN_RECORDS = 56;
+  localparam int ROW_RECORDS = 64;
   localparam int unsigned SHUFFLE_SEED = 32'h9e3779b8;
 
   // CLOCKS AND PORTS
@@ -78,13 +79,28 @@ module dmod_ports_tb;
     cycle <= cycle + 1;
   end
 
+  realtime core_edge_time;
+  realtime core_period;
+
+  always @(posedge clk_core) begin
+    core_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
   // APB MASTER
   realtime apb_setup_time;
   realtime apb_sample_time;
+  int      apb_enable_cycle;                // next core edge after the bridge sees psel
 
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
     @(posedge pclk);
+    apb_transfer(write, addr, wdata, rdata, error);
+  endtask
+
+  // The same access from the pclk edge that the caller has just waited for.
+  task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error);
     apb_setup_time = $realtime;
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
@@ -92,6 +108,7 @@ module dmod_ports_tb;
     apb_paddr <= addr;
     apb_pwdata <= wdata;
     @(posedge pclk);
+    apb_enable_cycle = cycle;
     apb_penable <= 1'b1;
     do begin
       @(posedge pclk);
@@ -218,6 +235,8 @@ module dmod_ports_tb;
   endtask
 
   // RESET
+  int reset_cycle;                          // first core edge after the reset
+
   task automatic reset_all();
     rst_core_n = 1'b0;
     preset_n = 1'b0;
@@ -225,6 +244,7 @@ module dmod_ports_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     preset_n = 1'b1;
+    reset_cycle = cycle;
     repeat (3) @(posedge pclk);
   endtask
 
@@ -702,51 +722,69 @@ module dmod_ports_tb;
                                   spacing, total, RATE_ROW_CYCLES * (RATE_ROWS - 1))};
   endtask
 
-  // ROW RATE OVER SPARSE ROWS, THEN FULL ROWS
-  // Rows 0 to 3 are sparse (8 vertical edges over the full row height and 56 horizontal records
-  // without crossings), rows 4 to 7 full (16 rectangles at the pitch of rate_row, their vertical
-  // edges over the full row height). Every row holds 64 records, shuffled with an xorshift generator
-  // seeded by SHUFFLE_SEED.
-  int unsigned shuffle_state;
-
-  function automatic int unsigned shuffle_next();
-    shuffle_state ^= shuffle_state << 13;
-    shuffle_state ^= shuffle_state >> 17;
-    shuffle_state ^= shuffle_state << 5;
-    return shuffle_state;
+  // ROW BUILDERS
+  // Rectangle k stands at x0 = 1024k + 64 to x1 = 1024k + 320, and sliver m runs from
+  // x = 200m + 10 to 200m + 150 at y0 + m, so it has no crossings. Row R spans y = 64R to 64R + 64.
+  function automatic record_list rectangle_verticals(input int y0, input int y1, input int count);
+    record_list records;
+    for (int k = 0; k < count; k++) begin
+      records.push_back(record_word(1024 * k + 64, y0, 1024 * k + 64, y1));
+      records.push_back(record_word(1024 * k + 320, y1, 1024 * k + 320, y0));
+    end
+    return records;
   endfunction
 
-  function automatic record_list shuffled_row(input int row, input bit sparse);
-    record_list  verticals;
-    record_list  horizontals;
-    record_list  records;
-    logic [63:0] swap;
-    int x0, x1, pick;
-    for (int k = 0; k < (sparse ? SPARSE_RECTANGLES : RATE_RECTANGLES); k++) begin
-      x0 = 1024 * k + 64;
-      x1 = 1024 * k + 320;
-      verticals.push_back(record_word(x0, 64 * row, x0, 64 * row + 64));
-      verticals.push_back(record_word(x1, 64 * row + 64, x1, 64 * row));
-      if (!sparse) begin
-        horizontals.push_back(record_word(x0, 64 * row + 62, x1, 64 * row + 62));
-        horizontals.push_back(record_word(x1, 64 * row, x0, 64 * row));
+  function automatic record_list rectangle_horizontals(input int y, input int count, input bit rightward);
+    record_list records;
+    for (int k = 0; k < count; k++) begin
+      if (rightward) begin
+        records.push_back(record_word(1024 * k + 64, y, 1024 * k + 320, y));
+      end else begin
+        records.push_back(record_word(1024 * k + 320, y, 1024 * k + 64, y));
       end
     end
-    if (sparse) begin
-      for (int m = 0; m < SPARSE_RUN_RECORDS; m++) begin
-        horizontals.push_back(record_word(200 * m + 10, 64 * row + m, 200 * m + 150, 64 * row + m));
-      end
-    end
-    foreach (verticals[i]) begin
-      records.push_back(verticals[i]);
-    end
-    foreach (horizontals[i]) begin
-      records.push_back(horizontals[i]);
-    end
+    return records;
+  endfunction
 
-    // shuffle
+  function automatic record_list slivers(input int row, input int count);
+    record_list records;
+    for (int m = 0; m < count; m++) begin
+      records.push_back(record_word(200 * m + 10, 64 * row + m, 200 * m + 150, 64 * row + m));
+    end
+    return records;
+  endfunction
+
+  // 16 rectangles over the full row height: the vertical edges, then per rectangle its bottom
+  // edge at y0 + 62 and its top edge.
+  function automatic record_list full_row(input int row);
+    record_list records;
+    record_list bottom;
+    record_list top;
+    records = rectangle_verticals(64 * row, 64 * row + 64, RATE_RECTANGLES);
+    bottom = rectangle_horizontals(64 * row + 62, RATE_RECTANGLES, 1'b1);
+    top = rectangle_horizontals(64 * row, RATE_RECTANGLES, 1'b0);
+    for (int k = 0; k < RATE_RECTANGLES; k++) begin
+      records.push_back(bottom[k]);
+      records.push_back(top[k]);
+    end
+    return records;
+  endfunction
+
+  // XORSHIFT GENERATOR
+  int unsigned xorshift_state;
+
+  function automatic int unsigned xorshift_next();
+    xorshift_state ^= xorshift_state << 13;
+    xorshift_state ^= xorshift_state >> 17;
+    xorshift_state ^= xorshift_state << 5;
+    return xorshift_state;
+  endfunction
+
+  function automatic record_list shuffled(input record_list records);
+    logic [63:0] swap;
+    int pick;
     for (int i = records.size() - 1; i > 0; i--) begin
-      pick = shuffle_next() % (i + 1);
+      pick = xorshift_next() % (i + 1);
       swap = records[i];
       records[i] = records[pick];
       records[pick] = swap;
@@ -754,69 +792,254 @@ module dmod_ports_tb;
     return records;
   endfunction
 
-  // One job of 8 rows, streamed before CTRL.run.
-  task automatic case_row_rate_sparse_rows(output bit pass, output string figures);
-    record_list  records;
-    record_list  row_records;
+  // A variant seed_<8 hex digits> names a nonzero seed.
+  function automatic bit seed_variant(input string variant, output int unsigned seed);
+    seed = 0;
+    if (variant.len() != 13 || variant.substr(0, 4) != "seed_") begin
+      return 1'b0;
+    end
+    if ($sscanf(variant.substr(5, 12), "%h", seed) != 1) begin
+      return 1'b0;
+    end
+    return seed != 0 && variant.tolower() == $sformatf("seed_%08h", seed);
+  endfunction
+
+  // ROW RATE AT EVERY RUN OFFSET
+  // A job's rows can leave on different cycles of the core's four-cycle slots depending on the
+  // cycle at which CTRL.run is set, so each job is loaded and timed once at every offset of the
+  // run write from the core reset, modulo 4.
+  localparam int RUN_OFFSETS = 4;
+  localparam int RUN_EDGE_LIMIT = 64;
+
+  task automatic clear_ports();
+    beats.delete();
+    next_beat = 0;
+    last_beat_cycle = -1;
+    beam_words.delete();
+    last_word_cycles.delete();
+  endtask
+
+  // The bridge takes a write at the pclk edge after its setup, and the core sets CTRL.run a fixed
+  // number of cycles later. The write is set up at the first pclk edge whose next edge falls offset
+  // core cycles (modulo 4) past the reset. The clocks never share an edge, so the number of core
+  // edges up to the next pclk edge follows from the time since the last one.
+  task automatic write_run_at(input int offset, output int run_cycle, output bit done);
+    logic [31:0] unused;
+    logic        error;
+    int          edges;
+    int          next_cycle;
+
+    edges = 0;
+    do begin
+      @(posedge pclk);
+      edges++;
+      next_cycle = cycle + int'($floor((PCLK_NS + $realtime - core_edge_time) / core_period));
+    end while ((next_cycle - reset_cycle) % RUN_OFFSETS != offset && edges < RUN_EDGE_LIMIT);
+    apb_transfer(1'b1, CTRL, CTRL_RUN, unused, error);
+    run_cycle = apb_enable_cycle - reset_cycle;
+    done = !error && run_cycle % RUN_OFFSETS == offset;
+  endtask
+
+  // One job of 8 rows from row 0, streamed before CTRL.run, once at every run offset. The figures
+  // give for each run the core cycle after the reset at which the bridge took the run write, the
+  // beam_last spacing and the total.
+  task automatic time_rate_job(input record_list records, output bit pass, output string figures);
     logic [31:0] status;
     logic        error;
     bit          done;
+    int          run_cycle;
     int          total;
     string       spacing;
 
     pass = 1'b1;
     figures = "";
     beam_ready = 1'b1;
-    reset_all();
-
-    shuffle_state = SHUFFLE_SEED;
-    records = {};
-    for (int row = 0; row < RATE_ROWS; row++) begin
-      row_records = shuffled_row(row, row < SPARSE_ROWS);
-      foreach (row_records[i]) records.push_back(row_records[i]);
-    end
-    push_job(header_word(0, 0, 0, 0, RATE_ROWS, records.size(), 0, 1'b1), records);
-    wait_stream(4000, done);
-    if (!done) begin
-      figures = {figures, $sformatf("%0d of %0d beats taken; ", next_beat, beats.size())};
-      pass = 1'b0;
-    end
-    apb_write_retry(CTRL, CTRL_RUN, done);
-    if (!done) begin
-      figures = {figures, "CTRL write refused; "};
-      pass = 1'b0;
-    end
-
-    wait_words(ROW_WORDS * RATE_ROWS, 4000, done);
-    if (!done || last_word_cycles.size() != RATE_ROWS) begin
-      figures = {figures, $sformatf("%0d beam words and %0d with beam_last of %0d rows; ",
-                                    beam_words.size(), last_word_cycles.size(), RATE_ROWS)};
-      pass = 1'b0;
-    end
-    apb_read(STATUS, status, error);
-    if (error || status[1:0] != 2'b00) begin
-      figures = {figures, $sformatf("STATUS %08h after the rows, framing_error or late_edge set; ", status)};
-      pass = 1'b0;
-    end
-
-    spacing = "";
-    for (int i = 1; i < last_word_cycles.size(); i++) begin
-      spacing = {spacing, $sformatf(" %0d", last_word_cycles[i] - last_word_cycles[i - 1])};
-      if (last_word_cycles[i] - last_word_cycles[i - 1] != RATE_ROW_CYCLES) begin
+    for (int offset = 0; offset < RUN_OFFSETS; offset++) begin
+      clear_ports();
+      reset_all();
+      push_job(header_word(0, 0, 0, 0, RATE_ROWS, records.size(), 0, 1'b1), records);
+      wait_stream(4000, done);
+      if (!done) begin
+        figures = {figures, $sformatf("%0d of %0d beats taken; ", next_beat, beats.size())};
         pass = 1'b0;
       end
+      write_run_at(offset, run_cycle, done);
+      if (!done) begin
+        figures = {figures, $sformatf("run write at cycle %0d refused or off offset %0d; ", run_cycle, offset)};
+        pass = 1'b0;
+      end
+
+      wait_words(ROW_WORDS * RATE_ROWS, 4000, done);
+      if (!done || last_word_cycles.size() != RATE_ROWS) begin
+        figures = {figures, $sformatf("%0d beam words and %0d with beam_last of %0d rows; ",
+                                      beam_words.size(), last_word_cycles.size(), RATE_ROWS)};
+        pass = 1'b0;
+      end
+      apb_read(STATUS, status, error);
+      if (error || status[1:0] != 2'b00) begin
+        figures = {figures, $sformatf("STATUS %08h after the rows, framing_error or late_edge set; ", status)};
+        pass = 1'b0;
+      end
+
+      spacing = "";
+      for (int i = 1; i < last_word_cycles.size(); i++) begin
+        spacing = {spacing, $sformatf(" %0d", last_word_cycles[i] - last_word_cycles[i - 1])};
+        if (last_word_cycles[i] - last_word_cycles[i - 1] != RATE_ROW_CYCLES) begin
+          pass = 1'b0;
+        end
+      end
+      total = last_word_cycles.size() > 1 ? last_word_cycles[last_word_cycles.size() - 1] - last_word_cycles[0] : 0;
+      figures = {figures, $sformatf("run taken at %0d: spacing%s, %0d; ", run_cycle, spacing, total)};
     end
-    total = last_word_cycles.size() > 1 ? last_word_cycles[last_word_cycles.size() - 1] - last_word_cycles[0] : 0;
-    figures = {figures, $sformatf("beam_last spacing%s, %0d cycles from the first row to the last (expected %0d)",
-                                  spacing, total, RATE_ROW_CYCLES * (RATE_ROWS - 1))};
+    figures = {figures, $sformatf("expected %0d in every run", RATE_ROW_CYCLES * (RATE_ROWS - 1))};
+  endtask
+
+  // ROW RATE OVER SPARSE ROWS, THEN FULL ROWS
+  // Rows 0 to 3 are sparse (8 vertical edges over the full row height and 56 slivers), rows 4 to 7
+  // full. Every row holds 64 records and is shuffled.
+  function automatic record_list shuffled_row(input int row, input bit sparse);
+    record_list records;
+    if (sparse) begin
+      records = {rectangle_verticals(64 * row, 64 * row + 64, SPARSE_RECTANGLES), slivers(row, SPARSE_RUN_RECORDS)};
+    end else begin
+      records = full_row(row);
+    end
+    return shuffled(records);
+  endfunction
+
+  task automatic case_row_rate_sparse_rows(input int unsigned seed, output bit pass, output string figures);
+    record_list records;
+
+    xorshift_state = seed;
+    records = {};
+    for (int row = 0; row < RATE_ROWS; row++) begin
+      records = {records, shuffled_row(row, row < SPARSE_ROWS)};
+    end
+    time_rate_job(records, pass, figures);
+  endtask
+
+  // ROW RATE BEHIND LONG RUNS OF RECORDS WITHOUT CROSSINGS
+  // Row kinds: full (full_row), sparse (56 slivers, then the vertical edges of 4 rectangles),
+  // edges_first and edges_last (the vertical edges of one rectangle before or after 62 slivers).
+  function automatic record_list long_run_row(input int row, input string kind);
+    record_list verticals;
+    verticals = rectangle_verticals(64 * row, 64 * row + 64, kind == "sparse" ? SPARSE_RECTANGLES : 1);
+    case (kind)
+      "sparse": return {slivers(row, SPARSE_RUN_RECORDS), verticals};
+      "edges_first": return {verticals, slivers(row, ROW_RECORDS - 2)};
+      "edges_last": return {slivers(row, ROW_RECORDS - 2), verticals};
+      default: return full_row(row);
+    endcase
+  endfunction
+
+  // runs names the rows: sparse_row (row 4 sparse, 88 records without crossings from row 3 on),
+  // one_rectangle (row 3 edges_first and row 4 edges_last, a run of 124) or alternating.
+  task automatic case_row_rate_long_runs(input string runs, output bit pass, output string figures);
+    record_list records;
+    string      kinds [RATE_ROWS];
+
+    case (runs)
+      "sparse_row": kinds = '{"full", "full", "full", "full", "sparse", "full", "full", "full"};
+      "one_rectangle": kinds = '{"full", "full", "full", "edges_first", "edges_last", "full", "full", "full"};
+      default: kinds = '{"full", "edges_first", "edges_last", "full", "full", "edges_first", "edges_last", "full"};
+    endcase
+    records = {};
+    for (int row = 0; row < RATE_ROWS; row++) begin
+      records = {records, long_run_row(row, kinds[row])};
+    end
+    time_rate_job(records, pass, figures);
+  endtask
+
+  // ROW RATE OVER RANDOM LEGAL ROWS
+  // Each row holds 1 to 16 rectangles over the full row height (a single one in over a quarter of
+  // the rows), then their bottom and top edges and slivers up to its size: 64 records in half of
+  // the rows, 2 per rectangle to 64 in the rest. Its vertical edges come first, last or shuffled
+  // among the rest. shape gives rectangles/records and the order.
+  function automatic record_list mixed_row(input int row, output string shape);
+    record_list records;
+    record_list horizontals;
+    int         rectangles;
+    int         size;
+    int         order;
+
+    rectangles = xorshift_next() % 4 == 0 ? 1 : 1 + xorshift_next() % RATE_RECTANGLES;
+    size = xorshift_next() % 2 == 0 ? ROW_RECORDS :
+           2 * rectangles + xorshift_next() % (ROW_RECORDS - 2 * rectangles + 1);
+    order = xorshift_next() % 3;
+
+    for (int k = 0; k < rectangles && horizontals.size() < size - 2 * rectangles; k++) begin
+      horizontals.push_back(record_word(1024 * k + 64, 64 * row + 62, 1024 * k + 320, 64 * row + 62));
+      if (horizontals.size() < size - 2 * rectangles) begin
+        horizontals.push_back(record_word(1024 * k + 320, 64 * row, 1024 * k + 64, 64 * row));
+      end
+    end
+    for (int m = 0; horizontals.size() < size - 2 * rectangles; m++) begin
+      horizontals.push_back(record_word(200 * m + 10, 64 * row + m, 200 * m + 150, 64 * row + m));
+    end
+
+    records = rectangle_verticals(64 * row, 64 * row + 64, rectangles);
+    case (order)
+      0: begin
+        records = {records, horizontals};
+        shape = $sformatf("%0d/%0d first", rectangles, size);
+      end
+      1: begin
+        records = {horizontals, records};
+        shape = $sformatf("%0d/%0d last", rectangles, size);
+      end
+      default: begin
+        records = shuffled({records, horizontals});
+        shape = $sformatf("%0d/%0d shuffled", rectangles, size);
+      end
+    endcase
+    return records;
+  endfunction
+
+  task automatic case_row_rate_mixed_rows(input int unsigned seed, output bit pass, output string figures);
+    record_list records;
+    string      shape;
+    string      shapes;
+
+    xorshift_state = seed;
+    records = {};
+    shapes = "";
+    for (int row = 0; row < RATE_ROWS; row++) begin
+      records = {records, mixed_row(row, shape)};
+      shapes = {shapes, row == 0 ? "" : ", ", shape};
+    end
+    time_rate_job(records, pass, figures);
+    figures = {"rows ", shapes, "; ", figures};
+  endtask
+
+  // ROW RATE OVER A ROW WITHOUT ACTIVE EDGES OF ITS OWN
+  // Rows 0 to 2 and 6 to 7 are full. Row 3 lists the vertical edges of 16 rectangles that span rows
+  // 3 to 5, then their top edges and 16 slivers, row 4 holds 64 slivers, and row 5 the rectangles'
+  // bottom edges at y = 382 and 48 slivers.
+  task automatic case_row_rate_rows_without_edges(output bit pass, output string figures);
+    record_list records;
+
+    records = {};
+    for (int row = 0; row < RATE_ROWS; row++) begin
+      case (row)
+        3: records = {records, rectangle_verticals(192, 384, RATE_RECTANGLES),
+                      rectangle_horizontals(192, RATE_RECTANGLES, 1'b0),
+                      slivers(row, ROW_RECORDS - 3 * RATE_RECTANGLES)};
+        4: records = {records, slivers(row, ROW_RECORDS)};
+        5: records = {records, rectangle_horizontals(382, RATE_RECTANGLES, 1'b1),
+                      slivers(row, ROW_RECORDS - RATE_RECTANGLES)};
+        default: records = {records, full_row(row)};
+      endcase
+    end
+    time_rate_job(records, pass, figures);
   endtask
 
   // SEQUENCE
   initial begin
-    string name;
-    string variant;
-    string figures;
-    bit    pass;
+    string       name;
+    string       variant;
+    string       figures;
+    bit          pass;
+    int unsigned seed;
 
     if (!$value$plusargs("case=%s", name)) begin
       name = "cal_stall";
@@ -860,7 +1083,36 @@ module dmod_ports_tb;
       "row_rate_sparse_rows": begin
         if (variant == "") variant = "shuffled";
         if (variant == "shuffled") begin
-          case_row_rate_sparse_rows(pass, figures);
+          case_row_rate_sparse_rows(SHUFFLE_SEED, pass, figures);
+        end else if (seed_variant(variant, seed)) begin
+          case_row_rate_sparse_rows(seed, pass, figures);
+        end else begin
+          pass = 1'b0;
+          figures = "unknown variant";
+        end
+      end
+      "row_rate_long_runs": begin
+        if (variant == "") variant = "sparse_row";
+        if (variant == "sparse_row" || variant == "one_rectangle" || variant == "alternating") begin
+          case_row_rate_long_runs(variant, pass, figures);
+        end else begin
+          pass = 1'b0;
+          figures = "unknown variant";
+        end
+      end
+      "row_rate_mixed_rows": begin
+        if (variant == "") variant = $sformatf("seed_%08h", SHUFFLE_SEED);
+        if (seed_variant(variant, seed)) begin
+          case_row_rate_mixed_rows(seed, pass, figures);
+        end else begin
+          pass = 1'b0;
+          figures = "unknown variant";
+        end
+      end
+      "row_rate_rows_without_edges": begin
+        if (variant == "") variant = "tall";
+        if (variant == "tall") begin
+          case_row_rate_rows_without_edges(pass, figures);
         end else begin
           pass = 1'b0;
           figures = "unknown variant";
