@@ -8,6 +8,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set_thread_count $::env(NUM_CORES)
 set_flatten_separator /
+# The feeder's division queue of 60 entries holds 5,280 bits, over the default memory limit.
+set_memory_limit 6144
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

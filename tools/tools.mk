@@ -200,10 +200,16 @@ stall-test-verilator:
 # the full buffer or CTRL.pause holds a job's last row, and the same writes with nothing held; a CTRL
 # read met by a core reset swept across its last pclk cycles; the row rate behind a run of 64 records
 # without crossings, as one job, as two, and streamed with run set; the row rate of a job behind one
-# that spent the feeder's lead.
+# that spent the feeder's lead. The last three cases load their job four times, with the run write
+# taken on each core cycle modulo 4 after the reset: sparse rows then full rows shuffled by a seed,
+# rows behind runs of 88 and 124 records without crossings, and random legal rows from a seed.
 PORT_RUNS := cal_stall/buffer cal_stall/pause cal_stall/none apb_reset_read/sweep row_rate_runs/loaded \
   row_rate_runs/two_jobs row_rate_runs/streamed row_rate_after_lead/wide_rows row_rate_after_lead/pass \
-  row_rate_after_lead/slivers row_rate_after_lead/kept
+  row_rate_after_lead/slivers row_rate_after_lead/kept row_rate_sparse_rows/shuffled \
+  row_rate_sparse_rows/seed_9e3a95b9 row_rate_sparse_rows/seed_f01dbf29 row_rate_sparse_rows/seed_c381e88f \
+  row_rate_sparse_rows/seed_4e6f5a94 row_rate_sparse_rows/seed_75491bc3 row_rate_long_runs/sparse_row \
+  row_rate_long_runs/one_rectangle row_rate_long_runs/alternating row_rate_mixed_rows/seed_f5bb9188 \
+  row_rate_mixed_rows/seed_4227de21 row_rate_mixed_rows/seed_06839eb9 row_rate_mixed_rows/seed_442e3d43
 PORT_DIR = $(BUILD)/tests/ports
 
 .PHONY: port-cases port-cases-sim port-cases-verilator
@@ -240,9 +246,10 @@ port-cases-verilator:
 	test $$fail -eq 0
 
 # PORT MISSES
-# Rate misses of the port bench, listed open, so neither CI nor make signoff runs them: one job of
-# four sparse rows of 64 records, then four full rows, each row shuffled.
-PORT_MISS_RUNS := row_rate_sparse_rows/shuffled
+# Rate misses of the port bench, listed open, so neither CI nor make signoff runs them: one job whose
+# rows 3 to 5 share the vertical edges of 16 tall rectangles, so that row 4 has no active edge of its
+# own.
+PORT_MISS_RUNS := row_rate_rows_without_edges/tall
 
 .PHONY: port-misses port-misses-sim port-misses-verilator
 
