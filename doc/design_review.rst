@@ -472,20 +472,50 @@ simulator, on cases written outside the tree with the model's case writer.
      - major
      - Fixed for release 1.5. Behind another job the first row waits until
        the fetch unit has asked for 146 records of its job (feeder design notes,
-       section Admission and row tickets). The eight rows take 224 cycles
-       behind each of the three, and behind their own eight rows.
+       section Admission and row tickets), 192 records from release 1.6
+       (R40). The eight rows take 224 cycles behind each of the three, and
+       behind their own eight rows.
      - ``make port-cases`` (``row_rate_after_lead``), in CI
    * - R39
      - One job that meets the rate's conditions, four sparse rows (8
        active edges and 56 records without crossings each) and then four
-       full rows, each row shuffled, takes 228 cycles against 224. The
-       admission has no ticket for 5 cycles before the fifth row. Release
-       1.4's feeder loses the same 5 cycles. The cause is not confirmed; the
-       lead built over sparse rows leaves few edges in the division queue
-       when the full rows start, and the divider takes one edge a cycle.
+       full rows, each row shuffled, takes 228 to 236 cycles against 224,
+       depending on the seed and the cycle of ``run``. Every divider stage
+       moved on one enable, so an empty stage held through a stall of the
+       admission reached the admission in the middle of a window, left a
+       slot of the ring free, and the next row waited for that slot to come
+       round again.
      - major
-     - Open (``signoff/pending``, ``row_rate_sparse_rows``).
-     - ``make port-misses`` (``row_rate_sparse_rows``), outside CI
+     - Fixed for release 1.6. A divider stage, and the first row unit's first
+       stage, also load while a stage at or after them is empty (feeder
+       design notes, section Front end). Six seeds take 224 at every run
+       offset.
+     - ``make port-cases`` (``row_rate_sparse_rows``, six seeds), in CI
+   * - R40
+     - A row of fewer than 32 active edges may hold up to 63 records
+       without crossings before or after its edges, so a legal list holds
+       runs of up to 126 such records, where the division queue of 36 and
+       the lead were sized for runs of 64. Full rows around a row of 56
+       such records before its 8 edges took 232 cycles, two rows of one
+       rectangle listing 62 such records after and before their edges 232
+       or 236, and two such pairs 236.
+     - major
+     - Fixed for release 1.6. The division queue holds 60 entries, and the
+       first row of a job waits until 192 of its records are read (feeder
+       design notes, sections Front end and Admission and row tickets). The
+       three jobs and four seeds of random legal rows take 224 at every run
+       offset.
+     - ``make port-cases`` (``row_rate_long_runs``, ``row_rate_mixed_rows``),
+       in CI
+   * - R41
+     - Rows without an active edge of their own. Where the edges of row 3
+       run through rows 4 and 5, and rows 4 and 5 hold 64 records without
+       crossings each, the ticket of row 3 waits for the first edge of row
+       6, 160 records on, and the job takes 248 or 252 cycles against 224.
+     - major
+     - Open (``signoff/pending``, ``row_rate_rows_without_edges``). A lead
+       that covers such rows would have to grow with their number.
+     - ``make port-misses`` (``row_rate_rows_without_edges``), outside CI
 
 The top bench was not run on the cases of R19, only the feeder bench. The
 sign-off run of the routed top was partial, without the bench, equivalence,

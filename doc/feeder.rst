@@ -24,73 +24,73 @@ which the global stall stops at edge 4.
      - free
      - ``rot * ox`` and ``rot * oy`` by shift and add, once per job
      - 464
-     - 2774
+     - 2936
    * - fetch
      - ``dmod_feeder_fetch``
      - free
      - job order, one word read a cycle, two-word item queue, rotation
        register
      - 505
-     - 1924
+     - 1932
    * - transform
      - ``dmod_transform``
      - free
      - two stages, both records of a word
      - 462
-     - 6167
+     - 6065
    * - edge setup
      - ``dmod_edge_setup``
      - free
      - one stage for both records, removal of edges without crossings, end
-       of the list, queue of 36 divisions
-     - 3383
-     - 13663
+       of the list, queue of 60 divisions
+     - 5495
+     - 20851
    * - divider
      - ``dmod_divider``
      - free
      - 15 stages of two quotient bits, ``trunc(dx * 2^14 / dy)``
      - 1615
-     - 6931
+     - 6725
    * - first row
      - ``dmod_feeder_start``
      - free
      - rows of the edge in the job, slope sign, crossing x at its first row
      - 280
-     - 1999
+     - 2011
    * - queue
      - ``dmod_feeder_queue``
      - both
      - two descriptors, written free, read held
      - 230
-     - 844
+     - 840
    * - admission
      - ``dmod_feeder_admit``
      - held
      - admission rule, row tickets, late edges, overflow passes
-     - 224
-     - 1658
+     - 225
+     - 1654
    * - edge table
      - ``dmod_feeder_scan``
      - held
      - ring of 32 entries and a skid of two, row scan, row counts
      - 3052
-     - 4688
+     - 4732
    * - crossings
      - ``dmod_feeder_cross``
      - held
      - hold stage, two lane stages, feeder output register
      - 657
-     - 2189
+     - 2313
 
 The cell and register counts are from synthesis of the feeder alone with
 every module kept, on the top's slow LVT and SLVT libraries at 941 ps
-(``make feeder-synth``, run syn-3 on release 1.2's RTL, which release 1.3
-keeps). It gave 43,094 cells, 11,018 registers and 6,670 um2, and the estimate
-of the layout missed 941 ps by 2 ps, within the 3% by which layouts part from
-it. The feeder's own module holds 256 cells, 146 of them registers. The edge
-setup is now the largest unit, and its queue of 36 divisions of 88 bits holds
-3,168 of its 3,383 registers. The table of release 1.2 kept release 1.1's
-counts for the edge setup and the fetch.
+(``make feeder-synth``, run syn-4 on release 1.6's RTL). It gave 50,431
+cells and 7,957 um2, and the estimate of the layout met 941 ps with 2 ps to
+spare, within the 3% by which layouts part from it. The feeder's own module
+holds 371 cells, 162 of them registers. The edge setup is the largest unit,
+and its queue of 60 divisions of 88 bits holds 5,280 of its 5,495
+registers. In run syn-3 on release 1.2's RTL, with the queue of 36, the
+feeder had 43,094 cells and 6,670 um2.
 
 For release 1.1 the feeder alone had 32,619 cells, 8,125 of them registers,
 and the estimate of the layout met 941 ps with 17 ps to spare. Two more
@@ -212,32 +212,49 @@ row unit: the edge crosses ``(((ya + 1) mod 4) + dy) / 4`` sub-scanlines,
 and its top row is past the job when ``ya >= 64 * row_count - 1``. A start or
 end item takes one entry of the queue.
 
-The division queue holds 36 entries and feeds the divider one a cycle.
+The division queue holds 60 entries and feeds the divider one a cycle.
 The stages up to the setup advance on ``accept``, which is high when the
 queue has room for every edge of the word with crossings, counting the
-entry that the divider takes in the same cycle. The room asked for leaves
-out the row check, which keeps that compare off the enable. The divider and
-the first row unit move on ``advance``, which is low only while the first
-row unit holds a descriptor for the queue and the queue is full. Restart
-and list-end flushes clear the valid bits of the stages whatever the
-enables.
+entry that the divider takes in the same cycle where the stages behind it
+move. The room asked for leaves out the row check, which keeps that compare
+off the enable. The first row unit's second stage moves unless it holds a
+descriptor and the descriptor queue is full. Every stage before it, back to
+the divider's first, also loads while it or any stage after it is empty,
+and the division queue is read on the first stage's load. Each load is the
+AND of the valid bits from its stage on, so no enable runs through the
+stages one by one. A take into an empty stage while the stages behind wait
+is not counted in the room and frees its entry a cycle later. Restart and
+list-end flushes clear the valid bits of the stages whatever the enables.
+
+An empty stage must not wait through a stall. With one enable for every
+stage, an empty stage that the divider took in while the division queue was
+empty stayed where it was while the admission waited for the next window,
+and reached the admission in the middle of that window although the queue
+was full. Its cycle left a slot of the ring free, which costs the next row
+as many cycles as the slot lies into the window (section Active edge table
+and row scan).
 
 The queue lets the fetch unit run ahead of the divider, and its depth is set
-by the longest run of records without crossings that a legal list can hold.
-Rows of at most 32 segments and 64 records need two records and one
+by the longest run of records without crossings that can follow a full
+queue. Rows of at most 32 segments and 64 records need two records and one
 division a cycle, exactly what the fetch unit and the divider give, so
 neither can make up a cycle that it loses. While the fetch unit reads a run
 of ``2k`` records without crossings, the divider takes ``k`` edges that must
 already wait in the queue. They wait there only if the front end is ahead of
 the rows, and the feeder builds that lead at the first row of each job
-(section Admission and row tickets). The longest run is 64 records
-(a row's 32 after its edges and the next row's 32 before its edges), so the
-queue needs 32 entries for the run. The divider stages and the descriptor
-queue behind it stay full during the run and cover its latency, while the
-four stages from the edge store's output to the queue (the record register,
-the two transform stages and the setup stage) hold records of the run and
-none of its edges. We add those four to the 32, and the queue has 36
-entries. The pointers wrap at 36, so the depth need not be a power of two.
+(section Admission and row tickets). A row of ``e`` active edges may hold up
+to ``64 - e`` records without crossings, so runs of up to 126 records are
+legal. The queue fills while the divider is busy every cycle, which takes
+rows of 32 active edges. Such a row ends with at most 32 records without
+crossings and the next row may start with 63, so a run of 95 records, 48
+cycles of reads, can follow a full queue. Longer runs follow rows of fewer
+edges, whose lead the fetch unit gains while the divider is idle. In
+scratch sweeps of the port bench on trial sizes (run record Release 1.6),
+random legal jobs needed 48 entries, and 44 left 191 of 4,500 jobs 4 cycles
+late. Two rated jobs back to back (``row_rate_runs`` ``two_jobs``) needed 56,
+so that the second job's lead is built before the first job's last rows end.
+We keep 4 more, and the queue has 60 entries. The pointers wrap at 60, so
+the depth need not be a power of two.
 
 A job is taken when ``run`` is high and the next job slot in turn holds a
 prepared job that the fetch unit has not taken. The unit keeps a taken flag
@@ -345,31 +362,44 @@ item, an edge in the lookahead that is not due never closes the job's last
 row. A start or end item does, and the admission then takes that item in
 ``IDLE`` or ``FLUSH``.
 
-The first row of every job waits for the lead. After idle its ticket is
-taken 32 held cycles after its issue. Behind another job the ticket waits
-only while the fetch unit is still in the job and has asked for fewer than
-146 of its records. Either wait ends early once the division queue holds 34
-entries or the fetch unit waits for the stream. In that time the front end
-fills the queue, and a later run of records without crossings drains the
-queue instead of stopping the scan. Without the wait a run of 64 records
-without crossings that is longer than every run before it in the job leaves
-the scan without a ticket for up to 16 cycles.
+The first row of every job waits for the lead. Its ticket waits while the
+fetch unit is still in the job and has asked for fewer than 192 of its
+records. After idle it also waits 32 held cycles from its issue, and 64 at
+most. Every wait ends early once the division queue holds 58 entries or the
+fetch unit waits for the stream. In that time the front end fills the
+queue, and a later run of records without crossings drains the queue
+instead of stopping the scan.
 
-The 146 records are the first row's 64, the 32 of a run that fall in the
-next row, and the 50 that the fetch unit asks for in the 25 cycles from a
-request to the admission (in the port bench 23 cycles pass from the read
-grant to the head of the descriptor queue, and the request and the
-admission take one each). Rows of at most 64 records keep that distance
-through a job. In the port case ``row_rate_after_lead`` on release 1.4's
-feeder, the rate job's first row was taken with 152 records asked for
-behind its own eight rows, and with 114, 130 and 132 behind the rows of 80
-records, the pass and the rows of 68 records. The margin is small on both
-sides, since 144 leaves the rate job behind the rows of 80 records at 228
-cycles. The wait delays the last rows of the job before it, which leave
-when the new job's rows push them out.
+The ticket of row ``r + 1`` goes out once the admission sees the first edge
+of row ``r + 2``, and the scan takes it when row ``r`` ends. Rows of at most
+64 records put that edge at most ``64 (r + 2) + 63`` records into the job,
+and the fetch unit asks for it 25 cycles before the admission sees it (in
+the port bench 23 cycles pass from the read grant to the head of the
+descriptor queue, and the request and the admission take one each). Since
+the fetch unit reads two records a cycle, or 64 a row, the first row's
+window must start with ``64 + 63 + 50 = 177`` records asked for, and we ask
+for 192. In scratch sweeps of the port bench, 174 left random legal jobs 4
+cycles late and 180 left none (run record Release 1.6). After idle the row
+waits 32 cycles at least, which the jobs that stream in as the feeder reads
+them use to run ahead of their rows (``one_row_jobs`` took 33.14 cycles a
+row in a trial without it, run record Release 1.6).
+
+A job of more than 64 records a row on average cannot keep the rate, and
+behind another job its first row does not wait. A wait there only delays
+the rows of both jobs, since the fetch unit falls behind such rows anyway
+(``slivers_jobs`` took 33.78 cycles a row in a trial with the wait, against
+33.19 without). A wait behind a job of rated rows delays the last rows of that
+job, which leave when the new job's rows push them out, unless the lead is
+built by then. The division queue is deep enough for that in
+``row_rate_runs`` ``two_jobs``.
 
 A job that streams in slower than two records a cycle gets no lead, because
-the fetch unit then waits for the stream. The port cases time the lead:
+the fetch unit then waits for the stream. Rows that have no active edge of
+their own are not covered: the first edge after them may lie more than 126
+records past the last one, and no lead of a fixed size reaches it (listed
+miss ``row_rate_rows_without_edges``, section Measured rates). The port
+cases time the lead, each job at four cycles of ``run`` modulo 4 where
+named:
 
 * ``row_rate_runs``: the longest run comes at the fifth row, and the eight
   rows take 224 cycles as one job, as two jobs and streamed with ``run`` set.
@@ -377,6 +407,15 @@ the fetch unit then waits for the stream. The port cases time the lead:
   of six rows of 80 records, behind a row of 40 active edges that needs a
   pass, behind seven rows of 68 records, and behind their own eight rows. The
   rate job takes 224 cycles behind each.
+* ``row_rate_long_runs`` (at four offsets): full rows with a row of 56
+  records without crossings before its 8 edges (a run of 88), with two rows
+  of one rectangle that list their 62 records without crossings after and
+  before their edges (a run of 124), and such pairs twice among full rows.
+* ``row_rate_sparse_rows`` (at four offsets, six seeds): four rows of 8
+  active edges and 56 records without crossings, then four full rows, every
+  row shuffled.
+* ``row_rate_mixed_rows`` (at four offsets, four seeds): rows of 1 to 16
+  rectangles with up to 64 records, edges first, last or shuffled.
 
 Rows are tagged modulo 4. The scan counts the entries of each tag, and how
 many of them have one or two rows left, so the final size of a row is known
@@ -409,9 +448,19 @@ A row whose 32 entries all start in it needs no more than this. While row
 cycle and the admission pushes it into the skid. An entry of row ``r`` that
 ends frees its slot as it passes the head, and in the same cycle the skid
 entry of row ``r + 1`` takes that slot. Where the descriptors of row
-``r + 1`` come ``k`` cycles behind the window, the last ``k`` slots stay free
-and the last ``k`` entries go out of the skid into them at the start of the
-next window, which keeps the same lag. Each row then takes 32 cycles.
+``r + 1`` start ``k`` cycles behind the window and then come one a cycle, the
+last ``k`` slots stay free and the last ``k`` entries go out of the skid into
+them at the start of the next window, which keeps the same lag. Each row
+then takes 32 cycles.
+
+The lag holds only while the descriptors come without a gap. A cycle
+without a descriptor in the middle of a window leaves a slot free that the
+row's later entries have passed. The entry that waits in the skid for it
+goes out only when that slot comes round again, ``j`` cycles into the next
+window if the slot lay ``j`` cycles into this one, and the entries behind it
+keep list order in the skid of two, so the next row's ticket comes ``j``
+cycles late. The divider therefore never holds an empty stage while
+divisions wait (section Front end).
 
 The ring has no enables and no read port. Its odd slots hold the complement
 of their entry, so each flop's inverting output feeds the next slot
@@ -622,21 +671,23 @@ cycles go, from ``tests/row_rate/row_monitor.sv`` and
   its seven rows, and it takes 32.00 in the top bench and 32 a row in the
   record.
 * ``slivers_jobs`` has four such jobs back to back, 28 rows. The first
-  job's lead lasts into the second job, and the first rows of the third and
-  fourth jobs wait 15 and 17 cycles, 14 of each held for a new lead. Every other row takes 32
-  in the record, and the case takes 33.19 in the top bench. It misses the
-  rate at its read bound.
+  job's lead lasts into the second job, and rows 1 to 13 take 32 in the
+  record. From row 14 on the rows take 34 to 36, at the read bound, and the
+  first rows of the later jobs do not wait for a lead, since their jobs
+  hold more than 64 records a row. The case takes 33.19 in the top bench.
+  It misses the rate at its read bound.
 * ``full_jobs`` has four jobs of four full rows (1,024 records, 16 rows)
   streamed back to back. Its read bound is 32.00, and the stream brings them
   in 512 record beats and 4 header beats, so its stream bound is
-  516 / 16 = 32.25. It takes 32.27, and two of its rows take 33 in the record,
-  waiting for the admission.
+  516 / 16 = 32.25. It takes 32.00 in the top bench, whose mean starts after
+  the first row's lead, and rows 8 and 12 take 33 in the record, waiting
+  for the admission.
 * ``one_row_jobs`` has eight jobs of one full row each (512 records, 8 rows).
   Its read bound is 32.00 and its stream bound 264 / 8 = 33.00. It takes
   32.57, and its rows 3 to 7 take 33 or 34 in the record.
 
-The last three miss 32 cycles a row. The jobs of ``full_jobs`` and
-``one_row_jobs`` stream in as the feeder reads them, so the rate of the
+``slivers_jobs`` and ``one_row_jobs`` miss 32 cycles a row in the top bench.
+The jobs of ``full_jobs`` and ``one_row_jobs`` stream in as the feeder reads them, so the rate of the
 specification does not apply to them, and they miss their read bound only by
 the stream's header beats and the ingest's opening cycle, which no row of a
 single job pays. The rows of the sliver cases start more than 64 records.
@@ -644,13 +695,15 @@ The top bench's mean runs from the first row's end, so the lead of the first
 row brings it below a case's bounds.
 
 One job in the port bench misses the rate although it meets the conditions
-(``make port-misses``, ``row_rate_sparse_rows``). Its four sparse rows hold 8
-active edges and 56 records without crossings each, and its four full rows
-16 rectangles, every row shuffled. The admission has no ticket for 5 cycles
-before the fifth row, and the job takes 228 cycles against 224, on release
-1.4's feeder as well. The lead built over sparse rows likely leaves too few
-edges in the division queue for the full rows, whose 32 edges a row keep the
-divider busy every cycle. This cause has not been confirmed in a trace.
+(``make port-misses``, ``row_rate_rows_without_edges`` ``tall``). Rows 0 to
+2, 6 and 7 are full. Row 3 lists the vertical edges of 16 rectangles over
+rows 3 to 5, then their top edges and 16 records without crossings, row 4
+holds 64 such records and row 5 the rectangles' bottom edges and 48 more.
+Rows 4 and 5 have no active edge of their own, so the ticket of row 3 waits
+for the first edge of row 6, 160 records after the last edge of row 3. The
+job takes 248 cycles at three run offsets and 252 at the fourth, against
+224 (268 at every offset on release 1.5's feeder). A lead that covers such
+runs would have to grow with the number of rows without edges.
 
 Open points
 -----------
@@ -661,7 +714,8 @@ Open points
   would then be at its stream bound), at the price of the die table's read
   on the input port's path.
 * The feeder grew by 7,386 cells for the second record, against about 4,000
-  that were planned, and the queue of 36 adds 2,436 flops. Forming ``xg``
+  that were planned, and the queue of 60 adds 4,576 flops over one of 8
+  entries. Forming ``xg``
   only for edges with crossings, behind the queue, would save two of the
   eight products.
 * The rotation register took the bank select off the transform's products,

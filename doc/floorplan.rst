@@ -620,3 +620,48 @@ into the east column and the spine's global route overflowed (run record Top,
 placement regions and the first routed top). The top's repairs bound every
 wire at 120 um, since a net that no timed path reaches gets no slew in the
 layout's timer (run record Closure on the new outline).
+
+Release 1.6's top
+~~~~~~~~~~~~~~~~~
+
+Release 1.6 deepens the feeder's division queue from 36 to 60 entries (feeder
+design notes, section Front end), and the top's own logic grows from 59,863
+to 67,027 cells in synthesis. The outline stays as it was, and the top now
+misses its utilization target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - top's own cells, routed (75,567 cells)
+     - 12,794.5
+     - ``make check-layout-top`` on rel-12's top
+   * - eight tiles at 3,842.8 each
+     - 30,742.3
+     - release 1.1's tile
+   * - eight SRAMs
+     - 5,617.9
+     -
+   * - sum
+     - 49,154.7
+     -
+   * - core of 383.184 x 231.39 um less the keep-out (88,664.9 - 1,921.9)
+     - 86,743.0
+     -
+   * - plan utilization, routed
+     - 56.7%
+     -
+
+The queue's 24 more entries of 88 bits cost 1,275 um2 in synthesis and
+1,511 um2 routed against release 1.5's top (11,283 um2). The die can't grow
+enough to absorb them. At the locked ceiling of 92,000 um2 the core would
+gain about 1,940 um2, and the top would read 55.4%, still more than a point
+over 54%. Reaching 54.0% on the present outline needs 2,313 um2 less of the
+top's own cells, which a narrower queue entry or fewer cells elsewhere in
+the feeder would have to give. The item is open in ``signoff/pending``
+(``top_utilization``). At placement the top reads 53.9%, and the global
+route ends with an overflow of 85 tracks on 81 gcell edges, which the
+detailed route clears with no violation. The layout's final report at SS gives setup +50.9 ps and hold
++21.6 ps, and hold +6.8 ps at FF.

@@ -2,17 +2,17 @@ Integration notes
 =================
 
 ``dmod_top`` is a hard partition of 385.344 x 233.712 um on ASAP7, timed for
-1.0625 GHz (941 ps) at the SS corner. These notes describe release 1.5, commit
-``f8c16be``, as built from a clean checkout by ``make signoff`` in run rel-11.
+1.0625 GHz (941 ps) at the SS corner. These notes describe release 1.6, commit
+``7ebcb85``, as built from a clean checkout by ``make signoff`` in run rel-12.
 
 The partition holds its own logic, eight instances of the hardened
 ``dmod_tile`` (61.56 x 109.608 um each) and eight ``fakeram_256x64`` macros.
 Signals route on M1 to M7, and an M7/M8/M9 mesh carries the supply. The
 partition is fed from flip-chip bumps on M9 and leaves a 45 x 45 um corner free
 for the chip's PLL. Unless a figure names another source, it is read from
-rel-11's build: the final DEF, reports and views of both levels, the hand-off
-views and their check, and the whole sign-off runs signoff-45 (tile) and
-signoff-46 (top).
+rel-12's build: the final DEF, reports and views of both levels, the hand-off
+views and their check, and the whole sign-off runs signoff-49 (tile) and
+signoff-50 (top).
 
 Hand-off views
 --------------
@@ -20,7 +20,7 @@ Hand-off views
 ``make handoff`` writes the views that chip integration receives into
 ``build/handoff``, with ``manifest.csv`` giving the size, SHA-256 and origin of
 every file. It reads the routed levels and the whole sign-off run of each
-level as they lie, and starts no layout stage and no sign-off run. In rel-11
+level as they lie, and starts no layout stage and no sign-off run. In rel-12
 the hand-off holds 111 files.
 
 .. list-table::
@@ -65,7 +65,7 @@ hand-off joins the top's file and the tile's into one file of the whole
 design for each corner. Where a top net reaches a tile's pin, the tile's net
 on that port becomes part of the top net, its nodes renumbered under the top
 net's name and the pin made a node of the net, and a coupling capacitor that
-ends on such a pin ends on that node. Each file holds the top's 70,476 nets
+ends on such a pin ends on that node. Each file holds the top's 78,724 nets
 and the nets of the eight tile copies, 2,954 of which are joined into top
 nets.
 
@@ -87,12 +87,12 @@ variable, and each port budget names the register its clock counts from
 nearest the mean clock arrival over the top's registers. The copy is made
 with the routed top, its sign-off parasitics and the tile's timing views at
 SS, TT and FF together, so one register serves every corner, and its header
-names that register. In rel-11 both modes count ``clk_core`` from
-``u_feeder/u_fetch/item_word[0][34]`` and ``pclk`` from
-``u_apb_bridge/hold_wdata[17]``. The sign-off run picks a register for each
-corner on its own, so its reports may name another one (at SS in signoff-46,
-``u_dose_buffer/out_word[205]``). The copy also
-propagates the clocks, as ``at_mean_arrival`` does.
+names that register. In rel-12 both modes count ``clk_core`` from
+``u_feeder/u_prep/offset_y[25]`` and ``pclk`` from
+``u_apb_bridge/hold_wdata[21]``. The sign-off run picks a register for each
+corner on its own, so its reports may name another one (at SS in signoff-50,
+``u_feeder/u_prep/product_y[40]`` and ``u_apb_bridge/hold_wdata[22]``). The
+copy also propagates the clocks, as ``at_mean_arrival`` does.
 
 Check
 ~~~~~
@@ -130,11 +130,11 @@ at the fast corner and on a LEF with one obstruction grown into the keep-out,
 and passes only if the check fails on each, the third on the slack of the
 fast corner against its own session and against sign-off.
 
-On rel-11's views the check passes in both modes. The sessions of one corner
+On rel-12's views the check passes in both modes. The sessions of one corner
 read the slack of the session of all three (largest difference 0.00 ps), and
-in each of them 311 drivers have no parasitics, none of them with a load.
+in each of them 308 drivers have no parasitics, none of them with a load.
 
-.. list-table:: Slack of the hand-off views against sign-off (rel-11, ps)
+.. list-table:: Slack of the hand-off views against sign-off (rel-12, ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -143,48 +143,48 @@ in each of them 311 drivers have no parasitics, none of them with a load.
      - Hold, hand-off
      - Hold, sign-off
    * - ``func``, SS
-     - +25.20
-     - +25.20 (top)
-     - +15.83
-     - +16.70 (top)
+     - +40.73
+     - +40.73 (tile)
+     - +23.97
+     - +24.01 (top)
    * - ``func``, TT
-     - +171.43
-     - +171.39 (top)
-     - +13.62
-     - +13.62 (top)
+     - +183.80
+     - +183.95 (top)
+     - +13.14
+     - +13.14 (top)
    * - ``func``, FF
-     - +247.24
+     - +250.24
      - +246.11 (tile)
-     - +6.96
-     - +6.86 (top)
+     - +7.13
+     - +7.13 (top)
    * - ``shift``, SS
-     - +731.20
-     - +731.20 (top)
-     - +21.97
-     - +16.70 (top)
+     - +760.56
+     - +760.56 (top)
+     - +23.97
+     - +24.01 (top)
    * - ``shift``, TT
-     - +798.65
-     - +798.65 (top)
-     - +13.62
-     - +13.62 (top)
+     - +817.98
+     - +817.98 (top)
+     - +13.14
+     - +13.14 (top)
    * - ``shift``, FF
-     - +835.15
-     - +835.15 (top)
-     - +6.96
-     - +6.86 (top)
+     - +848.59
+     - +848.59 (top)
+     - +7.13
+     - +7.13 (top)
 
-Hold reads within 0.87 ps of sign-off at every corner of the functional mode
-and at TT and FF in the shift mode. The worst hold at SS, in sign-off's runs of
-both modes, is the port path from ``scan_in[8]`` to ``g_tile[6].x_q[81]``. The
-hand-off's functional session reads it 0.87 ps lower, since it counts the port
-budget from another reference register than sign-off's run at SS. In the shift
-mode an open timer leaves that register untimed behind its clock gate (section
-Port budgets in the shift mode), so the hand-off's worst hold there is
-``apb_paddr[8]`` to ``u_apb_bridge/hold_addr[8]``, 5.27 ps above sign-off's
-figure. Functional setup at FF reads 1.13 ps above sign-off, because sign-off's lower figure there comes
-from the tile's own run, on its input ``e_dose_i[6]`` against the tile's port
-budget. The hand-off times the tiles in place, where that input is driven by
-the neighbouring tile.
+Hold reads within 0.04 ps of sign-off at every corner of both modes. The
+worst hold at SS, in sign-off's runs and in the hand-off's sessions of both
+modes, is the port path from ``apb_pwdata[21]`` to
+``u_apb_bridge/hold_wdata[21]``. The hand-off reads it 0.04 ps lower, since
+it counts the port budget from another reference register than sign-off's
+run at SS. At TT and FF the worst hold is the same register path in both,
+from ``u_apb_bridge/reg_wdata[11]`` to ``u_regs/die_ty[12][7]``. Setup reads
+within 0.15 ps of sign-off except in the functional mode at FF, where it
+reads 4.13 ps above, because sign-off's lower figure there comes from the
+tile's own run, on its input ``e_dose_i[6]`` against the tile's port budget.
+The hand-off times the tiles in place, where that input is driven by the
+neighbouring tile.
 
 Port budgets in the shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +192,7 @@ Port budgets in the shift mode
 The port budgets count from a register near the mean clock arrival (section
 Port budgets). In the shift mode ``scan_en`` holds the SE pin of every clock
 gate at 1, and an open timer passes no clock edge through a gate held so. Of
-the top's 16,194 registers, 10,095 keep a clock arrival in an open-timer
+the top's 18,347 registers, 12,247 keep a clock arrival in an open-timer
 session of the shift mode. Sign-off times the registers behind the gates too
 and takes the mean over all of them. ``scripts/handoff_sdc.tcl`` therefore
 finds the ports that drive the gates' SE pins (``scan_en``), lifts their case
@@ -202,7 +202,7 @@ Chip integration's sessions then have an arrival at the reference register,
 and the budgets count from the same mean as sign-off's. In the functional
 mode no gate is held open and every register has an arrival.
 
-The other 6,099 registers stay untimed in the shift mode of any open-timer
+The other 6,100 registers stay untimed in the shift mode of any open-timer
 session of these views. Their shift paths are timed only by sign-off, in
 both levels' ``slack`` checks in the shift mode.
 
@@ -215,15 +215,15 @@ Runs behind the views
    * - Views
      - Run
    * - GDS, LEF and Liberty of the top
-     - the routed top of rel-11, with the tile's GDS merged in
+     - the routed top of rel-12, with the tile's GDS merged in
    * - netlist
-     - the tile and the top of rel-11
+     - the tile and the top of rel-12
    * - parasitics and sign-off results of the tile
-     - signoff-45
+     - signoff-49
    * - parasitics and sign-off results of the top, and the flattened SDC
-     - signoff-46
+     - signoff-50
 
-signoff-45 and signoff-46 are the whole sign-off runs of rel-11, one for each
+signoff-49 and signoff-50 are the whole sign-off runs of rel-12, one for each
 level. The views are collected once both runs have ended, because the check
 of the hand-off compares every file that a run read with the file as it lies.
 
@@ -231,26 +231,26 @@ of the hand-off compares every file that a run read with the file as it lies.
    :header-rows: 1
 
    * - Figure
-     - ``dmod_tile`` (signoff-45)
-     - ``dmod_top`` (signoff-46)
+     - ``dmod_tile`` (signoff-49)
+     - ``dmod_top`` (signoff-50)
    * - verdict
      - pass, 27 checks passed, ``lock`` included
      - pass, 29 checks passed, ``lock`` included
    * - setup slack at SS
      - +40.7 ps
-     - +25.2 ps
+     - +49.7 ps
    * - hold slack, worst corner
      - +11.6 ps (FF)
-     - +6.9 ps (FF)
+     - +7.1 ps (FF)
    * - power at TT, sustained workload
      - 10.9 mW
-     - 187.5 mW, the tiles and SRAMs included
+     - 191.5 mW, the tiles and SRAMs included
 
-The layout's own figures for the routed top are +20.5 ps of setup at SS and
-+6.4 ps of hold at FF, the latter after the ECO stage, which started from
-+5.1 ps. Timed flat with the eight routed tiles, each with its extraction,
-the top reads +20.5 ps of setup at SS and +242.8 ps at FF, and +10.1 ps of
-hold at SS and +6.3 ps at FF (rel-11, flat timing).
+The layout's own figures for the routed top are +50.9 ps of setup at SS and
++6.8 ps of hold at FF, the latter after the ECO stage, which started from
++4.8 ps. Timed flat with the eight routed tiles, each with its extraction,
+the top reads +36.3 ps of setup at SS and +245.9 ps at FF, and +21.6 ps of
+hold at SS and +2.9 ps at FF (rel-12, flat timing).
 
 Outline and keep-out
 --------------------
@@ -262,7 +262,7 @@ R180. The edge-list SRAMs fill a column along the west edge, and the dose
 buffer's SRAMs stand in two columns right under the keep-out. The physical
 plan derives these sizes (sections Top, Outline and Release 1.3's top).
 
-.. list-table:: Outline (final DEF of rel-11)
+.. list-table:: Outline (final DEF of rel-12)
    :header-rows: 1
 
    * - Item
@@ -304,8 +304,12 @@ from the keep-out (1.0 um on M8 and M9, 0.072 um on M4 to M7), so the chip's
 own metal may come up to the keep-out's edge. The grid stage trims the
 supply to these distances (physical plan, section Top, Power grid), and
 ``make check-layout-top`` measures every shape of the final DEF against them.
-In rel-11 the nearest shapes lie 1.104 um from the keep-out on M8 and
-1.000 um on M9, and no shape is closer than its layer's spacing.
+In rel-12 that measurement did not run within the check, because
+``check-layout-top`` stops at its utilization miss before it (section What is
+not signed off). Its script (``scripts/keepout_spacing.py``) was then run by
+hand on rel-12's final DEF, and ``make check-keepout-grid`` ran on the grid
+stage's DEF. In both the nearest shapes lie 1.104 um from the keep-out on M8
+and 1.000 um on M9, and no shape is closer than its layer's spacing.
 
 Pins
 ----
@@ -313,7 +317,7 @@ Pins
 The partition has 320 signal pins and its two supply nets. No pin lies on the
 north edge.
 
-.. list-table:: Pins (final DEF of rel-11)
+.. list-table:: Pins (final DEF of rel-12)
    :header-rows: 1
 
    * - Ports
@@ -444,7 +448,7 @@ above the bumps belongs to the chip. Thin M9 makes the size of a pad matter,
 so a pad feeds every M9 strap of its net that passes under it, at its centre
 and 6 um to either side along the strap. That is three straps under every
 pad except those of the west column, which have two, and 171 VDD and 165 VSS
-points in rel-11. The source list under ``[power]`` in the top's sign-off
+points in rel-12. The source list under ``[power]`` in the top's sign-off
 configuration is written by ``scripts/bump_sources.tcl``
 (``make bump-sources``) from the placed top. The script stops on a bump
 without a strap of its net. It must be run again, and the IR drop checked
@@ -471,19 +475,19 @@ bumps down to those pins, so the limit is shared out between the levels.
    * - ``dmod_tile``
      - 0.5%
      - M6 pins to the tile's cells
-     - 0.28% of VDD, 0.26% of VSS (signoff-45)
+     - 0.28% of VDD, 0.26% of VSS (signoff-49)
    * - ``dmod_top``
      - 2.5%
      - bumps to the top's cells, SRAMs and the tiles' M6 pins
-     - 1.59% of VDD, 1.89% of VSS (signoff-46)
+     - 1.71% of VDD, 1.90% of VSS (signoff-50)
    * - both
      - 3%
      - bumps to any cell
-     - 1.87% of VDD, 2.15% of VSS, the two levels' worst drops added
+     - 1.99% of VDD, 2.16% of VSS, the two levels' worst drops added
 
 Both worst drops of the top lie in the east column, between the two columns
-of the dose buffer's SRAMs: 11.1 mV of VDD at ``clkbuf_leaf_14_clk_core``
-(359.4, 130.4 um) and 13.2 mV of VSS at ``macro_clock31062``
+of the dose buffer's SRAMs: 11.9 mV of VDD at ``clkbuf_7_69__f_clk_core``
+(359.6, 127.2 um) and 13.3 mV of VSS at ``macro_clock34090``
 (359.2, 187.4 um). The second lies right under the keep-out, where the VSS
 bump of the grid is left out.
 
@@ -502,15 +506,15 @@ Clocks
    * - ``clk_core``
      - 941 ps
      - 5.0 ns
-     - 346.3 to 412.5 ps
-     - 197.3 to 239.0 ps
-     - 15.7 fF
+     - 331.9 to 419.0 ps
+     - 187.6 to 246.6 ps
+     - 15.9 fF
    * - ``pclk``
      - 10.0 ns
      - 5.0 ns
-     - 82.6 to 99.5 ps
-     - 50.6 to 61.1 ps
-     - 2.7 fF
+     - 85.1 to 101.4 ps
+     - 51.5 to 61.6 ps
+     - 3.4 fF
 
 Both clocks enter on the south edge and are asynchronous to each other. The
 block is specified at the rated periods. Any phase between the clocks is
@@ -520,33 +524,33 @@ top's tree balances its own registers against the tiles' insertion delay, so
 the chip sees one clock pin for each clock.
 
 The ``clk_core`` figures are the clock arrivals at every register of the top
-and of the eight tiles, 54,602 in all, timed flat with the routed tiles and
-without derates (rel-11, flat timing). The ``pclk`` figures come from the top's
+and of the eight tiles, 56,755 in all, timed flat with the routed tiles and
+without derates (rel-12, flat timing). The ``pclk`` figures come from the top's
 own latency reports at the final stage, with the 5% derates. The pin loads
 are those of the top's SS Liberty view, which also carries the insertion
 delay of each clock as its minimum and maximum clock tree paths.
 
-.. list-table:: ``clk_core`` arrivals, flat (rel-11)
+.. list-table:: ``clk_core`` arrivals, flat (rel-12)
    :header-rows: 1
 
    * - Registers
      - SS (ps)
      - FF (ps)
    * - the tiles' own
-     - 378.5 to 401.1
-     - 223.6 to 238.7
+     - 371.7 to 397.4
+     - 217.6 to 237.5
    * - the spine taps
-     - 346.8 to 412.5
-     - 197.3 to 239.0
+     - 332.3 to 419.0
+     - 187.6 to 246.6
    * - the rest of the top
-     - 346.3 to 410.2
-     - 197.4 to 238.7
+     - 331.9 to 413.8
+     - 190.3 to 244.5
    * - spread over all of them
-     - 66.2
-     - 41.8
+     - 87.2
+     - 59.0
 
 The specification allows a skew of 100 ps across the registers of the top and
-the tiles. The spread above leaves 33.8 ps of it at SS. Clock gates and the
+the tiles. The spread above leaves 12.8 ps of it at SS. Clock gates and the
 SRAMs' clock pins are not counted. The SRAMs join the tree through buffers of
 their own and are timed as any other endpoint.
 
@@ -698,7 +702,7 @@ chains 2i and 2i + 1 cover ``u_tile_i``. Chain 16 holds the APB bridge's flops
 on ``pclk``. ASAP7's scan flop has only a ``QN`` output, so every link inverts,
 and a chain of odd length returns its pattern inverted.
 
-.. list-table:: Chains (rel-11)
+.. list-table:: Chains (rel-12)
    :header-rows: 1
 
    * - Chains
@@ -708,9 +712,9 @@ and a chain of odd length returns its pattern inverted.
      - Length
    * - 0 to 15
      - ``clk_core``
-     - 1,010 or 1,011
+     - 1,145 or 1,146
      - two, of 1,200 or 1,201 flops
-     - 3,411 to 3,413
+     - 3,546 to 3,548
    * - 16
      - ``pclk``
      - 78
@@ -721,26 +725,27 @@ The top's chains are ordered again on the clock tree's leaves, so the top's
 lengths are counted from the chain list of its clock tree stage
 (``build/dmod_top/cts/chains.txt``) and the tile's from its stitching list.
 The shift simulation through every chain of the routed top
-(``make scan-shift-top``) passes 17 of 17 chains in rel-11, and the tile's
+(``make scan-shift-top``) passes 17 of 17 chains in rel-12, and the tile's
 chains pass 4 of 4 in the simulator and in Verilator
 (``make scan-shift-tile``).
 
 What is not signed off
 ----------------------
 
-Both levels of release 1.5 pass their whole sign-off runs in rel-11 (section
-Runs behind the views), and under the release bars (signoff-47 and signoff-48). Of the 21 own
-checks of ``make signoff``, 20 pass and ``correlation-top`` fails, as the run
-record Release 1.5 shows in its section Release run (rel-11). What stays open,
-as the open items of the sign-off configuration list it:
+Both levels of release 1.6 pass their whole sign-off runs in rel-12 (section
+Runs behind the views), and under the release bars (signoff-51 and
+signoff-52). Of the 21 own checks of ``make signoff``, 20 pass and
+``check-layout-top`` fails, as the run record Release 1.6 shows in its section
+Layout and sign-off. ``correlation-top`` passes. The layout's extraction reads
+hold at most 5.70 ps more optimistic than sign-off's, at ``g_tile[0].x_q[16]``
+at FF, against the top's hold margin of 6 ps, so the margin that the layout's
+repair works to has 0.30 ps to spare. What stays open, as the open items of
+the sign-off configuration list it:
 
-* ``correlation_top_hold_margin``. The layout's extraction reads hold at
-  ``g_tile[0].x_q[188]`` at SS 6.12 ps more optimistic than sign-off's
-  (+46.20 against +40.08 ps), beyond the top's hold margin of 6 ps. Sign-off's
-  own hold is met at every corner (+6.9 ps at FF). The miss concerns the
-  margin that the layout's repair works to, 1 ps short of what the check
-  derives.
-
+* ``top_utilization``. The top's plan utilization is 56.7% routed, more than
+  1 point from its target of 54%. The top's own routed cells, the feeder's
+  division queue of 60 entries among them, cover 12,794.5 um2 (physical plan,
+  section Release 1.6's top).
 * ``row_rate_slivers``. A row that starts 68 records cannot be read in 32
   cycles at the edge store's two reads a cycle, and such rows lie outside
   the condition of the specification's rate. One job of seven such rows
@@ -749,16 +754,17 @@ as the open items of the sign-off configuration list it:
   against a read bound of 34.00.
 * ``row_rate_job_headers``. Jobs streamed back to back bring a header beat
   each, and the ingest takes one more cycle to open each job's slot.
-  ``full_jobs`` takes 32.27 cycles a row against a stream bound of 32.25,
-  and ``one_row_jobs`` 32.57 against a stream bound of 33.00, both against a
-  read bound of 32.00 (design review, R31). Their jobs stream in as the
-  feeder reads them. The specification's rate holds while every record of a
-  job is taken before the feeder starts it (specification, section Segments
-  and rows).
-* ``row_rate_sparse_rows``. One job of four sparse rows (8 active edges and
-  56 records without crossings each) and four full rows, every row shuffled,
-  takes 228 cycles against 224 although it meets the rate's conditions
-  (design review, R39).
+  ``one_row_jobs`` takes 32.57 cycles a row against a read bound of 32.00 and
+  a stream bound of 33.00 (design review, R31), and ``full_jobs`` takes
+  32.00. The jobs stream in as the feeder reads them. The specification's
+  rate holds while every record of a job is taken before the feeder starts
+  it (specification, section Segments and rows).
+* ``row_rate_rows_without_edges``. Rows without an active edge of their own
+  let the feeder's lead fall behind. One job whose row 3 lists the vertical
+  edges of rectangles over rows 3 to 5, and whose rows 4 and 5 hold only
+  records without crossings and the rectangles' bottom edges, takes 248 or
+  252 cycles against 224, depending on the run offset, although it meets the
+  rate's conditions (design review, R41).
 * In the shift mode an open timer passes no clock edge through a clock gate
   whose SE pin ``scan_en`` holds at 1, so the registers behind the gates are
   untimed in chip integration's sessions of these views (section Port budgets
@@ -780,5 +786,5 @@ The sign-off runs also state what their own checks leave out:
   vias to the cells' pins without extracting devices, and at the top it
   traces each tile to its pins only.
 * Equivalence with the RTL is compared with ``scan_en`` at 0, and it is not a
-  full proof. 173 of 52,014 compare points of the top and 335 of 14,459 of
+  full proof. 174 of 58,464 compare points of the top and 264 of 14,459 of
   the tile rest on 20,000 random cycles.

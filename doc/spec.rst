@@ -209,9 +209,10 @@ from the stream before the feeder starts the job, as for a job loaded while
 words of a job's first and last rows, with ``beam_ready`` high. For a job of
 ``n`` rows these two words may lie up to 4 cycles further apart than
 ``32 (n - 1)``, because the time from a row's last segment to its
-``beam_last`` word varies. The first row of every job waits up to 32 cycles
-more, so that the feeder runs ahead of the rows that follow whatever the
-jobs before it did. The edge store gives two
+``beam_last`` word varies. The first row of every job waits until the
+feeder has read up to 192 of the job's records, so that the feeder runs
+ahead of the rows that follow whatever the jobs before it did. After idle
+that wait is 32 to 64 cycles. The edge store gives two
 records a cycle, so a job of ``E`` records reaches its last row no sooner
 than ``E / 2`` cycles after the feeder starts it, and rows that start more
 than 64 records fall behind 32 cycles a row once that lead is spent. Jobs
@@ -409,7 +410,7 @@ workload measures the rate with rows whose 32 segments all start in the row.
 A second change followed in release 1.2. Rows of 32 segments whose 64
 records list those without crossings after the edges took 38.29 cycles
 (case ``late_horizontals``, design review R19), because the queue in front of
-the divider held only eight edges. The queue now holds 36 divisions, and the
+the divider held only eight edges. The queue was deepened to 36 divisions, and the
 fetch unit registers each word's rotation beside the record, which takes the
 bank select off the transform's products. The top's own logic grew to 55,904
 cells (15,470 flops) in synthesis. The cases of R19 and the rate cases that
@@ -428,3 +429,12 @@ cycles. ``full_jobs`` takes 32.27 cycles a row, at its stream bound of
 synthesis. The interface specification's rule that a bank is free once its
 job has ended its last row is replaced by the rules of its section Edge store
 and job slots.
+
+A fourth change followed in release 1.6. Rows of fewer than 32 active edges
+may hold up to 63 records without crossings before or after their edges, so
+runs of up to 126 such records are legal, and such rows took up to 12 cycles
+more than 32 (design review, R40). An empty divider stage held through a
+stall cost a row up to 12 cycles in the same way (R39). The division queue
+holds 60 entries, every divider stage loads while a stage at or after it is
+empty, and the first row of each job waits until 192 of its records are read.
+The top's own logic grew to 67,027 cells (18,413 flops) in synthesis.

@@ -264,7 +264,7 @@ by first row allows:
      - 32.00
 
 Four cases outside the run list are run by ``make row-rate-misses``, and
-three of them are listed misses. ``make row-rate-record`` prints where each
+two of them are listed misses. ``make row-rate-record`` prints where each
 row's cycles go and each case's bounds. Jobs streamed back to back also have
 a stream bound: one header beat a job and two records a beat,
 ``(E / 2 + J) / R`` for ``J`` jobs.
@@ -285,13 +285,13 @@ a stream bound: one header beat a job and two records a beat,
      - one job
    * - ``slivers_jobs``: four jobs of the rows of ``slivers``
      - 28 rows of 32 segments and 68 records
-     - 33.19 on average, 48 at most (the first rows of the third and
+     - 33.19 on average, 36 at most (the first rows of the third and
        fourth jobs wait for the lead)
      - 1,904 / (2 x 28) = 34.00
      - 956 / 28 = 34.14
    * - ``full_jobs``: four jobs of four rows of ``late_horizontals``'s kind
      - 16 rows of 32 segments and 64 records
-     - 32.27 on average, 36 at most
+     - 32.00 on average, 32 at most (32.27 before release 1.6)
      - 1,024 / (2 x 16) = 32.00
      - 516 / 16 = 32.25
    * - ``one_row_jobs``: eight jobs of one such row each
@@ -308,16 +308,13 @@ slots, ``full_jobs`` took 37.33, because the ingest wrote the third job only
 once the first had ended its last row (design review, R31). The items are
 open in ``signoff/pending``.
 
-``make port-misses`` runs the listed misses of the port bench, outside CI and
-``make signoff``. ``row_rate_sparse_rows`` ``shuffled`` is one job of eight
-rows of 64 records, loaded with ``run`` low: four sparse rows (8 vertical
-edges over the full row height and 56 records without crossings), then four
-full rows (16 rectangles), every row shuffled. It meets the rate's
-conditions and takes 228 cycles against 224 on release 1.4's feeder and on
-the mended one. The admission has no ticket for 5 cycles before the fifth
-row, which ends two rows later as the one interval of 36. The case is open
-in ``signoff/pending`` (``row_rate_sparse_rows``) and in the design review
-(R39).
+``make port-misses`` runs the listed miss of the port bench, outside CI and
+``make signoff``. ``row_rate_rows_without_edges`` ``tall`` is one job of
+eight rows loaded with ``run`` low, whose rows 4 and 5 have no active edge of
+their own (feeder design notes, section Measured rates). It meets the rate's
+conditions and takes 248 or 252 cycles against 224, 268 on release 1.5's
+feeder. The case is open in ``signoff/pending``
+(``row_rate_rows_without_edges``) and in the design review (R41).
 
 Port cases
 ----------
@@ -366,6 +363,28 @@ each result at the ports, one verdict line a run.
      - every ``beam_last`` of the second job 32 cycles after the one before,
        224 in all
      - R38
+   * - ``row_rate_sparse_rows`` ``shuffled`` and five ``seed_`` variants
+     - one job of four rows of 8 active edges and 56 records without
+       crossings, then four full rows, every row shuffled by the named
+       xorshift seed (``shuffled`` is 0x9e3779b8), loaded with ``run`` low
+       and run four times, with the bridge taking the ``run`` write on each
+       core cycle modulo 4 after the reset
+     - every run 224 cycles, 32 each
+     - R39
+   * - ``row_rate_long_runs`` ``sparse_row``, ``one_rectangle``,
+       ``alternating``
+     - full rows around a row of 56 records without crossings before its 8
+       edges (a run of 88), around two one-rectangle rows listing their 62
+       records without crossings after and before their edges (a run of
+       124), and two such pairs among full rows, each at the four run
+       offsets
+     - every run 224 cycles, 32 each
+     - R40
+   * - ``row_rate_mixed_rows``, four ``seed_`` variants
+     - eight random legal rows of 1 to 16 one-row rectangles and up to 64
+       records, edges first, last or shuffled, at the four run offsets
+     - every run 224 cycles, 32 each
+     - R40
 
 The case ``overflow_jobs`` in the run of ``origin`` and ``overflow`` has a
 first job whose every row ends with an overflow pass while the third job is

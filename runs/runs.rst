@@ -789,6 +789,16 @@ macros or blocks. Each record below the table names its runs.
      - 
      - 6,670
      - 1230817
+   * - syn-4
+     - feeder
+     - release 1.6's feeder alone, every module kept (``make feeder-synth``): 50,431 cells, 7,957 um2, the division queue of 60
+     - +2 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 7,957
+     - 7ebcb85
    * - correlation-3
      - top
      - rel-5's top rebuilt, both extractions of the worst hold path compared; at a context depth of one the largest difference falls from 8.23 to 4.89 ps
@@ -1119,6 +1129,56 @@ macros or blocks. Each record below the table names its runs.
      - 0
      - 11,283
      - f8c16be
+   * - rel-12
+     - both
+     - ``make signoff`` on a clean checkout of 7ebcb85 beside the lock: both whole runs SIGNOFF PASS, sign-off: 20 passed, 1 failed (``check-layout-top``, plan utilization 56.7% against 54)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7ebcb85
+   * - signoff-49
+     - tile
+     - whole run of rel-12's tile (release 1.1's), SIGNOFF PASS, 27 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 7ebcb85
+   * - signoff-50
+     - top
+     - whole run of rel-12's top, SIGNOFF PASS, 29 checks, ``lock`` and the locked bench included
+     - +49.7
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 12,795
+     - 7ebcb85
+   * - signoff-51
+     - tile
+     - release bars on rel-12's tile, SIGNOFF PASS, 28 checks
+     - +40.7
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 3,843
+     - 7ebcb85
+   * - signoff-52
+     - top
+     - release bars on rel-12's top, SIGNOFF PASS, 30 checks
+     - +49.7
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 12,795
+     - 7ebcb85
 
 Records:
 
@@ -1153,3 +1213,6 @@ Records:
   release runs and what stopped them, and the release run.
 * Release 1.5: rel-10, rel-11 and signoff-45 to signoff-48, the lead at every job's first row, the
   threshold of 146 records, the port cases, the spread of ``beam_last`` words and the release run.
+* Release 1.6: syn-4, rel-12 and signoff-49 to signoff-52, the divider's loads into empty stages, the
+  division queue of 60 and the lead of 192 records, the port cases of sparse, one-rectangle and random
+  legal rows, and the release run.

@@ -10,7 +10,7 @@ the serializer. The block is built on ASAP7 for 1.0625 GHz (941 ps) at the SS co
 
 ![The routed top level, labelled](doc/top_layout.png)
 
-The routed top of release 1.5 (385.344 x 233.712 um, drawn from the GDS of run rel-11): the
+The routed top of release 1.6 (385.344 x 233.712 um, drawn from the GDS of run rel-12): the
 edge-list SRAMs and the feeder in the west column, the eight tiles (their cells in light blue) in two
 rows about the spine, the dose buffer's SRAMs under the PLL keep-out at the north-east, and the beam
 port below them. SRAMs are amber, the top's own cells grey and its M3 to M7 wiring faint. The picture
@@ -20,6 +20,7 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 
 | Release | Commit | Runs | Result |
 | --- | --- | --- | --- |
+| 1.6 | `7ebcb85` | rel-12: `make signoff` on a clean checkout, with signoff-49 (tile) and signoff-50 (top); release bars signoff-51 and signoff-52 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 21 own checks (`check-layout-top` failed: plan utilization 56.7% against 54% within a point); release bars: tile 28 checks, top 30 checks |
 | 1.5 | `f8c16be` | rel-11: `make signoff` on a clean checkout, with signoff-45 (tile) and signoff-46 (top); release bars signoff-47 and signoff-48 | both levels SIGNOFF PASS (tile 27 checks, top 29), 20 of 21 own checks (`correlation-top` failed: the layout's hold 6.12 ps more optimistic than sign-off's at one endpoint, against a margin of 6); release bars: tile 28 checks, top 30 checks |
 | 1.5, first build (stopped) | `a411566` | rel-10, stopped during the tile's whole run | the lead compared the admission's job, not the ticket's, so a one-row job held the rows before it; mended in `e9ca107` |
 | 1.4 | `ea320b8` | rel-9: `make signoff` on a clean checkout, with signoff-41 (tile) and signoff-42 (top); release bars signoff-43 and signoff-44 | both levels SIGNOFF PASS (tile 27 checks, top 29), 21 of 21 own checks; release bars: tile 28 checks, top 30 checks |
@@ -31,6 +32,23 @@ is made by `scripts/layout_view.py` from the top's GDS (`make picture-top`).
 | 1.0 | `dea07b0` | rel-1: `make signoff` on a clean checkout, with signoff-11 (tile) and signoff-12 (top); release bars signoff-13 and signoff-14 | both levels SIGNOFF PASS, 13 of 13 own checks |
 
 The repository holds no release tag; each release is named by its commit and is rebuilt at it.
+
+Release 1.6 mends two row-rate defects at the top's ports and leaves the tile as it was (run record
+Release 1.6; design review, R39 to R41):
+
+* Rows of fewer than 32 active edges may hold up to 63 records without crossings before or after
+  their edges, so runs of up to 126 such records are legal. The feeder's division queue holds 60
+  divisions, and the first row of each job waits until the fetch unit has asked for 192 of the
+  job's records. Full rows around a row of 56 such records, two one-rectangle rows around a run of
+  124 and two such pairs take 224 cycles (`row_rate_long_runs`).
+* A divider stage also loads while it or a stage after it is empty, so no empty stage waits
+  through a stall while divisions wait. Sparse rows followed by full rows, shuffled with six seeds,
+  and random legal rows with four seeds take 224 cycles at every run offset
+  (`row_rate_sparse_rows`, `row_rate_mixed_rows`).
+* The top's own logic grows to 67,027 cells in synthesis, and its plan utilization to 56.7%, which
+  misses the target of 54% (`signoff/pending`, `top_utilization`).
+* Rows without an active edge of their own still let the lead fall behind, a listed miss
+  (`make port-misses`, `row_rate_rows_without_edges`).
 
 Release 1.5 mends a row-rate defect at the top's ports and leaves the tile as it was (run record
 Release 1.5; design review, R38):
@@ -46,7 +64,8 @@ Release 1.5; design review, R38):
   apart than 32 a row, because a row leaves on the dose buffer's four-cycle write slots.
 * The integration notes describe this release and its runs.
 * One job of four sparse rows and then four full rows, each shuffled, takes 228 cycles against
-  224, on release 1.4's feeder as well. It is a listed miss (`make port-misses`, R39).
+  224, on release 1.4's feeder as well. It was a listed miss of release 1.5 (R39), mended in
+  release 1.6.
 
 Release 1.4 mends three defects at the top's ports and a flat timing check that could not fail,
 and leaves the tile as it was (run record Release 1.4; design review, R34 to R37):
@@ -111,6 +130,15 @@ Release 1.2 changed the top's RTL for the row rate and left the tile as it was:
   utilization 57.4% routed). The tile's DEF, netlist, SPEF, LEF and Liberty views equal release
   1.1's by SHA-256 (`make check-tile-1.1`).
 
+Both levels of release 1.6 pass their whole runs in rel-12: `dmod_tile` SIGNOFF PASS with 27 checks
+(signoff-49) and `dmod_top` SIGNOFF PASS with 29 (signoff-50), `lock` included at both, with the
+locked bench. `make signoff` at `7ebcb85` ends with `sign-off: 20 passed, 1 failed`: `check-layout-top`
+reads the top's plan utilization at 56.7%, more than a point over its target of 54%
+(`signoff/pending`, `top_utilization`). `correlation-top` passes, the layout reading hold at most
+5.70 ps more optimistic than sign-off against the margin of 6 ps. Under the release bars `dmod_tile`
+passes with 28 checks (signoff-51) and the top with 30 (signoff-52). Run record:
+`runs/release_1_6.rst`. The new port cases fail on release 1.5's RTL (`043bf68`) and pass at `7ebcb85`.
+
 Both levels of release 1.5 pass their whole runs in rel-11: `dmod_tile` SIGNOFF PASS with 27 checks
 (signoff-45) and `dmod_top` SIGNOFF PASS with 29 (signoff-46), `lock` included at both, with the
 locked bench. `make signoff` at `f8c16be` ends with `sign-off: 20 passed, 1 failed`: `correlation-top`
@@ -151,21 +179,21 @@ cases. Under the release bars (`signoff run --release`) `dmod_tile` passes with 
 
 What stays open (`signoff/pending`):
 
+* `top_utilization`: the top's plan utilization is 56.7% routed in rel-12, more than a point over
+  its target of 54%, since the division queue of 60 entries added 1,511 um2 of routed cells. At the
+  locked die ceiling of 92,000 um2 it would read about 55.4% (floorplan notes, Release 1.6's top).
 * `row_rate_slivers`: a row that starts 68 records cannot be read in 32 cycles at two records a
   cycle. One job of seven such rows (`slivers`) ends within its first row's lead at 32.00 cycles a
   row, and four jobs (`slivers_jobs`) take 33.19 against a read bound of 34.00
   (`make row-rate-misses`).
 * `row_rate_job_headers`: jobs streamed back to back bring a header beat each, and the ingest takes
-  one more cycle to open each job's slot. `full_jobs` takes 32.27 cycles a row against its stream
-  bound of 32.25, and eight jobs of one full row (`one_row_jobs`) 32.57 against 33.00, both against
-  a read bound of 32.00 (design review, R31). Their jobs stream in as the feeder reads them, which
-  the specification's rate leaves out.
-* `row_rate_sparse_rows`: one job of four sparse rows (8 active edges and 56 records without
-  crossings each) and four full rows, every row shuffled, takes 228 cycles against 224, with 5
-  cycles without a ticket before the fifth row (`make port-misses`, design review R39). The cause is
-  not confirmed.
-* `correlation_top_hold_margin`: in rel-11 the top's layout reads hold 6.12 ps more optimistic than
-  sign-off at one endpoint, beyond its margin of 6 ps (above).
+  one more cycle to open each job's slot. Eight jobs of one full row (`one_row_jobs`) take 32.57
+  cycles a row against a stream bound of 33.00 and a read bound of 32.00 (design review, R31).
+  Their jobs stream in as the feeder reads them, which the specification's rate leaves out.
+  `full_jobs` takes 32.00.
+* `row_rate_rows_without_edges`: a job whose rows 4 and 5 have no active edge of their own takes
+  248 or 252 cycles against 224, depending on the cycle of `run`, since the ticket of row 3 waits
+  for the first edge of row 6, 160 records on (`make port-misses`, design review R41).
 
 Beside them, the SRAMs have a typical Liberty view only, derated by 10%, and no layout; the IR drop
 rests on the assumed bump map; and in the shift mode an open timer leaves the registers behind the
@@ -177,25 +205,25 @@ Runs are named as in `runs/runs.rst`; the closure of each class of check is reco
 
 | Target | Specification | Measured | Met | Run |
 | --- | --- | --- | --- | --- |
-| Bit-exact doses against the model | every case, whatever the stall pattern | 12 of 12 bench runs in the simulator and in Verilator; 16 of 16 bench items in sign-off; `cal_stall` in the port cases: a row held by the stall keeps its calibration, 0 of 8,704 beams off | met | `make bench-test` (e9ca107), signoff-46, `make port-cases` |
-| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; `row_rate_runs` 224 cycles for 8 rows as one job, two jobs and streamed; `row_rate_after_lead` 224 behind rows of 80 records, a pass, rows of 68 records and the same rows (240, 232, 228 and 224 in release 1.4); `slivers` 32.00; `slivers_jobs` 33.19 (read bound 34.00), `full_jobs` 32.27 (stream bound 32.25) and `one_row_jobs` 32.57 (stream bound 33.00); `row_rate_sparse_rows` 228 cycles against 224 | met for the run list and the port cases; missed by the four listed cases | `test=workload`, `test=directed`, signoff-46 (bench 32.0), `make port-cases`, `make row-rate-misses`, `make port-misses` (e9ca107 and later) |
-| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-11) |
-| Control outputs after reset | never unknown; a read met by a core reset ends with pslverr or the register's value | known in both runs; 0 of 341 swept reads wrong | met | `make reset-xcheck` (rel-11), `make port-cases` |
-| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,411 to 3,413 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-11) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +25.2 ps (`u_feeder/u_start/steps_1[8]` to `product_1[25]`); flat with the routed tiles +20.5 ps (the divider's `g_stage[10]` to `g_stage[11]`), checked against 0 | met | signoff-45, signoff-46, `make flat-timing-top` (rel-11) |
-| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +6.9 ps at FF, +13.6 ps at TT, +16.7 ps at SS; flat +6.3 ps at FF, +10.1 ps at SS, checked against 0 | met | signoff-45, signoff-46, `make flat-timing-top` (rel-11) |
-| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner between the session of all corners and each alone; hold within 0.87 ps of sign-off, except 5.27 ps above it in the shift mode at SS, where an open timer leaves sign-off's worst endpoint untimed behind its clock gate; setup at FF 1.13 ps above sign-off, whose worst FF setup path lies inside the tile | met | `make handoff` (rel-11) |
-| Skew across the top and the tiles | at most 100 ps | 66.2 ps at SS, 41.8 ps at FF (spread of every register's clock arrival, flat), checked against 100 ps; the check fails on four edited reports | met | `make flat-timing-top`, `make flat-limits-bad` (rel-11) |
-| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-45 |
-| Top cells of its own | about 50,000 (ceiling 100,000) | 59,863 synthesized, 67,317 routed | within the ceiling; 20% over the estimate in synthesis | signoff-46 |
-| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-11) |
-| Utilization, top (plan's definition) | 54% | 54.9% routed (54.8% in release 1.3, 57.4% in release 1.2) | met within a point; 54.0% itself not reached | `make check-layout-top` (rel-11) |
-| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-45, signoff-46 |
-| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-11) |
-| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-11) |
-| SLVT share | at most 32% of cells | tile 2.3%, top 7.3% | met | `make check-layout-tile`, `make check-layout-top` (rel-11) |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.59% on VDD and 1.89% on VSS | met | signoff-45, signoff-46 |
-| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 187.5 mW with its tiles and SRAMs | reported | signoff-45, signoff-46 |
+| Bit-exact doses against the model | every case, whatever the stall pattern | 12 of 12 bench runs in the simulator and in Verilator; 16 of 16 bench items in sign-off; `cal_stall` in the port cases: a row held by the stall keeps its calibration, 0 of 8,704 beams off | met | `make bench-test` (7ebcb85), signoff-50, `make port-cases` |
+| Row rate, at most 32 segments a row | 32 cycles a row | 32.000 on the workload; dense, overlap and the eight rate cases 32.00; in the port cases 224 cycles for 8 rows at every run offset in `row_rate_runs`, `row_rate_after_lead`, `row_rate_long_runs` (runs of 88 and 124 records without crossings), `row_rate_sparse_rows` (six seeds) and `row_rate_mixed_rows` (four seeds); `slivers` 32.00 and `full_jobs` 32.00; `slivers_jobs` 33.19 (read bound 34.00) and `one_row_jobs` 32.57 (stream bound 33.00); `row_rate_rows_without_edges` 248 or 252 cycles against 224 | met for the run list and the port cases; missed by three listed cases | `test=workload`, `test=directed`, signoff-50 (bench 32.0), `make port-cases`, `make row-rate-misses`, `make port-misses` (7ebcb85) |
+| Stall to hold | at most 4 cycles | 4 in the stall test; 4 at every one of the 66 clock gates under the sustained workload, with 27 high-water, 51 stream-empty and 20 pause events on the routed top, bit-exact | met | `make stall-test`, `make stall-workload` (rel-12) |
+| Control outputs after reset | never unknown; a read met by a core reset ends with pslverr or the register's value | known in both runs; 0 of 341 swept reads wrong | met | `make reset-xcheck` (rel-12), `make port-cases` |
+| Scan shift at 200 MHz, full scan | every chain shifts | tile 4 of 4 chains; top 17 of 17 chains (3,546 to 3,548 flops through two tile chains each, and 78 on `pclk`), in the order of the clock tree stage | met | `make scan-shift-tile`, `make scan-shift-top` (rel-12) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | WNS >= 0 | tile +40.7 ps; top +49.7 ps (`s_axis_tdata[108]` to `u_ingest/header[0]`); flat with the routed tiles +36.3 ps, checked against 0 | met | signoff-49, signoff-50, `make flat-timing-top` (rel-12) |
+| Hold at FF (and SS, TT) | WNS >= 0 | tile +11.6 ps; top +7.1 ps at FF, +13.1 ps at TT, +24.0 ps at SS; flat +2.9 ps at FF, +21.6 ps at SS, checked against 0 | met | signoff-49, signoff-50, `make flat-timing-top` (rel-12) |
+| Hand-off views timed at all corners in one session | each corner within 2 ps of its own session and 10 ps of sign-off | equal in both modes at every corner between the session of all corners and each alone; hold within 0.04 ps of sign-off in both modes; setup at FF 4.13 ps above sign-off, whose worst FF setup path lies inside the tile | met | `make handoff` (rel-12) |
+| Skew across the top and the tiles | at most 100 ps | 87.2 ps at SS, 59.0 ps at FF (spread of every register's clock arrival, flat), checked against 100 ps; the check fails on four edited reports | met | `make flat-timing-top`, `make flat-limits-bad` (rel-12) |
+| Tile cells | about 23,000 | 21,118 synthesized, 24,162 routed | met | signoff-49 |
+| Top cells of its own | about 50,000 (ceiling 100,000) | 67,027 synthesized, 75,567 routed | within the ceiling; 34% over the estimate in synthesis | signoff-50 |
+| Utilization, tile | 58% | 58.7% routed | met (within a point) | `make check-layout-tile` (rel-12) |
+| Utilization, top (plan's definition) | 54% | 56.7% routed (54.9% in release 1.5) | missed by 2.7 points (`top_utilization`) | `make check-layout-top` (rel-12) |
+| Die area | tile at most 6,850 um2, top at most 92,000 um2 | 6,747.5 um2 and 90,059.5 um2 | met | signoff-49, signoff-50 |
+| Outline | 1.55 to 1.65, 45 x 45 um PLL keep-out at the north-east | 385.344 x 233.712 um (1.65), nothing in the keep-out on any layer, every shape at least its layer's spacing from it (M8 1.104 um against 1.0); tile 61.56 x 109.608 um | met | `make check-layout-top`, `make check-keepout-grid` (rel-12); the final DEF's spacing by `scripts/keepout_spacing.py` run by hand, since `check-layout-top` stops at its utilization miss before it |
+| Channels between tiles | at most 12 um | 2.376 to 2.808 um between tiles, 11.8 um spine | met | `make check-layout-top` (rel-12) |
+| SLVT share | at most 32% of cells | tile 2.3%, top 8.9% | met | `make check-layout-tile`, `make check-layout-top` (rel-12) |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.28%; top 1.71% on VDD and 1.90% on VSS | met | signoff-49, signoff-50 |
+| Power (typical corner, sustained workload) | reported | tile 10.9 mW; top 191.5 mW with its tiles and SRAMs | reported | signoff-49, signoff-50 |
 
 ## Layout of the repository
 
@@ -234,13 +262,13 @@ KLayout as installed on the machine, and the ASAP7 platform in `$FLOW_HOME/platf
     make flat-timing-top check-layout-tile check-layout-top   # own checks on the routed levels
     make flat-timing-bad flat-limits-bad   # flat timing without the tiles' extraction, and its check on reports with a figure past its limit, which must fail
     make correlation-tile correlation-top   # the layout's extraction against the last whole sign-off run's
-    make signoff-tile signoff-top       # a whole sign-off run of the tile (about 30 minutes) or of the top (about 90)
+    make signoff-tile signoff-top       # a whole sign-off run of the tile (14 minutes in rel-12) or of the top (59)
     make check-keepout-grid check-keepout-bad   # the top's grid against the keep-out, and a copy with a stripe 0.5 um from it, which must fail
     make mutant-answers                 # proofs that the mutants surviving the sign-off benches change no output
     make check-tile-1.1 check-tile-1.1-bad   # the tile's databases and views against release 1.1's by SHA-256, and the bad case
-    make row-rate-misses row-rate-record     # the row-rate cases outside the run list, three of them listed misses, and where their rows' cycles go
-    make port-cases  # the top's port cases: CAL writes while a row is held, a read met by a core reset, the row rate behind long runs and behind a job that spent the lead
-    make port-misses # the port bench's listed misses (row_rate_sparse_rows), outside CI
+    make row-rate-misses row-rate-record     # the row-rate cases outside the run list, two of them listed misses, and where their rows' cycles go
+    make port-cases  # the top's port cases: CAL writes while a row is held, a read met by a core reset, the row rate behind long runs, behind a job that spent the lead, over sparse, one-rectangle and random legal rows
+    make port-misses # the port bench's listed miss (row_rate_rows_without_edges), outside CI
     make handoff-arrivals               # clock arrivals of the port budgets' reference registers in the hand-off and at sign-off
     make area-record feeder-synth       # the top's cells by unit, stage and class of hold path; the feeder's unit table from its own synthesis
     make cases       # generate tests/cases again from the model
